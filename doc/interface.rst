@@ -187,8 +187,15 @@ not satisfied. ``fnc_done`` pulses are returned one per cycle, in completion
 order. Requests on different streams complete in any order, and requests on
 one stream complete in the order in which they were accepted.
 
+A request with ``fnc_stream = 00`` acts on no stream: a fence then completes
+at once, and an acquire when its release completes.
+
 The cluster must not reuse a release id ``R`` for a second release or acquire
-until the acquire with id ``R`` has returned ``fnc_done``. At most seven
+until the acquire with id ``R`` has returned ``fnc_done``. It must not make
+release ``R`` wait for acquire ``R``, which would never complete: release ``R``
+must not be sent after acquire ``R`` on a stream that the acquire holds, nor
+after a fence on the release's stream that also covers a stream the acquire
+holds and was accepted after the acquire. At most seven
 ordering requests and releases can be outstanding per stream; ``fnc_ready``,
 ``vst_ready`` and ``sst_ready`` fall to keep within it.
 
@@ -214,9 +221,10 @@ Flow control
 registers and never depend on a ``valid`` in the same cycle. An accepted
 store never waits for space: ``ready`` falls early enough. Each stream has
 entries reserved for it in every slice, so that lines held for one stream
-never stop the other stream's port. ``vst_ready`` depends only on the vector
-stream's resources and ``sst_ready`` only on the scalar stream's, apart from
-the one-cycle drop below.
+never stop the other stream's port. The other stream can take a slice's
+shared entries, but never the entries reserved for a port's own stream, so
+each port's ``ready`` returns as soon as its own stream's lines drain, apart
+from the one-cycle drop below.
 
 When a vector store and a scalar store bound for slices on the same side of
 the block are accepted at one edge, the port that lost the side bus holds
