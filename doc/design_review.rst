@@ -1,0 +1,206 @@
+Brackley-WCB design review
+==========================
+
+Before design work the plan was reviewed by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it and reported the faults that they could show. The plan was then fixed, and
+the design in the specification carries the fixes below. Each row names the
+test or run that covers the finding. The table does not record their
+results.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 34 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix as built
+     - Test or run
+   * - R1
+     - serious
+     - A scalar store waits in the router behind a same-side conflict, and a
+       scalar fence is accepted one cycle later. No line holds the store yet,
+       so the fence finds nothing to wait for and completes at once. The store
+       then lands in an open line that drains only at its timeout.
+     - The fence is a marker that follows every store accepted at or before
+       its edge through the router and both side buses into every slice. Each
+       slice closes the fence's open lines at the marker, and ``fnc_done``
+       waits for all eight slices' reports and for every earlier line of the
+       fence's streams to be acknowledged.
+     - Murphi message model. ``test=fence``: a store, then a fence one cycle
+       later, to a far slice under a same-side conflict.
+   * - R2
+     - serious
+     - L2 holds ``l2w_ready`` low while a line's beats wait in the centre's
+       skid buffer. A snoop for that line finds no entry, since the slice has
+       already freed it, and is acknowledged before the data reach L2. The
+       stale write lands after the invalidation.
+     - ``snp_ack`` waits until all eight slices have answered and every beat
+       granted before the last answer, the matched line's included, has
+       completed its ``l2w`` handshake.
+     - ``test=snoop``: a snoop to a line whose beats wait in the skid buffer
+       under ``l2w_ready`` low. The testbench checks that no ``l2w`` beat of a
+       snooped line follows its ``snp_ack``.
+   * - R3
+     - serious
+     - Drain select picks line X, and a store that hits X in the next cycle is
+       written after X has been read, so X drains without it and the
+       byte-valid clear on reallocation loses it. A store that hits a closed
+       line every third cycle keeps it masked from drain select for good, so
+       a fence or snoop that waits on it never completes.
+     - A closed line takes no merges, and a store that hits only closed lines
+       opens a new line for the same address. Drain select masks a line while
+       a write to it is in flight, at most two cycles. In the base revision an
+       open snoop-pending line takes merges for at most 8 cycles after the
+       lookup.
+     - Murphi pipeline model. ``test=directed``: a merge in the cycle after
+       drain select. ``test=fence``: a store every cycle into one line while a
+       fence waits.
+   * - R4
+     - serious
+     - A release waits for older stores of its stream that sit in open lines
+       that nothing closes. With a long or disabled timeout, the release and
+       the stream that its acquire holds wait without bound.
+     - A release first sends the marker for its stream, which closes every
+       open line of that stream.
+     - ``test=relacq``: a release after stores to two open lines, with the
+       timeout disabled.
+   * - R5
+     - serious
+     - ``ready`` comes from a register, so a store or release in the fence's
+       cycle is accepted before the block can refuse it. Holding stores until
+       the acknowledges arrive would take 16 cycles against the 7-cycle bound.
+     - Ordering is kept at the drain. Every accepted store is written within
+       the bound, and fences, releases and acquires hold only the drains of
+       younger lines. A store accepted at the fence's edge counts as older.
+     - RTL assertions in the router and the slice hold every store to its
+       macros within 7 cycles, in every testbench run.
+   * - R6
+     - serious
+     - A vector line's two beats and a scalar store bound for the same side
+       are accepted together. If the scalar store always yields, it is written
+       at edge 8, and a queue in a full slice can hold a store for 14 cycles
+       or more.
+     - Each side bus takes the older store first, and the losing port's
+       ``ready`` is low for one cycle. A credit reserves a free entry for every
+       accepted store, and ``ready`` needs enough credits in every slice.
+     - The store latency assertions, under same-side conflicts in
+       ``test=mixed`` and under full slices in ``test=backpressure``.
+   * - R7
+     - serious
+     - ``core_rst_n`` alone in mid-line. L2 pairs the next beat with the cut
+       line, late acknowledges retire reused write ids, a pending snoop is
+       never answered, and the core's settings fall back to their defaults
+       while APB reads the programmed values.
+     - The core reset covers the cluster's and L2's agents on its ports.
+       Acknowledges for ids with no line outstanding are dropped and counted.
+       The core fetches a complete set of settings before any ``ready`` rises.
+       The specification gives each reset's effect and minimum length.
+     - ``test=reset_core``, ``test=reset_apb`` and ``test=reset_both``: each
+       reset alone and both together in mid-traffic, at the minimum length,
+       with late acknowledges, from a random start and in each cycle of a
+       settings transfer, and an access in the first cycle after each reset.
+   * - R8
+     - moderate
+     - The ECO's refusal must act in the match stage, while its room was
+       reserved beside the macros, up to 70 um away from the match logic.
+     - The merge enable itself is placed beside the macros, between them and
+       the match array, with room and clock-leaf capacity for the ECO there.
+       The base design already has a per-entry merge-allowed term.
+     - The ECO run on the routed slice: at most 400 cells added or moved.
+       This run is still to come.
+   * - R9
+     - moderate
+     - A watermark of 0 with every entry allocated closes nothing, so the
+       ports stall until a timeout, or for good with the timeout disabled.
+     - Capacity closes the oldest open line when the free entries that no
+       store in flight has claimed fall to the watermark, which is held
+       between 1 and ``ENTRIES``. A timeout of 0 disables the timeout.
+     - ``test=closing``: watermark 0 and ``ENTRIES``, timeout 0 and its
+       largest value. ``test=apb``: settings at their extremes.
+   * - R10
+     - moderate
+     - Tags drop three address bits, so a snoop sent to every slice matches
+       lines with the same tag in the seven other slices and drains them half
+       full.
+     - Only the slice whose index equals the hash of the snooped line looks
+       it up.
+     - ``test=snoop``: a snoop to a neighbouring line held in another slice
+       drains nothing.
+   * - R11
+     - moderate
+     - At 82 x 103 um and 52% utilization, 25,000 cells would have to average
+       0.09 um2 once the scan flops, tag comparators and macro hold buffers
+       are counted.
+     - The slice and die outlines are derived from the trial synthesis's cell
+       area, with the plan's first estimate as the starting point.
+     - The trial floorplan's utilization. This run is still to come.
+
+The review also recomputed budgets that held: the pins on each edge, the M6
+tracks over the slices, the path from the centre to the farthest slice, the
+port budgets with the port registers at the centre, the SRAM read path, the
+macro channels and the IR drop per level. Drain select was found to be tight.
+
+Second review
+-------------
+
+The fixed plan was reviewed again in the same way. Each of these cases is a
+hang or a loss of order, so all six are serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 34 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix as built
+     - Test or run
+   * - 1
+     - serious
+     - Lines that an acquire holds fill a slice, and the release that would
+       free them finds no entry and can never be accepted.
+     - Each stream has entries reserved in every slice, and each port's
+       ``ready`` depends on its own stream's credits.
+     - ``test=relacq``: a directed case.
+   * - 2
+     - serious
+     - Scalar and vector stores to one line merge into a shared line, which
+       can hang a release of one stream or let a store slip past a fence of
+       the other.
+     - Only stores of the same stream and epoch merge, and the order per
+       address holds only within a stream.
+     - ``test=directed``.
+   * - 3
+     - serious
+     - A legal low watermark of 1, with the timeout at 0, lets one stream's
+       open lines use up its entries while the slice stays above the
+       watermark, and all its stores stop for good.
+     - A second capacity rule closes the oldest open line of a stream whose
+       free entries fall below its ready level.
+     - ``test=closing``.
+   * - 4
+     - serious
+     - In the base revision, a store every cycle into a snooped line keeps a
+       write in flight and blocks the line's drain without limit.
+     - An open snoop-pending line takes merges for at most 8 cycles after the
+       lookup.
+     - ``test=snoop``: continuous stores to the snooped line.
+   * - 5
+     - serious
+     - Snoops to lines that a fence holds can deadlock two clusters, or break
+       the fence if the snoop is let past the hold.
+     - Ordering holds outrank snoops, and the L2 port rules state that
+       ``l2w_ready`` and ``l2b`` never wait for ``snp_ack``.
+     - The two-block Murphi message model, and ``test=snoop``.
+   * - 6
+     - serious
+     - Two writes to one line are outstanding at L2 with no agreed order, so
+       the older data can end up in memory.
+     - An L2 port rule states that writes to one line take effect in the
+       order of their ``l2w`` transfers.
+     - ``test=directed``: memory ends with the younger data.
