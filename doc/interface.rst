@@ -187,8 +187,8 @@ not satisfied. ``fnc_done`` pulses are returned one per cycle, in completion
 order. Requests on different streams complete in any order, and requests on
 one stream complete in the order in which they were accepted.
 
-A request with ``fnc_stream = 00`` acts on no stream: a fence then completes
-at once, and an acquire when its release completes.
+A fence with ``fnc_stream = 00`` acts on no stream and completes at once. An
+acquire with ``fnc_stream = 00`` is taken as an acquire on the scalar stream.
 
 The cluster must not reuse a release id ``R`` for a second release or acquire
 until the acquire with id ``R`` has returned ``fnc_done``. It must not make
@@ -196,8 +196,8 @@ release ``R`` wait for acquire ``R``, which would never complete: release ``R``
 must not be sent after acquire ``R`` on a stream that the acquire holds, nor
 after a fence on the release's stream that also covers a stream the acquire
 holds and was accepted after the acquire. At most seven
-ordering requests and releases can be outstanding per stream; ``fnc_ready``,
-``vst_ready`` and ``sst_ready`` fall to keep within it.
+ordering requests and releases can be outstanding per stream; ``fnc_ready``
+and the stream's store port's ``ready`` may fall from four outstanding on.
 
 Snoops
 ~~~~~~
@@ -227,7 +227,8 @@ each port's ``ready`` returns as soon as its own stream's lines drain, apart
 from the one-cycle drop below.
 
 When a vector store and a scalar store bound for slices on the same side of
-the block are accepted at one edge, the port that lost the side bus holds
+the block are accepted at one edge, or a store is accepted while the other
+port's store waits for that side, the port that lost the side bus holds
 ``ready`` low for the next cycle.
 
 With L2 always ready and a stream of full-line vector stores, the block
