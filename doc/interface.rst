@@ -170,10 +170,12 @@ Fence
 
 Release
    A store with ``ord = 01`` and id ``R`` on stream ``S`` is a release. It goes
-   into a line of its own, which takes no other store. That line reaches
-   ``l2w`` only after every line holding an older store of ``S`` has been
-   acknowledged. The release is complete when its own line is acknowledged.
-   Stores of ``S`` after the release may reach L2 before the release's line.
+   into a line of its own, which takes no other store. It acts as a fence on
+   ``S`` placed just ahead of it: neither its line nor any line holding a later
+   store of ``S`` reaches ``l2w`` before every line holding an older store of
+   ``S`` has been acknowledged. The release is complete when its own line is
+   acknowledged. Lines with later stores of ``S`` may reach L2 before the
+   release's line.
 
 Acquire
    An acquire with id ``R`` on streams ``M`` holds every line with a store of
