@@ -1,0 +1,159 @@
+# ASAP7 platform
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set project_dir [file normalize [file join [file dirname [info script]] .. ..]]
+set build_dir [file normalize $::env(BUILD_DIR)]
+file mkdir $build_dir/logs
+
+# Corner name, Liberty corner tag and the libraries' dates
+set platform_corners {slow SS fast FF}
+set platform_vts {R L SL}
+
+proc read_platform_lefs {} {
+  global platform_dir platform_vts
+  read_lef -tech $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $platform_vts {
+    read_lef -library $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef -library $platform_dir/lef/fakeregfile_64x64.lef
+}
+
+# The kit ships most Liberty gzipped, and OpenSTA reads only plain files,
+# so each library is unpacked into the build folder once per level.
+proc platform_liberty_files {corner} {
+  global platform_dir platform_vts platform_corners build_dir
+  set tag [dict get $platform_corners $corner]
+  set nldm $platform_dir/lib/NLDM
+  set unpacked $build_dir/lib
+  file mkdir $unpacked
+  set files {}
+  foreach vt $platform_vts {
+    foreach group {AO_%sVT_%s_nldm_211120 INVBUF_%sVT_%s_nldm_220122 OA_%sVT_%s_nldm_211120
+                   SIMPLE_%sVT_%s_nldm_211120} {
+      set name asap7sc7p5t_[format $group $vt $tag].lib
+      if {![file exists $unpacked/$name]} {
+        exec gunzip -c $nldm/$name.gz > $unpacked/$name.tmp
+        file rename -force $unpacked/$name.tmp $unpacked/$name
+      }
+      lappend files $unpacked/$name
+    }
+    lappend files $nldm/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  }
+
+  # The register file has only a typical view, used at every corner.
+  lappend files $nldm/fakeregfile_64x64.lib
+  return $files
+}
+
+# Extra views (a hardened block's timing model) go in as {corner file} pairs.
+proc read_platform_libs {corners {extra {}}} {
+  global platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set files [platform_liberty_files $corner]
+    foreach {view_corner file} $extra {
+      if {$view_corner eq $corner} {
+        lappend files $file
+      }
+    }
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
+  }
+}
+
+# Keep the kit's weak and scan-less cells out of repair
+proc set_platform_dont_use {} {
+  set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4_ASAP7* */ICG* */SDF*}]
+}
+
+# Take the kit's layer and via resistances, then route the clock
+# estimate on M5 (19 ohm/um) in place of the kit's mean 51 ohm/um.
+proc set_platform_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  puts "saved $build_dir/$name.odb"
+}
+
+proc load_stage {name} {
+  global build_dir
+  read_db $build_dir/$name.odb
+}
+
+proc make_platform_tracks {} {
+  global platform_dir
+  source $platform_dir/openRoad/make_tracks.tcl
+}
+
+# Report setup slack at the slow corner
+proc report_stage_timing {label} {
+  global build_dir
+  set wns [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  set wns_ps [format %.1f $wns]
+  set tns_ps [format %.1f $tns]
+  puts "$label: WNS $wns_ps TNS $tns_ps ([sta::unit_scale_abbreviation time]s)"
+  return [list $wns_ps $tns_ps]
+}
+
+proc utilization_pct {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} {
+      continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {100.0 * $used / $core_area}]
+}
+
+# Draw the stage's layout into a PNG beside its database
+proc write_layout_image {name {extra_lefs {}}} {
+  global build_dir platform_dir project_dir platform_vts
+  set def_file $build_dir/logs/$name.def
+  write_def $def_file
+  set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef $platform_dir/lef/fakeregfile_64x64.lef]
+  foreach vt $platform_vts {
+    lappend lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  lappend lefs {*}$extra_lefs
+  puts [exec $::env(PYTHON_EXE) $project_dir/flow/lib/layout_image.py $def_file $build_dir/$name.png \
+    {*}$lefs 2>@1]
+  file delete $def_file
+}
+
+# Utilization of the rows that a level's own cells can use: hardened
+# blocks are left out of both the cells and the core
+proc own_cell_utilization_pct {block_master} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set free [expr {double([$core dx]) * [$core dy]}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master getName] eq $block_master} {
+      set free [expr {$free - $area}]
+    } else {
+      set used [expr {$used + $area}]
+    }
+  }
+  return [expr {100.0 * $used / $free}]
+}

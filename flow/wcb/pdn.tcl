@@ -1,0 +1,41 @@
+# Top power grid
+
+source [file join [file dirname [info script]] .. lib platform.tcl]
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 2_1_floorplan
+
+# Connect every supply pin, the slices' too
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M5 straps where the top has rows, M6 and M7 over everything
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing \
+  -pitch $pdn_m5_pitch -offset $pdn_m5_offset
+add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacing \
+  -pitch $pdn_m6_pitch -offset $pdn_m6_offset -extend_to_core_ring
+add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing $pdn_m7_spacing \
+  -pitch $pdn_m7_pitch -offset $pdn_m7_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
+
+# Join the slices' M5 supply pins to the M6 straps that cross them
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
+  -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
+add_pdn_connect -grid slices -layers {M5 M6}
+
+pdngen
+
+# Check that every shape reaches a supply pin
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage 2_2_pdn

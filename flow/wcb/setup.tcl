@@ -1,0 +1,114 @@
+# Top settings
+
+set design wcb
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/1_synth.v"}]
+set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "$project_dir/constraints/wcb.func.sdc"}]
+
+# Slice views, written by flow/wcb_slice/views.tcl from the placed slice
+set slice_master wcb_slice
+set slice_views $project_dir/build/wcb_slice/views
+set slice_lef $slice_views/wcb_slice.lef
+
+# Outline
+#
+# Eight slices in one row, S0 to S3 west in R0 and S4 to S7 east in MY,
+# with their inner edges towards the centre:
+#   end | S0 | ch | S1 | ch | S2 | ch | S3 | centre | S4 | ch | S5 | ch | S6 | ch | S7 | end
+# The die is 2 ends + 8 slices + 6 channels + the centre wide, and one
+# slice plus a margin north and south high. With the 84.24 x 102.06 um
+# slice and a 45 um centre that is 760.75 x 106.38 um, 7.15 to 1; each
+# 10 um more of centre adds 0.1 to the ratio. Every width is a multiple of
+# 0.432 um (site, M3 and M5 pitches), and the margin of 2.16 um is a whole
+# number of rows on the M4 pitch, so slice pins stay on the top's tracks.
+#
+# A channel carries one OR join per drain bit of its side (340 bits of
+# OR2, about 30 um2) and repeaters: 5.184 um over 102 um holds that at
+# under 10% and leaves M6 vias down to the slice pins. The centre takes the
+# port registers, router, credits, tracker, drain and APB logic. It is
+# sized from the top's scan netlist at a density of 50%, since repair adds
+# buffers there and the placer spills what does not fit over the slices,
+# and is never narrower than the 45 um of the plan's estimate (14,000
+# cells): a cell area of 3,900 um2 over the 102 um slice height gives 76 um.
+set slices_west {u_slice0 u_slice1 u_slice2 u_slice3}
+set slices_east {u_slice4 u_slice5 u_slice6 u_slice7}
+set slice_channel 5.184
+set strip_end 5.184
+set strip_centre 45.36
+set centre_density 0.50
+set strip_margin 2.16
+set row_margin 0.27
+set column_margin 0.216
+
+# Keep-outs
+#
+# Rows are cut 0.54 um around each slice, so that top cells keep off the
+# slice's edge pins and the tap rule still holds in the channels.
+set slice_halo 0.54
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+#
+# Store and fence ports take the north edge and the L2 ports the south
+# edge, on M5, each over a span centred on the top's logic, where the port
+# registers sit. Across the north span, going east: the vector store port,
+# the fence port, the clock and reset at the middle, then the scalar store
+# port. Across the south span: the L2 write port, then the acknowledge and
+# snoop ports. The APB and scan ports take the west end on M4.
+set pin_span 120.0
+set pins_north_west {vst_valid vst_ready vst_addr vst_data vst_mask vst_ord vst_ord_id
+  fnc_valid fnc_ready fnc_kind fnc_stream fnc_id fnc_done_valid fnc_done_id}
+set pins_north_middle {core_clk core_rst_n}
+set pins_north_east {sst_valid sst_ready sst_addr sst_data sst_mask sst_ord sst_ord_id}
+set pins_south_west {l2w_valid l2w_ready l2w_addr l2w_last l2w_data l2w_mask l2w_id}
+set pins_south_east {l2b_valid l2b_id snp_valid snp_ready snp_addr snp_id snp_ack_valid snp_ack_id}
+set pins_west {apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_pstrb
+  apb_pprot apb_prdata apb_pready apb_pslverr scan_en scan_mode scan_in scan_out}
+set pin_layer_horizontal_edge M5
+set pin_layer_vertical_edge M4
+set pin_depth 0.24
+set pin_margin 2.16
+
+# Power grid
+#
+# M1 and M2 follow the top's rows, with M5 straps as in the slice where
+# there are rows. M6 (horizontal) and M7 (vertical) straps cover the whole
+# strip. The M6 straps cross each slice's M5 supply pins, where they join
+# it. M6 straps of 0.288 um every 10.8 um take 7% of M6, which leaves
+# about 1,540 of its 1,660 tracks for the side buses over the slices. M7
+# straps of 0.544 um every 21.6 um are the supply pins.
+set pdn_m5_width 0.12
+set pdn_m5_spacing 0.072
+set pdn_m5_pitch 5.4
+set pdn_m5_offset 1.2
+set pdn_m6_width 0.288
+set pdn_m6_spacing 0.096
+set pdn_m6_pitch 10.8
+set pdn_m6_offset 2.7
+set pdn_m7_width 0.544
+set pdn_m7_spacing 0.128
+set pdn_m7_pitch 21.6
+set pdn_m7_offset 5.4
+
+# The kit's M6 to M7 vias stand 34 nm apart against the 45 nm that the
+# rules ask, so the cuts are spaced by hand.
+set pdn_m6_m7_cut_pitch 0.078
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+set routing_adjustment 0.25
+
+# Placement
+#
+# The centre holds most of the top's cells at 50% and more after repair.
+# At a target density of 0.55 and 0.65 global placement diverged
+# (GPL-0305) with the overflow stuck near 1.0, and at 0.70 it converged.
+set place_density 0.70
+set legalize_reach {200 40}
+set scan_enable scan_en
+set scan_domains {core_clk {24 25} apb_pclk {26}}
+set scan_exclude {*_sync.* *u_core_reset.* *u_apb_reset.*}
+set scan_buffer BUFx2_ASAP7_75t_R

@@ -1,0 +1,144 @@
+# Slice settings
+
+set design wcb_slice
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/1_synth.v"}]
+set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "$project_dir/constraints/wcb_slice.func.sdc"}]
+
+# Outline
+#
+# The core is sized from the scan netlist's cell area plus the five macros
+# at 52% utilization. Its shape comes from the top's strip: eight slices
+# of width W in one row, a 45 um centre, six 5 um channels between
+# neighbours, 5 um at each end and 3 um of margin north and south, in a
+# die seven times as long as it is high:
+#   8 W + 6 * 5 + 45 + 2 * 5 = 7 (H + 2 * 3), so H = (8 W + 43) / 7,
+# and with W H = area, W = (-43 + sqrt(43^2 + 4 * 8 * 7 * area)) / 16.
+# An area of 9,100 um2 gives about 86 x 105 um. W is snapped to 0.432 um,
+# a common multiple of the site (0.054) and the M3 and M5 pitches, so that
+# mirrored copies stay on track. H is snapped to 2.16 um, a whole number of
+# row pairs that is also on the M4 pitch, so the pins stay on track.
+set utilization 0.52
+set strip_ratio 7.0
+set strip_centre 45.0
+set strip_channel 5.0
+set strip_end 5.0
+set strip_margin 3.0
+set width_grid 0.432
+set height_grid 2.16
+set row_margin 0.27
+set column_margin 0.216
+
+# Macro row
+#
+# Five fakeregfile_64x64 (8.36 x 28 um) stand upright along the south edge
+# in MY, so that their pins, all on one edge on M4, face the inner (east)
+# edge. Macro k's pin side opens into a channel that ends at the back of
+# macro k+1, or for the last macro in the drain logic.
+#
+# Channel width: each macro has 208 signal pins (64 rdata, 64 wdata,
+# 64 wmask, 12 address, 2 enables, 2 clocks). The channel has terminals on
+# one side only, since the neighbour's back edge has none, so its vertical
+# constraint graph has no edge and no dogleg is needed. Every net leaves by
+# the north mouth, so the density there is 208 tracks. Vertical tracks are
+# M3 (0.036 um) and M5 (0.048 um), 48.6 per um, so 4.3 um at full use. M5
+# straps take about 8% of M5 and cell pin access about 30% of M3, which
+# leaves 38 per um and 5.5 um. The pin side keeps 0.9 um for M4 stubs and
+# vias, so the gap is 6.48 um (120 sites). Less the two halos, its rows are
+# 4.32 um wide, 121 um2 over the macro's 28 um. They take the write
+# register bits and about five hold buffers per macro input (142 inputs,
+# 710 BUFx2 of 0.073 um2, 52 um2), for which global placement fills them
+# to 50% at most.
+set macro_master fakeregfile_64x64
+set macro_orient MY
+set macro_count 5
+
+# The macros sit on the core's south edge, at the first M4 track pitch
+# above it (0.288 um), so that their pins at 0.096 um spacing are on track.
+set macro_bottom 0.288
+set macro_gap 6.48
+
+# Order along the row, west to east: the data macros, then the byte-valid
+# macro next to the drain logic that forms dr_mask.
+set macro_order {*data* *valid*}
+
+# Keep-outs
+#
+# Rows are cut 1.08 um around every macro (a tap cell and the M4 pin
+# stubs fit), and the rows then get end caps and taps beside the macros.
+set macro_halo 1.08
+
+# Each channel mouth is a soft blockage 4.32 um tall and 1.08 um wider than
+# the gap on each side, where the 208 nets turn out of the channel and
+# global placement would otherwise pack logic.
+set mouth_height 4.32
+set mouth_overhang 1.08
+set channel_max_density 50
+
+# Merge enable and ECO room
+#
+# The match stage's merge enable sits between the macros and the match
+# array, just above the channel mouths. The revision adds about 60 gates
+# and 3 flops there (about 8 um2). A partial blockage of 21.6 x 4.32 um at
+# 70% keeps 28 um2 free in that band for them and their clock leaf.
+set eco_box_width 21.6
+set eco_box_height 4.32
+set eco_max_density 70
+
+# Taps
+#
+# The kit allows 30 um from a cell to a tap along each well. Tap columns
+# every 25 um, staggered row by row, keep every cell within that.
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+#
+# Every signal pin is on the east edge on M4, two tracks (0.096 um) apart
+# at least. The clock pin is on the M4 track nearest mid-height. Below it,
+# from the south: the drain outputs, formed by the drain buffer next to the
+# macros, then the grant, reports, reset and scan. Above it, going north:
+# the settings, then the store slot (data first, since it goes down to the
+# write register by the macros), marker and snoop, whose tag and line reach
+# the match array in the upper half.
+set pin_layer M4
+set pin_depth 0.24
+set clock_port core_clk
+set clock_clearance 0.48
+set pins_south {
+  dr_data dr_mask dr_line dr_valid dr_last dr_stream dr_epoch dr_release
+  dr_req dr_grant credit_scalar credit_vector alloc_valid alloc_stream
+  alloc_epoch mk_done sn_done scan_out scan_in scan_en rst_n
+}
+set pins_north {
+  slice_id watermark timeout rel_scalar rel_vector
+  st_data st_mask st_valid st_beat st_stream st_epoch st_release
+  st_tag mk_valid mk_close sn_valid sn_line
+}
+set pin_margin 1.08
+
+# Power grid
+#
+# M1 and M2 follow the rows. A VDD and a VSS strap of 0.12 um on M5,
+# 0.072 um apart, every 5.4 um carry the supply over the macros too, whose
+# M4 rails they join by vias, and take about 8% of the M5 tracks. The
+# straps are the slice's supply pins, where the top's M6 straps land.
+set pdn_strap_width 0.12
+set pdn_strap_spacing 0.072
+set pdn_strap_pitch 5.4
+set pdn_strap_offset 1.2
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M5
+set min_clock_layer M4
+set max_clock_layer M5
+
+# Global routing keeps a quarter of each layer, the kit's figure
+set routing_adjustment 0.25
+
+# Placement
+set place_density 0.62
+set scan_enable scan_en
+set scan_domains {core_clk {0 1 2}}
+set scan_exclude {*u_sync* *reset_sync*}
+set scan_buffer BUFx2_ASAP7_75t_R
