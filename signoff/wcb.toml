@@ -1,0 +1,82 @@
+include = "signoff/wcb.limits.toml"
+design = "designs/wcb.json"
+
+# stage whose database is judged, and the slice's views
+[vars]
+stage = "6_final"
+slice_views = "build/wcb_slice/views"
+
+[files]
+synth = "build/wcb/1_synth.v"
+odb = "build/wcb/$stage.odb"
+gds = "build/wcb/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wcb.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wcb.shift.sdc"]
+
+# Scan ports carry no data in the functional mode, where the SDC gives them
+# 100 ps, leaving most of the period to the wires from the west end to the
+# far slices.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[macro]]
+name = "wcb_slice"
+lef = "$slice_views/wcb_slice.lef"
+gds = "build/wcb_slice/6_final.gds"
+lib = { slow = "$slice_views/wcb_slice_slow.lib", typical = "$slice_views/wcb_slice_typical.lib", fast = "$slice_views/wcb_slice_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# resets in the functional mode
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the core domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the APB domain's reset synchronizer"
+
+# In shift mode scan_mode bypasses both synchronizers, and the tester drives the
+# resets in step with the shift clock.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "scan mode takes the resets straight from their pins, as the tester drives them"
+
+# settings and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.set_req_q", "u_apb_regs.stat_ack_q"]
+reason = "settings request and status acknowledge, levels of the APB domain into two-flop synchronizers of the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings.set_ack_q", "u_settings.fetch_q", "u_settings.stat_req_q"]
+reason = "settings acknowledge, fetch request and status request, levels of the core domain into two-flop synchronizers of the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.set_data_q", "u_settings.report_q"]
+reason = "transfer registers, held from before their request rises until its acknowledge, and taken only on the synchronized request"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement; the RTL ties the top's scan_out low and wires the slices' chains to their pins"
