@@ -65,7 +65,7 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # most of the period to the wires from the west end to the far slices.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 26} {incr chain} {
+for {set chain 0} {$chain < 28} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -74,13 +74,13 @@ set_input_delay {*}$core_outside -min 0 [get_ports [concat scan_en scan_mode $co
 set_output_delay {*}$core_outside -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 
-# chain 26 and the enables in the APB domain
-set_input_delay {*}$apb_outside -max 100 [get_ports {scan_in[26]}]
-set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[26]}]
+# chain 28 and the enables in the APB domain
+set_input_delay {*}$apb_outside -max 100 [get_ports {scan_in[28]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[28]}]
 set_input_delay {*}$apb_outside -max 100 -add_delay [get_ports {scan_en scan_mode}]
 set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports {scan_en scan_mode}]
-set_output_delay {*}$apb_outside -max 100 [get_ports {scan_out[26]}]
-set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[26]}]
+set_output_delay {*}$apb_outside -max 100 [get_ports {scan_out[28]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[28]}]
 
 # Both resets are asserted asynchronously and released through a synchronizer
 # in their own domain, so they have no input delay. Bound the assertion to one

@@ -56,7 +56,7 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # scan chains of the core domain
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 26} {incr chain} {
+for {set chain 0} {$chain < 28} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -65,13 +65,13 @@ set_input_delay {*}$core_outside -min 0 [get_ports [concat scan_en scan_mode $co
 set_output_delay {*}$core_outside -max 4000 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 
-# chain 26 and the enables in the APB domain
-set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[26]}]
-set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[26]}]
+# chain 28 and the enables in the APB domain
+set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[28]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[28]}]
 set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports {scan_en scan_mode}]
 set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports {scan_en scan_mode}]
-set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[26]}]
-set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[26]}]
+set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[28]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[28]}]
 
 # settings and status between the clocks
 # Only the settings and status handshakes cross: each request or acknowledge

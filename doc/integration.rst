@@ -107,10 +107,10 @@ at most seven per stream and holds ``fnc_ready``, ``vst_ready`` and
 Scan
 ----
 
-The block has 27 scan chains on ``scan_in[26:0]`` and ``scan_out[26:0]``, with
+The block has 29 scan chains on ``scan_in[28:0]`` and ``scan_out[28:0]``, with
 ``scan_en`` for shift and ``scan_mode`` for test control of resets and clock
 gates. Chains 0 to 23 run through the slices (slice k holds chains 3k to
-3k + 2), chains 24 and 25 through the top's core-domain flops, and chain 26
+3k + 2), chains 24 to 27 through the top's core-domain flops, and chain 28
 through the APB domain, which ``apb_pclk`` clocks. Each chain stays in one
 clock domain, so shift ``core_clk`` and ``apb_pclk`` together. The
 synchronizers' flops are not on any chain.

@@ -114,12 +114,12 @@ Port                    Dir    Meaning
 ``apb_pslverr``         out    access error
 ``scan_en``             in     scan shift enable
 ``scan_mode``           in     scan test mode (reset and clock-gate control)
-``scan_in[N-1:0]``      in     scan chain inputs
-``scan_out[N-1:0]``     out    scan chain outputs
+``scan_in[28:0]``       in     scan chain inputs
+``scan_out[28:0]``      out    scan chain outputs
 ======================  =====  ===========================================================
 
-``scan_en`` and ``scan_mode`` must be low in functional operation. The number
-of chains ``N`` is given in the specification's scan section.
+``scan_en`` and ``scan_mode`` must be low in functional operation. The 29
+chains are listed in the specification's scan section.
 
 Normal operation
 ----------------

@@ -587,18 +587,18 @@ Scan and clock gating
 All flops except the synchronizers' are scan flops. Chains stay within one
 level and one clock domain, hold about 1,500 flops or fewer each, and do not
 end on a synchronizer's first stage. The flow stitches the chains by location after
-placement. Each slice's chains are wired to pins of the top, which has 27
+placement. Each slice's chains are wired to pins of the top, which has 29
 chains in all.
 
 =================  ====================  ========================================
 Chains             Level, domain         Flops
 =================  ====================  ========================================
 0 to 23            slices, ``core_clk``  slice k holds chains 3k to 3k + 2
-24, 25             top, ``core_clk``     the top's core flops
-26                 top, ``apb_pclk``     the APB domain's flops
+24 to 27           top, ``core_clk``     the top's core flops
+28                 top, ``apb_pclk``     the APB domain's flops
 =================  ====================  ========================================
 
-The top's ``scan_in[26:0]`` and ``scan_out[26:0]`` carry the chains, with
+The top's ``scan_in[28:0]`` and ``scan_out[28:0]`` carry the chains, with
 ``scan_en`` for shift and ``scan_mode`` for reset and clock-gate control.
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``wcb_clkgate``, with their test
 enable driven from ``scan_en``.

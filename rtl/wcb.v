@@ -52,8 +52,8 @@ module wcb (
   output         apb_pslverr,
   input          scan_en,
   input          scan_mode,
-  input  [26:0]  scan_in,
-  output [26:0]  scan_out
+  input  [28:0]  scan_in,
+  output [28:0]  scan_out
 );
 
   // synchronize the resets
@@ -749,6 +749,6 @@ module wcb (
   );
 
   // tie off the top's own chains, stitched after synthesis
-  assign scan_out[26:24] = 3'b000;
+  assign scan_out[28:24] = 5'b00000;
 
 endmodule

@@ -6,7 +6,7 @@ set build_dir [file normalize $::env(BUILD_DIR)]
 file mkdir $build_dir/logs
 
 # Corner name, Liberty corner tag and the libraries' dates
-set platform_corners {slow SS fast FF}
+set platform_corners {slow SS typical TT fast FF}
 set platform_vts {R L SL}
 
 proc read_platform_lefs {} {

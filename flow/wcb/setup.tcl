@@ -109,6 +109,6 @@ set routing_adjustment 0.25
 set place_density 0.70
 set legalize_reach {200 40}
 set scan_enable scan_en
-set scan_domains {core_clk {24 25} apb_pclk {26}}
+set scan_domains {core_clk {24 25 26 27} apb_pclk {28}}
 set scan_exclude {*_sync.* *u_core_reset.* *u_apb_reset.*}
 set scan_buffer BUFx2_ASAP7_75t_R
