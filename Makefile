@@ -110,3 +110,17 @@ early-$(1): $(EARLY_$(1))
 early: early-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
+
+# floorplan and scan targets of the placed slice
+.PHONY: check-floorplan
+check-floorplan: build/wcb_slice/3_2_place.odb
+	LEVEL=wcb_slice BUILD_DIR=build/wcb_slice openroad -exit -no_init tests/check_floorplan.tcl
+
+# what CI runs on every landing
+.PHONY: ci
+ci:
+	signoff run signoff/wcb.toml --only lock,design,bench --out build/signoff/ci_function
+	$(MAKE) place-wcb_slice views-wcb_slice synth-wcb
+	$(MAKE) check-floorplan
+	signoff run signoff/wcb_slice.toml --early build/wcb_slice/3_2_place.odb --out build/signoff/ci_early_wcb_slice
+	signoff run signoff/wcb.toml --early build/wcb/1_synth.v --out build/signoff/ci_early_wcb

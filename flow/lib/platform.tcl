@@ -157,3 +157,33 @@ proc own_cell_utilization_pct {block_master} {
   }
   return [expr {100.0 * $used / $free}]
 }
+
+# Read an SDC, and stop on a constraint that names nothing
+proc read_constraints {file} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $file} message]
+  set said [sta::redirect_string_end]
+  puts -nonewline $said
+  if {$failed} {
+    error "constraints: $file: $message"
+  }
+  set empty [regexp -all -line {(not found|matches? no|no objects?)} $said]
+  if {$empty > 0} {
+    error "constraints: $file names $empty objects that do not exist"
+  }
+}
+
+# Stop on an unconstrained endpoint, an unclocked register or a loop
+proc check_constraints {} {
+  sta::redirect_string_begin
+  set failed [catch {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks} message]
+  set said [string trim [sta::redirect_string_end]]
+  if {$failed} {
+    error "constraints: check_setup failed: $message"
+  }
+  if {$said ne ""} {
+    puts $said
+    error "constraints: check_setup reports the lines above"
+  }
+  puts "constraints: check_setup is clean"
+}

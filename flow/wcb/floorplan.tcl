@@ -11,7 +11,7 @@ read_lef $slice_lef
 read_platform_libs slow [list slow $slice_views/${slice_master}_slow.lib]
 read_verilog $netlist
 link_design $design
-read_sdc $sdc_func
+read_constraints $sdc_func
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -6,7 +6,7 @@ source $project_dir/flow/scan.tcl
 
 load_stage 2_2_pdn
 read_platform_libs slow [list slow $slice_views/${slice_master}_slow.lib]
-read_sdc $sdc_func
+read_constraints $sdc_func
 set_platform_rc
 set_platform_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
@@ -33,6 +33,7 @@ report_stage_timing "after repair_timing"
 detailed_placement -max_displacement $legalize_reach
 optimize_mirroring
 check_placement -verbose
+check_constraints
 global_connect
 
 # Report timing at the slow corner, and the area

@@ -10,7 +10,7 @@ read_platform_lefs
 read_platform_libs slow
 read_verilog $netlist
 link_design $design
-read_sdc $sdc_func
+read_constraints $sdc_func
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

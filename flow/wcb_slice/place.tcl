@@ -6,7 +6,7 @@ source $project_dir/flow/scan.tcl
 
 load_stage 2_2_pdn
 read_platform_libs slow
-read_sdc $sdc_func
+read_constraints $sdc_func
 set_platform_rc
 set_platform_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
@@ -40,6 +40,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_constraints
 global_connect
 
 # Report timing at the slow corner, and the area
