@@ -676,25 +676,40 @@ repeaters, which fits the one cycle from edge 1 to edge 2.
 Sizes
 ~~~~~
 
-The sizes below depend on the first synthesis. The outlines follow from the
+The sizes below were set by the first synthesis. The outlines follow from the
 synthesized cell area at 52% utilization, cells and macros counted. The slice
-height H is chosen so that the strip comes out about 7:1 and the side buses
-find their M6 tracks over the slice. The first estimates are the plan's, made
-before any synthesis.
+height H is chosen so that the strip comes out about 7:1 with eight slices, a
+centre region, six channels and margins, which gives H = (8 W + 43 um) / 7.
+The first estimates are the plan's, made before any synthesis. The measured
+figures come from synthesis at the slow corner with scan flops swapped in
+(slice) and from the trial floorplans.
 
-==============================  ==================================================  ======================  ==================
+==============================  ==================================================  ======================  =======================
 Size                            Derivation                                          First estimate          Measured
-==============================  ==================================================  ======================  ==================
-``ENTRIES``                     nearest 25,000 cells per slice, 20 to 32            32                      not yet measured
-cells per slice                 synthesized, scan flops included                    25,000                  not yet measured
-scan flops per slice            synthesized                                         about 3,450             not yet measured
-slice cell area A               synthesized, scan flops and hold buffers included   about 3,560 um2         not yet measured
-slice core area                 (A + 5 x 234.1 um2) / 0.52                          about 9,100 um2         not yet measured
-slice outline W x H             W = core area / H                                   85 x 107 um             not yet measured
-top cells                       synthesized                                         14,000                  not yet measured
-die                             (8 W + centre + channels + margins) by              790 x 112 um            not yet measured
-                                (H + margins), with a centre of about 45 um
-==============================  ==================================================  ======================  ==================
+==============================  ==================================================  ======================  =======================
+``ENTRIES``                     nearest 25,000 cells per slice, 20 to 32            32                      32
+cells per slice                 synthesized                                         25,000                  25,317
+flops per slice                 synthesized                                         about 3,450             4,079
+slice cell area A               after the scan swap                                 about 3,560 um2         3,530 um2
+slice core area                 (A + 5 x 234.1 um2) / 0.52                          about 9,100 um2         9,040 um2
+slice outline W x H             W from the core area and the strip's aspect         85 x 107 um             86.4 x 106.4 um
+top cells                       synthesized, slices apart                           14,000                  25,645
+die                             (8 W + centre + channels + margins) by              790 x 112 um            805.7 x 110.7 um
+                                (H + margins)
+==============================  ==================================================  ======================  =======================
+
+The slice's size matches the plan, but it has about 600 more flops than
+planned. Three 288-bit store stages (input, match and write registers) are
+needed because a store enters every cycle with no stall, and the drain's
+output register holds the OR-bus at zero between beats.
+
+The top has almost twice the plan's 14,000 cells, with 5,660 flops. The
+drain unit (skid buffer, centre input register, output register and the
+64-entry write-id table) and the ordering tracker take most of it. The plan's
+estimate for the top is corrected to 26,000 cells, and the centre region is
+73 um wide instead of 45 um, sized from this area at 50%. The whole design is
+then about 8 x 25,300 + 25,600, or about 228,000 cells, against the planned
+215,000.
 
 Each macro is 8.36 x 28 um (234.1 um2). The cell area of the first estimate is
 what 52% of the plan's outline leaves once the macros are counted.
