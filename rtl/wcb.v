@@ -82,6 +82,25 @@ module wcb (
     core_reset_n <= core_reset_sync;
   end
 
+  // Hold the handshake outputs low from the moment the core reset is asserted.
+  // Their registers reset only at the next clock edge, and the synchronizer's
+  // output falls at once.
+  wire vst_ready_q;
+  wire sst_ready_q;
+  wire fnc_ready_q;
+  wire snp_ready_q;
+  wire fnc_done_valid_q;
+  wire snp_ack_valid_q;
+  wire l2w_valid_q;
+
+  assign vst_ready = vst_ready_q & core_reset_sync;
+  assign sst_ready = sst_ready_q & core_reset_sync;
+  assign fnc_ready = fnc_ready_q & core_reset_sync;
+  assign snp_ready = snp_ready_q & core_reset_sync;
+  assign fnc_done_valid = fnc_done_valid_q & core_reset_sync;
+  assign snp_ack_valid = snp_ack_valid_q & core_reset_sync;
+  assign l2w_valid = l2w_valid_q & core_reset_sync;
+
   // settings
   wire        set_req;
   wire [21:0] set_data;
@@ -211,21 +230,21 @@ module wcb (
     .rst_n               (core_reset_n),
     .scan_en             (scan_en),
     .vst_valid           (vst_valid),
-    .vst_ready           (vst_ready),
+    .vst_ready           (vst_ready_q),
     .vst_addr            (vst_addr),
     .vst_data            (vst_data),
     .vst_mask            (vst_mask),
     .vst_ord             (vst_ord),
     .vst_ord_id          (vst_ord_id),
     .sst_valid           (sst_valid),
-    .sst_ready           (sst_ready),
+    .sst_ready           (sst_ready_q),
     .sst_addr            (sst_addr),
     .sst_data            (sst_data),
     .sst_mask            (sst_mask),
     .sst_ord             (sst_ord),
     .sst_ord_id          (sst_ord_id),
     .fnc_valid           (fnc_valid),
-    .fnc_ready           (fnc_ready),
+    .fnc_ready           (fnc_ready_q),
     .fnc_kind            (fnc_kind),
     .fnc_stream          (fnc_stream),
     .fnc_id              (fnc_id),
@@ -330,7 +349,7 @@ module wcb (
     .request_ok          (request_ok),
     .rel_scalar          (rel_scalar),
     .rel_vector          (rel_vector),
-    .fnc_done_valid      (fnc_done_valid),
+    .fnc_done_valid      (fnc_done_valid_q),
     .fnc_done_id         (fnc_done_id)
   );
 
@@ -339,7 +358,7 @@ module wcb (
     .rst_n          (core_reset_n),
     .settings_valid (settings_valid),
     .snp_valid      (snp_valid),
-    .snp_ready      (snp_ready),
+    .snp_ready      (snp_ready_q),
     .snp_addr       (snp_addr),
     .snp_id         (snp_id),
     .snoop_valid    (snoop_valid),
@@ -347,7 +366,7 @@ module wcb (
     .sn_done        (sn_done),
     .granted_lines  (granted_lines),
     .written_lines  (written_lines),
-    .snp_ack_valid  (snp_ack_valid),
+    .snp_ack_valid  (snp_ack_valid_q),
     .snp_ack_id     (snp_ack_id)
   );
 
@@ -730,7 +749,7 @@ module wcb (
     .east_stream   (east_stream),
     .east_epoch    (east_epoch),
     .east_release  (east_release),
-    .l2w_valid     (l2w_valid),
+    .l2w_valid     (l2w_valid_q),
     .l2w_ready     (l2w_ready),
     .l2w_addr      (l2w_addr),
     .l2w_last      (l2w_last),
