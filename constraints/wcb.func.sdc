@@ -28,8 +28,8 @@ if {[info exists ::SIGNOFF_MODE]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # In the flow scan_en stays free but is static in this mode, so its paths
-  # to the enable pins up to 780 um away are timed in shift mode only.
-  set_false_path -from [get_ports scan_en]
+  # to the enable pins up to 780 um away are held to the shift clock's period.
+  set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # drivers and loads
@@ -87,14 +87,14 @@ set_output_delay {*}$apb_outside -max 100 [get_ports {scan_out[28]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[28]}]
 
 # In this mode scan_en is 0 (case analysis in sign-off, and the testbench
-# holds it low), so no scan flop selects its SI input and the scan chains
-# carry no data: a chain's input reaches nothing but unselected SI pins, and
-# its output is read only by the tester in shift mode. The chains run up to
-# 780 um from the west end to the far slices, which no core cycle can cover.
-set_false_path -from [get_ports {scan_in[*]}]
-# The chains' last flops are functional registers here; their scan_out copy
-# has no reader in this mode.
-set_false_path -to [get_ports {scan_out[*]}]
+# holds it low), so no scan flop selects its SI input and the chains carry no
+# data: a chain's input reaches only unselected SI pins, and its output is read
+# only by the tester in shift mode. The chains run up to 780 um from the west
+# end to the far slices, which no core cycle covers, so they are held to the
+# shift clock's period here instead; a false path would leave their ends
+# unconstrained.
+set_max_delay 10000 -from [get_ports {scan_in[*]}]
+set_max_delay 10000 -to [get_ports {scan_out[*]}]
 
 # Both resets are asserted asynchronously and released through a synchronizer
 # in their own domain, so they have no input delay. Bound the assertion to one
