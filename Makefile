@@ -16,7 +16,7 @@ BLACKBOXES_wcb_slice :=
 BLACKBOXES_wcb := wcb_slice
 
 # OpenROAD stages of each level in order, as script:database
-STAGES_wcb_slice := floorplan:2_1_floorplan pdn:2_2_pdn place:3_2_place
+STAGES_wcb_slice := floorplan:2_1_floorplan pdn:2_2_pdn place:3_2_place cts:4_cts route:5_route finish:6_final
 STAGES_wcb := floorplan:2_1_floorplan pdn:2_2_pdn place:3_2_place
 
 # database that the early sign-off reads: placed where CI places the level
@@ -76,6 +76,25 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(call stage_chain,$(level),build/$(level)/1_synth.v,$(STAGES_$(level))))
+
+# GDS of the routed slice, streamed from its DEF with the kit's cell
+# layouts. The register file has none in the kit and stays an empty cell.
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS_wcb_slice := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS_wcb_slice := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+build/wcb_slice/stamps/gds: FORCE
+	@flow/stamp.sh $@ -s "lefs=$(GDS_LEFS_wcb_slice)" -s "cells=$(GDS_CELLS_wcb_slice)" flow/lib/stream_gds.py
+
+build/wcb_slice/6_final.gds: build/wcb_slice/6_final.odb build/wcb_slice/stamps/gds
+	@echo "gds wcb_slice: log in build/wcb_slice/logs/gds.log"
+	@$(PYTHON_EXE) flow/lib/stream_gds.py --def build/wcb_slice/6_final.def --top wcb_slice --out $@ \
+	  --tech $(ASAP7_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS_wcb_slice)) \
+	  $(addprefix --gds ,$(GDS_CELLS_wcb_slice)) --allow-empty 'fakeregfile_.*' \
+	  >build/wcb_slice/logs/gds.log 2>&1 || { tail -n 20 build/wcb_slice/logs/gds.log; exit 1; }
+
+.PHONY: gds-wcb_slice
+gds-wcb_slice: build/wcb_slice/6_final.gds
 
 # slice views for the top, from the slice's placed database
 SLICE_VIEWS := build/wcb_slice/views/wcb_slice.lef
