@@ -28,7 +28,35 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "wcb_tb",
+    "files": [
+      "tb/wcb_tb_pkg.sv",
+      "tb/wcb_ref.sv",
+      "tb/wcb_l2.sv",
+      "tb/wcb_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed +seed=2",
+      "+test=closing +seed=3",
+      "+test=fences +seed=4",
+      "+test=acquire +seed=5",
+      "+test=snoops +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=apb +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=apb_reset +seed=10",
+      "+test=both_resets +seed=11",
+      "+test=review +seed=12"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/wcb_ref.sv",
   "macros": [

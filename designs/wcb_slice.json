@@ -40,21 +40,24 @@
     "inc": [
       "tb"
     ],
-    "instance": "dut.u_slice0",
+    "data": [],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=mixed",
-      "+test=closing",
-      "+test=fences",
-      "+test=acquire",
-      "+test=snoops",
-      "+test=backpressure",
-      "+test=apb",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=both_resets",
-      "+test=review"
-    ]
+      "+test=mixed +seed=2",
+      "+test=closing +seed=3",
+      "+test=fences +seed=4",
+      "+test=acquire +seed=5",
+      "+test=snoops +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=apb +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=apb_reset +seed=10",
+      "+test=both_resets +seed=11",
+      "+test=review +seed=12"
+    ],
+    "instance": "dut.u_slice0"
   },
   "spec": "doc/specification.rst",
   "model": null,

@@ -1,0 +1,1066 @@
+// Brackley-WCB bench runs
+
+  // sustained workload: full-line vector stores to distinct lines, L2 always ready
+  task automatic test_workload();
+    line_t base;
+    int lines;
+    longint start;
+    longint window_start;
+    longint window_end;
+    longint in_start;
+    longint out_start;
+    realtime start_ns;
+    real in_rate;
+    real out_rate;
+    lines = 4000;
+    watchdog_cycles = 40000;
+    l2_ack_min = 2;
+    l2_ack_max = 24;
+    bring_up();
+    base = random_line();
+    base[13:0] = 14'h0;
+    for (int i = 0; i < lines; i++)
+      full_line(base + 42'(i));
+    while (vector_count == 0)
+      wait_cycles(1);
+    start = cycle;
+    note("workload: stores flowing");
+    while (cycle < start + 1000)
+      wait_cycles(1);
+    window_start = cycle;
+    start_ns = $realtime;
+    in_start = ref_in_beats;
+    out_start = ref_out_beats;
+    while (vector_count < 2 * lines - 200)
+      wait_cycles(1);
+    window_end = cycle;
+    in_rate = real'(ref_in_beats - in_start) / real'(window_end - window_start);
+    out_rate = real'(ref_out_beats - out_start) / real'(window_end - window_start);
+    $display("FIGURE in_beats_per_cycle %0.4f", in_rate);
+    $display("FIGURE out_beats_per_cycle %0.4f", out_rate);
+    $display("FIGURE steady_start_ns %0.1f", start_ns);
+    $display("FIGURE steady_end_ns %0.1f", $realtime);
+    note($sformatf("workload: window %0d cycles, %0d beats in, %0d beats out", window_end - window_start,
+                   ref_in_beats - in_start, ref_out_beats - out_start));
+    if (in_rate < 0.99)
+      fail($sformatf("workload accepts %0.4f beats per cycle, below 0.99", in_rate));
+    if (out_rate < 0.99)
+      fail($sformatf("workload writes %0.4f beats per cycle, below 0.99", out_rate));
+    drain("workload");
+    check_registers("workload");
+  endtask
+
+  // mixed scalar and vector streams over a small pool, so that lines merge
+  task automatic test_mixed();
+    watchdog_cycles = 60000;
+    idle_noise = 1;
+    l2_ready_percent = 85;
+    l2_ack_max = 30;
+    bring_up();
+    configure(rnd_range(2, 8), rnd_range(16, 120));
+    make_pool(16, 30);
+    traffic_vector_percent = 45;
+    traffic_scalar_percent = 50;
+    traffic_fence_permille = 8;
+    traffic_release_permille = 4;
+    traffic_snoop_permille = 5;
+    for (int phase = 0; phase < 4; phase++) begin
+      random_traffic(2500);
+      note($sformatf("mixed: phase %0d, %0d stores, %0d lines", phase, ref_stores_accepted, ref_lines_written));
+      if (phase == 1)
+        make_pool(6, 50);
+    end
+    settle_traffic("mixed");
+    check_registers("mixed");
+  endtask
+
+  // eight vector stores to new lines of one slice: how many close at once, as a watermark probe
+  task automatic watermark_probe(output int quick);
+    bit [2:0] slice;
+    int lines_before;
+    int count_before;
+    longint first;
+    slice = 3'(rnd());
+    lines_before = ref_lines_written;
+    count_before = vector_count;
+    for (int i = 0; i < 8; i++)
+      vector_store(line_in_slice(random_line(), slice), 1'b0, 32'hffff_ffff);
+    while (vector_count == count_before)
+      wait_cycles(1);
+    first = vector_accepted_at;
+    while (cycle < first + 40)
+      wait_cycles(1);
+    quick = ref_lines_written - lines_before;
+  endtask
+
+  // one scalar store to a new line: cycles until it is written, or -1 if not within the limit
+  task automatic close_probe(int limit, output int taken);
+    line_t line;
+    longint accepted;
+    line = random_line();
+    scalar_store(line, 3'(rnd()), 8'hff);
+    wait_queues(500, "close probe");
+    accepted = scalar_accepted_at;
+    while (lines_of(line) == 0 && cycle < accepted + limit)
+      wait_cycles(1);
+    taken = lines_of(line) != 0 ? int'(ref_first_beat_of[line] - accepted) : -1;
+  endtask
+
+  // every closing cause
+  task automatic test_closing();
+    line_t line;
+    line_t other;
+    int id;
+    int release_id;
+    int lines_before;
+    int quick;
+    int taken;
+    bit [2:0] slice;
+    watchdog_cycles = 60000;
+    bring_up();
+
+    // fence alone closes a line when the timeout is off
+    configure(1, 0);
+    line = random_line();
+    scalar_store(line, 3'd0, 8'hff);
+    wait_cycles(60);
+    scalar_store(line, 3'd5, 8'h0f);
+    vector_store(line, 1'b1, 32'h00ff_ff00);
+    wait_queues(200, "fence close");
+    wait_cycles(150);
+    if (lines_of(line) != 0)
+      fail("closing: a line closed with no fence, capacity or timeout");
+    id = fence(2'b01);
+    wait_done(id, 2000, "fence close");
+    if (lines_of(line) != 1)
+      fail($sformatf("closing: scalar stores 60 cycles apart gave %0d lines, expected one merged line", lines_of(line)));
+    id = fence(2'b10);
+    wait_done(id, 2000, "fence close");
+    if (lines_of(line) != 2)
+      fail("closing: vector fence did not close the vector line");
+    note("closing: fence done");
+
+    // release closes older open lines of its stream with the timeout off
+    line = random_line();
+    other = random_line();
+    vector_store(line, 1'b0, 32'hffff_ffff);
+    vector_store(other, 1'b1, 32'h0000_ffff);
+    wait_queues(200, "release close");
+    wait_cycles(20);
+    release_id = free_release_id();
+    source.release_busy[release_id] = 1;
+    vector_store(random_line(), 1'b0, 32'h0f0f_0f0f, 0, 2'b01, 4'(release_id));
+    wait_idle(1000, "release close");
+    if (lines_of(line) != 1 || lines_of(other) != 1)
+      fail("closing: release did not close the older open lines");
+    acquire(2'b11, release_id);
+    wait_done(release_id, 1000, "release close");
+    note("closing: release done");
+
+    // capacity at WATERMARK = ENTRIES closes every line at once
+    foreach (timeout_choice[k]) begin
+      configure(ENTRIES, timeout_choice[k]);
+      line = random_line();
+      vector_store(line, 1'b0, 32'hffff_ffff);
+      wait_queues(200, "capacity");
+      wait_lines(line, 1, DRAIN_SLACK + 20, "capacity at ENTRIES");
+      vector_store(line, 1'b0, 32'h0000_ff00);
+      wait_lines(line, 2, DRAIN_SLACK + 40, "capacity at ENTRIES");
+      wait_idle(2000, "capacity");
+    end
+    note("closing: watermark ENTRIES done");
+
+    // capacity at watermark 1 keeps both ports going with no timeout
+    foreach (timeout_choice[k]) begin
+      configure(1, timeout_choice[k]);
+      for (int stream = 0; stream < 2; stream++) begin
+        slice = 3'(rnd());
+        lines_before = ref_lines_written;
+        for (int i = 0; i < 48; i++) begin
+          if (stream == 1)
+            vector_store(line_in_slice(random_line(), slice), 1'(i), 32'hffff_ffff);
+          else
+            scalar_store(line_in_slice(random_line(), slice), 3'(i), 8'hff);
+        end
+        wait_queues(3000, "capacity at watermark 1");
+        wait_cycles(100);
+        if (ref_lines_written - lines_before < 48 - ENTRIES)
+          fail($sformatf("closing: watermark 1 with 48 lines in slice %0d wrote only %0d lines", slice,
+                         ref_lines_written - lines_before));
+        drain("capacity at watermark 1");
+      end
+    end
+    note("closing: watermark 1 done");
+
+    // watermark probe at the default and at 28
+    configure(4, 0);
+    watermark_probe(quick);
+    if (quick != 0)
+      fail($sformatf("closing: watermark 4 closed %0d of 8 new lines in one slice at once", quick));
+    drain("watermark probe");
+    configure(28, 0);
+    watermark_probe(quick);
+    if (quick < 4)
+      fail($sformatf("closing: watermark 28 closed only %0d of 8 new lines in one slice at once", quick));
+    drain("watermark probe");
+
+    // timeout bounds
+    foreach (timeout_bound[k]) begin
+      configure(4, timeout_bound[k]);
+      timeout_probe(timeout_bound[k], $sformatf("timeout %0d", timeout_bound[k]));
+    end
+    configure(4, 65535);
+    close_probe(3000, taken);
+    if (taken >= 0)
+      fail($sformatf("closing: timeout 65535 closed a line after %0d cycles", taken));
+    drain("timeout 65535");
+    note("closing: timeouts done");
+  endtask
+
+  int timeout_choice[2] = '{0, 65535};
+  int timeout_bound[5] = '{1, 2, 7, 37, 200};
+
+  // fences on each stream and on both
+  task automatic test_fences();
+    int id;
+    watchdog_cycles = 60000;
+    idle_noise = 1;
+    l2_ack_max = 40;
+    bring_up();
+    configure(4, 0);
+    make_pool(12, 40);
+    traffic_vector_percent = 40;
+    traffic_scalar_percent = 40;
+    traffic_fence_permille = 0;
+    traffic_release_permille = 0;
+    traffic_snoop_permille = 0;
+    for (int round = 0; round < 60; round++) begin
+      bit [1:0] streams;
+      random_traffic(rnd_range(5, 60));
+      streams = 2'(rnd());
+      // a fence at the edge of a store, and runs of fences in consecutive cycles
+      case (rnd() % 4)
+        0: begin
+          vector_store(pool[rnd() % pool.size()], 1'(rnd()), random_vector_mask(), cycle + 2);
+          scalar_store(pool[rnd() % pool.size()], 3'(rnd()), random_scalar_mask(), cycle + 2);
+          void'(fence(streams, cycle + 2));
+        end
+        1: begin
+          void'(fence(2'b01, cycle + 1));
+          void'(fence(2'b10, cycle + 2));
+          void'(fence(2'b11, cycle + 3));
+        end
+        default: void'(fence(streams));
+      endcase
+      if (round % 10 == 9)
+        note($sformatf("fences: round %0d, %0d requests done", round + 1, request_count));
+    end
+    settle_traffic("fences");
+
+    // more than seven fences per stream with slow acknowledges: fnc_ready must hold them back
+    l2_ack_min = 150;
+    l2_ack_max = 250;
+    for (int round = 0; round < 12; round++) begin
+      vector_store(pool[rnd() % pool.size()], 1'(rnd()), 32'hffff_ffff);
+      scalar_store(pool[rnd() % pool.size()], 3'(rnd()), 8'hff);
+      void'(fence(round % 3 == 0 ? 2'b11 : 2'b10));
+    end
+    settle_traffic("fence limit");
+    l2_ack_min = 0;
+    l2_ack_max = 40;
+
+    // a fence on no stream completes
+    id = fence(2'b00);
+    wait_done(id, 2000, "empty fence");
+    check_registers("fences");
+  endtask
+
+  // release and acquire pairs in both orders
+  task automatic test_acquire();
+    int id;
+    line_t line;
+    bit [2:0] slice;
+    watchdog_cycles = 80000;
+    l2_ack_max = 30;
+    bring_up();
+    configure(4, 64);
+    make_pool(10, 30);
+
+    // release on the vector stream ahead of its scalar acquire
+    for (int i = 0; i < 6; i++)
+      vector_store(pool[i], 1'(i), 32'hffff_ffff);
+    id = free_release_id();
+    source.release_busy[id] = 1;
+    vector_store(random_line(), 1'b0, 32'h00ff_00ff, 0, 2'b01, 4'(id));
+    acquire(2'b01, id);
+    for (int i = 0; i < 20; i++)
+      scalar_store(pool[rnd() % pool.size()], 3'(rnd()), 8'hff);
+    wait_done(id, 3000, "release then acquire");
+    wait_idle(3000, "release then acquire");
+    note("acquire: release first done");
+
+    // acquire on the vector stream ahead of a scalar release, holding many lines
+    l2_ack_min = 60;
+    l2_ack_max = 120;
+    for (int i = 0; i < 8; i++)
+      scalar_store(random_line(), 3'(rnd()), 8'hff);
+    id = free_release_id();
+    source.release_busy[id] = 1;
+    acquire(2'b10, id);
+    for (int i = 0; i < 40; i++)
+      vector_store(random_line(), 1'(rnd()), 32'hffff_ffff);
+    scalar_store(random_line(), 3'd2, 8'h3c, cycle + 30, 2'b01, 4'(id));
+    wait_done(id, 4000, "acquire then release");
+    wait_idle(4000, "acquire then release");
+    l2_ack_min = 0;
+    l2_ack_max = 30;
+    note("acquire: acquire first done");
+
+    // an acquire on both streams after its release completed returns at once
+    id = free_release_id();
+    source.release_busy[id] = 1;
+    scalar_store(random_line(), 3'd7, 8'hff, 0, 2'b01, 4'(id));
+    wait_idle(2000, "late acquire");
+    acquire(2'b11, id);
+    wait_done(id, 200, "late acquire");
+
+    // vector acquire ahead of the scalar release while the vector stream fills one slice
+    slice = 3'(rnd());
+    id = free_release_id();
+    source.release_busy[id] = 1;
+    acquire(2'b10, id);
+    wait_queues(200, "filled slice");
+    for (int i = 0; i < 64; i++)
+      vector_store(line_in_slice(random_line(), slice), 1'(i), 32'hffff_ffff);
+    wait_cycles(200);
+    scalar_store(line_in_slice(random_line(), slice), 3'd1, 8'hff, 0, 2'b01, 4'(id));
+    wait_done(id, 4000, "filled slice");
+    wait_idle(6000, "filled slice");
+    note("acquire: filled slice done");
+
+    // random pairs with traffic
+    traffic_vector_percent = 40;
+    traffic_scalar_percent = 40;
+    traffic_fence_permille = 3;
+    traffic_release_permille = 25;
+    traffic_snoop_permille = 0;
+    for (int phase = 0; phase < 3; phase++) begin
+      random_traffic(2000);
+      note($sformatf("acquire: phase %0d, %0d requests", phase, request_count));
+    end
+    settle_traffic("acquire");
+    check_registers("acquire");
+  endtask
+
+  task automatic wait_snoop_done(int limit, string what);
+    int waited;
+    waited = 0;
+    while (source.snoop_queue.size() > 0 || ref_snoop_busy) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit)
+        give_up($sformatf("%s: snoop not acknowledged after %0d cycles", what, limit));
+    end
+  endtask
+
+  // snoops to open, held, draining and absent lines
+  task automatic test_snoops();
+    line_t line;
+    int id;
+    int lines_before;
+    watchdog_cycles = 60000;
+    bring_up();
+    configure(4, 0);
+
+    // open line
+    line = random_line();
+    vector_store(line, 1'b0, 32'hffff_ffff);
+    scalar_store(line, 3'd6, 8'hf0);
+    wait_queues(100, "open line");
+    wait_cycles(20);
+    snoop(line);
+    wait_snoop_done(500, "open line");
+    if (lines_of(line) == 0)
+      fail("snoops: snp_ack came without writing the open line");
+    note("snoops: open line done");
+
+    // line held by an acquire: holds outrank the snoop
+    id = free_release_id();
+    source.release_busy[id] = 1;
+    acquire(2'b01, id);
+    line = random_line();
+    scalar_store(line, 3'd1, 8'hff, cycle + 4);
+    wait_queues(100, "held line");
+    snoop(line);
+    wait_cycles(200);
+    if (!ref_snoop_busy)
+      fail("snoops: snp_ack came while the snooped line was held by an acquire");
+    vector_store(random_line(), 1'b1, 32'hff00_00ff, 0, 2'b01, 4'(id));
+    wait_snoop_done(1000, "held line");
+    wait_done(id, 1000, "held line");
+    note("snoops: held line done");
+
+    // line waiting at the centre under l2w_ready low
+    for (int round = 0; round < 4; round++) begin
+      line = random_line();
+      l2_ready_percent = 0;
+      vector_store(line, 1'b0, 32'hffff_ffff);
+      vector_store(line, 1'b1, 32'h0000_ffff);
+      for (int i = 0; i < 6; i++)
+        vector_store(random_line(), 1'(i), 32'hffff_ffff);
+      id = fence(2'b10);
+      wait_queues(200, "waiting line");
+      wait_cycles(30 + 5 * round);
+      snoop(round % 2 == 1 ? line : random_line());
+      wait_cycles(40);
+      l2_ready_percent = 100;
+      wait_snoop_done(1000, "waiting line");
+      wait_done(id, 2000, "waiting line");
+    end
+    note("snoops: waiting line done");
+
+    // absent line
+    snoop(random_line());
+    wait_snoop_done(300, "absent line");
+
+    // stores every cycle to the snooped open line
+    line = random_line();
+    for (int i = 0; i < 200; i++)
+      vector_store(line, 1'(i), random_vector_mask(), cycle + 5 + i);
+    snoop(line, cycle + 60);
+    wait_snoop_done(2000, "continuous stores");
+    wait_queues(1000, "continuous stores");
+    drain("continuous stores");
+    note("snoops: continuous stores done");
+
+    // neighbouring line in another slice: same tag, no drain
+    line = random_line();
+    scalar_store(line, 3'd3, 8'hff);
+    wait_queues(100, "neighbour");
+    snoop(line ^ 42'h1);
+    snoop(line ^ 42'h5, cycle + 50);
+    wait_snoop_done(600, "neighbour");
+    wait_cycles(100);
+    if (lines_of(line) != 0)
+      fail("snoops: a snoop to a neighbouring line drained an open line of another slice");
+    drain("neighbour");
+
+    // random traffic with frequent snoops
+    l2_ready_percent = 70;
+    make_pool(8, 40);
+    traffic_vector_percent = 45;
+    traffic_scalar_percent = 45;
+    traffic_fence_permille = 4;
+    traffic_release_permille = 3;
+    traffic_snoop_permille = 60;
+    configure(4, 200);
+    for (int phase = 0; phase < 3; phase++) begin
+      random_traffic(2000);
+      note($sformatf("snoops: phase %0d, %0d snoops", phase, snoop_count));
+    end
+    settle_traffic("snoops");
+    check_registers("snoops");
+  endtask
+
+  // L2 back-pressure: random and long l2w_ready low, slow and spurious acknowledges
+  task automatic test_backpressure();
+    watchdog_cycles = 60000;
+    idle_noise = 1;
+    bring_up();
+    configure(rnd_range(2, 6), 50);
+    make_pool(24, 30);
+    l2_ready_percent = 60;
+    l2_stall_percent = 15;
+    l2_stall_max = 300;
+    l2_ack_min = 0;
+    l2_ack_max = 200;
+    l2_spurious_percent = 3;
+    traffic_vector_percent = 50;
+    traffic_scalar_percent = 50;
+    traffic_fence_permille = 4;
+    traffic_release_permille = 3;
+    traffic_snoop_permille = 4;
+    for (int phase = 0; phase < 4; phase++) begin
+      random_traffic(2500);
+      note($sformatf("backpressure: phase %0d, %0d lines, %0d spurious acknowledges", phase, ref_lines_written,
+                     l2_spurious_sent));
+    end
+    l2_spurious_percent = 0;
+    settle_traffic("backpressure");
+    l2_ready_percent = 100;
+    l2_stall_percent = 0;
+    check_registers("backpressure");
+  endtask
+
+  // APB settings at their extremes and the register access rules
+  task automatic test_apb();
+    bit [31:0] data;
+    bit error;
+    int taken;
+    watchdog_cycles = 40000;
+    bring_up();
+    apb_expect(12'h000, 32'h5743_4201, "ID");
+    apb_cycles(26);
+    apb_expect(12'h004, 32'd4, "WATERMARK reset");
+    apb_expect(12'h008, 32'd1024, "TIMEOUT reset");
+    apb_expect(12'h00c, 32'h2, "STATUS");
+    apb_expect(12'h010, 32'h0, "DROPPED_ACKS reset");
+
+    // watermark held to 1..ENTRIES
+    foreach (watermark_write[k]) begin
+      apb_write(12'h004, watermark_write[k]);
+      apb_cycles(26);
+      apb_expect(12'h004, watermark_read[k], "WATERMARK range");
+    end
+
+    // timeout extremes
+    foreach (timeout_write[k]) begin
+      apb_write(12'h008, timeout_write[k]);
+      apb_cycles(26);
+      apb_expect(12'h008, timeout_write[k], "TIMEOUT range");
+    end
+
+    // byte strobes
+    apb_write(12'h008, 32'h0000_1234);
+    apb_write(12'h008, 32'h0000_ab56, 4'b0001);
+    apb_cycles(26);
+    apb_expect(12'h008, 32'h0000_1256, "TIMEOUT strobe 0");
+    apb_write(12'h008, 32'h0000_cd78, 4'b0010);
+    apb_cycles(26);
+    apb_expect(12'h008, 32'h0000_cd56, "TIMEOUT strobe 1");
+    apb_write(12'h004, 32'h0000_0009, 4'b1110);
+    apb_write(12'h004, 32'h0000_0007, 4'b0001);
+    apb_cycles(26);
+    apb_expect(12'h004, 32'd7, "WATERMARK strobes");
+
+    // unlisted addresses and read-only registers
+    foreach (unlisted[k]) begin
+      apb_access(1'b0, unlisted[k], 32'h0, 4'h0, data, error);
+      if (!error || data != 0)
+        fail($sformatf("APB read of 0x%03h: pslverr %b data 0x%08h", unlisted[k], error, data));
+      apb_access(1'b1, unlisted[k], 32'hffff_ffff, 4'hf, data, error);
+      if (!error)
+        fail($sformatf("APB write to 0x%03h without pslverr", unlisted[k]));
+    end
+    foreach (read_only[k]) begin
+      apb_access(1'b1, read_only[k], 32'h5a5a_0003, 4'hf, data, error);
+      if (!error)
+        fail($sformatf("APB write to read-only 0x%03h without pslverr", read_only[k]));
+    end
+    apb_cycles(26);
+    apb_expect(12'h000, 32'h5743_4201, "ID after writes");
+    apb_expect(12'h004, 32'd7, "WATERMARK after bad writes");
+    apb_expect(12'h008, 32'h0000_cd56, "TIMEOUT after bad writes");
+    apb_expect(12'h00c, 32'h2, "STATUS after writes");
+    apb_expect(12'h010, 32'h0, "DROPPED_ACKS after writes");
+
+    // back-to-back accesses
+    for (int i = 0; i < 20; i++) begin
+      bit [11:0] addr;
+      addr = 12'(4 * (rnd() % 6));
+      apb_access(chance(30), addr, 32'(rnd_range(0, 40)), 4'hf, data, error);
+    end
+
+    // the core takes a new timeout within 12 apb_pclk cycles of the write
+    configure(4, 0);
+    apb_write(12'h008, 32'd20);
+    apb_cycles(12);
+    close_probe(2 * 20 + 4 + DRAIN_SLACK + 10, taken);
+    if (taken < 20 || taken > 2 * 20 + 4 + DRAIN_SLACK)
+      fail($sformatf("APB: line closed %0d cycles after its store, 12 apb_pclk cycles after TIMEOUT = 20", taken));
+    wait_idle(1000, "new timeout");
+
+    // dropped acknowledges counted and reported
+    l2_spurious_percent = 20;
+    wait_cycles(400);
+    l2_spurious_percent = 0;
+    wait_cycles(4);
+    note($sformatf("APB: %0d spurious acknowledges, model counts %0d dropped", l2_spurious_sent, ref_dropped_acks));
+    check_registers("dropped acknowledges");
+    make_pool(8, 20);
+    traffic_vector_percent = 30;
+    traffic_scalar_percent = 30;
+    traffic_fence_permille = 5;
+    traffic_release_permille = 0;
+    traffic_snoop_permille = 5;
+    l2_spurious_percent = 5;
+    fork
+      random_traffic(1500);
+      begin
+        for (int i = 0; i < 40; i++)
+          apb_access(1'b0, 12'(4 * (rnd() % 5)), 32'h0, 4'h0, data, error);
+      end
+    join
+    l2_spurious_percent = 0;
+    settle_traffic("APB with traffic");
+    check_registers("APB");
+  endtask
+
+  bit [31:0] watermark_write[6] = '{32'd0, 32'd63, 32'd32, 32'd33, 32'd1, 32'd31};
+  bit [31:0] watermark_read[6] = '{32'd1, 32'd32, 32'd32, 32'd32, 32'd1, 32'd31};
+  bit [31:0] timeout_write[4] = '{32'd0, 32'd65535, 32'd1, 32'd1024};
+  bit [11:0] unlisted[6] = '{12'h014, 12'h001, 12'h006, 12'h0fc, 12'h800, 12'hffc};
+  bit [11:0] read_only[3] = '{12'h000, 12'h00c, 12'h010};
+
+  // both settings probes: the watermark from eight lines of one slice, the timeout from one line
+  task automatic settings_probe(output bit high_watermark, output int taken);
+    int quick;
+    close_probe(700, taken);
+    if (taken < 0)
+      drain("settings probe");
+    wait_idle(2000, "settings probe");
+    watermark_probe(quick);
+    high_watermark = quick >= 3;
+    drain("settings probe");
+  endtask
+
+  // store, fence and snoop offered from the first cycle after a reset
+  task automatic access_after_reset();
+    vector_store(random_line(), 1'b0, 32'hffff_ffff);
+    scalar_store(random_line(), 3'd4, 8'hff);
+    if (release_accepted(quiet_until))
+      void'(fence(2'b11));
+    snoop(random_line());
+  endtask
+
+  task automatic check_set(bit high_watermark, int taken, bit expect_high, int timeout, string what);
+    if (high_watermark != expect_high)
+      fail($sformatf("%s: core runs on watermark %s, expected %0s", what, high_watermark ? "28" : "4",
+                     expect_high ? "28" : "4"));
+    if (taken < timeout || taken > 2 * timeout + 4 + DRAIN_SLACK)
+      fail($sformatf("%s: line closed after %0d cycles, expected a timeout of %0d", what, taken, timeout));
+  endtask
+
+  // core reset alone: mid-traffic, at its minimum length, across a settings transfer
+  task automatic test_core_reset();
+    bit high_watermark;
+    int taken;
+    bit [31:0] data;
+    watchdog_cycles = 120000;
+    idle_noise = 1;
+    bring_up();
+    configure(6, 40);
+    make_pool(12, 30);
+    traffic_vector_percent = 50;
+    traffic_scalar_percent = 50;
+    traffic_fence_permille = 6;
+    traffic_release_permille = 4;
+    traffic_snoop_permille = 8;
+    l2_ack_min = 10;
+    l2_ack_max = 80;
+    l2_ready_percent = 80;
+    l2_keep_late = 1;
+    l2_send_late = 1;
+    for (int round = 0; round < 6; round++) begin
+      clear_pending_acquires();
+      fork
+        random_traffic(rnd_range(400, 900));
+        begin
+          wait_cycles(rnd_range(100, 350));
+          core_reset(4);
+          clear_pending_acquires();
+          access_after_reset();
+          wait_ports_up("core reset");
+        end
+      join
+      settle_traffic("core reset");
+      check_registers("core reset");
+      note($sformatf("core reset: round %0d, %0d late acknowledges", round, l2_late_sent));
+    end
+    if (l2_late_sent == 0)
+      fail("core reset: no late acknowledge was sent after a reset");
+
+    // the core keeps using the APB settings after its reset
+    l2_ready_percent = 100;
+    timeout_probe(40, "core reset settings");
+
+    // sweep the reset across a settings transfer and report
+    for (int step = 0; step < 14; step++) begin
+      bit [5:0] watermark;
+      int timeout;
+      configure(28, 300);
+      watermark = (step % 2 == 0) ? 6'd4 : 6'd28;
+      timeout = (step % 2 == 0) ? 60 : 300;
+      apb_write(12'h004, 32'(watermark));
+      apb_write(12'h008, 32'(timeout));
+      fork
+        begin
+          apb_cycles(step);
+          #(real'(rnd() % 10));
+          core_reset(4);
+        end
+        access_after_reset_late();
+      join
+      wait_ports_up("core reset sweep");
+      wait_idle(3000, "core reset sweep");
+      apb_cycles(26);
+      apb_expect(12'h004, 32'(watermark), "core reset sweep");
+      apb_expect(12'h008, 32'(timeout), "core reset sweep");
+      settings_probe(high_watermark, taken);
+      check_set(high_watermark, taken, watermark == 28, timeout, $sformatf("core reset sweep step %0d", step));
+      check_registers("core reset sweep");
+    end
+    l2_send_late = 0;
+  endtask
+
+  task automatic access_after_reset_late();
+    while (core_rst_n)
+      wait_cycles(1);
+    while (!core_rst_n)
+      wait_cycles(1);
+    access_after_reset();
+  endtask
+
+  // APB reset alone: mid-traffic, at its minimum length, across a settings transfer
+  task automatic test_apb_reset();
+    bit high_watermark;
+    int taken;
+    bit [31:0] data;
+    bit error;
+    watchdog_cycles = 150000;
+    idle_noise = 1;
+    bring_up();
+    configure(28, 300);
+    make_pool(12, 30);
+    traffic_vector_percent = 50;
+    traffic_scalar_percent = 50;
+    traffic_fence_permille = 6;
+    traffic_release_permille = 4;
+    traffic_snoop_permille = 8;
+    l2_ready_percent = 80;
+
+    // core traffic runs on through the APB reset
+    for (int round = 0; round < 3; round++) begin
+      fork
+        random_traffic(1200);
+        begin
+          apb_cycles(rnd_range(5, 30));
+          apb_reset(4);
+          apb_access(1'b0, 12'h000, 32'h0, 4'h0, data, error, 1'b1);
+          if (data != 32'h5743_4201 || error)
+            fail($sformatf("APB reset: first read after the reset returned 0x%08h, pslverr %b", data, error));
+        end
+      join
+      settle_traffic("APB reset");
+      note($sformatf("APB reset: round %0d done", round));
+    end
+
+    // the core kept its settings
+    l2_ready_percent = 100;
+    settings_probe(high_watermark, taken);
+    check_set(high_watermark, taken, 1'b1, 300, "APB reset");
+
+    // the next write sends a complete set, with reset values where not written
+    apb_write(12'h008, 32'd60);
+    apb_cycles(26);
+    apb_expect(12'h004, 32'd4, "APB reset then write");
+    apb_expect(12'h008, 32'd60, "APB reset then write");
+    settings_probe(high_watermark, taken);
+    check_set(high_watermark, taken, 1'b0, 60, "APB reset then write");
+    check_registers("APB reset then write");
+
+    // sweep the reset across a settings transfer: the core keeps the old set or takes the new one
+    for (int step = 0; step < 14; step++) begin
+      configure(28, 300);
+      apb_reset(4);
+      apb_cycles(2);
+      apb_write(12'h008, 32'd60);
+      apb_cycles(step);
+      #(real'(rnd() % 10));
+      apb_reset(4);
+      apb_access(1'b0, 12'h004, 32'h0, 4'h0, data, error, 1'b1);
+      settings_probe(high_watermark, taken);
+      if (high_watermark ? (taken >= 0 && (taken < 300 || taken > 2 * 300 + 4 + DRAIN_SLACK)) :
+          (taken < 60 || taken > 2 * 60 + 4 + DRAIN_SLACK))
+        fail($sformatf("APB reset sweep step %0d: core runs on watermark %0s and closed a line after %0d cycles, neither the old set (28, 300) nor the new one (4, 60)",
+                       step, high_watermark ? "28" : "4", taken));
+      note($sformatf("APB reset sweep: step %0d, core on %s set", step, high_watermark ? "the old" : "the new"));
+    end
+    check_registers("APB reset sweep");
+  endtask
+
+  // both resets together, with the reset swept across a settings transfer
+  task automatic test_both_resets();
+    bit high_watermark;
+    int taken;
+    bit [31:0] data;
+    bit error;
+    watchdog_cycles = 120000;
+    idle_noise = 1;
+    bring_up();
+    make_pool(12, 30);
+    traffic_vector_percent = 50;
+    traffic_scalar_percent = 50;
+    traffic_fence_permille = 6;
+    traffic_release_permille = 4;
+    traffic_snoop_permille = 8;
+    l2_ack_min = 10;
+    l2_ack_max = 60;
+    l2_keep_late = 1;
+    l2_send_late = 1;
+    for (int step = 0; step < 14; step++) begin
+      configure(28, 300);
+      apb_write(12'h008, 32'(step % 2 == 0 ? 60 : 500));
+      fork
+        random_traffic(600);
+        begin
+          apb_cycles(step);
+          #(real'(rnd() % 10));
+          fork
+            apb_reset(4);
+            begin
+              #(real'(rnd() % 5));
+              core_reset(4);
+            end
+          join
+          fork
+            access_after_reset();
+            apb_access(1'b0, 12'h008, 32'h0, 4'h0, data, error, 1'b1);
+          join
+          wait_ports_up("both resets");
+        end
+      join
+      settle_traffic("both resets");
+      // the core fetched the APB domain's reset values
+      apb_cycles(26);
+      apb_expect(12'h004, 32'd4, "both resets");
+      apb_expect(12'h008, 32'd1024, "both resets");
+      check_registers("both resets");
+      if (step % 4 == 0) begin
+        settings_probe(high_watermark, taken);
+        if (high_watermark || (taken >= 0 && taken < 700))
+          fail($sformatf("both resets step %0d: core not on the reset settings (watermark probe %b, closed after %0d)",
+                         step, high_watermark, taken));
+      end
+      note($sformatf("both resets: step %0d done, %0d late acknowledges", step, l2_late_sent));
+    end
+  endtask
+
+  // cases of the design review
+  task automatic test_review();
+    line_t line;
+    line_t other;
+    int id;
+    int release_id;
+    int lines_before;
+    bit [2:0] slice;
+    watchdog_cycles = 100000;
+    bring_up();
+    configure(4, 0);
+
+    // R1: a scalar store then a scalar fence one cycle later to a far slice, with a same-side vector conflict
+    for (int round = 0; round < 8; round++) begin
+      bit [2:0] near;
+      bit [2:0] far;
+      near = (round % 2 == 0) ? 3'd3 : 3'd4;
+      far = (round % 2 == 0) ? 3'd0 : 3'd7;
+      wait_idle(2000, "R1");
+      line = line_in_slice(random_line(), far);
+      other = line_in_slice(random_line(), near);
+      if (round < 4) begin
+        vector_store(other, 1'b0, 32'hffff_ffff, cycle + 2);
+        scalar_store(line, 3'd2, 8'hff, cycle + 2);
+        id = fence(2'b01, cycle + 3);
+      end else begin
+        // the same with the streams swapped
+        scalar_store(other, 3'd2, 8'hff, cycle + 2);
+        vector_store(line, 1'b1, 32'hffff_ffff, cycle + 2);
+        id = fence(2'b10, cycle + 3);
+      end
+      wait_done(id, 2000, "R1");
+      if (request_accepted_at != (round < 4 ? scalar_accepted_at : vector_accepted_at) + 1 ||
+          scalar_accepted_at != vector_accepted_at)
+        note("R1: stimulus not accepted on consecutive edges");
+      if (lines_of(line) != 1)
+        fail("R1: fence done without the line of the store ahead of it");
+      drain("R1");
+    end
+    note("review: R1 done");
+
+    // R2: a snoop whose line waits at the centre under l2w_ready low
+    for (int round = 0; round < 6; round++) begin
+      line = random_line();
+      l2_ready_percent = 0;
+      for (int i = 0; i < round; i++)
+        full_line(random_line());
+      full_line(line);
+      id = fence(2'b10);
+      wait_queues(200, "R2");
+      wait_cycles(20 + 3 * round);
+      snoop(line);
+      wait_cycles(30);
+      l2_ready_percent = 100;
+      wait_snoop_done(1000, "R2");
+      wait_done(id, 2000, "R2");
+    end
+    note("review: R2 done");
+
+    // R3: a store in the cycle after its line is selected for drain
+    for (int round = 0; round < 6; round++) begin
+      line = random_line();
+      vector_store(line, 1'b0, 32'h0000_00ff);
+      wait_queues(100, "R3");
+      wait_cycles(10);
+      id = fence(2'b10, cycle + 2);
+      for (int i = 0; i < 12; i++)
+        vector_store(line, 1'(i), random_vector_mask(), cycle + i + round % 3);
+      wait_done(id, 2000, "R3");
+      drain("R3");
+    end
+    configure(ENTRIES, 0);
+    line = random_line();
+    for (int i = 0; i < 120; i++)
+      scalar_store(line, 3'(i), random_scalar_mask(), cycle + i);
+    drain("R3 at watermark ENTRIES");
+    configure(4, 0);
+
+    // R3: a store every cycle into one line while a fence waits
+    l2_ack_min = 100;
+    l2_ack_max = 140;
+    line = random_line();
+    vector_store(line, 1'b0, 32'hffff_ffff);
+    id = fence(2'b10, cycle + 3);
+    for (int i = 0; i < 200; i++)
+      vector_store(line, 1'(i), random_vector_mask(), cycle + 4 + i);
+    wait_done(id, 2000, "R3 waiting fence");
+    drain("R3 waiting fence");
+    l2_ack_min = 0;
+    l2_ack_max = 8;
+    note("review: R3 done");
+
+    // R4: a release after stores to two open lines with the timeout off
+    line = random_line();
+    other = random_line();
+    scalar_store(line, 3'd0, 8'hff);
+    scalar_store(other, 3'd7, 8'hff);
+    release_id = free_release_id();
+    source.release_busy[release_id] = 1;
+    scalar_store(random_line(), 3'd3, 8'h81, cycle + 10, 2'b01, 4'(release_id));
+    wait_idle(1000, "R4");
+    acquire(2'b01, release_id);
+    wait_done(release_id, 500, "R4");
+    note("review: R4 done");
+
+    // R6: same-side vector and scalar conflicts under full slices
+    configure(1, 0);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 150; i++) begin
+        vector_store(line_in_slice(random_line(), 3'(4 * round + i % 2)), 1'(i), 32'hffff_ffff);
+        scalar_store(line_in_slice(random_line(), 3'(4 * round + 2 + i % 2)), 3'(i), 8'hff);
+      end
+      wait_queues(4000, "R6");
+      drain("R6");
+    end
+    note("review: R6 done");
+
+    // R9: watermark 1 and ENTRIES, timeout 0 and maximum, vector stores each opening a new line in one slice
+    foreach (review_watermark[k]) begin
+      configure(review_watermark[k], review_timeout[k]);
+      slice = 3'(rnd());
+      for (int i = 0; i < 80; i++)
+        vector_store(line_in_slice(random_line(), slice), 1'(i), 32'hffff_ffff);
+      wait_queues(4000, "R9");
+      drain("R9");
+    end
+    configure(4, 0);
+    note("review: R9 done");
+
+    // R10: a snoop to a neighbouring line held in another slice causes no drain
+    line = random_line();
+    vector_store(line, 1'b1, 32'hffff_ffff);
+    wait_queues(100, "R10");
+    wait_cycles(10);
+    for (int k = 1; k < 8; k++) begin
+      snoop(line ^ 42'(k));
+      wait_snoop_done(300, "R10");
+    end
+    wait_cycles(50);
+    if (lines_of(line) != 0)
+      fail("R10: a snoop to a neighbouring line drained an open line");
+    drain("R10");
+    note("review: R10 done");
+
+    // vector acquire ahead of the scalar release while the vector stream fills one slice
+    slice = 3'(rnd());
+    release_id = free_release_id();
+    source.release_busy[release_id] = 1;
+    acquire(2'b10, release_id);
+    for (int i = 0; i < 80; i++)
+      vector_store(line_in_slice(random_line(), slice), 1'(i), 32'hffff_ffff);
+    scalar_store(line_in_slice(random_line(), slice), 3'd5, 8'hff, cycle + 100, 2'b01, 4'(release_id));
+    wait_done(release_id, 4000, "acquire with a filled slice");
+    drain("acquire with a filled slice");
+    note("review: filled slice done");
+
+    // scalar and vector stores sharing a line across a vector-only fence
+    for (int round = 0; round < 4; round++) begin
+      line = random_line();
+      scalar_store(line, 3'd1, 8'hff);
+      vector_store(line, 1'b0, 32'hffff_ffff);
+      id = fence(2'b10, cycle + 3);
+      scalar_store(line, 3'd2, 8'hff, cycle + 4);
+      vector_store(line, 1'b0, 32'h00ff_ff00, cycle + 4);
+      scalar_store(line, 3'd1, 8'h0f, cycle + 6);
+      wait_done(id, 2000, "shared line");
+      drain("shared line");
+    end
+    note("review: shared line done");
+
+    // watermark 1, timeout 0, vector stores each opening a new line in one slice
+    configure(1, 0);
+    slice = 3'(rnd());
+    for (int i = 0; i < 100; i++)
+      vector_store(line_in_slice(random_line(), slice), 1'b0, 32'hffff_ffff);
+    wait_queues(4000, "watermark 1 one slice");
+    drain("watermark 1 one slice");
+    configure(4, 0);
+
+    // continuous stores to a snooped open line
+    line = random_line();
+    for (int i = 0; i < 300; i++)
+      scalar_store(line, 3'(i), random_scalar_mask(), cycle + 2 + i);
+    snoop(line, cycle + 40);
+    wait_snoop_done(2000, "snooped open line");
+    drain("snooped open line");
+    note("review: snooped open line done");
+
+    // two lines of one address outstanding at L2: memory ends with the younger data
+    configure(ENTRIES, 0);
+    l2_ack_min = 300;
+    l2_ack_max = 320;
+    for (int round = 0; round < 3; round++) begin
+      line = random_line();
+      vector_store(line, 1'b0, 32'hffff_ffff);
+      vector_store(line, 1'b0, 32'hffff_ffff, cycle + 80);
+      wait_lines(line, 2, 400, "two lines outstanding");
+      wait_idle(2000, "two lines outstanding");
+    end
+    l2_ack_min = 0;
+    l2_ack_max = 8;
+    note("review: two lines outstanding done");
+
+    // empty stores: a line of their own, and merged between two others
+    configure(4, 0);
+    for (int round = 0; round < 4; round++) begin
+      line = random_line();
+      other = random_line();
+      if (round % 2 == 0) begin
+        vector_store(line, 1'(round), 32'h0);
+        vector_store(other, 1'b0, 32'h0000_00ff);
+        vector_store(other, 1'b1, 32'h0);
+        vector_store(other, 1'b1, 32'hff00_0000);
+      end else begin
+        scalar_store(line, 3'(round), 8'h0);
+        scalar_store(other, 3'd1, 8'h0f);
+        scalar_store(other, 3'd6, 8'h0);
+        scalar_store(other, 3'd6, 8'h80);
+      end
+      drain("empty stores");
+      if (lines_of(line) != 1 || lines_of(other) != 1)
+        fail("review: empty stores did not give one line each");
+    end
+    check_registers("review");
+  endtask
+
+  int review_watermark[4] = '{1, 1, 32, 32};
+  int review_timeout[4] = '{0, 65535, 0, 65535};
