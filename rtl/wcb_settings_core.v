@@ -36,22 +36,33 @@ module wcb_settings_core (
   // Take a set on the rise of its request. The APB side loads new data only as
   // its request rises after a whole apb_pclk cycle low, which is longer than the
   // three core_clk cycles from a sampled request to this load, so the load sees
-  // the complete old or new set, also right after a reset of either side. A core
-  // reset drops the acknowledge, and the APB side has then either seen it and
-  // finishes, or still holds its request, which the core takes again.
+  // the complete old or new set.
+  //
+  // After a core reset a request that is already high is acknowledged but not
+  // taken, because it was loaded before the reset and may be older than an APB
+  // reset that has begun since. The set is then fetched afresh, and the APB side
+  // loads it from its registers as the fetch request is seen. The synchronizer
+  // shows its reset value for two cycles, so the request is judged from the
+  // third cycle on.
+  reg [1:0]  settle_q;
+  reg        armed_q;
   reg        set_ack_q;
   reg        valid_q;
   reg        fetch_q;
   reg [21:0] settings_q;
 
-  wire take = set_req_sync & ~set_ack_q;
+  wire take = armed_q & set_req_sync & ~set_ack_q;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
+      settle_q <= 2'd0;
+      armed_q <= 1'b0;
       set_ack_q <= 1'b0;
       valid_q <= 1'b0;
       fetch_q <= 1'b0;
     end else begin
+      settle_q <= {settle_q[0], 1'b1};
+      armed_q <= armed_q | (settle_q[1] & ~set_req_sync);
       set_ack_q <= set_req_sync;
       valid_q <= valid_q | take;
       fetch_q <= ~(valid_q | take);

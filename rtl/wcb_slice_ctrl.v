@@ -114,6 +114,8 @@ module wcb_slice_ctrl #(parameter ENTRIES = 32) (
   end
 
   // timeout prescaler, counting down from the setting
+  // Reload at once when a smaller setting arrives, so that a new timeout takes
+  // effect within a cycle and not after the old count has run out.
   reg [15:0] prescale_q;
   reg        tick_q;
 
@@ -121,7 +123,7 @@ module wcb_slice_ctrl #(parameter ENTRIES = 32) (
     if (!reset_n || timeout == 16'd0) begin
       prescale_q <= 16'd0;
       tick_q <= 1'b0;
-    end else if (prescale_q[15:1] == 15'd0) begin
+    end else if (prescale_q[15:1] == 15'd0 || prescale_q > timeout) begin
       prescale_q <= timeout;
       tick_q <= 1'b1;
     end else begin
