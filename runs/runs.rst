@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one run that decided something; its record is named in the last
+column. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps
+setup uncertainty, from placement parasitics and ideal clocks unless the
+stage says otherwise, so these figures are estimates. The register file has a
+typical view only. A dash means the stage did not produce the figure.
+
+=====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
+Level  Commit   Stage reached                WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC     Area                  Record
+=====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
+slice  --       synthesis, ENTRIES 20 to 32  --        --         --          --        --      25,317 cells at 32    01_first_synthesis
+slice  --       placement (trial)            +7.7      0          --          --        --      53.2% utilization     02_slice_trial_placement
+top    --       placement (trial)            -861.4    -10,978.8  --          --        --      805.7 x 110.7 um      03_top_trial_placement
+slice  8f6c00e  placement                    +4.8      0          --          --        --      53.8% utilization     07_placement_committed
+top    3978214  placement                    -353.2    -7,116.3   --          --        --      35.9% outside slices  07_placement_committed
+slice  --       clock tree                   +3.7      0          +3.4 (FF)   --        --      55.7% utilization     06_slice_first_route
+slice  --       global route                 -41.8     -14,899    -15.3 (FF)  0         --      --                    06_slice_first_route
+slice  --       detailed route (stopped)     --        --         --          0         55,076  --                    06_slice_first_route
+=====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
+
+Rows without a commit were run on a working tree between commits; their
+records say which scripts they used. The protocol models and the throughput
+change are recorded in 05_protocol_models and 04_capacity_and_throughput.

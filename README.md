@@ -9,18 +9,59 @@ drains are acknowledged, and L2 snoop invalidations drain a matching line
 before they are acknowledged. The design has two levels: the slice partition
 `wcb_slice`, hardened once and placed eight times, and the top `wcb`.
 
-The layout picture and the table of targets against results are added as the
-runs that make them land.
+![Placed top: eight slices around the central logic](runs/wcb_placed.png)
 
-## Status
+The specification is `doc/specification.rst`, the ports and registers are in
+`doc/interface.rst`, and the integration notes in `doc/integration.rst`.
 
-Work in progress: the specification, RTL, testbench and flow to placement are
-being built. Nothing is signed off.
+## Targets and results
+
+Figures are from the runs named in `runs/runs.rst`; the placement figures
+come from a fresh clone built at the commit given, at the slow corner with
+placement parasitics and ideal clocks, so they are estimates.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Core clock | 937.5 MHz (1.0667 ns), setup at SS with 5% OCV | slice placed WNS +4.8 ps; top placed WNS -353.2 ps | 07_placement_committed, 8f6c00e and 3978214 |
+| Throughput | 1 beat per cycle in and out | 1.0000 in, 1.0000 out over the steady window | bench run test=workload, 5112b86 |
+| Cells per slice | about 25,000 | 25,317 at `ENTRIES` 32 | 01_first_synthesis |
+| Top cells | 14,000 planned | 25,914 (planned size corrected to about 26,000) | 07_placement_committed |
+| Utilization per slice | 52% | 51.7% at the floorplan, 53.8% placed, 55.7% after the clock tree | 02, 07, 06 |
+| Strip aspect | about 7:1 | 805.7 x 110.7 um, 7.28:1 | 03_top_trial_placement |
+| Channels between slices | at most 10 um | 5.18 um | 03_top_trial_placement |
+| Scan chains | about 1,500 flops | slice 3 x 1,349; top 29 chains | 07, 03 |
+| Layers | slice M1-M5, top M1-M7 | slice global route on M2-M5; not routed | 06_slice_first_route |
+| SLVT share | at most 32% | 0% at synthesis; not measured after repair | 01_first_synthesis |
+| IR drop | 1% per level | not run | |
+| Sign-off | SIGNOFF PASS at every level | not run beyond CI's checks | |
+
+## What is closed and what is open
+
+Closed: the specification, interface and review table; the protocol models
+(`make model`); the RTL of both levels; the testbench with its reference
+model; synthesis, constraints by mode and level, floorplan, power grid,
+scan and placement of both levels; the floorplan check; the early sign-off
+of both levels in CI.
+
+Open, each listed in `signoff/pending`:
+
+- The top misses placed timing by 353 ps on the drain unit's skid-buffer read
+  path (runs/07_placement_committed.rst).
+- The slice does not route: detailed routing did not converge on M2 to M5
+  (runs/06_slice_first_route.rst). Nothing is routed, so there is no GDS and
+  no full sign-off run at either level.
+- Mutants and coverage have not been run; RTL freeze is not declared.
+
+Nothing is signed off.
 
 ## Test command
 
     make ci
 
-This is what `.ci/run` calls. It needs the installed tools `yosys`,
-`openroad`, `verilator`, `iverilog` and the sign-off command `signoff`, which
-is the project's sign-off.
+This is what `.ci/run` calls. It runs `signoff run signoff/wcb.toml --only
+lock,design,bench`, the slice flow to placement with its floorplan and scan
+check, the top's synthesis, and `signoff run --early` on both levels. It needs
+the installed tools `yosys`, `openroad`, `verilator`, `iverilog`, the kit's
+flow platform under `$FLOW_HOME`, and the sign-off command `signoff`, which is
+the project's sign-off. `make model` runs the Murphi models and needs
+Debian's `rumur` package (`apt-get install rumur`).
