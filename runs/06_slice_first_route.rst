@@ -12,14 +12,14 @@ The macros' clock pins were disconnected before the tree was built and each
 macro was hung on a BUFx12 fed from its nearest ungated leaf. Leaves hold at
 most 16 sinks within 30 um. Figures from placement parasitics, after repair:
 
-=================  ================  ================
-Figure             SS                FF
-=================  ================  ================
-insertion delay    217.8 to 287.7 ps 123.5 to 164.8 ps
-skew at registers  69.9 ps           41.3 ps
-setup WNS          +3.7 ps           +160.1 ps
-hold WNS           +11.5 ps          +3.4 ps
-=================  ================  ================
+=================  =================  =================
+Figure             SS                 FF
+=================  =================  =================
+insertion delay    217.8 to 287.7 ps  123.5 to 164.8 ps
+skew at registers  69.9 ps            41.3 ps
+setup WNS          +3.7 ps            +160.1 ps
+hold WNS           +11.5 ps           +3.4 ps
+=================  =================  =================
 
 Before repair, setup was -108.8 ps (SS) and hold -42.4 ps (FF). Repair added
 1,664 hold buffers (3,215 without the HB delay cells), which took utilization
