@@ -31,7 +31,7 @@ First review
        slice closes the fence's open lines at the marker, and ``fnc_done``
        waits for all eight slices' reports and for every earlier line of the
        fence's streams to be acknowledged.
-     - Murphi message model. ``test=fence``: a store, then a fence one cycle
+     - Murphi message model. ``test=fences``: a store, then a fence one cycle
        later, to a far slice under a same-side conflict.
    * - R2
      - serious
@@ -42,7 +42,7 @@ First review
      - ``snp_ack`` waits until all eight slices have answered and every beat
        granted before the last answer, the matched line's included, has
        completed its ``l2w`` handshake.
-     - ``test=snoop``: a snoop to a line whose beats wait in the skid buffer
+     - ``test=snoops``: a snoop to a line whose beats wait in the skid buffer
        under ``l2w_ready`` low. The testbench checks that no ``l2w`` beat of a
        snooped line follows its ``snp_ack``.
    * - R3
@@ -57,8 +57,8 @@ First review
        a write to it is in flight, at most two cycles. In the base revision an
        open snoop-pending line takes merges for at most 8 cycles after the
        lookup.
-     - Murphi pipeline model. ``test=directed``: a merge in the cycle after
-       drain select. ``test=fence``: a store every cycle into one line while a
+     - Murphi pipeline model. ``test=review``: a merge in the cycle after
+       drain select. ``test=fences``: a store every cycle into one line while a
        fence waits.
    * - R4
      - serious
@@ -67,7 +67,7 @@ First review
        the stream that its acquire holds wait without bound.
      - A release first sends the marker for its stream, which closes every
        open line of that stream.
-     - ``test=relacq``: a release after stores to two open lines, with the
+     - ``test=acquire``: a release after stores to two open lines, with the
        timeout disabled.
    * - R5
      - serious
@@ -100,7 +100,7 @@ First review
        Acknowledges for ids with no line outstanding are dropped and counted.
        The core fetches a complete set of settings before any ``ready`` rises.
        The specification gives each reset's effect and minimum length.
-     - ``test=reset_core``, ``test=reset_apb`` and ``test=reset_both``: each
+     - ``test=core_reset``, ``test=apb_reset`` and ``test=both_resets``: each
        reset alone and both together in mid-traffic, at the minimum length,
        with late acknowledges, from a random start and in each cycle of a
        settings transfer, and an access in the first cycle after each reset.
@@ -129,7 +129,7 @@ First review
        full.
      - Only the slice whose index equals the hash of the snooped line looks
        it up.
-     - ``test=snoop``: a snoop to a neighbouring line held in another slice
+     - ``test=snoops``: a snoop to a neighbouring line held in another slice
        drains nothing.
    * - R11
      - moderate
@@ -138,7 +138,9 @@ First review
        are counted.
      - The slice and die outlines are derived from the trial synthesis's cell
        area, with the plan's first estimate as the starting point.
-     - The trial floorplan's utilization. This run is still to come.
+     - The trial floorplan's utilization: 51.7% at the floorplan of an
+       86.4 x 106.4 um slice with its scan flops counted, 53.8% placed
+       (run records 02 and 07).
 
 The review also recomputed budgets that held: the pins on each edge, the M6
 tracks over the slices, the path from the centre to the farthest slice, the
@@ -166,7 +168,7 @@ hang or a loss of order, so all six are serious.
        free them finds no entry and can never be accepted.
      - Each stream has entries reserved in every slice, and each port's
        ``ready`` depends on its own stream's credits.
-     - ``test=relacq``: a directed case.
+     - ``test=acquire``: a directed case.
    * - 2
      - serious
      - Scalar and vector stores to one line merge into a shared line, which
@@ -174,7 +176,7 @@ hang or a loss of order, so all six are serious.
        the other.
      - Only stores of the same stream and epoch merge, and the order per
        address holds only within a stream.
-     - ``test=directed``.
+     - ``test=review``.
    * - 3
      - serious
      - A legal low watermark of 1, with the timeout at 0, lets one stream's
@@ -189,18 +191,18 @@ hang or a loss of order, so all six are serious.
        write in flight and blocks the line's drain without limit.
      - An open snoop-pending line takes merges for at most 8 cycles after the
        lookup.
-     - ``test=snoop``: continuous stores to the snooped line.
+     - ``test=snoops``: continuous stores to the snooped line.
    * - 5
      - serious
      - Snoops to lines that a fence holds can deadlock two clusters, or break
        the fence if the snoop is let past the hold.
      - Ordering holds outrank snoops, and the L2 port rules state that
        ``l2w_ready`` and ``l2b`` never wait for ``snp_ack``.
-     - The two-block Murphi message model, and ``test=snoop``.
+     - The two-block Murphi message model, and ``test=snoops``.
    * - 6
      - serious
      - Two writes to one line are outstanding at L2 with no agreed order, so
        the older data can end up in memory.
      - An L2 port rule states that writes to one line take effect in the
        order of their ``l2w`` transfers.
-     - ``test=directed``: memory ends with the younger data.
+     - ``test=review``: memory ends with the younger data.
