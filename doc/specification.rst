@@ -774,6 +774,34 @@ ownership, data, order and deadlock at the smallest size at which requests
 collide, and ``make model`` runs them. Each counterexample becomes a testbench
 case.
 
+The models found these cases in the rules as first written, and the design
+follows the decision given for each:
+
+* An open snooped line picked for drain in the cycle in which a store merges
+  into it loses that store (base revision). The slice reads an open picked
+  line two cycles later, after the merge has been written.
+* A snoop in the same slot as the store that opens its line must find that
+  line, so a slot's store, marker and snoop are applied in that order.
+* ``fnc_done`` of a request may not overtake an older request on the same
+  stream, so a boundary completes only after the one before it.
+* A fence over both streams between acquire R and release R, or an acquire
+  ahead of its release on the release's own stream, never completes. The
+  interface makes this a cluster obligation.
+* If a snoop's pending marks reach the match stage a cycle late, the ECO
+  revision must also compare the snooped line with the stores in the match
+  stage. The base revision needs no such compare.
+* With the 8-cycle window, a snooped line is answered within 17 cycles of its
+  lookup in the pipeline model, one marked line at a time. Without the window,
+  a store to the line every third cycle keeps it from the drain for ever.
+
+Removing any one of the rules (L2 never waits for ``snp_ack``, holds outrank
+snoops, the per-stream reserve, the close at the ready level, in-order
+``fnc_done``, L2 applying writes to one line in ``l2w`` order) gives a
+counterexample in the message model, so each is needed. The message model has
+one slice of four entries per block and fixed scenario programs; the pipeline
+model has two entries and no releases, because with three entries or with
+releases it did not finish within five minutes.
+
 The self-checking testbench is written from this specification and the
 interface page, and checks against a reference model of the visible
 behaviour. Its sustained workload, a stream of full-line vector stores with L2
