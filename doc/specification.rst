@@ -184,15 +184,20 @@ marker                  a marker in the slot with the stream's ``mk_close`` bit 
 release                 a release store allocates                                    its own line, at once
 capacity, watermark     free entries, less stores in flight in the slice, are at     the oldest open line
                         or below ``WATERMARK``
-capacity, stream        ``free_s < CREDIT_LEVEL`` for stream s                       the oldest open line of s
+capacity, stream        ``free_s < CREDIT_LEVEL + DRAIN_AHEAD`` for stream s         the oldest open line of s
 timeout                 the line's second prescaler tick                             that line
 snoop                   drain select picks an open snoop-pending line                that line
 ======================  ===========================================================  ===========================
 
-Both capacity rules together close at most one line per cycle, which is enough
-because a slice allocates at most one line per cycle. For stream s,
+Capacity closes in one slice are at least three cycles apart, which is enough
+because a line is allocated at most every cycle and a capacity close is needed
+only about once per line drained. For stream s,
 ``free_s = ENTRIES - used_s - max(RESERVE, used_other)``, where ``used`` counts
-the entries that a stream owns and its stores in flight inside the slice.
+the entries that a stream owns, closed lines that wait for the drain
+included, and its stores in flight inside the slice. ``DRAIN_AHEAD`` is 4: a
+line is closed while four entries are still free above the ready level, so
+that it drains in the ten or so cycles before ``ready`` would have to fall.
+Without it the sustained workload carried 0.44 beats per cycle.
 The second rule is needed because the watermark alone can stop a port for good.
 With ``WATERMARK`` at 1 and ``TIMEOUT`` at 0, one stream's open lines can leave
 fewer than ``CREDIT_LEVEL`` entries for it while the slice as a whole stays
