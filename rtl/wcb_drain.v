@@ -196,7 +196,7 @@ module wcb_drain (
   reg [2:0]        write_q;
   reg              out_valid_q;
   reg [WORD-1:0]   out_word_q;
-  reg [WORD-1:0]   head_word;
+  wire [WORD-1:0]  out_word;
   wire [DEPTH*WORD-1:0] skid_words;
   wire             out_clk;
 
@@ -228,17 +228,6 @@ module wcb_drain (
     end
   endgenerate
 
-  always @(*) begin
-    case (read_q)
-      3'd0: head_word = skid_words[0*WORD +: WORD];
-      3'd1: head_word = skid_words[1*WORD +: WORD];
-      3'd2: head_word = skid_words[2*WORD +: WORD];
-      3'd3: head_word = skid_words[3*WORD +: WORD];
-      3'd4: head_word = skid_words[4*WORD +: WORD];
-      default: head_word = skid_words[5*WORD +: WORD];
-    endcase
-  end
-
   always @(posedge core_clk) begin
     if (!rst_n) begin
       count_q <= 3'd0;
@@ -256,6 +245,72 @@ module wcb_drain (
     end
   end
 
+  // Decode the next cycle's source of the output register, the head entry or
+  // the input register, once for an output register that opens and once for
+  // one that stalls. l2w_ready arrives late in the cycle, so it picks between
+  // the two last.
+  wire           empty_open = skid_empty | ((count_q == 3'd1) & ~in_valid);
+  wire           empty_stall = skid_empty & ~in_valid;
+  wire [2:0]     read_open = skid_empty ? read_q : skid_next(read_q);
+  wire [DEPTH:0] source_open;
+  wire [DEPTH:0] source_stall;
+
+  generate
+    for (k = 0; k < DEPTH; k = k + 1) begin : source
+      assign source_open[k] = ~empty_open & (read_open == k);
+      assign source_stall[k] = ~empty_stall & (read_q == k);
+    end
+  endgenerate
+
+  assign source_open[DEPTH] = empty_open;
+  assign source_stall[DEPTH] = empty_stall;
+
+  wire [DEPTH:0] source_next = out_open ? source_open : source_stall;
+
+  // Select the output word per group of bits from a registered one-hot source.
+  // Each group keeps its own copy of the source register, so that no select
+  // net drives more than a group's width of gates. The copies are marked keep
+  // because synthesis would otherwise merge registers with equal inputs.
+  localparam GROUP = 16;
+  localparam GROUPS = (WORD + GROUP - 1) / GROUP;
+
+  genvar g;
+  generate
+    for (g = 0; g < GROUPS; g = g + 1) begin : part
+      localparam BASE = g * GROUP;
+      localparam WIDTH = (WORD - BASE < GROUP) ? WORD - BASE : GROUP;
+      reg [DEPTH:0]   source_q;
+      reg [WIDTH-1:0] bits;
+      integer         e;
+
+      (* keep *)
+      always @(posedge core_clk) begin
+        if (!rst_n)
+          source_q <= {1'b1, {DEPTH{1'b0}}};
+        else
+          source_q <= source_next;
+      end
+
+      always @(*) begin
+        bits = {WIDTH{source_q[DEPTH]}} & in_word[BASE +: WIDTH];
+        for (e = 0; e < DEPTH; e = e + 1)
+          bits = bits | ({WIDTH{source_q[e]}} & skid_words[e*WORD + BASE +: WIDTH]);
+      end
+
+      assign out_word[BASE +: WIDTH] = bits;
+
+      // Check each copy against the pointers it was decoded from
+      always @(posedge core_clk) begin
+        if (rst_n) begin
+          if (skid_empty)
+            assert (source_q == {1'b1, {DEPTH{1'b0}}}) else $error("wcb_drain: output source %0d not the input", g);
+          else
+            assert (source_q == ({{DEPTH{1'b0}}, 1'b1} << read_q)) else $error("wcb_drain: output source %0d not the head", g);
+        end
+      end
+    end
+  endgenerate
+
   wcb_clkgate u_out_gate (
     .clk         (core_clk),
     .enable      (load_out),
@@ -264,7 +319,7 @@ module wcb_drain (
   );
 
   always @(posedge out_clk) begin
-    out_word_q <= skid_empty ? in_word : head_word;
+    out_word_q <= out_word;
   end
 
   assign l2w_valid = out_valid_q;

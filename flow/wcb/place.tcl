@@ -13,7 +13,72 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
 # Place globally, timing-driven, with the pins fixed
-global_placement -timing_driven -routability_driven -skip_io -density $place_density
+global_placement -timing_driven -routability_driven -skip_io -density $place_density \
+  -overflow $place_overflow
+
+# Pull the centre's logic back between S3 and S4. The chains of two-pin nets
+# from the far slices to the port registers have the same length wherever
+# their cells sit along them, so the placer spreads the drain's registers and
+# muxes into the east channels and over the slices' margins, up to 190 um
+# from the centre. The placer here ignores regions, so every cell that has
+# no net to a far slice or to the west end's ports is moved into the centre
+# at its own height, and legalized there. Nets of more than 32 pins are not
+# looked at: the clock and reset nets reach every slice and carry no
+# SigType here.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set centre_west [expr {[[[$block findInst [lindex $slices_west end]] getBBox] xMax] + round($slice_halo * $dbu)}]
+set centre_east [expr {[[[$block findInst [lindex $slices_east 0]] getBBox] xMin] - round($slice_halo * $dbu)}]
+set far_slices {}
+foreach name [concat [lrange $slices_west 0 end-1] [lrange $slices_east 1 end]] {
+  lappend far_slices [$block findInst $name]
+}
+set pulled 0
+set kept 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set outside 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 32} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] in $far_slices} {
+        set outside 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match apb_* [$bterm getName]] || [string match scan_* [$bterm getName]]} {
+        set outside 1
+      }
+    }
+    if {$outside} {
+      break
+    }
+  }
+  if {$outside} {
+    incr kept
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set inside [expr {min(max($x, $centre_west), $centre_east - $width)}]
+  if {$inside != $x} {
+    $inst setLocation $inside $y
+    incr pulled
+  }
+}
+puts "place: $pulled cells pulled into the centre, $kept cells on nets to far slices or the west end"
+
+# Legalize. Cells left over the slices, next to their pins, and later the
+# buffers that repair puts along the buses over them, are up to half a slice
+# from a row, which the default reach of 27 um cannot cover.
+detailed_placement -max_displacement $legalize_reach
+estimate_parasitics -placement
+report_stage_timing "after global placement"
 
 # Stitch the chains by location
 set chains [scan_stitch $scan_domains $scan_enable scan_in scan_out $scan_buffer]
@@ -21,15 +86,14 @@ scan_write_report $chains $build_dir/scan_chains.txt
 global_connect
 save_stage 3_1_gpl
 
-# Repair slew, load and fanout, then setup
+# Repair slew, load and fanout, then setup, each on legal positions
 estimate_parasitics -placement
 repair_design
+detailed_placement -max_displacement $legalize_reach
+estimate_parasitics -placement
 report_stage_timing "after repair_design"
 repair_timing -setup -repair_tns 100
 report_stage_timing "after repair_timing"
-
-# Legalize. Global placement leaves some cells over the slices, next to
-# their pins, which the default reach of 27 um cannot bring back to rows.
 detailed_placement -max_displacement $legalize_reach
 optimize_mirroring
 check_placement -verbose

@@ -42,7 +42,8 @@ set column_margin 0.216
 # Keep-outs
 #
 # Rows are cut 0.54 um around each slice, so that top cells keep off the
-# slice's edge pins and the tap rule still holds in the channels.
+# slice's edge pins and the tap rule still holds in the channels. The slices
+# carry no placement halo, and global placement sees only their outline.
 set slice_halo 0.54
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -105,8 +106,13 @@ set routing_adjustment 0.25
 #
 # The centre holds most of the top's cells at 50% and more after repair.
 # At a target density of 0.55 and 0.65 global placement diverged
-# (GPL-0305) with the overflow stuck near 1.0, and at 0.70 it converged.
+# (GPL-0305) with the overflow stuck near 1.0. At 0.70 the overflow falls
+# to about 0.21 by the 350th iteration and then the wirelength grows
+# sevenfold, and the run ends in GPL-0305 or is reverted. Global placement
+# therefore stops at an overflow of 0.25, and the cells still overlapping
+# are pulled into the centre and legalized.
 set place_density 0.70
+set place_overflow 0.25
 set legalize_reach {200 40}
 set scan_enable scan_en
 set scan_domains {core_clk {24 25 26 27} apb_pclk {28}}
