@@ -18,6 +18,8 @@ top    3978214  placement                    -353.2    -7,116.3   --          --
 slice  --       clock tree                   +3.7      0          +3.4 (FF)   --        --      55.7% utilization     06_slice_first_route
 slice  --       global route                 -41.8     -14,899    -15.3 (FF)  0         --      --                    06_slice_first_route
 slice  --       detailed route (stopped)     --        --         --          0         55,076  --                    06_slice_first_route
+slice  5bf4424  placement                    -16.8     -656.7     --          --        --      54.0% utilization     08_top_placement_closed
+top    5bf4424  placement                    +0.9      0          --          --        --      35.4% outside slices  08_top_placement_closed
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their

@@ -22,14 +22,14 @@ placement parasitics and ideal clocks, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns), setup at SS with 5% OCV | slice placed WNS +4.8 ps; top placed WNS -353.2 ps | 07_placement_committed, 8f6c00e and 3978214 |
+| Core clock | 937.5 MHz (1.0667 ns), setup at SS with 5% OCV | placed WNS: slice -16.8 ps, top +0.9 ps (target about -53 ps) | 08_top_placement_closed, 5bf4424 |
 | Throughput | 1 beat per cycle in and out | 1.0000 in, 1.0000 out over the steady window | bench run test=workload, 5112b86 |
-| Cells per slice | about 25,000 | 25,317 at `ENTRIES` 32 | 01_first_synthesis |
-| Top cells | 14,000 planned | 25,914 (planned size corrected to about 26,000) | 07_placement_committed |
-| Utilization per slice | 52% | 51.7% at the floorplan, 53.8% placed, 55.7% after the clock tree | 02, 07, 06 |
-| Strip aspect | about 7:1 | 805.7 x 110.7 um, 7.28:1 | 03_top_trial_placement |
+| Cells per slice | about 25,000 | 25,895 at `ENTRIES` 32 | 08_top_placement_closed, 5bf4424 |
+| Top cells | 14,000 planned | 25,299 (planned size corrected to about 26,000) | 08_top_placement_closed, 5bf4424 |
+| Utilization per slice | 52% | 52.4% at the floorplan, 54.0% placed; 55.7% after the clock tree in 06 | 08, 06 |
+| Strip aspect | about 7:1 | 803.95 x 108.54 um, 7.41:1 | 08_top_placement_closed, 5bf4424 |
 | Channels between slices | at most 10 um | 5.18 um | 03_top_trial_placement |
-| Scan chains | about 1,500 flops | slice 3 x 1,349; top 29 chains | 07, 03 |
+| Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 109 (APB) | 08_top_placement_closed |
 | Layers | slice M1-M5, top M1-M7 | slice global route on M2-M5; not routed | 06_slice_first_route |
 | SLVT share | at most 32% | 0% at synthesis; not measured after repair | 01_first_synthesis |
 | IR drop | 1% per level | not run | |
@@ -37,7 +37,8 @@ placement parasitics and ideal clocks, so they are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the protocol models
+Closed: both levels placed within the timing target from committed files
+(runs/08_top_placement_closed.rst); the specification, interface and review table; the protocol models
 (`make model`); the RTL of both levels; the testbench with its reference
 model; synthesis, constraints by mode and level, floorplan, power grid,
 scan and placement of both levels; the floorplan check; the early sign-off
@@ -45,8 +46,9 @@ of both levels in CI.
 
 Open, each listed in `signoff/pending`:
 
-- The top misses placed timing by 353 ps on the drain unit's skid-buffer read
-  path (runs/07_placement_committed.rst).
+- Mutants: with no mutant on, run test=mixed seed 2 hangs on a snoop in the
+  RTL as Yosys reads it, so the mutant check cannot run and is not in CI yet.
+  This is a design fault still being diagnosed.
 - The slice does not route: detailed routing did not converge on M2 to M5
   (runs/06_slice_first_route.rst). Nothing is routed, so there is no GDS and
   no full sign-off run at either level.
