@@ -46,9 +46,18 @@ of both levels in CI.
 
 Open, each listed in `signoff/pending`:
 
-- Mutants: with no mutant on, run test=mixed seed 2 hangs on a snoop in the
-  RTL as Yosys reads it, so the mutant check cannot run and is not in CI yet.
-  This is a design fault still being diagnosed.
+- Mutants: with no mutant on, 11 of the 12 runs fail on the RTL as Yosys
+  reads it. A comparison of the ordering tracker as Verilator and as Yosys
+  read it (20,000 random cycles) differs in 19,746 cycles: Yosys's reading
+  never records the boundary kind of a vector-stream epoch slot, so vector
+  fences and acquires never complete and held lines never drain. The
+  synthesized top netlist comes from the same reading and is therefore not
+  the RTL's function. The tracker's combinational block must be rewritten
+  in a form that both tools read alike; until then the mutant check is not
+  in CI.
+- From a random start (`+verilator+rand+reset+1` or `+2`) the slice's entry
+  count assertion fires before reset reaches the slices, which hides the
+  gate-level check's random starts.
 - The slice does not route: detailed routing did not converge on M2 to M5
   (runs/06_slice_first_route.rst). Nothing is routed, so there is no GDS and
   no full sign-off run at either level.
