@@ -22,6 +22,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 if {[info exists ::SIGNOFF_MODE]} {
   # Hold scan_en low in sign-off only: the flow leaves it free, so that shift paths get hold repair.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # In the flow scan_en stays free but is static in this mode, so its paths
+  # to the 4,000 enable pins are held to the shift clock's period.
+  set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # drivers and loads

@@ -15,6 +15,7 @@ read_constraints $sdc_func
 set_platform_rc
 set_platform_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+set_placement_padding -global -left $place_padding -right $place_padding
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -13,7 +13,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
 # Place globally, timing-driven, with the pins fixed
-global_placement -timing_driven -routability_driven -skip_io -density $place_density
+global_placement -timing_driven -routability_driven -skip_io -density $place_density \
+  -pad_left $place_padding -pad_right $place_padding
 
 # Stitch the chains by location
 set chains [scan_stitch $scan_domains $scan_enable scan_in scan_out $scan_buffer]
@@ -37,6 +38,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # Legalize
+set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -138,6 +138,10 @@ set routing_adjustment 0.25
 
 # Placement
 set place_density 0.62
+
+# One free site each side of every cell, in global and detailed placement,
+# spreads the M1 pins that M2 and M3 must reach.
+set place_padding 1
 set scan_enable scan_en
 set scan_domains {core_clk {0 1 2}}
 set scan_exclude {*u_sync* *reset_sync*}
