@@ -62,6 +62,10 @@ module wcb_credits (
   reg  [6:0] reserve_vector;
   integer k;
 
+  // Each process takes a loop index of its own, so that Yosys sees one driver of each.
+  integer j;
+  integer i;
+
   always @(*) begin
     for (k = 0; k < 8; k = k + 1) begin
       next_scalar[k] = claimed_scalar[k]
@@ -78,13 +82,13 @@ module wcb_credits (
   end
 
   always @(posedge core_clk) begin
-    for (k = 0; k < 8; k = k + 1) begin
+    for (j = 0; j < 8; j = j + 1) begin
       if (!rst_n) begin
-        claimed_scalar[k] <= 7'd0;
-        claimed_vector[k] <= 7'd0;
+        claimed_scalar[j] <= 7'd0;
+        claimed_vector[j] <= 7'd0;
       end else begin
-        claimed_scalar[k] <= next_scalar[k];
-        claimed_vector[k] <= next_vector[k];
+        claimed_scalar[j] <= next_scalar[j];
+        claimed_vector[j] <= next_vector[j];
       end
     end
   end
@@ -93,19 +97,24 @@ module wcb_credits (
   assign credit_ok_vector = &vector_fits;
 
   // check the claims against the slice size
+  // The checks wait for the first reset edge, since a random start state can break them until then.
+  reg reset_seen = 1'b0;
   always @(posedge core_clk) begin
-    if (rst_n) begin
-      for (k = 0; k < 8; k = k + 1) begin
-        assert (claimed_scalar[k] + ((claimed_vector[k] > RESERVE_COUNT) ? claimed_vector[k] : RESERVE_COUNT)
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
+      for (i = 0; i < 8; i = i + 1) begin
+        assert (claimed_scalar[i] + ((claimed_vector[i] > RESERVE_COUNT) ? claimed_vector[i] : RESERVE_COUNT)
                 <= ENTRY_COUNT)
-          else $error("credits: scalar credits of slice %0d below zero", k);
-        assert (claimed_vector[k] + ((claimed_scalar[k] > RESERVE_COUNT) ? claimed_scalar[k] : RESERVE_COUNT)
+          else $error("credits: scalar credits of slice %0d below zero", i);
+        assert (claimed_vector[i] + ((claimed_scalar[i] > RESERVE_COUNT) ? claimed_scalar[i] : RESERVE_COUNT)
                 <= ENTRY_COUNT)
-          else $error("credits: vector credits of slice %0d below zero", k);
-        assert ({5'd0, return_scalar[2*k +: 2]} <= claimed_scalar[k])
-          else $error("credits: slice %0d returns more scalar credits than claimed", k);
-        assert ({5'd0, return_vector[2*k +: 2]} <= claimed_vector[k])
-          else $error("credits: slice %0d returns more vector credits than claimed", k);
+          else $error("credits: vector credits of slice %0d below zero", i);
+        assert ({5'd0, return_scalar[2*i +: 2]} <= claimed_scalar[i])
+          else $error("credits: slice %0d returns more scalar credits than claimed", i);
+        assert ({5'd0, return_vector[2*i +: 2]} <= claimed_vector[i])
+          else $error("credits: slice %0d returns more vector credits than claimed", i);
       end
     end
   end

@@ -207,6 +207,9 @@ module wcb_drain (
   wire push = in_valid & ~(out_open & skid_empty);
   wire load_out = out_open & (in_valid | ~skid_empty);
 
+  // The checks wait for the first reset edge, since a random start state can break them until then.
+  reg reset_seen = 1'b0;
+
   genvar k;
   generate
     for (k = 0; k < DEPTH; k = k + 1) begin : skid
@@ -301,7 +304,7 @@ module wcb_drain (
 
       // Check each copy against the pointers it was decoded from
       always @(posedge core_clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
           if (skid_empty)
             assert (source_q == {1'b1, {DEPTH{1'b0}}}) else $error("wcb_drain: output source %0d not the input", g);
           else
@@ -322,11 +325,21 @@ module wcb_drain (
     out_word_q <= out_word;
   end
 
+  // Keep the last-beat flag known from reset, since it qualifies the beat
+  reg out_last_q;
+
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      out_last_q <= 1'b0;
+    else if (load_out)
+      out_last_q <= out_word[6];
+  end
+
   assign l2w_valid = out_valid_q;
   assign l2w_addr = out_word_q[336:295];
   assign l2w_data = out_word_q[294:39];
   assign l2w_mask = out_word_q[38:7];
-  assign l2w_last = out_word_q[6];
+  assign l2w_last = out_last_q;
   assign l2w_id = out_word_q[5:0];
 
   // Count credits for beats granted and not yet written
@@ -367,13 +380,18 @@ module wcb_drain (
     done_id_q <= l2w_id;
   end
 
+  // Decode the ids only when they are used, because an idle id is unknown
+  wire [63:0] id_granted = grant_now ? (64'd1 << next_id_q) : 64'd0;
+  wire [63:0] id_written = last_done ? (64'd1 << l2w_id) : 64'd0;
+  wire [63:0] id_acked = ack_hit ? (64'd1 << l2b_id_q) : 64'd0;
+
   always @(posedge core_clk) begin
     if (!rst_n) begin
       free_q <= {64{1'b1}};
       waiting_q <= 64'd0;
     end else begin
-      free_q <= (free_q & ~({63'd0, grant_now} << next_id_q)) | ({63'd0, ack_hit} << l2b_id_q);
-      waiting_q <= (waiting_q | ({63'd0, last_done} << l2w_id)) & ~({63'd0, ack_hit} << l2b_id_q);
+      free_q <= (free_q & ~id_granted) | id_acked;
+      waiting_q <= (waiting_q | id_written) & ~id_acked;
     end
   end
 
@@ -443,7 +461,10 @@ module wcb_drain (
 
   // Check the invariants of ids, arrivals and the skid buffer
   always @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       if (grant_now)
         assert (free_q[next_id_q]) else $error("wcb_drain: write id %0d issued twice", next_id_q);
       if (push)

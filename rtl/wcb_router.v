@@ -366,8 +366,13 @@ module wcb_router (
   );
 
   // check the side bus wait
+  // The checks wait for the first reset edge, since a random start state can break them until then.
+  reg reset_seen = 1'b0;
   always @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(vector_go & scalar_go & (vector_slice[2] == scalar_slice[2])))
         else $error("router: two stores for one side bus slot");
       assert (!(vector_valid & !vector_new & vector_wait))

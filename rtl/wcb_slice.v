@@ -435,12 +435,18 @@ module wcb_slice #(parameter ENTRIES = 32) (
   assign scan_out = 3'b000;
 
   // check the fixed store path, input register to write register
+  // The check waits for the first reset edge, since a random start state can break it until then.
+  // Its own pipeline clears at that edge too, as the write register does.
   reg check_store_q;
   reg check_match_q;
+  reg reset_seen = 1'b0;
   always @(posedge core_clk) begin
     check_store_q <= reset_n_q & in_valid;
-    check_match_q <= check_store_q;
-    if (reset_n_q) begin
+    check_match_q <= reset_n_q & check_store_q;
+    if (!reset_n_q) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n_q && reset_seen) begin
       assert (write_valid == check_match_q) else $error("wcb_slice: store not in the write register two cycles after the input register");
     end
   end

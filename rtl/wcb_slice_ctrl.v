@@ -172,8 +172,13 @@ module wcb_slice_ctrl #(parameter ENTRIES = 32) (
   assign snoop_done = snoop_done_q;
 
   // check entry counts
+  // The check waits for the first reset edge, since a random start state can break it until then.
+  reg reset_seen = 1'b0;
   always @(posedge core_clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       assert ({2'd0, used_scalar_q} + {2'd0, used_vector_q} <= ENTRIES[7:0]) else $error("wcb_slice_ctrl: more lines than entries");
     end
   end

@@ -281,8 +281,13 @@ module wcb_slice_drain #(parameter ENTRIES = 32) (
   assign dr_release = out_release_q;
 
   // check grants
+  // The check waits for the first reset edge, since a random start state can break it until then.
+  reg reset_seen = 1'b0;
   always @(posedge core_clk) begin
-    if (reset_n && grant) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen && grant) begin
       assert (state_q == FULL) else $error("wcb_slice_drain: dr_grant with no line waiting");
     end
   end

@@ -233,8 +233,13 @@ module wcb_slice_lines #(parameter ENTRIES = 32) (
   assign drain_release = |(drain_line & release_q);
 
   // check allocation
+  // The check waits for the first reset edge, since a random start state can break it until then.
+  reg reset_seen = 1'b0;
   always @(posedge core_clk) begin
-    if (reset_n && allocate) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen && allocate) begin
       assert (|first_free) else $error("wcb_slice_lines: allocation with no free entry");
     end
   end

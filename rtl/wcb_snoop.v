@@ -101,8 +101,13 @@ module wcb_snoop (
   end
 
   // check the answers
+  // The checks wait for the first reset edge, since a random start state can break them until then.
+  reg reset_seen = 1'b0;
   always @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert ((state == LOOKUP) || (sn_done_q == 8'd0))
         else $error("snoop: slice answer with no lookup in flight");
       assert (!(state == LOOKUP && (answered & sn_done_q) != 8'd0))

@@ -162,6 +162,12 @@ module wcb_tracker (
   integer      e;
   integer      k;
 
+  // The checks take loop indices of their own, so that Yosys sees one driver of each.
+  integer      i;
+  integer      j;
+
+  // Every slot and queue word is written at a constant index, under a compare. Yosys reads a
+  // write at a variable index as a shift by a negative amount, which Verilator simulates wrongly.
   always @(*) begin
     current_d = current_q;
     oldest_d = oldest_q;
@@ -246,21 +252,22 @@ module wcb_tracker (
     opens_request[1] = request_valid & request_stream[1];
     for (s = 0; s < 2; s = s + 1) begin
       slot_current = current_q[3*s +: 3];
-      index = {s[0], slot_current};
-      following = {s[0], slot_current + 3'd1};
-      if (opens_release[s]) begin
-        kind_d[2*index +: 2] = KIND_RELEASE;
-        release_tag_d[4*following +: 4] = s[0] ? release_vector_id : release_scalar_id;
-      end
-      if (opens_request[s]) begin
-        slot = slot_current + {2'b00, opens_release[s]};
-        index = {s[0], slot};
-        kind_d[2*index +: 2] = request_acquire ? KIND_ACQUIRE : KIND_FENCE;
-        tag_d[4*index +: 4] = request_id;
-        paired_d[index] = &request_stream;
-        partner_d[3*index +: 3] = s[0] ? (current_q[2:0] + {2'b00, opens_release[0]})
-                                       : (current_q[5:3] + {2'b00, opens_release[1]});
-        reports_d[index] = !(&request_stream) | (s == 0);
+      slot = slot_current + {2'b00, opens_release[s]};
+      for (e = 0; e < 8; e = e + 1) begin
+        if (opens_release[s] & (e[2:0] == slot_current)) begin
+          kind_d[2*(8*s+e) +: 2] = KIND_RELEASE;
+        end
+        if (opens_release[s] & (e[2:0] == slot_current + 3'd1)) begin
+          release_tag_d[4*(8*s+e) +: 4] = s[0] ? release_vector_id : release_scalar_id;
+        end
+        if (opens_request[s] & (e[2:0] == slot)) begin
+          kind_d[2*(8*s+e) +: 2] = request_acquire ? KIND_ACQUIRE : KIND_FENCE;
+          tag_d[4*(8*s+e) +: 4] = request_id;
+          paired_d[8*s+e] = &request_stream;
+          partner_d[3*(8*s+e) +: 3] = s[0] ? (current_q[2:0] + {2'b00, opens_release[0]})
+                                           : (current_q[5:3] + {2'b00, opens_release[1]});
+          reports_d[8*s+e] = !(&request_stream) | (s == 0);
+        end
       end
       current_d[3*s +: 3] = slot_current + {2'b00, opens_release[s]} + {2'b00, opens_request[s]};
       epoch_ok[s] = (current_d[3*s +: 3] - oldest_q[3*s +: 3]) <= EPOCH_LIMIT;
@@ -286,8 +293,12 @@ module wcb_tracker (
     for (k = 0; k < 8; k = k + 1) begin
       marker_done_d[5*k +: 5] = marker_done_q[5*k +: 5] + {4'd0, mk_done_q[k]} - {4'd0, marker_pop};
     end
+    for (k = 0; k < 16; k = k + 1) begin
+      if (marker_push & (marker_write_q == k[3:0])) begin
+        marker_fifo_d[4*k +: 4] = {marker_vector_count, marker_scalar_count};
+      end
+    end
     if (marker_push) begin
-      marker_fifo_d[4*marker_write_q +: 4] = {marker_vector_count, marker_scalar_count};
       marker_write_d = marker_write_q + 4'd1;
     end
     if (marker_pop) begin
@@ -299,11 +310,13 @@ module wcb_tracker (
     for (s = 0; s < 2; s = s + 1) begin
       slot_pass = pass_q[3*s +: 3];
       pass_count = marker_pop ? marker_head[2*s +: 2] : 2'd0;
-      if (pass_count != 2'd0) begin
-        passed_d[{s[0], slot_pass}] = 1'b1;
-      end
-      if (pass_count == 2'd2) begin
-        passed_d[{s[0], slot_pass + 3'd1}] = 1'b1;
+      for (e = 0; e < 8; e = e + 1) begin
+        if ((pass_count != 2'd0) & (e[2:0] == slot_pass)) begin
+          passed_d[8*s+e] = 1'b1;
+        end
+        if ((pass_count == 2'd2) & (e[2:0] == slot_pass + 3'd1)) begin
+          passed_d[8*s+e] = 1'b1;
+        end
       end
       pass_d[3*s +: 3] = slot_pass + {1'b0, pass_count};
     end
@@ -338,22 +351,26 @@ module wcb_tracker (
         if (done_event[index]) begin
           stream_done[s] = 1'b1;
           stream_done_id[4*s +: 4] = tag_q[4*index +: 4];
-          if (kind_q[2*index +: 2] == KIND_ACQUIRE) begin
-            release_done_d[tag_q[4*index +: 4]] = 1'b0;
+        end
+        for (k = 0; k < 16; k = k + 1) begin
+          if (done_event[index] & (kind_q[2*index +: 2] == KIND_ACQUIRE) & (tag_q[4*index +: 4] == k[3:0])) begin
+            release_done_d[k] = 1'b0;
           end
         end
       end
     end
 
     // track release lines
-    if (release_scalar) begin
-      release_done_d[release_scalar_id] = 1'b0;
-    end
-    if (release_vector) begin
-      release_done_d[release_vector_id] = 1'b0;
-    end
-    if (ack_valid & ack_release) begin
-      release_done_d[release_tag_q[4*{ack_stream, ack_epoch} +: 4]] = 1'b1;
+    for (k = 0; k < 16; k = k + 1) begin
+      if (release_scalar & (release_scalar_id == k[3:0])) begin
+        release_done_d[k] = 1'b0;
+      end
+      if (release_vector & (release_vector_id == k[3:0])) begin
+        release_done_d[k] = 1'b0;
+      end
+      if (ack_valid & ack_release & (release_tag_q[4*{ack_stream, ack_epoch} +: 4] == k[3:0])) begin
+        release_done_d[k] = 1'b1;
+      end
     end
 
     // clear slots that are not live
@@ -373,17 +390,29 @@ module wcb_tracker (
     done_slot = done_write_q;
     done_pushes = 2'd0;
     if (stream_done[0]) begin
-      done_fifo_d[4*done_slot +: 4] = stream_done_id[3:0];
+      for (k = 0; k < 16; k = k + 1) begin
+        if (done_slot == k[3:0]) begin
+          done_fifo_d[4*k +: 4] = stream_done_id[3:0];
+        end
+      end
       done_slot = done_slot + 4'd1;
       done_pushes = done_pushes + 2'd1;
     end
     if (stream_done[1]) begin
-      done_fifo_d[4*done_slot +: 4] = stream_done_id[7:4];
+      for (k = 0; k < 16; k = k + 1) begin
+        if (done_slot == k[3:0]) begin
+          done_fifo_d[4*k +: 4] = stream_done_id[7:4];
+        end
+      end
       done_slot = done_slot + 4'd1;
       done_pushes = done_pushes + 2'd1;
     end
     if (request_valid & (request_stream == 2'b00)) begin
-      done_fifo_d[4*done_slot +: 4] = request_id;
+      for (k = 0; k < 16; k = k + 1) begin
+        if (done_slot == k[3:0]) begin
+          done_fifo_d[4*k +: 4] = request_id;
+        end
+      end
       done_slot = done_slot + 4'd1;
       done_pushes = done_pushes + 2'd1;
     end
@@ -469,23 +498,28 @@ module wcb_tracker (
   assign rel_vector = released_q[15:8];
 
   // check the slot rings
+  // The checks wait for the first reset edge, since a random start state can break them until then.
+  reg reset_seen = 1'b0;
   always @(posedge core_clk) begin
-    if (rst_n) begin
-      for (k = 0; k < 8; k = k + 1) begin
-        if (alloc_valid_q[k]) begin
-          assert (live[{alloc_stream_q[k], alloc_epoch_q[3*k +: 3]}])
-            else $error("tracker: slice %0d reports a line of an epoch slot that is not live", k);
-          assert (!passed_q[{alloc_stream_q[k], alloc_epoch_q[3*k +: 3]}])
-            else $error("tracker: slice %0d reports a line after its epoch's marker", k);
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
+      for (i = 0; i < 8; i = i + 1) begin
+        if (alloc_valid_q[i]) begin
+          assert (live[{alloc_stream_q[i], alloc_epoch_q[3*i +: 3]}])
+            else $error("tracker: slice %0d reports a line of an epoch slot that is not live", i);
+          assert (!passed_q[{alloc_stream_q[i], alloc_epoch_q[3*i +: 3]}])
+            else $error("tracker: slice %0d reports a line after its epoch's marker", i);
         end
       end
       if (ack_valid) begin
         assert (lines_q[9*{ack_stream, ack_epoch} +: 9] != 9'd0)
           else $error("tracker: acknowledge for an epoch slot with no line");
       end
-      for (s = 0; s < 2; s = s + 1) begin
-        assert ((current_d[3*s +: 3] - oldest_q[3*s +: 3]) >= (current_q[3*s +: 3] - oldest_q[3*s +: 3]))
-          else $error("tracker: epoch ring of stream %0d overflows", s);
+      for (j = 0; j < 2; j = j + 1) begin
+        assert ((current_d[3*j +: 3] - oldest_q[3*j +: 3]) >= (current_q[3*j +: 3] - oldest_q[3*j +: 3]))
+          else $error("tracker: epoch ring of stream %0d overflows", j);
       end
       assert (done_count_q + {3'd0, done_pushes} <= 5'd16)
         else $error("tracker: completion queue overflows");

@@ -268,6 +268,9 @@ module wcb_ref
     req = new;
     req.serial = request_serial++;
     req.acquire = (kind == 2'b01);
+    // take an acquire on no stream as one on the scalar stream
+    if (req.acquire && streams == 2'b00)
+      streams = 2'b01;
     req.streams = streams;
     req.id = id;
     req.accepted = cycle;

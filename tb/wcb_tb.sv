@@ -74,8 +74,8 @@ module wcb_tb;
   logic         apb_pslverr;
   logic         scan_en;
   logic         scan_mode;
-  logic [26:0]  scan_in;
-  logic [26:0]  scan_out;
+  logic [28:0]  scan_in;
+  logic [28:0]  scan_out;
 
   wcb dut (
     .core_clk       (core_clk),
@@ -731,6 +731,13 @@ module wcb_tb;
     $finish(0);
   endtask
 
+  // ordering field of a plain store: 1x is taken as plain, with its id ignored
+  function automatic bit [1:0] plain_ord();
+    if (chance(8))
+      return {1'b1, 1'(rnd())};
+    return 2'b00;
+  endfunction
+
   // random traffic over a pool of lines
   line_t pool[$];
   int traffic_vector_percent;
@@ -763,21 +770,21 @@ module wcb_tb;
       if (source.vector_queue.size() < 3 && chance(traffic_vector_percent)) begin
         line_t line;
         line = pool[rnd() % pool.size()];
-        vector_store(line, 1'(rnd()), random_vector_mask());
+        vector_store(line, 1'(rnd()), random_vector_mask(), 0, plain_ord(), 4'(rnd()));
       end
       if (source.scalar_queue.size() < 3 && chance(traffic_scalar_percent)) begin
         line_t line;
         line = pool[rnd() % pool.size()];
         // Empty masks go only to new lines in the review run: where several runs of one line are pending, an
         // empty line cannot be told apart from another.
-        scalar_store(line, 3'(rnd()), random_scalar_mask());
+        scalar_store(line, 3'(rnd()), random_scalar_mask(), 0, plain_ord(), 4'(rnd()));
       end
       if (source.request_queue.size() < 2 && (rnd() % 1000) < traffic_fence_permille && release_accepted(quiet_until)) begin
         bit [1:0] streams;
         streams = 2'(rnd());
         if (streams == 2'b00 && chance(70))
           streams = 2'b11;
-        void'(fence(streams, 0, chance(10) ? 2'b10 : 2'b00));
+        void'(fence(streams, 0, chance(10) ? {1'b1, 1'(rnd())} : 2'b00));
       end
       if ((rnd() % 1000) < traffic_release_permille && release_accepted(quiet_until))
         release_pair();
@@ -813,7 +820,8 @@ module wcb_tb;
     if (chance(30)) begin
       // An acquire ahead of its release must not hold the release's own stream, and no other request may come
       // between them: a request on the release's stream would wait for lines that the acquire holds.
-      streams = stream ? 2'b01 : 2'b10;
+      // An acquire on no stream is taken as one on the scalar stream.
+      streams = stream ? (chance(30) ? 2'b00 : 2'b01) : 2'b10;
       acquire(streams, id);
       quiet_until = stream ? 65536 + vector_count + source.vector_queue.size() + 1 : scalar_count + source.scalar_queue.size() + 1;
       if (stream)
@@ -821,7 +829,7 @@ module wcb_tb;
       else
         scalar_store(line, 3'(rnd()), random_scalar_mask(), cycle + rnd_range(0, 6), 2'b01, 4'(id));
     end else begin
-      streams = 2'(rnd_range(1, 3));
+      streams = 2'(rnd_range(0, 3));
       if (stream)
         vector_store(line, 1'(rnd()), random_vector_mask(), 0, 2'b01, 4'(id));
       else

@@ -359,11 +359,13 @@ package wcb_tb_pkg;
       end
     endfunction
 
+    // A fence never takes the id of a release whose acquire is still to come, since both would be outstanding
+    // under one id.
     function int free_request_id();
       int start;
       start = rnd() % 16;
       for (int k = 0; k < 16; k++)
-        if (!request_busy[(start + k) % 16])
+        if (!request_busy[(start + k) % 16] && !release_busy[(start + k) % 16])
           return (start + k) % 16;
       return -1;
     endfunction

@@ -279,6 +279,7 @@
   task automatic test_acquire();
     int id;
     line_t line;
+    line_t other;
     bit [2:0] slice;
     watchdog_cycles = 80000;
     l2_ack_max = 30;
@@ -323,6 +324,28 @@
     wait_idle(2000, "late acquire");
     acquire(2'b11, id);
     wait_done(id, 200, "late acquire");
+
+    // an acquire on no stream holds the scalar stream alone until its vector release completes
+    id = free_release_id();
+    source.release_busy[id] = 1;
+    acquire(2'b00, id);
+    wait_queues(200, "acquire on no stream");
+    line = random_line();
+    other = random_line();
+    scalar_store(line, 3'd3, 8'hff);
+    vector_store(other, 1'b1, 32'hffff_ffff);
+    wait_queues(200, "acquire on no stream");
+    wait_cycles(300);
+    if (lines_of(line) != 0)
+      fail("acquire: a scalar line reached L2 past an acquire on no stream whose release was not sent");
+    if (lines_of(other) != 1)
+      fail("acquire: an acquire on no stream held a vector line");
+    vector_store(random_line(), 1'b0, 32'hffff_ffff, 0, 2'b01, 4'(id));
+    wait_done(id, 2000, "acquire on no stream");
+    wait_idle(2000, "acquire on no stream");
+    if (lines_of(line) != 1)
+      fail("acquire: the scalar line held by an acquire on no stream was not written after its release");
+    note("acquire: acquire on no stream done");
 
     // vector acquire ahead of the scalar release while the vector stream fills one slice
     slice = 3'(rnd());
@@ -669,6 +692,29 @@
     end
     if (l2_late_sent == 0)
       fail("core reset: no late acknowledge was sent after a reset");
+
+    // reset from the pin in scan mode, mid-traffic
+    // Scan mode is lowered two edges after the pin rises, when the synchronizer has released too, and before
+    // the fetch can raise any ready.
+    clear_pending_acquires();
+    fork
+      random_traffic(700);
+      begin
+        wait_cycles(rnd_range(100, 300));
+        scan_mode = 1'b1;
+        core_reset(4);
+        clear_pending_acquires();
+        access_after_reset();
+        wait_cycles(3);
+        if (vst_ready || sst_ready || fnc_ready || snp_ready)
+          fail("scan-mode reset: a ready rose before the settings fetch");
+        scan_mode = 1'b0;
+        wait_ports_up("scan-mode reset");
+      end
+    join
+    settle_traffic("scan-mode reset");
+    check_registers("scan-mode reset");
+    note("core reset: scan-mode reset done");
 
     // the core keeps using the APB settings after its reset
     l2_ready_percent = 100;
