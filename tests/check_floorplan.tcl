@@ -13,7 +13,7 @@ source [file join $script_dir .. flow scan.tcl]
 set targets [dict create \
   wcb_slice [dict create utilization 52.0 top_layer M5 supply_layer M5 pin_edge east pin_layer M4 \
                macro_count 5 macro_orient MY chains {0 1 2} chain_max 1600] \
-  wcb       [dict create top_layer M7 supply_layer M7 chains {24 25 26} chain_max 1600 \
+  wcb       [dict create top_layer M7 supply_layer M7 chains {24 25 26 27 28} chain_max 1600 \
                slices_west {u_slice0 u_slice1 u_slice2 u_slice3} slices_east {u_slice4 u_slice5 u_slice6 u_slice7} \
                channel_max 10.0 \
                pin_sides {north {vst_* sst_* fnc_* core_clk core_rst_n} south {l2w_* l2b_* snp_*} \
@@ -35,26 +35,36 @@ proc microns {value} {
   return [expr {double($value) / $dbu}]
 }
 
-# Utilization at the floorplan: cells and macros over the core
+# Utilization at the floorplan: cells and macros over the core, and the
+# cells grown by the flow's settled growth for the routed slice
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $build_dir/2_1_floorplan.odb
 set fp_block [[$floorplan getChip] getBlock]
 set dbu [$fp_block getDbUnitsPerMicron]
-set used 0.0
+set cells 0.0
+set macros 0.0
 foreach inst [$fp_block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
     continue
   }
-  set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macros [expr {$macros + $area}]
+  } else {
+    set cells [expr {$cells + $area}]
+  }
 }
 set core [$fp_block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set fp_util [expr {100.0 * $used / $core_area}]
+set growth [expr {[info exists area_growth] ? $area_growth : 1.0}]
+set fp_util [expr {100.0 * ($cells + $macros) / $core_area}]
+set routed_util [expr {100.0 * ($cells * $growth + $macros) / $core_area}]
+puts [format "floorplan utilization %.1f%%, with the cells grown by %.3f %.1f%%" $fp_util $growth $routed_util]
 if {[dict exists $target utilization]} {
   set goal [dict get $target utilization]
-  result [expr {abs($fp_util - $goal) <= 1.0}] \
-    [format "floorplan utilization %.1f%% (target %.0f%% +- 1)" $fp_util $goal]
+  result [expr {abs($routed_util - $goal) <= 1.0}] \
+    [format "floorplan sized for %.1f%% once routed (target %.0f%% +- 1)" $routed_util $goal]
 }
 
 # Load the placed design; a test case may then spoil it

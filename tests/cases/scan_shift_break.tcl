@@ -1,0 +1,19 @@
+# Slice with one link of chain 2 open
+
+# Follow chain 2 for 100 stages and leave the next scan input open
+set block [ord::get_db_block]
+set net [[$block findBTerm {scan_in[2]}] getNet]
+for {set stage 0} {$stage <= 100} {incr stage} {
+  set load ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set load $iterm
+    }
+  }
+  if {$load eq ""} {
+    error "chain 2 ends at stage $stage"
+  }
+  set net [[[$load getInst] findITerm QN] getNet]
+}
+$load disconnect
+puts "case: scan input of [[$load getInst] getName], stage 101 of chain 2, left open"
