@@ -16,8 +16,8 @@ BLACKBOXES_wcb_slice :=
 BLACKBOXES_wcb := wcb_slice
 
 # OpenROAD stages of each level in order, as script:database
-STAGES_wcb_slice := floorplan:2_1_floorplan pdn:2_2_pdn place:3_2_place cts:4_cts route:5_route finish:6_final
-STAGES_wcb := floorplan:2_1_floorplan pdn:2_2_pdn place:3_2_place
+STAGES_wcb_slice := floorplan:2_1_floorplan pdn:2_2_pdn place:3_2_place cts:4_cts grt:5_1_grt route:5_route finish:6_final
+STAGES_wcb := floorplan:2_1_floorplan pdn:2_2_pdn place:3_2_place cts:4_cts grt:5_1_grt route:5_route finish:6_final
 
 # database that the early sign-off reads: placed where CI places the level
 EARLY_wcb_slice := build/wcb_slice/3_2_place.odb
@@ -77,35 +77,45 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(call stage_chain,$(level),build/$(level)/1_synth.v,$(STAGES_$(level))))
 
-# GDS of the routed slice, streamed from its DEF with the kit's cell
-# layouts. The register file has none in the kit and stays an empty cell.
+# GDS of each routed level, streamed from its DEF with the kit's cell
+# layouts. The register file has none in the kit and stays an empty cell;
+# the top takes the slice's GDS.
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
-GDS_LEFS_wcb_slice := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+GDS_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
-GDS_CELLS_wcb_slice := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-build/wcb_slice/stamps/gds: FORCE
-	@flow/stamp.sh $@ -s "lefs=$(GDS_LEFS_wcb_slice)" -s "cells=$(GDS_CELLS_wcb_slice)" flow/lib/stream_gds.py
+GDS_CELLS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_wcb_slice := $(GDS_LEFS)
+GDS_CELLS_wcb_slice := $(GDS_CELLS)
+GDS_LEFS_wcb := $(GDS_LEFS) build/wcb_slice/views/wcb_slice.lef
+GDS_CELLS_wcb := $(GDS_CELLS) build/wcb_slice/6_final.gds
 
-build/wcb_slice/6_final.gds: build/wcb_slice/6_final.odb build/wcb_slice/stamps/gds
-	@echo "gds wcb_slice: log in build/wcb_slice/logs/gds.log"
-	@$(PYTHON_EXE) flow/lib/stream_gds.py --def build/wcb_slice/6_final.def --top wcb_slice --out $@ \
-	  --tech $(ASAP7_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS_wcb_slice)) \
-	  $(addprefix --gds ,$(GDS_CELLS_wcb_slice)) --allow-empty 'fakeregfile_.*' \
-	  >build/wcb_slice/logs/gds.log 2>&1 || { tail -n 20 build/wcb_slice/logs/gds.log; exit 1; }
+define gds_rules
+build/$(1)/stamps/gds: FORCE
+	@flow/stamp.sh $$@ -s "lefs=$$(GDS_LEFS_$(1))" -s "cells=$$(GDS_CELLS_$(1))" flow/lib/stream_gds.py
 
-.PHONY: gds-wcb_slice
-gds-wcb_slice: build/wcb_slice/6_final.gds
+build/$(1)/6_final.gds: build/$(1)/6_final.odb build/$(1)/stamps/gds $$(filter build/%,$$(GDS_CELLS_$(1)) $$(GDS_LEFS_$(1)))
+	@echo "gds $(1): log in build/$(1)/logs/gds.log"
+	@$$(PYTHON_EXE) flow/lib/stream_gds.py --def build/$(1)/6_final.def --top $(1) --out $$@ \
+	  --tech $$(ASAP7_DIR)/KLayout/asap7.lyt $$(addprefix --lef ,$$(GDS_LEFS_$(1))) \
+	  $$(addprefix --gds ,$$(GDS_CELLS_$(1))) --allow-empty 'fakeregfile_.*' \
+	  >build/$(1)/logs/gds.log 2>&1 || { tail -n 20 build/$(1)/logs/gds.log; exit 1; }
 
-# slice views for the top, from the slice's placed database
+.PHONY: gds-$(1)
+gds-$(1): build/$(1)/6_final.gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# Slice views for the top, from the routed slice: abstract LEF, and a
+# timing model for each corner from its own session
 SLICE_VIEWS := build/wcb_slice/views/wcb_slice.lef
 build/wcb_slice/stamps/views: FORCE
 	@flow/stamp.sh $@ $(wildcard flow/lib/*.tcl) flow/wcb_slice/setup.tcl flow/wcb_slice/views.tcl \
 	  constraints/wcb_slice.func.sdc
 
-$(SLICE_VIEWS): build/wcb_slice/3_2_place.odb build/wcb_slice/stamps/views
+$(SLICE_VIEWS): build/wcb_slice/6_final.odb build/wcb_slice/stamps/views
 	@mkdir -p build/wcb_slice/logs
 	@echo "views wcb_slice: log in build/wcb_slice/logs/views.log"
-	@LEVEL=wcb_slice BUILD_DIR=build/wcb_slice THREADS=$(THREADS) VIEW_STAGE=3_2_place \
+	@LEVEL=wcb_slice BUILD_DIR=build/wcb_slice THREADS=$(THREADS) VIEW_STAGE=6_final \
 	  openroad -exit -no_init -threads $(THREADS) flow/wcb_slice/views.tcl >build/wcb_slice/logs/views.log 2>&1 \
 	  || { tail -n 30 build/wcb_slice/logs/views.log; exit 1; }
 
@@ -135,11 +145,120 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 check-floorplan: build/wcb_slice/3_2_place.odb
 	LEVEL=wcb_slice BUILD_DIR=build/wcb_slice openroad -exit -no_init tests/check_floorplan.tcl
 
+# Rebuild both levels to GDS, then sign off the slice, the top and the own
+# checks. Every part runs, and the target fails if any part failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) gds-wcb_slice views-wcb_slice gds-wcb
+	status=0; \
+	signoff run signoff/wcb_slice.toml || status=1; \
+	signoff run signoff/wcb.toml || status=1; \
+	$(MAKE) -k checks check-cases || status=1; \
+	exit $$status
+
 # what CI runs on every landing
 .PHONY: ci
 ci:
-	signoff run signoff/wcb.toml --only lock,design,bench --out build/signoff/ci_function
-	$(MAKE) place-wcb_slice views-wcb_slice synth-wcb
+	signoff run signoff/wcb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	signoff run signoff/wcb_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_wcb_slice
+	$(MAKE) check-four-state check-four-state-cases
+	$(MAKE) place-wcb_slice synth-wcb
 	$(MAKE) check-floorplan
 	signoff run signoff/wcb_slice.toml --early build/wcb_slice/3_2_place.odb --out build/signoff/ci_early_wcb_slice
 	signoff run signoff/wcb.toml --early build/wcb/1_synth.v --out build/signoff/ci_early_wcb
+
+# Own checks that sign-off does not make: scan shift, four-state reset,
+# targets and flat timing. They read the databases in SLICE_DIR and TOP_DIR
+# and keep their work files in CHECK_DIR.
+CHECK_DIR ?= build/checks
+SLICE_DIR ?= build/wcb_slice
+TOP_DIR ?= build/wcb
+CHECK_STAGE ?= 6_final
+SLICE_NETLIST ?= $(SLICE_DIR)/6_final.v
+TOP_NETLIST ?= $(TOP_DIR)/6_final.v
+SLICE_SPEF ?= $(SLICE_DIR)/6_final.spef
+TOP_SPEF ?= $(TOP_DIR)/6_final.spef
+
+# Run a check on a bad input: it must fail, and print the given line
+define expect_failure
+$(1) 2>&1 | tee $(2); status=$${PIPESTATUS[0]}; \
+if [ $$status -ne 0 ] && grep -q -E '$(3)' $(2); then echo "case: the check failed with '$(3)', as it must"; \
+else echo "case: the check did not fail with '$(3)'"; exit 1; fi
+endef
+
+.PHONY: checks check-cases check-scan-wcb_slice check-scan-wcb check-scan-cases check-four-state \
+  check-four-state-cases check-targets-wcb_slice check-targets-wcb check-targets-cases check-flat-timing \
+  check-flat-timing-cases
+checks: check-scan-wcb_slice check-scan-wcb check-four-state check-targets-wcb_slice check-targets-wcb \
+  check-flat-timing
+check-cases: check-scan-cases check-four-state-cases check-targets-cases check-flat-timing-cases
+
+# scan shift through every chain, from netlists written out of the databases
+check-scan-wcb_slice:
+	@mkdir -p $(CHECK_DIR)/scan_wcb_slice
+	DB=$(SLICE_DIR)/$(CHECK_STAGE).odb NETLIST=$(CHECK_DIR)/scan_wcb_slice/wcb_slice.v \
+	  openroad -exit -no_init tests/write_netlist.tcl
+	tclsh tests/scan_shift.tcl -level wcb_slice -chains $(SLICE_DIR)/scan_chains.txt \
+	  -work $(CHECK_DIR)/scan_wcb_slice $(CHECK_DIR)/scan_wcb_slice/wcb_slice.v
+
+check-scan-wcb:
+	@mkdir -p $(CHECK_DIR)/scan_wcb
+	DB=$(SLICE_DIR)/$(CHECK_STAGE).odb NETLIST=$(CHECK_DIR)/scan_wcb/wcb_slice.v \
+	  openroad -exit -no_init tests/write_netlist.tcl
+	DB=$(TOP_DIR)/$(CHECK_STAGE).odb NETLIST=$(CHECK_DIR)/scan_wcb/wcb.v \
+	  openroad -exit -no_init tests/write_netlist.tcl
+	tclsh tests/scan_shift.tcl -level wcb -chains $(TOP_DIR)/scan_chains.txt \
+	  -slice_chains $(SLICE_DIR)/scan_chains.txt -work $(CHECK_DIR)/scan_wcb \
+	  $(CHECK_DIR)/scan_wcb/wcb.v $(CHECK_DIR)/scan_wcb/wcb_slice.v
+
+check-scan-cases:
+	@for name in swap break; do mkdir -p $(CHECK_DIR)/scan_$$name; done
+	CASE=tests/cases/scan_shift_swap.tcl DB=$(SLICE_DIR)/$(CHECK_STAGE).odb \
+	  NETLIST=$(CHECK_DIR)/scan_swap/wcb_slice.v openroad -exit -no_init tests/write_netlist.tcl
+	@$(call expect_failure,tclsh tests/scan_shift.tcl -level wcb_slice -chains $(SLICE_DIR)/scan_chains.txt \
+	  -work $(CHECK_DIR)/scan_swap $(CHECK_DIR)/scan_swap/wcb_slice.v,$(CHECK_DIR)/scan_swap/case.log,^FAIL chain 0:)
+	CASE=tests/cases/scan_shift_break.tcl DB=$(SLICE_DIR)/$(CHECK_STAGE).odb \
+	  NETLIST=$(CHECK_DIR)/scan_break/wcb_slice.v openroad -exit -no_init tests/write_netlist.tcl
+	@$(call expect_failure,tclsh tests/scan_shift.tcl -level wcb_slice -chains $(SLICE_DIR)/scan_chains.txt \
+	  -work $(CHECK_DIR)/scan_break $(CHECK_DIR)/scan_break/wcb_slice.v,$(CHECK_DIR)/scan_break/case.log,^FAIL chain 2:)
+
+# four-state simulation of the top's RTL after reset, with the store latency
+check-four-state:
+	tclsh tests/four_state.tcl -work $(CHECK_DIR)/four_state
+
+check-four-state-cases:
+	@mkdir -p $(CHECK_DIR)/four_state_reset $(CHECK_DIR)/four_state_latency
+	@$(call expect_failure,tclsh tests/four_state.tcl -work $(CHECK_DIR)/four_state_reset \
+	  -case tests/cases/four_state_reset.sed,$(CHECK_DIR)/four_state_reset/case.log,^FAIL vst_ready X or Z)
+	@$(call expect_failure,tclsh tests/four_state.tcl -work $(CHECK_DIR)/four_state_latency \
+	  -case tests/cases/four_state_latency.sed,$(CHECK_DIR)/four_state_latency/case.log,^FAIL store latency)
+
+# targets that sign-off does not measure, on a clock tree or later stage
+check-targets-wcb_slice:
+	LEVEL=wcb_slice BUILD_DIR=$(SLICE_DIR) STAGE=$(CHECK_STAGE) openroad -exit -no_init tests/check_targets.tcl
+
+check-targets-wcb:
+	LEVEL=wcb BUILD_DIR=$(TOP_DIR) STAGE=$(CHECK_STAGE) SLICE_VIEWS=$(SLICE_DIR)/views \
+	  openroad -exit -no_init tests/check_targets.tcl
+
+check-targets-cases:
+	@mkdir -p $(CHECK_DIR)/targets
+	@$(call expect_failure,CASE=tests/cases/check_targets_bad.tcl LEVEL=wcb_slice BUILD_DIR=$(SLICE_DIR) \
+	  STAGE=$(CHECK_STAGE) openroad -exit -no_init tests/check_targets.tcl,$(CHECK_DIR)/targets/case.log,^FAIL SLVT)
+
+# flat timing of the top with its eight slices, at each corner
+check-flat-timing:
+	@mkdir -p $(CHECK_DIR)/flat_timing
+	status=0; for corner in slow fast; do \
+	  CORNER=$$corner TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) TOP_SPEF=$(TOP_SPEF) \
+	    SLICE_SPEF=$(SLICE_SPEF) BUILD_DIR=$(CHECK_DIR)/flat_timing sta -exit tests/flat_timing.tcl || status=1; \
+	done; exit $$status
+
+check-flat-timing-cases:
+	@mkdir -p $(CHECK_DIR)/flat_timing
+	@$(call expect_failure,CORNER=slow TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) \
+	  TOP_SPEF=$(CHECK_DIR)/flat_timing/missing.spef SLICE_SPEF=$(SLICE_SPEF) BUILD_DIR=$(CHECK_DIR)/flat_timing \
+	  sta -exit tests/flat_timing.tcl,$(CHECK_DIR)/flat_timing/missing.log,^FAIL .*missing.spef is missing)
+	@$(call expect_failure,CORNER=slow TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) \
+	  TOP_SPEF=$(SLICE_SPEF) SLICE_SPEF=$(SLICE_SPEF) BUILD_DIR=$(CHECK_DIR)/flat_timing \
+	  sta -exit tests/flat_timing.tcl,$(CHECK_DIR)/flat_timing/unannotated.log,^FAIL unannotated drivers)

@@ -14,7 +14,7 @@ if {[info exists ::env(SLICE_VIEWS)]} {
 
 # Targets of the requirements, per level. "About 7:1" is taken as 6.5 to 7.5.
 set targets [dict create \
-  wcb_slice [dict create slvt_max 32.0] \
+  wcb_slice [dict create slvt_max 32.0 utilization 52.0] \
   wcb       [dict create slvt_max 32.0 aspect 7.0 aspect_tolerance 0.5]]
 set target [dict get $targets $level]
 
@@ -54,14 +54,17 @@ if {[info exists ::env(CASE)]} {
   source $::env(CASE)
 }
 
-# Utilization. The 52% target is judged at the floorplan by
-# check_floorplan; later stages only add buffers, so here it is a figure.
+# Utilization: the slice's 52% is judged on the finished slice, fillers
+# left out; earlier stages report it
 if {[info exists slice_master]} {
   note [format "%s: utilization outside the slices %.1f%% (no target at the top)" $stage \
     [own_cell_utilization_pct $slice_master]]
+} elseif {$stage eq "6_final"} {
+  set util [utilization_pct]
+  set goal [dict get $target utilization]
+  result [expr {abs($util - $goal) <= 1.0}] [format "%s: utilization %.1f%% (target %.0f%% +- 1)" $stage $util $goal]
 } else {
-  note [format "%s: utilization %.1f%% (52%% target judged at the floorplan by check_floorplan)" $stage \
-    [utilization_pct]]
+  note [format "%s: utilization %.1f%% (the 52%% target is judged on 6_final)" $stage [utilization_pct]]
 }
 
 # SLVT share of the level's own standard cells, physical-only cells and

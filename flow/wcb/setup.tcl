@@ -6,7 +6,7 @@ set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "$project
 
 # Slice views, written by flow/wcb_slice/views.tcl from the placed slice
 set slice_master wcb_slice
-set slice_views $project_dir/build/wcb_slice/views
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "$project_dir/build/wcb_slice/views"}]
 set slice_lef $slice_views/wcb_slice.lef
 
 # Outline
@@ -118,3 +118,13 @@ set scan_enable scan_en
 set scan_domains {core_clk {24 25 26 27} apb_pclk {28}}
 set scan_exclude {*_sync.* *u_core_reset.* *u_apb_reset.*}
 set scan_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree
+#
+# Leaves take at most 16 sinks within 30 um, as in the slice. Hold is
+# repaired to 10 ps at both corners.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_cluster_size 16
+set cts_cluster_diameter 30
+set hold_margin 10

@@ -38,9 +38,9 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_platform_rc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/logs/6_final.spef
+write_spef $build_dir/6_final.spef
 foreach scene {slow fast} {
-  read_spef -corner $scene $build_dir/logs/6_final.spef
+  read_spef -corner $scene $build_dir/6_final.spef
 }
 foreach scene {slow fast} {
   set corner [sta::find_scene $scene]

@@ -39,15 +39,17 @@ if {[llength $macros] != $macro_count} {
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($cell_area * $area_growth + $macro_area) / $utilization}]
 set fixed [expr {6 * $strip_channel + $strip_centre + 2 * $strip_end - $strip_ratio * 2 * $strip_margin}]
 set width [expr {(-$fixed + sqrt($fixed * $fixed + 4 * 8 * $strip_ratio * $core_area)) / 16.0}]
 set width [snap_up $width $width_grid]
 set height [expr {round($core_area / ($width - 2 * $column_margin) / $height_grid) * $height_grid}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $macro_area [expr {$width - 2 * $column_margin}] $height]
-puts [format "floorplan: utilization %.1f%% (target %.0f%%)" \
-  [expr {100.0 * ($cell_area + $macro_area) / (($width - 2 * $column_margin) * $height)}] [expr {100 * $utilization}]]
+puts [format "floorplan: utilization %.1f%% now, %.1f%% once routed (target %.0f%%)" \
+  [expr {100.0 * ($cell_area + $macro_area) / (($width - 2 * $column_margin) * $height)}] \
+  [expr {100.0 * ($cell_area * $area_growth + $macro_area) / (($width - 2 * $column_margin) * $height)}] \
+  [expr {100 * $utilization}]]
 
 # Make rows and tracks inside the die by one row at the top and bottom, so
 # that the outer rails keep their vias to the straps, and by four sites at

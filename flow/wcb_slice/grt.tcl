@@ -1,4 +1,4 @@
-# Slice routing
+# Slice global route
 
 source [file join [file dirname [info script]] .. lib platform.tcl]
 source [file join [file dirname [info script]] setup.tcl]
@@ -27,36 +27,46 @@ proc report_corners {label} {
   }
 }
 
-# Route globally on M2 to M5, clock on M4 and M5. Congestion stops the
-# stage here, with the overflowing cells in the congestion report.
+# Route globally on M2 to M5, clock on M4 and M5
 #
-# Global routing keeps 5% of M2 and M4 and all of M3 and M5, not the
-# kit's quarter. With only M2 and M4 across the slice a quarter left 2,474
-# cells of overflow (973 on M2, 1,294 on M4) and a tenth 178. At 5% the
-# last 53 were vertical, at the mouth of the channel beside the byte-valid
-# macro, which carries the drain buffer's read data.
+# Global routing keeps 5% of M2 and M4 and none of M3 and M5, not the
+# kit's quarter, since only M2 and M4 cross the slice. Reserving a fifth
+# of M2 and 15% of M3 for pin access left 367 gcells over capacity, and 12%
+# and 8% still had not settled after 74 rounds of overflow repair.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set_global_routing_layer_adjustment M2 0.05
 set_global_routing_layer_adjustment M3 0.0
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.0
+# A few gcells stay one track over at the mouth of the channel beside the
+# byte-valid macro, which also carries the drain buffer's read data; 150
+# rounds of overflow repair took 15 minutes and left 5. Twenty rounds are
+# run, and the detailed router takes what is left.
+set route_rounds 20
 pin_access
-global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -verbose
+global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -verbose \
+  -congestion_iterations $route_rounds -allow_congestion
 
-# Report slack with global routing parasitics. Timing is not repaired
-# here: the reroute after repair_timing and detailed_placement stopped with
-# signal 11 in the router's pin access (FlexGCWorker initPA0), so hold
-# rests on the clock tree stage's margin.
+# Repair setup and hold with global routing parasitics, then legalize and
+# route again from the start. The incremental reroute stopped with signal
+# 11 in the router's pin access (FlexGCWorker initPA0), a full one does not.
 estimate_parasitics -global_routing
 report_corners "global route"
+repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $route_hold_margin
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -verbose \
+  -congestion_iterations $route_rounds -allow_congestion
+estimate_parasitics -global_routing
+report_corners "after repair"
+puts [format "global route: utilization %.1f%%" [utilization_pct]]
 
 # The kit's technology LEF has no antenna rules, so this finds nothing
 # unless the LEF changes; there is no diode cell to repair with.
 check_antennas -report_file $build_dir/logs/5_route_antennas.rpt
 
-# Route in detail, for at most 40 iterations
-set route_iterations 40
-detailed_route -output_drc $build_dir/logs/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
-check_antennas -report_file $build_dir/logs/5_route_antennas.rpt
-
-save_stage 5_route
+save_stage 5_1_grt

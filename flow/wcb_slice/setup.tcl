@@ -6,18 +6,25 @@ set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "$project
 
 # Outline
 #
-# The core is sized from the scan netlist's cell area plus the five macros
-# at 52% utilization. Its shape comes from the top's strip: eight slices
-# of width W in one row, a 45 um centre, six 5 um channels between
-# neighbours, 5 um at each end and 3 um of margin north and south, in a
-# die seven times as long as it is high:
+# The core is sized from the scan netlist's cell area, grown as below, plus
+# the five macros at 52% utilization. Its shape comes from the top's strip:
+# eight slices of width W in one row, a 45 um centre, six 5 um channels
+# between neighbours, 5 um at each end and 3 um of margin north and south,
+# in a die seven times as long as it is high:
 #   8 W + 6 * 5 + 45 + 2 * 5 = 7 (H + 2 * 3), so H = (8 W + 43) / 7,
 # and with W H = area, W = (-43 + sqrt(43^2 + 4 * 8 * 7 * area)) / 16.
-# An area of 9,100 um2 gives about 86 x 105 um. W is snapped to 0.432 um,
+# An area of 9,700 um2 gives about 89 x 109 um. W is snapped to 0.432 um,
 # a common multiple of the site (0.054) and the M3 and M5 pitches, so that
 # mirrored copies stay on track. H is snapped to 2.16 um, a whole number of
 # row pairs that is also on the M4 pitch, so the pins stay on track.
 set utilization 0.52
+
+# Taps, the clock tree, hold buffers and repair add 11.5% to the scan
+# netlist's cell area by the routed slice (3,475 to 3,873 um2 in the run
+# recorded as 09_slice_route_size), so the core is sized for that area. At
+# the scan netlist's own area the routed slice came to 56.9% and detailed
+# routing on M2 to M5 did not converge.
+set area_growth 1.115
 set strip_ratio 7.0
 set strip_centre 45.0
 set strip_channel 5.0
@@ -135,6 +142,11 @@ set max_clock_layer M5
 
 # Global routing keeps a quarter of each layer, the kit's figure
 set routing_adjustment 0.25
+
+# Repair at global route keeps 10 ps of setup and 15 ps of hold in hand
+# for the detailed route's own detours.
+set route_setup_margin 10
+set route_hold_margin 15
 
 # Placement
 set place_density 0.62

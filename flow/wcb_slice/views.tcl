@@ -36,11 +36,19 @@ foreach line [split $sdc_text \n] {
 }
 close $sdc_out
 
-# Write this corner's model
+# Write this corner's model, with the built tree and the final extraction
+# where the stage has them
 set corner $::env(CORNER)
 load_stage $stage
 read_platform_libs $corner
+if {$stage ne "3_2_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_model
 set_platform_rc
-estimate_parasitics -placement
+if {[file exists $build_dir/$stage.spef]} {
+  read_spef $build_dir/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib

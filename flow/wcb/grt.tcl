@@ -1,0 +1,42 @@
+# Top global route
+
+source [file join [file dirname [info script]] .. lib platform.tcl]
+source [file join [file dirname [info script]] setup.tcl]
+
+# Quiet two kit warnings: the FF RVT SIMPLE view has XOR, XNOR and HA arcs
+# that the SS view lacks (STA-1111), and the register file's one view is
+# read for both corners (STA-1140).
+suppress_message STA 1111
+suppress_message STA 1140
+
+load_stage 4_cts
+read_platform_libs {slow fast} [list slow $slice_views/${slice_master}_slow.lib fast $slice_views/${slice_master}_fast.lib]
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_platform_rc
+set_platform_dont_use
+
+proc report_corners {label} {
+  foreach scene {slow fast} {
+    set corner [sta::find_scene $scene]
+    puts [format "%s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f (ps)" $label $scene \
+      [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $corner min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]]
+  }
+}
+
+# Route globally on M2 to M7, clock on M4 to M7. Over the slices only M6
+# and M7 are free, since the slices' views block M1 to M5.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+pin_access
+global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -verbose
+
+# Report slack with global routing parasitics
+estimate_parasitics -global_routing
+report_corners "global route"
+check_antennas -report_file $build_dir/logs/5_route_antennas.rpt
+
+save_stage 5_1_grt
