@@ -707,23 +707,79 @@ module wcb (
     .scan_out      (scan_out[23:21])
   );
 
-  // join each side's drain outputs, zero unless a beat is sent
-  wire         west_valid = |dr_valid[3:0];
-  wire [41:0]  west_line = dr_line[41:0] | dr_line[83:42] | dr_line[125:84] | dr_line[167:126];
-  wire [255:0] west_data = dr_data[255:0] | dr_data[511:256] | dr_data[767:512] | dr_data[1023:768];
-  wire [31:0]  west_mask = dr_mask[31:0] | dr_mask[63:32] | dr_mask[95:64] | dr_mask[127:96];
-  wire         west_last = |dr_last[3:0];
-  wire         west_stream = |dr_stream[3:0];
-  wire [2:0]   west_epoch = dr_epoch[2:0] | dr_epoch[5:3] | dr_epoch[8:6] | dr_epoch[11:9];
-  wire         west_release = |dr_release[3:0];
-  wire         east_valid = |dr_valid[7:4];
-  wire [41:0]  east_line = dr_line[209:168] | dr_line[251:210] | dr_line[293:252] | dr_line[335:294];
-  wire [255:0] east_data = dr_data[1279:1024] | dr_data[1535:1280] | dr_data[1791:1536] | dr_data[2047:1792];
-  wire [31:0]  east_mask = dr_mask[159:128] | dr_mask[191:160] | dr_mask[223:192] | dr_mask[255:224];
-  wire         east_last = |dr_last[7:4];
-  wire         east_stream = |dr_stream[7:4];
-  wire [2:0]   east_epoch = dr_epoch[14:12] | dr_epoch[17:15] | dr_epoch[20:18] | dr_epoch[23:21];
-  wire         east_release = |dr_release[7:4];
+  // gather each slice's drain outputs, zero unless a beat is sent
+  wire [336:0] drain_0 = {dr_valid[0], dr_line[41:0], dr_data[255:0], dr_mask[31:0], dr_last[0], dr_stream[0], dr_epoch[2:0], dr_release[0]};
+  wire [336:0] drain_1 = {dr_valid[1], dr_line[83:42], dr_data[511:256], dr_mask[63:32], dr_last[1], dr_stream[1], dr_epoch[5:3], dr_release[1]};
+  wire [336:0] drain_2 = {dr_valid[2], dr_line[125:84], dr_data[767:512], dr_mask[95:64], dr_last[2], dr_stream[2], dr_epoch[8:6], dr_release[2]};
+  wire [336:0] drain_3 = {dr_valid[3], dr_line[167:126], dr_data[1023:768], dr_mask[127:96], dr_last[3], dr_stream[3], dr_epoch[11:9], dr_release[3]};
+  wire [336:0] drain_4 = {dr_valid[4], dr_line[209:168], dr_data[1279:1024], dr_mask[159:128], dr_last[4], dr_stream[4], dr_epoch[14:12], dr_release[4]};
+  wire [336:0] drain_5 = {dr_valid[5], dr_line[251:210], dr_data[1535:1280], dr_mask[191:160], dr_last[5], dr_stream[5], dr_epoch[17:15], dr_release[5]};
+  wire [336:0] drain_6 = {dr_valid[6], dr_line[293:252], dr_data[1791:1536], dr_mask[223:192], dr_last[6], dr_stream[6], dr_epoch[20:18], dr_release[6]};
+  wire [336:0] drain_7 = {dr_valid[7], dr_line[335:294], dr_data[2047:1792], dr_mask[255:224], dr_last[7], dr_stream[7], dr_epoch[23:21], dr_release[7]};
+
+  // Join each side's drain outputs in a chain from the far end, so that one
+  // bus crosses each slice. The joins stay modules of their own through
+  // synthesis, and placement puts each in the channel by the pins of its
+  // nearer slice.
+  wire [336:0] west_join1;
+  wire [336:0] west_join2;
+  wire [336:0] west_drain;
+  wire [336:0] east_join1;
+  wire [336:0] east_join2;
+  wire [336:0] east_drain;
+
+  wcb_drain_join u_west_join1 (
+    .near   (drain_1),
+    .far    (drain_0),
+    .joined (west_join1)
+  );
+
+  wcb_drain_join u_west_join2 (
+    .near   (drain_2),
+    .far    (west_join1),
+    .joined (west_join2)
+  );
+
+  wcb_drain_join u_west_join3 (
+    .near   (drain_3),
+    .far    (west_join2),
+    .joined (west_drain)
+  );
+
+  wcb_drain_join u_east_join1 (
+    .near   (drain_6),
+    .far    (drain_7),
+    .joined (east_join1)
+  );
+
+  wcb_drain_join u_east_join2 (
+    .near   (drain_5),
+    .far    (east_join1),
+    .joined (east_join2)
+  );
+
+  wcb_drain_join u_east_join3 (
+    .near   (drain_4),
+    .far    (east_join2),
+    .joined (east_drain)
+  );
+
+  wire         west_valid = west_drain[336];
+  wire [41:0]  west_line = west_drain[335:294];
+  wire [255:0] west_data = west_drain[293:38];
+  wire [31:0]  west_mask = west_drain[37:6];
+  wire         west_last = west_drain[5];
+  wire         west_stream = west_drain[4];
+  wire [2:0]   west_epoch = west_drain[3:1];
+  wire         west_release = west_drain[0];
+  wire         east_valid = east_drain[336];
+  wire [41:0]  east_line = east_drain[335:294];
+  wire [255:0] east_data = east_drain[293:38];
+  wire [31:0]  east_mask = east_drain[37:6];
+  wire         east_last = east_drain[5];
+  wire         east_stream = east_drain[4];
+  wire [2:0]   east_epoch = east_drain[3:1];
+  wire         east_release = east_drain[0];
 
   // L2 write port and acknowledges
   // l2b is ignored until the core holds its settings, as in reset.

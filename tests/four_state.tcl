@@ -137,11 +137,11 @@ for {set slice 0} {$slice < 8} {incr slice} {
 }
 close $include
 
-# The clock gate wrapper holds the kit's ICG cell, whose model and
-# primitives are read in place
+# The clock gate wrapper holds the kit's ICG cell and the drain joins its
+# OR2 cells, whose models and primitives are read in place
 set kit [file join $::env(FLOW_HOME) platforms asap7 verilog stdcell]
 set models [list $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-  $project_dir/macros/fakeregfile_64x64.v]
+  $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $project_dir/macros/fakeregfile_64x64.v]
 foreach file $models {
   if {![file readable $file]} {
     give_up "model $file is missing"
