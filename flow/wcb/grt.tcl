@@ -27,10 +27,15 @@ proc report_corners {label} {
   }
 }
 
-# Route globally on M2 to M7, clock on M4 to M7. Over the slices only M6
-# and M7 are free, since the slices' views block M1 to M5.
+# Route globally on M2 to M7, clock on M4 to M7
+#
+# Over the slices only M6 and M7 are free, since the slices' views block
+# M1 to M5, and M6 is the one layer that carries the side buses across a
+# slice. It keeps a tenth for the power vias, like M7, and the lower layers
+# keep the kit's quarter for pin access.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_global_routing_layer_adjustment $min_routing_layer-M5 $routing_adjustment
+set_global_routing_layer_adjustment M6-$max_routing_layer $upper_routing_adjustment
 pin_access
 global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -verbose
 

@@ -73,6 +73,29 @@ foreach inst [$block getInsts] {
 }
 puts "place: $pulled cells pulled into the centre, $kept cells on nets to far slices or the west end"
 
+# Put each drain join in the channel by the pins of its nearer slice, at
+# its own height: S1's channel and S2's for the west joins, S6's and S5's
+# for the east joins. The last join of each side is centre logic.
+set join_channels {u_west_join1 {u_slice1 u_slice2} u_west_join2 {u_slice2 u_slice3}
+  u_east_join1 {u_slice5 u_slice6} u_east_join2 {u_slice4 u_slice5}}
+set halo [expr {round($slice_halo * $dbu)}]
+foreach {join pair} $join_channels {
+  lassign $pair west_slice east_slice
+  set left [expr {[[[$block findInst $west_slice] getBBox] xMax] + $halo}]
+  set right [expr {[[[$block findInst $east_slice] getBBox] xMin] - $halo}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match "$join.*" [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {min(max($x, $left), $right - $width)}] $y
+    incr moved
+  }
+  puts "place: $moved cells of $join moved into the channel between $west_slice and $east_slice"
+}
+
 # Legalize. Cells left over the slices, next to their pins, and later the
 # buffers that repair puts along the buses over them, are up to half a slice
 # from a row, which the default reach of 27 um cannot cover.

@@ -101,6 +101,7 @@ set max_routing_layer M7
 set min_clock_layer M4
 set max_clock_layer M7
 set routing_adjustment 0.25
+set upper_routing_adjustment 0.10
 
 # Placement
 #
