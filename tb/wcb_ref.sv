@@ -56,6 +56,10 @@ module wcb_ref
   localparam int ENTRIES = 32;
   localparam int MAX_OUTSTANDING = 7;
   localparam int SNOOP_LIMIT = 8000;
+
+  // The lookup shares the slot of a store accepted one edge after the snoop, or two when a waiting store
+  // holds the snoop back, and stores matched up to 8 cycles after the lookup may still merge.
+  localparam int SNOOP_MERGE_LIMIT = 10;
   localparam bit [31:0] ID_VALUE = 32'h5743_4201;
   localparam bit [5:0] WATERMARK_RESET = 6'd4;
   localparam bit [15:0] TIMEOUT_RESET = 16'd1024;
@@ -420,6 +424,8 @@ module wcb_ref
     else
       ref_lines_by_address[line] = 1;
     ref_first_beat_of[line] = first_time;
+    if (!ref_first_mask_of.exists(line))
+      ref_first_mask_of[line] = seen_mask;
 
     // holds of every request ahead of the line in its stream
     foreach (requests[stream][i]) begin
@@ -450,6 +456,12 @@ module wcb_ref
         end
       end
     end
+
+    // snoop window of 8 cycles
+    if (snoop_busy && snoop_line == line)
+      check_window(written, snoop_time);
+    else if (snoop_deferred && deferred_line == line)
+      check_window(written, deferred_covered);
 
     // a snoop acknowledged while this line was between its beats
     if (snoop_deferred && deferred_line == line) begin
@@ -536,6 +548,23 @@ module wcb_ref
       return 1;
     end
     return 0;
+  endfunction
+
+  // A line with a store that the snoop covers takes no store accepted after the window
+  function automatic void check_window(wcb_line written, longint covered);
+    bit holds_covered;
+    holds_covered = 0;
+    foreach (written.stores[i])
+      if (written.stores[i].accepted <= covered)
+        holds_covered = 1;
+    if (!holds_covered)
+      return;
+    foreach (written.stores[i])
+      if (written.stores[i].accepted > covered + SNOOP_MERGE_LIMIT) begin
+        fail($sformatf("snooped line %s took a store accepted %0d cycles after the snoop, beyond the 8-cycle window",
+                       hex_line(written.line), written.stores[i].accepted - covered));
+        break;
+      end
   endfunction
 
   // every store covered by a snoop must be written by its acknowledge

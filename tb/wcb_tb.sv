@@ -560,6 +560,10 @@ module wcb_tb;
     return ref_lines_by_address.exists(line) ? ref_lines_by_address[line] : 0;
   endfunction
 
+  function automatic bit [63:0] first_mask_of(line_t line);
+    return ref_first_mask_of.exists(line) ? ref_first_mask_of[line] : 64'h0;
+  endfunction
+
   function automatic string hex(line_t line);
     return $sformatf("0x%0h", {line, 6'h0});
   endfunction

@@ -425,5 +425,6 @@ package wcb_tb_pkg;
   longint ref_out_beats;
   int ref_lines_by_address[line_t];
   longint ref_first_beat_of[line_t];
+  bit [63:0] ref_first_mask_of[line_t];
 
 endpackage

@@ -423,6 +423,44 @@
     wait_done(id, 1000, "held line");
     note("snoops: held line done");
 
+    // A fence over both streams behind a slowly acknowledged line holds every later line. The slice is
+    // filled with 24 vector lines and then 6 scalar lines, as far as the credits allow, and the fourth
+    // scalar line is snooped. The last scalar lines must still close for capacity.
+    drain("full slice");
+    for (int slice = 0; slice < 8; slice++) begin
+      line_t slow;
+      line_t snooped;
+      string what;
+      what = $sformatf("full slice %0d", slice);
+      l2_ack_min = 500;
+      l2_ack_max = 500;
+      slow = line_in_slice(random_line(), 3'(slice ^ 4));
+      vector_store(slow, 1'b0, 32'hffff_ffff);
+      id = fence(2'b11);
+      wait_lines(slow, 1, 200, what);
+      l2_ack_min = 0;
+      l2_ack_max = 8;
+      for (int i = 0; i < 24; i++)
+        vector_store(line_in_slice(random_line(), 3'(slice)), 1'(i), 32'hffff_ffff);
+      wait_queues(200, what);
+      for (int i = 0; i < 6; i++) begin
+        line = line_in_slice(random_line(), 3'(slice));
+        scalar_store(line, 3'(i), 8'hff);
+        if (i == 3)
+          snooped = line;
+      end
+      wait_queues(1000, what);
+      wait_cycles(20);
+      snoop(snooped);
+      wait_cycles(150);
+      if (!ref_snoop_busy)
+        fail($sformatf("snoops: snp_ack came while the snooped line in full slice %0d was held", slice));
+      wait_snoop_done(2000, what);
+      wait_done(id, 2000, what);
+      wait_idle(2000, what);
+    end
+    note("snoops: full slice done");
+
     // line waiting at the centre under l2w_ready low
     for (int round = 0; round < 4; round++) begin
       line = random_line();
@@ -454,6 +492,16 @@
     wait_snoop_done(2000, "continuous stores");
     wait_queues(1000, "continuous stores");
     drain("continuous stores");
+
+    // continuous stores in every slice
+    for (int slice = 0; slice < 8; slice++) begin
+      line = line_in_slice(random_line(), 3'(slice));
+      for (int i = 0; i < 40; i++)
+        vector_store(line, 1'(i), random_vector_mask(), cycle + 2 + i);
+      snoop(line, cycle + 12);
+      wait_snoop_done(1000, $sformatf("continuous stores in slice %0d", slice));
+      drain($sformatf("continuous stores in slice %0d", slice));
+    end
     note("snoops: continuous stores done");
 
     // neighbouring line in another slice: same tag, no drain
@@ -487,6 +535,7 @@
 
   // L2 back-pressure: random and long l2w_ready low, slow and spurious acknowledges
   task automatic test_backpressure();
+    int lines_before;
     watchdog_cycles = 60000;
     idle_noise = 1;
     bring_up();
@@ -512,6 +561,22 @@
     settle_traffic("backpressure");
     l2_ready_percent = 100;
     l2_stall_percent = 0;
+
+    // With acknowledges withheld, the drain uses each of its 64 write ids once and then stops
+    l2_ack_min = 1500;
+    l2_ack_max = 1500;
+    lines_before = ref_lines_written;
+    for (int i = 0; i < 80; i++)
+      full_line(random_line());
+    wait_queues(1000, "write id pool");
+    void'(fence(2'b10));
+    wait_cycles(300);
+    if (ref_lines_written - lines_before != 64)
+      fail($sformatf("backpressure: %0d lines written while no acknowledge came back, expected the 64 write ids",
+                     ref_lines_written - lines_before));
+    l2_ack_min = 0;
+    l2_ack_max = 200;
+    drain("write id pool", 4000);
     check_registers("backpressure");
   endtask
 
@@ -882,6 +947,66 @@
     end
   endtask
 
+  // Probe the entries of one slice in turn, lowest first. Scalar lines held by an acquire fill the entries
+  // below the probe, one more each round, and the probes use the vector stream, which the acquire leaves
+  // free. The watermark is set so that a line closes for capacity in the cycle after it opens.
+  task automatic entry_sweep(bit [2:0] slice, int deepest);
+    int release_id;
+    int probe_id;
+    int id;
+    line_t line;
+    string what;
+    release_id = free_release_id();
+    source.release_busy[release_id] = 1;
+    acquire(2'b01, release_id);
+    wait_queues(200, "entry sweep");
+    for (int entry = 0; entry <= deepest; entry++) begin
+      what = $sformatf("entry sweep, slice %0d entry %0d", slice, entry);
+
+      // Two lines of one address: the older takes two stores and closes, and the younger opens in the
+      // slot of a snoop. Both are snoop-pending, and the older must still reach L2 first.
+      line = line_in_slice(random_line(), slice);
+      vector_store(line, 1'b0, 32'h0000_00ff, cycle + 4);
+      vector_store(line, 1'b0, 32'h0000_ff00, cycle + 5);
+      snoop(line, cycle + 5);
+      vector_store(line, 1'b0, 32'h00ff_0000, cycle + 6);
+      wait_snoop_done(500, what);
+      if (snoop_accepted_at + 1 != vector_accepted_at)
+        note($sformatf("%s: snoop not accepted one edge ahead of the last store", what));
+      if (lines_of(line) != 2 || first_mask_of(line) != 64'h0000_ffff)
+        fail($sformatf("%s: %0d lines, the first with mask %h, expected two with the first two stores merged",
+                       what, lines_of(line), first_mask_of(line)));
+
+      // a store one edge after a fence opens a line of the new epoch beside the open line of the old one
+      line = line_in_slice(random_line(), slice);
+      vector_store(line, 1'b1, 32'h0000_00ff, cycle + 4);
+      id = fence(2'b10, cycle + 4);
+      vector_store(line, 1'b1, 32'h00ff_0000, cycle + 5);
+      wait_done(id, 1000, what);
+      wait_lines(line, 2, 500, what);
+      if (request_accepted_at + 1 != vector_accepted_at)
+        note($sformatf("%s: fence not accepted one edge ahead of the last store", what));
+
+      // a release in this entry completes, and its acquire returns
+      probe_id = free_release_id();
+      source.release_busy[probe_id] = 1;
+      vector_store(line_in_slice(random_line(), slice), 1'b0, 32'hff00_00ff, 0, 2'b01, 4'(probe_id));
+      acquire(2'b10, probe_id);
+      wait_done(probe_id, 1000, what);
+
+      // one more held line fills this entry
+      if (entry < deepest) begin
+        wait_cycles(10);
+        scalar_store(line_in_slice(random_line(), slice), 3'(entry), 8'hff);
+        wait_queues(100, what);
+        wait_cycles(10);
+      end
+    end
+    vector_store(random_line(), 1'b0, 32'hffff_ffff, 0, 2'b01, 4'(release_id));
+    wait_done(release_id, 2000, "entry sweep");
+    wait_idle(3000, "entry sweep");
+  endtask
+
   // cases of the design review
   task automatic test_review();
     line_t line;
@@ -1105,6 +1230,14 @@
       if (lines_of(line) != 1 || lines_of(other) != 1)
         fail("review: empty stores did not give one line each");
     end
+
+    // The entries of every slice, one slice probed to its 25th entry. At watermark 31 the store in flight
+    // is enough to close a line in the cycle after it opens, even in an empty slice.
+    configure(ENTRIES - 1, 0);
+    slice = 3'(rnd());
+    for (int k = 0; k < 8; k++)
+      entry_sweep(3'(k), 3'(k) == slice ? 24 : 10);
+    note("review: entry sweep done");
     check_registers("review");
   endtask
 
