@@ -25,6 +25,7 @@
       "rtl/wcb_apb_regs.v",
       "rtl/wcb_credits.v",
       "rtl/wcb_drain.v",
+      "rtl/wcb_drain_join.v",
       "rtl/wcb_reset_sync.v",
       "rtl/wcb_router.v",
       "rtl/wcb_settings_core.v",
@@ -32,6 +33,7 @@
       "rtl/wcb_snoop.v",
       "rtl/wcb_sync.v",
       "rtl/wcb_tracker.v",
+      "tb/wcb_tb_cells.v",
       "tb/wcb_tb_pkg.sv",
       "tb/wcb_ref.sv",
       "tb/wcb_l2.sv",
