@@ -8,6 +8,7 @@ import odb
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--db", required=True)
+parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the same database")
 parser.add_argument("--drc", help="detailed route violation report")
 parser.add_argument("--planned", type=int, required=True, help="planned usable tracks per channel")
 args = parser.parse_args()
@@ -29,26 +30,42 @@ for k, inst in enumerate(macros):
     channels.append((inst.getName(), box.xMax(), right))
 mouth = macros[0].getBBox().yMax()
 
-# Count the routed nets that cross each channel's mouth on the vertical layers
+# Count the routed nets that cross each channel's mouth on the vertical
+# layers, from the DEF's wiring, since Python's dbWire has no shape access
 crossing = [{"M3": set(), "M5": set()} for _ in channels]
-for net in block.getNets():
-    if net.getSigType() in ("POWER", "GROUND"):
-        continue
-    wire = net.getWire()
-    if wire is None:
-        continue
-    for shape in wire.getShapes():
-        if shape.isVia():
+point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+segment_start = re.compile(r"(?:ROUTED|NEW)\s+(M\d)\b")
+net_name = None
+in_nets = False
+with open(args.def_file) as def_file:
+    for line in def_file:
+        text = line.strip()
+        if text.startswith("NETS "):
+            in_nets = True
             continue
-        layer = shape.getTechLayer().getName()
-        if layer not in ("M3", "M5"):
+        if text.startswith("END NETS"):
+            break
+        if not in_nets:
             continue
-        if not (shape.yMin() <= mouth <= shape.yMax()):
-            continue
-        middle = (shape.xMin() + shape.xMax()) // 2
-        for k, (_, left, right) in enumerate(channels):
-            if left <= middle < right:
-                crossing[k][layer].add(net.getName())
+        if text.startswith("- "):
+            net_name = text.split()[1]
+        for match in segment_start.finditer(text):
+            layer = match.group(1)
+            if layer not in ("M3", "M5"):
+                continue
+            points = point.findall(text[match.end():])
+            if len(points) < 2:
+                continue
+            x = int(points[0][0])
+            ys = [int(points[0][1])]
+            for px, py in points[1:]:
+                if px not in ("*", str(x)):
+                    break
+                ys.append(ys[-1] if py == "*" else int(py))
+            if min(ys) <= mouth <= max(ys):
+                for k, (_, left, right) in enumerate(channels):
+                    if left <= x < right:
+                        crossing[k][layer].add(net_name)
 
 # Count the violations inside each channel, from the router's report
 violations = [0 for _ in channels]

@@ -36,8 +36,12 @@ proc report_corners {label} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set_global_routing_layer_adjustment $min_routing_layer-M5 $routing_adjustment
 set_global_routing_layer_adjustment M6-$max_routing_layer $upper_routing_adjustment
+# Congestion stops the stage after twenty rounds of overflow repair, with
+# the overflowing gcells in the congestion report.
+set route_rounds 20
 pin_access
-global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -verbose
+global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -verbose \
+  -congestion_iterations $route_rounds
 
 # Report slack with global routing parasitics
 estimate_parasitics -global_routing
