@@ -140,7 +140,9 @@ First review
        area, with the plan's first estimate as the starting point.
      - The trial floorplan's utilization: 51.7% at the floorplan of an
        86.4 x 106.4 um slice with its scan flops counted, 53.8% placed
-       (run records 02 and 07).
+       (run records 02 and 07). Sized for its routed area, the
+       89.4 x 108.5 um slice is at 47.9% at the floorplan and 52.6% at
+       global route (run record 09).
 
 The review also recomputed budgets that held: the pins on each edge, the M6
 tracks over the slices, the path from the centre to the farthest slice, the

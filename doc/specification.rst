@@ -682,24 +682,28 @@ Sizes
 ~~~~~
 
 The sizes below were set by the first synthesis. The outlines follow from the
-synthesized cell area at 52% utilization, cells and macros counted. The slice
-height H is chosen so that the strip comes out about 7:1 with eight slices, a
-centre region, six channels and margins, which gives H = (8 W + 43 um) / 7.
-The first estimates are the plan's, made before any synthesis. The measured
-figures come from synthesis at the slow corner with scan flops swapped in
-(slice) and from the trial floorplans.
+synthesized cell area at 52% utilization, cells and macros counted. Taps, the
+clock tree, hold buffers and repair add 11.5% to the scan netlist's cell area
+by the routed slice, so the slice's core is sized for that grown area, and
+the routed slice is at 52%. Sized from the scan netlist's own area, the slice
+came to 56.9% at global route, and its detailed route on M2 to M5 did not
+converge. The slice height H is chosen so that the strip comes out about 7:1
+with eight slices, a centre region, six channels and margins, which gives
+H = (8 W + 43 um) / 7. The first estimates are the plan's, made before any
+synthesis. The measured figures come from synthesis at the slow corner with
+scan flops swapped in (slice) and from the floorplans at commit 68ac9b1.
 
 ==============================  ==================================================  ======================  =======================
 Size                            Derivation                                          First estimate          Measured
 ==============================  ==================================================  ======================  =======================
 ``ENTRIES``                     nearest 25,000 cells per slice, 20 to 32            32                      32
-cells per slice                 synthesized                                         25,000                  25,317
-flops per slice                 synthesized                                         about 3,450             4,079
-slice cell area A               after the scan swap                                 about 3,560 um2         3,530 um2
-slice core area                 (A + 5 x 234.1 um2) / 0.52                          about 9,100 um2         9,040 um2
-slice outline W x H             W from the core area and the strip's aspect         85 x 107 um             86.4 x 106.4 um
-top cells                       synthesized, slices apart                           14,000                  25,645
-die                             (8 W + centre + channels + margins) by              790 x 112 um            805.7 x 110.7 um
+cells per slice                 synthesized                                         25,000                  25,366
+flops per slice                 synthesized                                         about 3,450             4,047
+slice cell area A               after the scan swap                                 about 3,560 um2         3,431 um2
+slice core area                 (1.115 A + 5 x 234.1 um2) / 0.52                    about 9,100 um2         9,611 um2
+slice outline W x H             W from the core area and the strip's aspect         85 x 107 um             89.4 x 108.5 um
+top cells                       synthesized, slices apart                           14,000                  24,617
+die                             (8 W + centre + channels + margins) by              790 x 112 um            827.7 x 112.9 um
                                 (H + margins)
 ==============================  ==================================================  ======================  =======================
 
@@ -713,7 +717,7 @@ drain unit (skid buffer, centre input register, output register and the
 64-entry write-id table) and the ordering tracker take most of it. The plan's
 estimate for the top is corrected to 26,000 cells, and the centre region is
 73 um wide instead of 45 um, sized from this area at 50%. The whole design is
-then about 8 x 25,300 + 25,600, or about 228,000 cells, against the planned
+then about 8 x 25,400 + 24,600, or about 228,000 cells, against the planned
 215,000.
 
 Each macro is 8.36 x 28 um (234.1 um2). The cell area of the first estimate is

@@ -70,3 +70,18 @@ top's grid over the slices (only the VDD and VSS straps, 0.288 um every
 (1,367,653). The cause of the lower count is not known, so the top was not
 routed in detail, and its side buses' fit on M6 (about 900 nets over a
 108 um slice, 53% of M6's tracks) is unproven.
+
+Clock tree on the routed slice's views
+--------------------------------------
+
+With the views written from the routed slice (``make cts-wcb`` at commit
+64178ef), the slice's clock pin carries 293 ps of insertion delay at SS,
+against 233 ps in the clock tree stage's views. The tree builder put 20
+delay buffers (``delaybuf_64`` to ``delaybuf_83``) ahead of the register
+tree to balance the registers against the slices, and the stage ended at::
+
+    clock tree slow: setup WNS -78.2 TNS -1419.6, hold WNS 12.8 TNS 0.0 (ps)
+    clock tree fast: setup WNS 114.3 TNS 0.0, hold WNS 7.6 TNS 0.0 (ps)
+
+against -1.7 ps with the earlier views. Utilization outside the slices is
+37.2%. The paths were not read further in this run.

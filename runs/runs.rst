@@ -20,6 +20,12 @@ slice  --       global route                 -41.8     -14,899    -15.3 (FF)  0 
 slice  --       detailed route (stopped)     --        --         --          0         55,076  --                    06_slice_first_route
 slice  5bf4424  placement                    -16.8     -656.7     --          --        --      54.0% utilization     08_top_placement_closed
 top    5bf4424  placement                    +0.9      0          --          --        --      35.4% outside slices  08_top_placement_closed
+slice  0c9f10f  clock tree                   +12.8     0          +5.6 (FF)   --        --      56.5% utilization     09_slice_route_size
+slice  0c9f10f  detailed route (stopped)     --        --         --          0         41,927  56.9% utilization     09_slice_route_size
+slice  68ac9b1  global route, repaired       +0.3      0          +8.6 (SS)   7         --      52.6% utilization     09_slice_route_size
+slice  ccf5a02  detailed route, 5 passes     -79.7     -3,633.1   +5.4 (SS)   7         26,954  53% with macros       09_slice_route_size
+top    --       clock tree (scratch views)   -1.7      -3.1       +6.8 (FF)   --        --      35.6% outside slices  10_top_side_buses
+top    --       global route (probe)         --        --         --          180,806   --      --                    10_top_side_buses
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their

@@ -9,70 +9,89 @@ drains are acknowledged, and L2 snoop invalidations drain a matching line
 before they are acknowledged. The design has two levels: the slice partition
 `wcb_slice`, hardened once and placed eight times, and the top `wcb`.
 
-![Placed top: eight slices around the central logic](runs/wcb_placed.png)
+![Routed slice: macro row along the south edge, logic above](runs/wcb_slice_routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the integration notes in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures are from the runs named in `runs/runs.rst`; the placement figures
-come from a fresh clone built at the commit given, at the slow corner with
-placement parasitics and ideal clocks, so they are estimates.
+Figures are from the runs named in `runs/runs.rst`, at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV unless said otherwise. The register file has a
+typical view only, so paths through it are estimates. The slice figures come
+from commit ccf5a02 (its `make` stages, its sign-off run with `signoff run
+signoff/wcb_slice.toml` and the own checks); the top's clock tree is its
+`make` stage at commit 64178ef on the routed slice's views, and its global
+route figures come from a probe.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns), setup at SS with 5% OCV | placed WNS: slice -16.8 ps, top +0.9 ps (target about -53 ps) | 08_top_placement_closed, 5bf4424 |
-| Throughput | 1 beat per cycle in and out | 1.0000 in, 1.0000 out over the steady window | bench run test=workload, 5112b86 |
-| Cells per slice | about 25,000 | 25,895 at `ENTRIES` 32 | 08_top_placement_closed, 5bf4424 |
-| Top cells | 14,000 planned | 25,299 (planned size corrected to about 26,000) | 08_top_placement_closed, 5bf4424 |
-| Utilization per slice | 52% | 52.4% at the floorplan, 54.0% placed; 55.7% after the clock tree in 06 | 08, 06 |
-| Strip aspect | about 7:1 | 803.95 x 108.54 um, 7.41:1 | 08_top_placement_closed, 5bf4424 |
-| Channels between slices | at most 10 um | 5.18 um | 03_top_trial_placement |
-| Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 109 (APB) | 08_top_placement_closed |
-| Layers | slice M1-M5, top M1-M7 | slice global route on M2-M5; not routed | 06_slice_first_route |
-| SLVT share | at most 32% | 0% at synthesis; not measured after repair | 01_first_synthesis |
-| IR drop | 1% per level | not run | |
-| Sign-off | SIGNOFF PASS at every level | not run beyond CI's checks | |
+| Core clock | 937.5 MHz (1.0667 ns) | slice: -79.7 ps setup, -23.3 ps hold (shift) on the unclean route; top: -78.2 ps after its clock tree | 09, ccf5a02; 10, 64178ef |
+| Throughput | 1 beat per cycle in and out | 1.0000 in, 1.0000 out over the steady window | bench run test=workload |
+| Store latency | at most 7 cycles | 6 cycles (four-state run, 512 stores) | `make check-four-state`, ccf5a02 |
+| Cells per slice | about 25,000 | 25,366 at `ENTRIES` 32 | 09, 68ac9b1 |
+| Top cells | 14,000 planned | 26,427, 2,022 of them drain joins (planned size corrected) | 10, 4b97636 |
+| Utilization per slice | 52% | 52.6% routed (47.9% at the floorplan) | `make check-targets-wcb_slice`, ccf5a02 |
+| Strip aspect | about 7:1 | 827.71 x 112.86 um, 7.33:1 | 10 |
+| Channels between slices | at most 10 um | 5.18 um | 10 |
+| Scan chains | about 1,500 flops | slice 3 x 1,349, shifted through in `make check-scan-wcb_slice`; top 4 chains and 1 APB chain | 09, 08 |
+| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 with 26,954 violations left; top not routed | 09, 10 |
+| SLVT share | at most 32% | slice 0.0% (7 of 28,452 cells) | `make check-targets-wcb_slice`, ccf5a02 |
+| IR drop | 1% per level | slice 1.07% VDD (signoff) | slice sign-off run, ccf5a02 |
+| Mutants | 85% and 70% caught | top 28 of 30, 18 of 20; slice 27 of 30, 17 of 20 | CI |
+| Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100% | CI |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF FAIL (misses listed below); top not run | ccf5a02 |
 
 ## What is closed and what is open
 
-Closed: both levels placed within the timing target from committed files
-(runs/08_top_placement_closed.rst); the specification, interface and review table; the protocol models
-(`make model`); the RTL of both levels; the testbench with its reference
-model; synthesis, constraints by mode and level, floorplan, power grid,
-scan and placement of both levels; the floorplan check; the early sign-off
-of both levels in CI.
+Closed: the specification, interface and review table; the protocol models
+(`make model`); the RTL of both levels, frozen as below; the testbench with
+its reference model, with mutants and coverage passing at both levels in
+CI; synthesis, constraints by mode and level, floorplan, power grid, scan,
+placement and clock tree of both levels; the slice's global and detailed
+route, fill, GDS and views; the floorplan check, and the own checks for scan
+shift, four-state reset and store latency, targets and flat timing, each
+seen to fail on its bad-input case. In the slice's sign-off run, lock,
+design, bench, gatesim, coverage, mutants, equiv, rtl, structure, size,
+placement, grid, crossings, power, sdc, constrained and exceptions pass.
 
 Open, each listed in `signoff/pending`:
 
-- Mutants: with no mutant on, 11 of the 12 runs fail on the RTL as Yosys
-  reads it. A comparison of the ordering tracker as Verilator and as Yosys
-  read it (20,000 random cycles) differs in 19,746 cycles: Yosys's reading
-  never records the boundary kind of a vector-stream epoch slot, so vector
-  fences and acquires never complete and held lines never drain. The
-  synthesized top netlist comes from the same reading and is therefore not
-  the RTL's function. The tracker's combinational block must be rewritten
-  in a form that both tools read alike; until then the mutant check is not
-  in CI.
-- From a random start (`+verilator+rand+reset+1` or `+2`) the slice's entry
-  count assertion fires before reset reaches the slices, which hides the
-  gate-level check's random starts.
-- The slice does not route: detailed routing did not converge on M2 to M5
-  (runs/06_slice_first_route.rst). Nothing is routed, so there is no GDS and
-  no full sign-off run at either level.
-- Mutants and coverage have not been run; RTL freeze is not declared.
+- The slice's detailed route does not converge on M2 to M5: five passes
+  leave 26,954 violations, nine tenths of them in the dense logic above the
+  macro row, so its drc, lvs, slack and slew checks fail on that route
+  (runs/09_slice_route_size.rst). Its clock tree misses the port-skew bar
+  (58.7 ps against 53.3 ps) and the clock slew bar on 19 flops, and its VDD
+  drop is 1.07% against 1%.
+- The top is not routed. Joining the drain buses in the channels brought
+  the nets over each slice from up to 1,608 to about 900, but global routing
+  still finds M6 over the slices short of tracks, for a reason not yet
+  found (runs/10_top_side_buses.rst). After its clock tree the top reads
+  -78.2 ps. There is no top GDS, so flat timing and the top's scan shift
+  have not run on final databases, and no top sign-off run was made.
+- The sign-off command's record check needs `runs/signoff.csv`, written by
+  a `--record` run.
 
 Nothing is signed off.
+
+## RTL freeze
+
+The RTL is frozen at commit 4b97636 (2026-12-24), the drain join chain.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Test command
 
     make ci
 
-This is what `.ci/run` calls. It runs `signoff run signoff/wcb.toml --only
-lock,design,bench`, the slice flow to placement with its floorplan and scan
-check, the top's synthesis, and `signoff run --early` on both levels. It needs
-the installed tools `yosys`, `openroad`, `verilator`, `iverilog`, the kit's
-flow platform under `$FLOW_HOME`, and the sign-off command `signoff`, which is
-the project's sign-off. `make model` runs the Murphi models and needs
-Debian's `rumur` package (`apt-get install rumur`).
+This is what `.ci/run` calls. It runs `signoff run --only
+lock,design,bench,coverage,mutants` on both levels, the four-state run with
+its bad-input cases, the slice flow to placement with its floorplan and scan
+check, the top's synthesis, and `signoff run --early` on both levels. It
+needs the installed tools `yosys`, `openroad`, `verilator`, `iverilog`, the
+kit's flow platform under `$FLOW_HOME`, and the sign-off command `signoff`,
+which is the project's sign-off.
+
+`make signoff` rebuilds both levels to GDS and runs `signoff` on each, then
+the own checks (`make checks check-cases`); it takes hours. `make model` runs
+the Murphi models and needs Debian's `rumur` package (`apt-get install
+rumur`).
