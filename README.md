@@ -69,8 +69,10 @@ Open, each listed in `signoff/pending`:
   found (runs/10_top_side_buses.rst). After its clock tree the top reads
   -78.2 ps. There is no top GDS, so flat timing and the top's scan shift
   have not run on final databases, and no top sign-off run was made.
-- The sign-off command's record check needs `runs/signoff.csv`, written by
-  a `--record` run.
+
+`runs/signoff.csv` holds the slice's main figures as the sign-off command
+wrote them (`signoff run signoff/wcb_slice.toml --record`, commit cbb8cc7);
+its record check compares later runs with it.
 
 Nothing is signed off.
 
