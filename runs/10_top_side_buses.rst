@@ -83,5 +83,7 @@ tree to balance the registers against the slices, and the stage ended at::
     clock tree slow: setup WNS -78.2 TNS -1419.6, hold WNS 12.8 TNS 0.0 (ps)
     clock tree fast: setup WNS 114.3 TNS 0.0, hold WNS 7.6 TNS 0.0 (ps)
 
-against -1.7 ps with the earlier views. Utilization outside the slices is
-37.2%. The paths were not read further in this run.
+against -1.7 ps with the earlier views. The placed top before it read
++1.5 ps at 33.4% outside the slices, on a die of 830.30 x 112.86 um
+(7.36 to 1, a 73.4 um centre). Utilization outside the slices is 37.2%
+after the tree. The paths were not read further in this run.

@@ -25,6 +25,8 @@ slice  0c9f10f  detailed route (stopped)     --        --         --          0 
 slice  68ac9b1  global route, repaired       +0.3      0          +8.6 (SS)   7         --      52.6% utilization     09_slice_route_size
 slice  ccf5a02  detailed route, 5 passes     -79.7     -3,633.1   +5.4 (SS)   7         26,954  53% with macros       09_slice_route_size
 top    --       clock tree (scratch views)   -1.7      -3.1       +6.8 (FF)   --        --      35.6% outside slices  10_top_side_buses
+top    64178ef  placement                    +1.5      0          --          --        --      33.4% outside slices  10_top_side_buses
+top    64178ef  clock tree                   -78.2     -1,419.6   +7.6 (FF)   --        --      37.2% outside slices  10_top_side_buses
 top    --       global route (probe)         --        --         --          180,806   --      --                    10_top_side_buses
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 

@@ -26,13 +26,13 @@ route figures come from a probe.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) | slice: -79.7 ps setup, -23.3 ps hold (shift) on the unclean route; top: -78.2 ps after its clock tree | 09, ccf5a02; 10, 64178ef |
+| Core clock | 937.5 MHz (1.0667 ns) | slice: -79.7 ps setup, -23.3 ps hold (shift) on the unclean route; top: +1.5 ps placed, -78.2 ps after its clock tree | 09, ccf5a02; 10, 64178ef |
 | Throughput | 1 beat per cycle in and out | 1.0000 in, 1.0000 out over the steady window | bench run test=workload |
 | Store latency | at most 7 cycles | 6 cycles (four-state run, 512 stores) | `make check-four-state`, ccf5a02 |
 | Cells per slice | about 25,000 | 25,366 at `ENTRIES` 32 | 09, 68ac9b1 |
 | Top cells | 14,000 planned | 26,427, 2,022 of them drain joins (planned size corrected) | 10, 4b97636 |
 | Utilization per slice | 52% | 52.6% routed (47.9% at the floorplan) | `make check-targets-wcb_slice`, ccf5a02 |
-| Strip aspect | about 7:1 | 827.71 x 112.86 um, 7.33:1 | 10 |
+| Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | `make cts-wcb`, 64178ef |
 | Channels between slices | at most 10 um | 5.18 um | 10 |
 | Scan chains | about 1,500 flops | slice 3 x 1,349, shifted through in `make check-scan-wcb_slice`; top 4 chains and 1 APB chain | 09, 08 |
 | Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 with 26,954 violations left; top not routed | 09, 10 |
