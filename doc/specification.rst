@@ -702,8 +702,8 @@ flops per slice                 synthesized                                     
 slice cell area A               after the scan swap                                 about 3,560 um2         3,431 um2
 slice core area                 (1.115 A + 5 x 234.1 um2) / 0.52                    about 9,100 um2         9,611 um2
 slice outline W x H             W from the core area and the strip's aspect         85 x 107 um             89.4 x 108.5 um
-top cells                       synthesized, slices apart                           14,000                  24,617
-die                             (8 W + centre + channels + margins) by              790 x 112 um            827.7 x 112.9 um
+top cells                       synthesized, slices apart                           14,000                  26,427
+die                             (8 W + centre + channels + margins) by              790 x 112 um            830.3 x 112.9 um
                                 (H + margins)
 ==============================  ==================================================  ======================  =======================
 
@@ -717,7 +717,7 @@ drain unit (skid buffer, centre input register, output register and the
 64-entry write-id table) and the ordering tracker take most of it. The plan's
 estimate for the top is corrected to 26,000 cells, and the centre region is
 73 um wide instead of 45 um, sized from this area at 50%. The whole design is
-then about 8 x 25,400 + 24,600, or about 228,000 cells, against the planned
+then about 8 x 25,400 + 26,400, or about 230,000 cells, against the planned
 215,000.
 
 Each macro is 8.36 x 28 um (234.1 um2). The cell area of the first estimate is
