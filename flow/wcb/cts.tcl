@@ -16,6 +16,7 @@ set_platform_rc
 set_platform_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc report_corners {label} {
   foreach scene {slow fast} {
@@ -28,17 +29,196 @@ proc report_corners {label} {
   }
 }
 
-# Build the trees of both clocks
+# Take the slices off the core clock
 #
-# Each slice's clock pin is a sink whose view carries the slice's own
-# insertion delay (max_clock_tree_path), which the builder balances, so the
-# slices' registers are clocked with the top's.
+# Each slice's clock pin carries the slice's own tree (max_clock_tree_path in
+# its view), and the tree builder puts such pins, and the clock gates, on one
+# macro tree: the slices' pins then spread over 90 ps and the gated
+# registers over 130 ps. The slices get a tree of their own below a root
+# buffer by the clock port instead, and the registers' tree is delayed to
+# meet the slices' registers.
+set core_clock_net [[[$block findBTerm core_clk] getNet] getName]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    [$inst findITerm core_clk] disconnect
+    lappend slices $inst
+  }
+}
+
+# Build the registers' trees of both clocks
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -dont_use_dummy_load
 
-# Legalize the tree
-detailed_placement -max_displacement $legalize_reach
+# Find the clock port and the rows
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Build the slices' tree by hand
+#
+# The slices' clock pins sit at mid-height on their inner edges, four on a
+# side at 95 um steps, and each takes 13 fF. Every branch of this tree has
+# the same length: from the root by the clock port, along the north margin
+# rows to a buffer over the middle of each side's pins (by way of a
+# repeater halfway), then to a buffer over the middle of each pair, and down
+# the channels to a buffer beside each slice's pin.
+set die_top [[$block getDieArea] yMax]
+set tree_y [expr {$die_top - round($row_margin * $dbu) - $row_height}]
+set leaf_offset [expr {round(($slice_halo + 0.2) * $dbu)}]
+proc place_clock_buffer {name x y master} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+proc connect_clock_net {name driver loads} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach {inst term} $loads {
+    set iterm [$inst findITerm $term]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  return $net
+}
+set slice_root [place_clock_buffer slice_clock_root $root_x $tree_y $cts_root_buffer]
+[$slice_root findITerm A] connect [$block findNet $core_clock_net]
+set root_loads {}
+foreach side {west east} names [list $slices_west $slices_east] {
+  set pins {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    set box [[$inst findITerm core_clk] getBBox]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  }
+  set pins [lsort -integer -index 0 $pins]
+  set side_x [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2.0}]
+  set half_x [expr {($side_x + $root_x) / 2.0}]
+  set half_buffer [place_clock_buffer slice_clock_${side}_half $half_x $tree_y $cts_root_buffer]
+  lappend root_loads $half_buffer A
+  set side_buffer [place_clock_buffer slice_clock_$side $side_x $tree_y $cts_root_buffer]
+  connect_clock_net core_clk_slices_${side}_half $half_buffer [list $side_buffer A]
+  set pair_loads {}
+  foreach pair {0 2} {
+    set first [lindex $pins $pair]
+    set second [lindex $pins [expr {$pair + 1}]]
+    set pair_x [expr {([lindex $first 0] + [lindex $second 0]) / 2.0}]
+    set pair_buffer [place_clock_buffer slice_clock_${side}_$pair $pair_x $tree_y $cts_root_buffer]
+    lappend pair_loads $pair_buffer A
+    set leaf_loads {}
+    foreach pin [list $first $second] {
+      lassign $pin x y inst
+      set box [$inst getBBox]
+      if {$x > ([$box xMin] + [$box xMax]) / 2} {
+        set leaf_x [expr {[$box xMax] + $leaf_offset}]
+      } else {
+        set leaf_x [expr {[$box xMin] - $leaf_offset - [[[ord::get_db] findMaster $cts_leaf_buffer] getWidth]}]
+      }
+      set leaf [place_clock_buffer [$inst getName]_clock_leaf $leaf_x [expr {$y - $row_height / 2}] $cts_leaf_buffer]
+      connect_clock_net [$inst getName]_core_clk $leaf [list $inst core_clk]
+      lappend leaf_loads $leaf A
+    }
+    connect_clock_net core_clk_slices_${side}_$pair $pair_buffer $leaf_loads
+  }
+  connect_clock_net core_clk_slices_$side $side_buffer $pair_loads
+}
+connect_clock_net core_clk_slices $slice_root $root_loads
+
+# Balance the slices' registers against the top's
+#
+# The slices' registers are clocked the view's max_clock_tree_path after the
+# slice's pin. Buffers go ahead of whichever tree is early, at the slow
+# corner, until the mean arrivals meet.
+proc view_insertion {lib} {
+  set in [open $lib]
+  set text [read $in]
+  close $in
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "cts: no max_clock_tree_path in $lib"
+  }
+  return $value
+}
+
+proc tree_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match slice_clock_* [$inst getName]]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|ICG|HB)} $master]} {
+      foreach out [$inst getITerms] {
+        if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+          lappend pins {*}[tree_registers [$out getNet]]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins [$inst getName]/CLK
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [sta::pin_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set ::clock_tree_built 1
+read_constraints $sdc_func
+estimate_parasitics -placement
+set insertion [view_insertion $slice_views/${slice_master}_slow.lib]
+set core_registers [tree_registers [$block findNet $core_clock_net]]
+set slice_pins {}
+foreach inst $slices {
+  lappend slice_pins [$inst getName]/core_clk
+}
+set delay_buffer BUFx4_ASAP7_75t_L
+set delays 0
+while 1 {
+  set register_arrival [mean_arrival $core_registers]
+  set slice_arrival [expr {[mean_arrival $slice_pins] + $insertion}]
+  set gap [expr {$slice_arrival - $register_arrival}]
+  puts [format "cts: registers %.1f, slices' registers %.1f (pin plus %.1f), gap %.1f ps, %d delay buffers" \
+    $register_arrival $slice_arrival $insertion $gap $delays]
+  if {abs($gap) < 5.0} {
+    break
+  }
+  if {$delays >= 40} {
+    error "cts: the trees still differ by [format %.1f $gap] ps after $delays delay buffers"
+  }
+  if {$gap > 0} {
+    set loads {}
+    foreach iterm [[$block findNet $core_clock_net] getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        if {[[$iterm getInst] getName] ne "slice_clock_root"} {
+          lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+  } else {
+    set loads [list slice_clock_root/A]
+  }
+  incr delays
+  insert_buffer -net $core_clock_net -load_pins $loads -buffer_cell $delay_buffer \
+    -location [list [expr {double($root_x) / $dbu}] [expr {double($tree_y - $delays * $row_height) / $dbu}]] \
+    -buffer_name clock_delay_$delays -net_name core_clk_delay_$delays
+  estimate_parasitics -placement
+}
 
 # Time with the built tree: propagated clocks and the port budgets taken
 # from the mean arrival at the registers

@@ -5,9 +5,31 @@ source [file join [file dirname [info script]] setup.tcl]
 source $project_dir/flow/scan.tcl
 source $project_dir/flow/lib/pins.tcl
 
+# Copy the slice's abstract without its M5 obstruction
+#
+# Global routing counts only about 45% of M6 over a block whose abstract has
+# an obstruction on M5, its top layer, while a top-level obstruction on M5
+# leaves M6 whole. The power grid stage blocks the slice's M5 from the top
+# instead, so the side buses get all of M6.
+proc slice_routing_lef {source target} {
+  set in [open $source]
+  set text [read $in]
+  close $in
+  set obs [string first "\n  OBS\n" $text]
+  set head [string range $text 0 $obs]
+  set tail [string range $text [expr {$obs + 1}] end]
+  if {$obs < 0 || ![regsub {\n    LAYER M5 ;\n(     RECT[^\n]*\n)+} $tail "\n" tail]} {
+    error "floorplan: no M5 obstruction found in $source"
+  }
+  set out [open $target w]
+  puts -nonewline $out "$head$tail"
+  close $out
+  return $target
+}
+
 # Read the netlist with the slice's abstract and model
 read_platform_lefs
-read_lef $slice_lef
+read_lef [slice_routing_lef $slice_lef $build_dir/wcb_slice.routing.lef]
 read_platform_libs slow [list slow $slice_views/${slice_master}_slow.lib]
 read_verilog $netlist
 link_design $design

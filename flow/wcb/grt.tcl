@@ -43,9 +43,23 @@ pin_access
 global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -verbose \
   -congestion_iterations $route_rounds
 
-# Report slack with global routing parasitics
+# Repair setup and hold with global routing parasitics, then legalize and
+# route again from the start
 estimate_parasitics -global_routing
 report_corners "global route"
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -digits 1 \
+  > $build_dir/logs/5_1_grt_setup.rpt
+repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement -max_displacement $legalize_reach
+check_placement -verbose
+global_connect
+global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -verbose \
+  -congestion_iterations $route_rounds
+estimate_parasitics -global_routing
+report_corners "after repair"
+puts [format "global route: utilization outside the slices %.1f%%" [own_cell_utilization_pct $slice_master]]
 check_antennas -report_file $build_dir/logs/5_route_antennas.rpt
 
 save_stage 5_1_grt

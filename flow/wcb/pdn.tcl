@@ -33,6 +33,56 @@ add_pdn_connect -grid slices -layers {M5 M6}
 
 pdngen
 
+# Block M5 over each slice around its supply pins
+#
+# The slice's abstract used here has no M5 obstruction (see the floorplan),
+# so the top blocks every part of the slice's M5 that its VDD and VSS pins
+# leave open, column by column.
+set m5 [[ord::get_db_tech] findLayer M5]
+set block [ord::get_db_block]
+set obstructions 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set columns [dict create]
+  foreach net {VDD VSS} {
+    foreach shape [[$inst findITerm $net] getGeometries] {
+      lassign $shape layer rect
+      if {[$layer getName] eq "M5"} {
+        dict lappend columns [list [$rect xMin] [$rect xMax]] [list [$rect yMin] [$rect yMax]]
+      }
+    }
+  }
+  set edges [list [$box xMin]]
+  foreach column [lsort -integer -index 0 [dict keys $columns]] {
+    lassign $column x0 x1
+    lappend edges $x0 $x1
+    set y [$box yMin]
+    foreach span [lsort -integer -index 0 [dict get $columns $column]] {
+      lassign $span y0 y1
+      if {$y0 > $y} {
+        odb::dbObstruction_create $block $m5 $x0 $y $x1 $y0
+        incr obstructions
+      }
+      set y [expr {max($y, $y1)}]
+    }
+    if {$y < [$box yMax]} {
+      odb::dbObstruction_create $block $m5 $x0 $y $x1 [$box yMax]
+      incr obstructions
+    }
+  }
+  lappend edges [$box xMax]
+  foreach {x0 x1} $edges {
+    if {$x1 > $x0} {
+      odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
+      incr obstructions
+    }
+  }
+}
+puts "pdn: $obstructions M5 obstructions over the slices"
+
 # Check that every shape reaches a supply pin
 foreach net {VDD VSS} {
   check_power_grid -net $net

@@ -12,6 +12,25 @@ set_platform_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
+# Block the margin rows north and south of each slice
+#
+# Repair buffers the slices' drain outputs halfway across the next slice,
+# where the nearest rows are the 1.6 um margins, and 754 of them crowded
+# there with their wires on M2 and M4 (221 gcells over capacity at global
+# route). Blocked, they go to the channels. The blockages are taken out
+# after placement, since the slices' clock tree runs along the north margin.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set margin_blockages {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend margin_blockages [odb::dbBlockage_create $block [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
+  lappend margin_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [$core yMax]]
+}
+
 # Place globally, timing-driven, with the pins fixed
 global_placement -timing_driven -routability_driven -skip_io -density $place_density \
   -overflow $place_overflow
@@ -25,7 +44,6 @@ global_placement -timing_driven -routability_driven -skip_io -density $place_den
 # at its own height, and legalized there. Nets of more than 32 pins are not
 # looked at: the clock and reset nets reach every slice and carry no
 # SigType here.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set centre_west [expr {[[[$block findInst [lindex $slices_west end]] getBBox] xMax] + round($slice_halo * $dbu)}]
 set centre_east [expr {[[[$block findInst [lindex $slices_east 0]] getBBox] xMin] - round($slice_halo * $dbu)}]
@@ -119,6 +137,9 @@ repair_timing -setup -repair_tns 100
 report_stage_timing "after repair_timing"
 detailed_placement -max_displacement $legalize_reach
 optimize_mirroring
+foreach blockage $margin_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
 check_constraints
 global_connect

@@ -103,6 +103,11 @@ set max_clock_layer M7
 set routing_adjustment 0.25
 set upper_routing_adjustment 0.10
 
+# Repair at global route keeps 10 ps of setup and 15 ps of hold in hand
+# for the detailed route's detours, as in the slice.
+set route_setup_margin 10
+set route_hold_margin 15
+
 # Placement
 #
 # The centre holds most of the top's cells at 50% and more after repair.
@@ -126,6 +131,10 @@ set scan_buffer BUFx2_ASAP7_75t_R
 # repaired to 10 ps at both corners.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
+
+# The slices' own tree is built by hand from BUFx12, with a BUFx8 beside
+# each slice's clock pin.
+set cts_leaf_buffer BUFx8_ASAP7_75t_L
 set cts_cluster_size 16
 set cts_cluster_diameter 30
 set hold_margin 10
