@@ -128,8 +128,13 @@ global_connect
 save_stage 3_1_gpl
 
 # Repair slew, load and fanout, then setup, each on legal positions
+#
+# The store, snoop and marker buses fan out to four slices a side. Left to
+# slew repair, one BUFx24 in the centre drove all four over 300 um (584 ps
+# to the far slice at global route). Repeaters every slice's width put one
+# in each channel, beside the slice that it taps.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement -max_displacement $legalize_reach
 estimate_parasitics -placement
 report_stage_timing "after repair_design"

@@ -120,6 +120,7 @@ set route_hold_margin 15
 set place_density 0.70
 set place_overflow 0.25
 set legalize_reach {200 40}
+set max_wire_length 100
 set scan_enable scan_en
 set scan_domains {core_clk {24 25 26 27} apb_pclk {28}}
 set scan_exclude {*_sync.* *u_core_reset.* *u_apb_reset.*}
