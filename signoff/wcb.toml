@@ -28,9 +28,11 @@ modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
+# The top's layout reads the slice's abstract without its M5 obstruction and
+# blocks the slice's M5 itself (the floorplan and power grid stages).
 [[macro]]
 name = "wcb_slice"
-lef = "$slice_views/wcb_slice.lef"
+lef = "build/wcb/wcb_slice.routing.lef"
 gds = "build/wcb_slice/6_final.gds"
 lib = { slow = "$slice_views/wcb_slice_slow.lib", typical = "$slice_views/wcb_slice_typical.lib", fast = "$slice_views/wcb_slice_fast.lib" }
 
@@ -80,3 +82,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement; the RTL ties the top's scan_out low and wires the slices' chains to their pins"
+
+# scan data in the functional mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan data, carried from the top's pins to the slices' chains; with scan_en low no register takes it in this mode"
+
+# APB bits that the registers do not use
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]",
+  "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "bits 31:16 read zero in every register but ID, whose value has these bits clear (interface specification, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+  "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+  "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+  "apb_pwdata[31]"]
+reason = "apb_pprot is ignored, and no writable register holds bits 31:16 (interface specification, Registers)"

@@ -1,8 +1,10 @@
 # GDS stream of a routed DEF
 
 import argparse
+import os
 import re
 import sys
+import tempfile
 
 import klayout.db as db
 
@@ -22,7 +24,44 @@ args = parser.parse_args()
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+
+# KLayout's DEF reader places a mirrored macro that has no ORIGIN one width
+# off (a slice in MY landed on its neighbour), so each macro without one
+# gets LEF's default, ORIGIN 0 0, in a copy of its LEF.
+def with_origins(path):
+    with open(path) as source:
+        text = source.read()
+    fixed, count = with_origin_lines(text)
+    if count == 0:
+        return path
+    copy = os.path.join(tempfile.mkdtemp(prefix="stream_lef_"), os.path.basename(path))
+    with open(copy, "w") as target:
+        target.write(fixed)
+    print(f"stream: {path}: ORIGIN 0 0 added to {count} macros")
+    return copy
+
+
+def with_origin_lines(text):
+    lines = text.split("\n")
+    out = []
+    count = 0
+    macro = None
+    for line in lines:
+        out.append(line)
+        match = re.match(r"MACRO (\S+)$", line)
+        if match:
+            macro = len(out)
+            continue
+        if macro is not None and re.match(r"\s+ORIGIN\b", line):
+            macro = None
+        elif macro is not None and re.match(r"END \S+$", line):
+            out.insert(macro, "  ORIGIN 0 0 ;")
+            count += 1
+            macro = None
+    return "\n".join(out), count
+
+
+options.lefdef_config.lef_files = [with_origins(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
 
 # Read the routed design

@@ -241,6 +241,33 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin
 report_corners "after hold repair"
 
+# Delay the core reset into its synchronizer for shift mode
+#
+# In shift mode core_rst_n is timed against the shift clock, and reaches
+# the synchronizer's reset pins long before the registers' tree, delayed to
+# meet the slices, clocks them (removal -87 ps at SS). Hold buffers go on
+# that net alone until removal has the hold margin at both corners. In the
+# functional mode the reset is asynchronous there.
+read_constraints $sdc_shift
+estimate_parasitics -placement
+set reset_delays 0
+foreach pin [get_pins u_core_reset.*/RESETN] {
+  while {[get_property $pin slack_min] < $hold_margin} {
+    if {$reset_delays >= 20} {
+      error "cts: core reset removal still [format %.1f [get_property $pin slack_min]] ps at [get_full_name $pin]"
+    }
+    incr reset_delays
+    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list [get_full_name $pin]] \
+      -buffer_cell $reset_delay_buffer -buffer_name core_reset_delay_$reset_delays \
+      -net_name core_rst_delay_$reset_delays
+    estimate_parasitics -placement
+  }
+  puts [format "cts: shift-mode removal at %s %.1f ps" [get_full_name $pin] [get_property $pin slack_min]]
+}
+puts "cts: $reset_delays delay buffers on the core reset"
+read_constraints $sdc_func
+estimate_parasitics -placement
+
 # Legalize
 detailed_placement -max_displacement $legalize_reach
 optimize_mirroring

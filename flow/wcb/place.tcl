@@ -133,6 +133,16 @@ save_stage 3_1_gpl
 # slew repair, one BUFx24 in the centre drove all four over 300 um (584 ps
 # to the far slice at global route). Repeaters every slice's width put one
 # in each channel, beside the slice that it taps.
+# Give each constant pin its own tie cell, and buffer the ports
+#
+# Synthesis leaves one TIEHI and one TIELO for every constant pin of the
+# top, such as the synchronizers' set inputs, and their nets spanned the
+# strip (3.7 ns of slew at sign-off).
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_R/H
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_R/L
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement -max_displacement $legalize_reach
+
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 detailed_placement -max_displacement $legalize_reach

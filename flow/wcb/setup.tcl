@@ -3,6 +3,7 @@
 set design wcb
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/1_synth.v"}]
 set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "$project_dir/constraints/wcb.func.sdc"}]
+set sdc_shift "$project_dir/constraints/wcb.shift.sdc"
 
 # Slice views, written by flow/wcb_slice/views.tcl from the placed slice
 set slice_master wcb_slice
@@ -103,10 +104,11 @@ set max_clock_layer M7
 set routing_adjustment 0.25
 set upper_routing_adjustment 0.10
 
-# Repair at global route keeps 10 ps of setup and 15 ps of hold in hand
-# for the detailed route's detours, as in the slice.
+# Repair at global route keeps 10 ps of setup and 25 ps of hold in hand.
+# Its hold buffers have no routes while it times them, and with a margin
+# of 15 ps the routed top came out at -2.4 ps (FF).
 set route_setup_margin 10
-set route_hold_margin 15
+set route_hold_margin 25
 
 # Placement
 #
@@ -121,6 +123,7 @@ set place_density 0.70
 set place_overflow 0.25
 set legalize_reach {200 40}
 set max_wire_length 100
+set port_buffer BUFx4_ASAP7_75t_R
 set scan_enable scan_en
 set scan_domains {core_clk {24 25 26 27} apb_pclk {28}}
 set scan_exclude {*_sync.* *u_core_reset.* *u_apb_reset.*}
@@ -136,6 +139,7 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 # The slices' own tree is built by hand from BUFx12, with a BUFx8 beside
 # each slice's clock pin.
 set cts_leaf_buffer BUFx8_ASAP7_75t_L
+set reset_delay_buffer HB4xp67_ASAP7_75t_R
 set cts_cluster_size 16
 set cts_cluster_diameter 30
 set hold_margin 10
