@@ -140,6 +140,7 @@ save_stage 3_1_gpl
 # strip (3.7 ns of slew at sign-off).
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_R/L
+estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 detailed_placement -max_displacement $legalize_reach
 
