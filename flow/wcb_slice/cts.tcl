@@ -15,7 +15,7 @@ read_constraints $sdc_func
 set_platform_rc
 set_platform_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
-set_placement_padding -global -left $place_padding -right $place_padding
+set_placement_padding -global -left $repair_padding -right $repair_padding
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -30,97 +30,10 @@ proc report_corners {label} {
   }
 }
 
-# Find each macro's pin-side channel, from its pin edge to the next
-# macro's back, or one gap wide for the last
-set macros {}
-foreach inst [$block getInsts] {
-  if {[$inst isBlock]} {
-    lappend macros $inst
-  }
-}
-set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
-set macro_gap_dbu [expr {round($macro_gap * $dbu)}]
-set channels {}
-foreach inst $macros next [lrange $macros 1 end] {
-  set left [[$inst getBBox] xMax]
-  set right [expr {$next eq "" ? $left + $macro_gap_dbu : [[$next getBBox] xMin]}]
-  lappend channels [list $left $right]
-}
-set macro_top [[[lindex $macros 0] getBBox] yMax]
-
-# Move out of a channel every cell that connects to another macro's pins.
-# Global placement puts a few drain buffer bits and read muxes there, and
-# their nets then cross the macro between on M2 to M4, where its
-# obstruction leaves no track. A cell fed by one macro goes to that
-# macro's channel at the same height, one fed by several, or one that the
-# legalizer puts back, to just above the macro row.
-proc channel_misfits {} {
-  global block macros channels macro_top
-  set misfits {}
-  foreach inst [$block getInsts] {
-    if {[$inst isBlock] || [$inst isFixed]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {$y >= $macro_top} {
-      continue
-    }
-    set channel -1
-    for {set k 0} {$k < [llength $channels]} {incr k} {
-      lassign [lindex $channels $k] left right
-      if {$x >= $left && $x < $right} {
-        set channel $k
-      }
-    }
-    if {$channel < 0} {
-      continue
-    }
-    set sources {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set source [lsearch -exact $macros [$other getInst]]
-        if {$source >= 0 && $source != $channel} {
-          lappend sources $source
-        }
-      }
-    }
-    if {[llength $sources] > 0} {
-      lappend misfits [list $inst [lsort -unique $sources]]
-    }
-  }
-  return $misfits
-}
-
-proc move_channel_misfits {} {
-  global channels macro_top macro_halo dbu
-  set above [expr {$macro_top + round(2 * $macro_halo * $dbu)}]
-  set misfits [channel_misfits]
-  foreach misfit $misfits {
-    lassign $misfit inst sources
-    lassign [$inst getLocation] x y
-    if {[llength $sources] == 1} {
-      lassign [lindex $channels [lindex $sources 0]] left right
-      $inst setLocation [expr {($left + $right) / 2}] $y
-    } else {
-      $inst setLocation $x $above
-    }
-  }
-  detailed_placement
-  set left_over [channel_misfits]
-  foreach misfit $left_over {
-    lassign $misfit inst sources
-    lassign [lindex $channels [lindex $sources 0]] left right
-    $inst setLocation [expr {($left + $right) / 2}] $above
-  }
-  detailed_placement
-  puts "cts: [llength $misfits] cells moved out of channels that another macro feeds,\
-    [llength $left_over] of them above the macro row, [llength [channel_misfits]] left"
-}
-move_channel_misfits
+# Keep cells out of channels that another macro feeds
+source $project_dir/flow/lib/channels.tcl
+find_channels
+move_channel_misfits cts
 
 # Take the register files off the clock, so that the tree builder does not
 # give them a macro tree of their own ahead of the flops
@@ -249,7 +162,7 @@ repair_timing -hold -hold_margin $hold_margin
 report_corners "after hold repair"
 
 # Legalize, with hold buffers kept out of other macros' channels too
-move_channel_misfits
+move_channel_misfits cts
 optimize_mirroring
 check_placement -verbose
 global_connect

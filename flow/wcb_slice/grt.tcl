@@ -27,22 +27,21 @@ proc report_corners {label} {
   }
 }
 
-# Route globally on M2 to M5, clock on M4 and M5
-#
-# Global routing keeps 5% of M2 and M4 and none of M3 and M5, not the
-# kit's quarter, since only M2 and M4 cross the slice. Reserving a fifth
-# of M2 and 15% of M3 for pin access left 367 gcells over capacity, and 12%
-# and 8% still had not settled after 74 rounds of overflow repair.
+# Route globally on M2 to M5, clock on M4 and M5, with the reserves of
+# the routing settings
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
-set_global_routing_layer_adjustment M2 0.05
-set_global_routing_layer_adjustment M3 0.0
-set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M5 0.0
-# A few gcells stay one track over at the mouth of the channel beside the
-# byte-valid macro, which also carries the drain buffer's read data; 150
-# rounds of overflow repair took 15 minutes and left 5. Twenty rounds are
-# run, and the detailed router takes what is left.
-set route_rounds 20
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# About 1,450 units of overflow stay. Two thirds lie over the macros,
+# where 74 nets join cells on both sides of a macro (drain buffer bits and
+# their output registers, scan hops, the read data of data_macro[3]) on
+# layers that the macro blocks; the detailed router takes them round. Each
+# stalled set of rounds also drops one clock root's spacing rule and
+# starts again, so five rounds are run: with twenty, the first route had
+# not ended after 9 minutes.
+set route_rounds 5
 pin_access
 global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -verbose \
   -congestion_iterations $route_rounds -allow_congestion
@@ -55,14 +54,26 @@ report_corners "global route"
 repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $route_hold_margin
-set_placement_padding -global -left $place_padding -right $place_padding
+set_placement_padding -global -left $repair_padding -right $repair_padding
 detailed_placement
+
+# Keep the new hold buffers out of other macros' channels
+source $project_dir/flow/lib/channels.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+find_channels
+move_channel_misfits grt
 check_placement -verbose
 global_connect
 global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -verbose \
   -congestion_iterations $route_rounds -allow_congestion
 estimate_parasitics -global_routing
 report_corners "after repair"
+
+# Swap threshold voltage where the new route's detours cost setup. A swap
+# keeps the cell's footprint and pins, so the route stays as it is.
+repair_timing -setup -sequence vt_swap -setup_margin $route_setup_margin
+report_corners "after swap"
 puts [format "global route: utilization %.1f%%" [utilization_pct]]
 
 # The kit's technology LEF has no antenna rules, so this finds nothing

@@ -12,9 +12,10 @@ set_platform_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
-# Place globally, timing-driven, with the pins fixed
-global_placement -timing_driven -routability_driven -skip_io -density $place_density \
-  -pad_left $place_padding -pad_right $place_padding
+# Place globally with the pins left out of the wirelength. The tool turns
+# its timing and routability modes off under -skip_io, so neither is asked
+# for; repair below takes care of timing.
+global_placement -skip_io -density $place_density -pad_left $place_padding -pad_right $place_padding
 
 # Stitch the chains by location
 set chains [scan_stitch $scan_domains $scan_enable scan_in scan_out $scan_buffer]
@@ -38,7 +39,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # Legalize
-set_placement_padding -global -left $place_padding -right $place_padding
+set_placement_padding -global -left $legalize_padding -right $legalize_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

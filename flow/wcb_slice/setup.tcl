@@ -140,8 +140,16 @@ set max_routing_layer M5
 set min_clock_layer M4
 set max_clock_layer M5
 
-# Global routing keeps a quarter of each layer, the kit's figure
+# Global routing reserves
+#
+# Global placement reads the kit's quarter. Global routing keeps 30% of M2
+# (rails and pin access), 20% of M3 (pin access), 15% of M4 and 10% of M5
+# (the via stacks down to the pins and from the straps). With 5% of M2 and
+# M4 and none of M3 and M5 the guides over the match logic asked for more
+# than the detailed router could use: it filled M4 there to 85% of its
+# tracks and M2 to 65%, and did not converge.
 set routing_adjustment 0.25
+set route_layer_adjustments {M2 0.30 M3 0.20 M4 0.15 M5 0.10}
 
 # Repair at global route keeps 10 ps of setup and 15 ps of hold in hand
 # for the detailed route's own detours.
@@ -149,11 +157,25 @@ set route_setup_margin 10
 set route_hold_margin 15
 
 # Placement
-set place_density 0.62
-
-# One free site each side of every cell, in global and detailed placement,
-# spreads the M1 pins that M2 and M3 must reach.
-set place_padding 1
+#
+# Detailed routing failed where the placed cells had more than about 13
+# signal pins per um2: the match array's comparators and the drain select,
+# small gates spread to the same density as the flops around them with
+# twice their pins per um2. Three sites of padding each side in global
+# placement give a small gate more room for each pin than a flop, and two
+# sites are kept when legalizing. The padded cells then fill 81% of the
+# free rows, so the density target is 0.82. Cells added later by the clock
+# tree and repair are legalized with one site, which leaves the channels
+# room for the hold buffers.
+#
+# Global placement runs with -skip_io, and the tool then also turns off its
+# timing and routability modes. With the pins counted the logic moved
+# east and global routing overflowed more; with routability on, the placer
+# raised its own target density and the wire grew by 6 to 10%.
+set place_density 0.82
+set place_padding 3
+set legalize_padding 2
+set repair_padding 1
 set scan_enable scan_en
 set scan_domains {core_clk {0 1 2}}
 set scan_exclude {*u_sync* *reset_sync*}

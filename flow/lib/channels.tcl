@@ -1,0 +1,122 @@
+# Macro channels
+
+# Find each macro's pin-side channel, from its pin edge to the next
+# macro's back, or one gap wide for the last
+proc find_channels {} {
+  global block dbu macro_gap macros channels macro_top
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+  set macro_gap_dbu [expr {round($macro_gap * $dbu)}]
+  set channels {}
+  foreach inst $macros next [lrange $macros 1 end] {
+    set left [[$inst getBBox] xMax]
+    set right [expr {$next eq "" ? $left + $macro_gap_dbu : [[$next getBBox] xMin]}]
+    lappend channels [list $left $right]
+  }
+  set macro_top [[[lindex $macros 0] getBBox] yMax]
+}
+
+# Find the macros that a cell reaches directly or through a chain of
+# buffers and hold buffers
+proc macros_reached {inst} {
+  global macros
+  set reached {}
+  set visited [list $inst]
+  set frontier [list $inst]
+  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          set index [lsearch -exact $macros $neighbour]
+          if {$index >= 0} {
+            lappend reached $index
+          } elseif {[lsearch -exact $visited $neighbour] < 0 \
+              && [string match {[BH][UB]*} [[$neighbour getMaster] getName]]} {
+            lappend visited $neighbour
+            lappend next $neighbour
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [lsort -unique $reached]
+}
+
+# Move out of a channel every cell that reaches another macro's pins,
+# directly or through buffers. Global placement puts a few drain buffer
+# bits, read muxes and write register bits there, and their nets then
+# cross the macro between on M2 to M4, where its obstruction leaves no
+# track. A cell fed by one macro goes to that macro's channel at the same
+# height, one fed by several, or one that the legalizer puts back, to just
+# above the macro row.
+proc channel_misfits {} {
+  global block macros channels macro_top
+  set misfits {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$y >= $macro_top} {
+      continue
+    }
+    set channel -1
+    for {set k 0} {$k < [llength $channels]} {incr k} {
+      lassign [lindex $channels $k] left right
+      if {$x >= $left && $x < $right} {
+        set channel $k
+      }
+    }
+    if {$channel < 0} {
+      continue
+    }
+    set sources {}
+    foreach source [macros_reached $inst] {
+      if {$source != $channel} {
+        lappend sources $source
+      }
+    }
+    if {[llength $sources] > 0} {
+      lappend misfits [list $inst $sources]
+    }
+  }
+  return $misfits
+}
+
+proc move_channel_misfits {stage} {
+  global channels macro_top macro_halo dbu
+  set above [expr {$macro_top + round(2 * $macro_halo * $dbu)}]
+  set misfits [channel_misfits]
+  foreach misfit $misfits {
+    lassign $misfit inst sources
+    lassign [$inst getLocation] x y
+    if {[llength $sources] == 1} {
+      lassign [lindex $channels [lindex $sources 0]] left right
+      $inst setLocation [expr {($left + $right) / 2}] $y
+    } else {
+      $inst setLocation $x $above
+    }
+  }
+  detailed_placement
+  set left_over [channel_misfits]
+  foreach misfit $left_over {
+    lassign $misfit inst sources
+    lassign [lindex $channels [lindex $sources 0]] left right
+    $inst setLocation [expr {($left + $right) / 2}] $above
+  }
+  detailed_placement
+  puts "$stage: [llength $misfits] cells moved out of channels that another macro feeds,\
+    [llength $left_over] of them above the macro row, [llength [channel_misfits]] left"
+}
