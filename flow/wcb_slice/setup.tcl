@@ -171,7 +171,7 @@ set route_hold_margin 15
 # Global placement runs with -skip_io, and the tool then also turns off its
 # timing and routability modes. With the pins counted the logic moved
 # east and global routing overflowed more; with routability on, the placer
-# raised its own target density and the wire grew by 6 to 10%.
+# raised its own target density and the wire grew by 7 to 12%.
 set place_density 0.82
 set place_padding 3
 set legalize_padding 2
