@@ -28,6 +28,8 @@ top    --       clock tree (scratch views)   -1.7      -3.1       +6.8 (FF)   --
 top    64178ef  placement                    +1.5      0          --          --        --      33.4% outside slices  10_top_side_buses
 top    64178ef  clock tree                   -78.2     -1,419.6   +7.6 (FF)   --        --      37.2% outside slices  10_top_side_buses
 top    --       global route (probe)         --        --         --          180,806   --      --                    10_top_side_buses
+slice  --       global route, repaired       -56.1     -131.8     +2.3 (FF)   1,448     --      52.5% utilization     11_slice_route_convergence
+slice  --       detailed route, 11 passes    -161.1    -15,493.9  +3.7 (FF)   1,448     775     53% with macros       11_slice_route_convergence
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their
