@@ -168,5 +168,8 @@ many more passes reach a clean route, stopped in its first pass::
 
     [ERROR DRT-1231] Pin dr_data\[175\]$_SDFF_PN0_/SE does not have access point
 
-so the committed limit of pass 20 has not been run. The macro crossings
+With that pin's scan enable net unrouted, a second try passed its first
+pass (877 violations) and stopped in the next on another scan enable pin
+(``match_data[255]$_DFF_P_/SE``). The committed limit of pass 20 has
+therefore not been run, and whether it reaches a clean route is open. The macro crossings
 above and the straps' via stacks are left for the next attempt.
