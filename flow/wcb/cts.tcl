@@ -243,13 +243,16 @@ report_corners "after hold repair"
 
 # Delay the core reset into its synchronizer for shift mode
 #
-# In shift mode core_rst_n is timed against the shift clock, and reaches
-# the synchronizer's reset pins long before the registers' tree, delayed to
-# meet the slices, clocks them (removal -87 ps at SS). Hold buffers go on
-# that net alone until removal has the hold margin at both corners. In the
+# In shift mode core_rst_n is timed from the mean clock arrival, and it
+# reaches the synchronizer's reset pins long before the registers' tree,
+# delayed to meet the slices, clocks them (removal -87 ps at SS). The
+# functional mode's false path is lifted and the same input delay is set
+# here for a while, and hold buffers go on that net
+# alone until removal has the hold margin at both corners. In the
 # functional mode the reset is asynchronous there.
-read_constraints $sdc_shift
-estimate_parasitics -placement
+set reset_port [get_ports core_rst_n]
+unset_path_exceptions -hold -from $reset_port
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $reset_port
 set reset_delays 0
 foreach pin [get_pins u_core_reset.*/RESETN] {
   while {[get_property $pin slack_min] < $hold_margin} {
@@ -265,8 +268,8 @@ foreach pin [get_pins u_core_reset.*/RESETN] {
   puts [format "cts: shift-mode removal at %s %.1f ps" [get_full_name $pin] [get_property $pin slack_min]]
 }
 puts "cts: $reset_delays delay buffers on the core reset"
-read_constraints $sdc_func
-estimate_parasitics -placement
+unset_input_delay -min $reset_port
+set_false_path -hold -from $reset_port
 
 # Legalize
 detailed_placement -max_displacement $legalize_reach
