@@ -30,6 +30,10 @@ top    64178ef  clock tree                   -78.2     -1,419.6   +7.6 (FF)   --
 top    --       global route (probe)         --        --         --          180,806   --      --                    10_top_side_buses
 slice  --       global route, repaired       -56.1     -131.8     +2.3 (FF)   1,448     --      52.5% utilization     11_slice_route_convergence
 slice  --       detailed route, 11 passes    -161.1    -15,493.9  +3.7 (FF)   1,448     775     53% with macros       11_slice_route_convergence
+top    --       clock tree                   +3.3      0          +6.0 (FF)   --        --      --                    12_top_global_route
+top    --       global route, repaired       +0.6      0          +3.1 (FF)   0         --      39.4% outside slices  12_top_global_route
+top    a79798e  global route, repaired       +9.7      0          +0.4 (FF)   0         --      --                    13_top_route_signoff
+top    a79798e  detailed route, extracted    +15.6     0          -2.4 (FF)   0         0       --                    13_top_route_signoff
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their

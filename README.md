@@ -19,28 +19,28 @@ The specification is `doc/specification.rst`, the ports and registers are in
 Figures are from the runs named in `runs/runs.rst`, at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV unless said otherwise. The register file has a
 typical view only, so paths through it are estimates. The slice figures come
-from commit ccf5a02 (its `make` stages, its sign-off run with `signoff run
-signoff/wcb_slice.toml` and the own checks); the top's clock tree is its
-`make` stage at commit 64178ef on the routed slice's views, and its global
-route figures come from a probe.
+from its `make` stages at commit ccf5a02 and its sign-off run; the top's come
+from `make signoff` at commit a79798e, which rebuilt the top from its
+floorplan to GDS on the routed slice's views and ran `signoff run` on both
+levels and the own checks (record 13).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) | slice: -79.7 ps setup, -23.3 ps hold (shift) on the unclean route; top: +1.5 ps placed, -78.2 ps after its clock tree | 09, ccf5a02; 10, 64178ef |
+| Core clock | 937.5 MHz (1.0667 ns) | slice: -79.7 ps setup, -23.3 ps hold (shift) on the unclean route; top: +15.6 ps setup, -2.4 ps hold (FF) routed and extracted | 09, ccf5a02; 13, a79798e |
 | Throughput | 1 beat per cycle in and out | 1.0000 in, 1.0000 out over the steady window | bench run test=workload |
 | Store latency | at most 7 cycles | 6 cycles (four-state run, 512 stores) | `make check-four-state`, ccf5a02 |
 | Cells per slice | about 25,000 | 25,366 at `ENTRIES` 32 | 09, 68ac9b1 |
-| Top cells | 14,000 planned | 26,427, 2,022 of them drain joins (planned size corrected) | 10, 4b97636 |
+| Top cells | 14,000 planned | 26,427 synthesized, 2,022 of them drain joins (planned size corrected) | 10, 4b97636 |
 | Utilization per slice | 52% | 52.6% routed (47.9% at the floorplan) | `make check-targets-wcb_slice`, ccf5a02 |
-| Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | `make cts-wcb`, 64178ef |
+| Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | 13, a79798e |
 | Channels between slices | at most 10 um | 5.18 um | 10 |
-| Scan chains | about 1,500 flops | slice 3 x 1,349, shifted through in `make check-scan-wcb_slice`; top 4 chains and 1 APB chain | 09, 08 |
-| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 with 26,954 violations left; top not routed | 09, 10 |
+| Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 1 APB chain of 109, with the slices' 24 chains on the top's pins; shifted through at both levels | `make checks`, a79798e |
+| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 with 26,954 violations left; top routed on M2-M7 with none | 09; 13 |
 | SLVT share | at most 32% | slice 0.0% (7 of 28,452 cells) | `make check-targets-wcb_slice`, ccf5a02 |
-| IR drop | 1% per level | slice 1.07% VDD (signoff) | slice sign-off run, ccf5a02 |
+| IR drop | 1% per level | slice 1.07% VDD; top 2.49% VDD and 2.24% VSS with the slices flat | sign-off runs, a79798e |
 | Mutants | 85% and 70% caught | top 28 of 30, 18 of 20; slice 27 of 30, 17 of 20 | CI |
 | Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100% | CI |
-| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF FAIL (misses listed below); top not run | ccf5a02 |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF OPEN, top SIGNOFF FAIL (misses listed below) | 13, a79798e |
 
 ## What is closed and what is open
 
@@ -49,30 +49,35 @@ Closed: the specification, interface and review table; the protocol models
 its reference model, with mutants and coverage passing at both levels in
 CI; synthesis, constraints by mode and level, floorplan, power grid, scan,
 placement and clock tree of both levels; the slice's global and detailed
-route, fill, GDS and views; the floorplan check, and the own checks for scan
-shift, four-state reset and store latency, targets and flat timing, each
-seen to fail on its bad-input case. In the slice's sign-off run, lock,
-design, bench, gatesim, coverage, mutants, equiv, rtl, structure, size,
-placement, grid, crossings, power, sdc, constrained and exceptions pass.
+route, fill, GDS and views; the top's global and detailed route (no
+violations), fill, extraction and GDS; the floorplan check, and the own
+checks for scan shift, four-state reset and store latency, targets and flat
+timing, each seen to fail on its bad-input case. At the top, sign-off's
+clocks check (port skew, clock slew) and its routing, gatesim, equiv and
+power checks pass.
 
 Open, each listed in `signoff/pending`:
 
-- The slice's detailed route does not converge on M2 to M5: five passes
-  leave 26,954 violations, nine tenths of them in the dense logic above the
-  macro row, so its drc, lvs, slack and slew checks fail on that route
-  (runs/09_slice_route_size.rst). Its clock tree misses the port-skew bar
-  (58.7 ps against 53.3 ps) and the clock slew bar on 19 flops, and its VDD
-  drop is 1.07% against 1%.
-- The top is not routed. Joining the drain buses in the channels brought
-  the nets over each slice from up to 1,608 to about 900, but global routing
-  still finds M6 over the slices short of tracks, for a reason not yet
-  found (runs/10_top_side_buses.rst). After its clock tree the top reads
-  -78.2 ps. There is no top GDS, so flat timing and the top's scan shift
-  have not run on final databases, and no top sign-off run was made.
+- The slice's detailed route does not converge on the flow of commit
+  ccf5a02: 26,954 violations, in the dense logic above the macro row, so its
+  drc, lvs, slack and slew checks fail on that route. The merged flow of
+  commit 0454de3 (placement padded by pin density, real global-route
+  reserves, twenty passes) fell to 775 violations after eleven passes on a
+  working tree, with setup at -161.1 ps on that unclean route (record 11);
+  it has not yet been rebuilt from floorplan as committed. The slice's clock
+  tree misses the port-skew bar (58.7 ps against 53.3 ps) and the clock slew
+  bar on 19 flops, and its VDD drop is 1.07% against 1%.
+- The top, from `make signoff` at a79798e: hold -2.4 ps at FF on three drain
+  paths; removal -87.2 ps at the core reset's synchronizer in shift mode;
+  slew up to 3.7 ns on the tie nets; 87 ports without a buffer; the four
+  mirrored slices streamed one width west, which also put the front-end
+  markers into drc and stopped lvs; IR drop 2.49% (VDD) and 2.24% (VSS)
+  against 1%. Commits 80b78b2 to aae24b0 fix all but the IR drop in the
+  flow and in sign-off's configuration (record 13).
 
 `runs/signoff.csv` holds the slice's main figures as the sign-off command
 wrote them (`signoff run signoff/wcb_slice.toml --record`, commit cbb8cc7);
-its record check compares later runs with it.
+its record check compares later runs with it. The top has no row yet.
 
 Nothing is signed off.
 
