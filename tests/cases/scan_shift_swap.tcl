@@ -1,9 +1,19 @@
 # Slice with the first two stages of chain 0 swapped
 
+# Follow buffers, which hold repair puts ahead of a scan input
 proc scan_si_load {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
       return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [regexp {^(BUF|HB)} $master]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        return [scan_si_load [$output getNet]]
+      }
     }
   }
   error "no scan input on net [$net getName]"
