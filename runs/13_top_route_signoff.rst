@@ -62,3 +62,24 @@ The removal path starts at the input delay, which the shift SDC takes from
 the mean clock arrival (513.7 ps at SS), and ends at a synchronizer
 clocked at 583.9 ps, late because the registers' tree is delayed to meet
 the slices.
+
+After the fixes
+---------------
+
+With the configuration of commit 80b78b2, ``signoff run --only
+structure,crossings,macros`` on the same layout passed all three (7, 9 and
+7 items). The own checks of the same ``make signoff`` run passed scan shift
+at both levels (3 of 3 chains in the slice, 29 of 29 at the top, 38,183
+scan flops) and the targets (die 830.3 x 112.9 um, 7.36 to 1; SLVT 0.1% at
+the top). Flat timing, with both SPEFs annotated, read slow setup -79.7 ps
+(the slice's own paths, in all eight copies), slow hold -1.5 ps and fast
+hold -2.4 ps (the top's drain paths). The scan check's two bad-input cases
+stopped before they could spoil a chain, because hold repair had put
+buffers ahead of scan inputs; they now step over them (commit 07dfea3).
+
+The layout picture ``wcb_routed.png`` is from this run. The top was
+rebuilt with the flow fixes at commit 07ec839 in a second build folder; its
+global route, after repair with the 25 ps hold margin, read -30.7 ps setup
+(SS) and -1.0 ps hold (FF) with no overflow, against +9.7 ps and +0.4 ps at
+a79798e, and its detailed route had not finished when this record was
+written. That rebuild predates the removal fix of commit aae24b0.

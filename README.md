@@ -73,7 +73,14 @@ Open, each listed in `signoff/pending`:
   mirrored slices streamed one width west, which also put the front-end
   markers into drc and stopped lvs; IR drop 2.49% (VDD) and 2.24% (VSS)
   against 1%. Commits 80b78b2 to aae24b0 fix all but the IR drop in the
-  flow and in sign-off's configuration (record 13).
+  flow and in sign-off's configuration (record 13). With that configuration
+  the structure, crossings and macros checks pass on the same layout. The
+  top's rebuild with the flow fixes (commit 07ec839) read -30.7 ps setup and
+  -1.0 ps hold at its repaired global route and had not finished routing
+  when these figures were written; nothing after a79798e has been signed
+  off.
+- Flat timing of both levels with their SPEFs (a79798e) reads -79.7 ps setup
+  at SS inside the slice and -1.5 ps (SS) and -2.4 ps (FF) hold at the top.
 
 `runs/signoff.csv` holds the slice's main figures as the sign-off command
 wrote them (`signoff run signoff/wcb_slice.toml --record`, commit cbb8cc7);
