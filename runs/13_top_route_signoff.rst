@@ -83,3 +83,7 @@ global route, after repair with the 25 ps hold margin, read -30.7 ps setup
 (SS) and -1.0 ps hold (FF) with no overflow, against +9.7 ps and +0.4 ps at
 a79798e, and its detailed route had not finished when this record was
 written. That rebuild predates the removal fix of commit aae24b0.
+
+The same layout was streamed again with the mended script, and ``signoff
+run --only lvs`` on it was stopped by its own 40-minute limit before it
+printed a verdict, so the top's lvs with the mended GDS is unchecked.
