@@ -76,3 +76,9 @@ min = 0.99
 [[goal]]
 figure = "bench_out_beats_per_cycle"
 min = 0.99
+
+# strip outline from eight slices at 52% utilization, six channels, the
+# centre and margins: 830.3 x 112.9 um (93,708 um2); under 1% over that
+[[goal]]
+figure = "die_area_um2"
+max = 94500

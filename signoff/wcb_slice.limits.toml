@@ -30,3 +30,9 @@ top_supply_layer = "M5"
 # SRAM power for the drop analysis (estimate)
 [power]
 macro_mw.fakeregfile_64x64 = 2.5
+
+# outline at 52% utilization: (cell area after scan, taps, clock tree and
+# repair + five macros) / 0.52 gives 89.4 x 108.5 um (9,706 um2); 1% over that
+[[goal]]
+figure = "die_area_um2"
+max = 9800

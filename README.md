@@ -33,6 +33,8 @@ levels and the own checks (record 13).
 | Top cells | 14,000 planned | 26,427 synthesized, 2,022 of them drain joins (planned size corrected) | 10, 4b97636 |
 | Utilization per slice | 52% | 52.6% routed (47.9% at the floorplan) | `make check-targets-wcb_slice`, ccf5a02 |
 | Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | 13, a79798e |
+| Slice outline | at most 9,800 um2 (89.4 x 108.5 um) | 89.42 x 108.54 um, 9,706 um2 | floorplan, ccf5a02 |
+| Top outline | at most 94,500 um2 (830.3 x 112.9 um) | 830.30 x 112.86 um, 93,708 um2 | 13, a79798e |
 | Channels between slices | at most 10 um | 5.18 um | 10 |
 | Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 1 APB chain of 109, with the slices' 24 chains on the top's pins; shifted through at both levels | `make checks`, a79798e |
 | Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 with 26,954 violations left; top routed on M2-M7 with none | 09; 13 |
