@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] setup.tcl]
 suppress_message STA 1111
 suppress_message STA 1140
 
-load_stage 5_route
+load_stage 5_2_repair
 
 # Fill every gap in the rows with fillers of each threshold, which the
 # filler placer matches to the cells beside the gap. Decap cells are left
@@ -24,6 +24,61 @@ global_connect
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+
+# Count the centre's cells that ended outside it
+#
+# Placement pulls every cell with no net to a far slice or to the west
+# end's ports into the centre once, before legalization. Clock and repair
+# buffers come later, so the final database shows whether that held.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set centre_west [[[$block findInst [lindex $slices_west end]] getBBox] xMax]
+set centre_east [[[$block findInst [lindex $slices_east 0]] getBBox] xMin]
+set far_slices {}
+foreach name [concat [lrange $slices_west 0 end-1] [lrange $slices_east 1 end]] {
+  lappend far_slices [$block findInst $name]
+}
+set centre_cells 0
+set strays {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match FILLER* [$master getName]]
+      || [string match TAP* [$master getName]]} {
+    continue
+  }
+  set outside 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 32} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] in $far_slices} {
+        set outside 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match apb_* [$bterm getName]] || [string match scan_* [$bterm getName]]} {
+        set outside 1
+      }
+    }
+  }
+  if {$outside} {
+    continue
+  }
+  incr centre_cells
+  set box [$inst getBBox]
+  if {[$box xMin] < $centre_west || [$box xMax] > $centre_east} {
+    lappend strays [$inst getName]
+  }
+}
+set repeaters [llength [lsearch -all -glob $strays wire*]]
+set clock_cells [llength [lsearch -all -regexp $strays {^slice_clock|_clock_leaf$}]]
+puts [format "finish: %d of %d centre cells outside the centre: %d long-wire repeaters, %d of the slices' clock tree, %d others" \
+  [llength $strays] $centre_cells $repeaters $clock_cells [expr {[llength $strays] - $repeaters - $clock_cells}]]
+set out [open $build_dir/logs/6_final_centre_strays.txt w]
+puts $out [join $strays \n]
+close $out
 
 # Write the database, its DEF and netlist before extraction, which drops
 # the router's patches

@@ -104,11 +104,14 @@ set max_clock_layer M7
 set routing_adjustment 0.25
 set upper_routing_adjustment 0.10
 
-# Repair at global route keeps 10 ps of setup and 25 ps of hold in hand.
-# Its hold buffers have no routes while it times them, and with a margin
-# of 15 ps the routed top came out at -2.4 ps (FF).
+# Repair at global route keeps 10 ps of setup and hold in hand. Its hold
+# buffers have no routes while it times them, so the routed top is
+# repaired once more on extracted wires. A hold margin of 25 ps here cost
+# about 40 ps of setup.
 set route_setup_margin 10
-set route_hold_margin 25
+set route_hold_margin 10
+set routed_setup_margin 0
+set routed_hold_margin 5
 
 # Placement
 #
