@@ -156,6 +156,10 @@ set route_layer_adjustments {M2 0.30 M3 0.20 M4 0.15 M5 0.10}
 set route_setup_margin 10
 set route_hold_margin 15
 
+# The routed slice is repaired once more on extracted wires
+set routed_setup_margin 0
+set routed_hold_margin 5
+
 # Placement
 #
 # Detailed routing failed where the placed cells had more than about 13

@@ -1,0 +1,95 @@
+# Slice repair on the routed database
+
+source [file join [file dirname [info script]] .. lib platform.tcl]
+source [file join [file dirname [info script]] setup.tcl]
+
+# Quiet two kit warnings: the FF RVT SIMPLE view has XOR, XNOR and HA arcs
+# that the SS view lacks (STA-1111), and the register file's one view is
+# read for both corners (STA-1140).
+suppress_message STA 1111
+suppress_message STA 1140
+
+load_stage 5_route
+read_platform_libs {slow fast}
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_platform_rc
+set_platform_dont_use
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+set block [ord::get_db_block]
+
+proc report_corners {label} {
+  foreach scene {slow fast} {
+    set corner [sta::find_scene $scene]
+    puts [format "%s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f (ps)" $label $scene \
+      [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $corner min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]]
+  }
+}
+
+proc extract_and_annotate {name} {
+  global build_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach scene {slow fast} {
+    read_spef -corner $scene $build_dir/$name.spef
+  }
+}
+
+# Time the routed slice on extracted wires
+extract_and_annotate 5_route
+report_corners "routed"
+
+# Note every cell's place and master, to find what repair touches
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair hold, then setup, with the routed wires in the timing
+#
+# The hold buffers added at global route were timed without wires, so the
+# margin there is small and the last misses are repaired here, where the
+# other wires are real. The new buffers' own wires are not yet extracted.
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin
+repair_timing -setup -repair_tns 100 -setup_margin $routed_setup_margin
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net whose cells were added, moved or resized
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "repair: [dict size $touched] nets rerouted"
+global_connect
+global_route -end_incremental -congestion_report_file $build_dir/logs/5_2_repair_congestion.rpt
+
+# Route the touched nets in detail
+set route_iterations 20
+detailed_route -output_drc $build_dir/logs/5_2_repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
+check_antennas -report_file $build_dir/logs/5_2_repair_antennas.rpt
+
+extract_and_annotate 5_2_repair
+report_corners "repaired"
+
+save_stage 5_2_repair
