@@ -30,10 +30,19 @@ proc report_corners {label} {
   }
 }
 
+# Extract in a session of its own, since extraction drops the router's
+# patches from the database that the detailed router reads again here
 proc extract_and_annotate {name} {
-  global build_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
+  global build_dir project_dir
+  set script $build_dir/logs/${name}_extract.tcl
+  set out [open $script w]
+  puts $out "source $project_dir/flow/lib/platform.tcl"
+  puts $out "read_db $build_dir/$name.odb"
+  puts $out "set_platform_rc"
+  puts $out "extract_parasitics -ext_model_file \$platform_dir/rcx_patterns.rules"
+  puts $out "write_spef $build_dir/$name.spef"
+  close $out
+  exec openroad -exit -no_init -threads $::env(THREADS) $script > $build_dir/logs/${name}_extract.log 2>@1
   foreach scene {slow fast} {
     read_spef -corner $scene $build_dir/$name.spef
   }
@@ -89,7 +98,6 @@ set route_iterations 64
 detailed_route -output_drc $build_dir/logs/5_2_repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $build_dir/logs/5_2_repair_antennas.rpt
 
+save_stage 5_2_repair
 extract_and_annotate 5_2_repair
 report_corners "repaired"
-
-save_stage 5_2_repair
