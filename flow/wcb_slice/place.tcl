@@ -30,6 +30,12 @@ report_stage_timing "after repair_design"
 repair_timing -setup -repair_tns 100
 report_stage_timing "after repair_timing"
 
+# Keep the macro bays apart
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+find_bays
+keep_bays place $bay_max_pins [expr {$bay_top + round(($macro_halo + $mouth_height) * $dbu)}]
+
 # Drop the partial blockages before legalizing. The legalizer fails on cells
 # inside them (DPL-0036), and global placement has already kept the room.
 foreach blockage [[ord::get_db_block] getBlockages] {

@@ -151,6 +151,15 @@ set max_clock_layer M5
 set routing_adjustment 0.25
 set route_layer_adjustments {M2 0.30 M3 0.20 M4 0.15 M5 0.10}
 
+# Wire resistance (kohm/um, the kit's) and capacitance (fF/um, fitted to
+# extraction) per layer for global route's parasitics
+set route_layer_rc {
+  M2 4.62311E-02 0.226
+  M3 3.63251E-02 0.187
+  M4 2.03083E-02 0.234
+  M5 1.93005E-02 0.235
+}
+
 # Repair at global route keeps 10 ps of setup and 15 ps of hold in hand
 # for the detailed route's own detours.
 set route_setup_margin 10
@@ -180,3 +189,147 @@ set scan_enable scan_en
 set scan_domains {core_clk {0 1 2}}
 set scan_exclude {*u_sync* *reset_sync*}
 set scan_buffer BUFx2_ASAP7_75t_R
+
+# Macro bays
+#
+# Below the macro row's top the macros block M2 to M4, so a net whose pins
+# lie in two bays there must be routed over the row. Placement and the
+# repairs at global route keep each cell that sits below the top in the
+# bay of the macro whose pins it drives or reads, and lift any other cell
+# that reaches another bay to just above the row.
+set bay_max_pins 16
+
+# Find the bays below the macro row's top: bay k runs from macro k's pin
+# edge to the next macro's back, and the last one to the core's east edge
+proc find_bays {} {
+  global block bay_macros bay_edges bay_top
+  set bay_macros {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      lappend bay_macros $inst
+    }
+  }
+  set bay_macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $bay_macros]
+  set bay_edges {}
+  foreach inst $bay_macros {
+    lappend bay_edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+  set bay_top [[[lindex $bay_macros 0] getBBox] yMax]
+}
+
+# Bay of a point, or -1 above the macro row
+proc bay_at {x y} {
+  global bay_edges bay_top
+  if {$y >= $bay_top} {
+    return -1
+  }
+  set bay 0
+  foreach edge $bay_edges {
+    if {$x >= [lindex $edge 1]} {
+      set bay [expr {[lsearch -exact $bay_edges $edge]}]
+    }
+  }
+  return $bay
+}
+
+proc inst_bay {inst} {
+  set box [$inst getBBox]
+  return [bay_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Bays that a cell's nets reach below the macro row: a macro's pins count
+# in its own bay, a port below the row in the last bay
+proc bays_reached {inst max_pins} {
+  global bay_macros bay_top
+  set reached {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] > $max_pins} {
+      continue
+    }
+    foreach other $pins {
+      set cell [$other getInst]
+      if {$cell eq $inst} {
+        continue
+      }
+      if {[$cell isBlock]} {
+        lappend reached [lsearch -exact $bay_macros $cell]
+      } else {
+        set bay [inst_bay $cell]
+        if {$bay >= 0} {
+          lappend reached $bay
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        if {[[$bpin getBBox] yMax] < $bay_top} {
+          lappend reached [expr {[llength $bay_macros] - 1}]
+        }
+      }
+    }
+  }
+  return [lsort -unique -integer $reached]
+}
+
+# Move every cell below the macro row whose nets reach another bay there,
+# which a route can only join over the row: to the bay of the one macro
+# that it reaches, else just above the row. Moves are repeated, since a
+# move can make a neighbour a misfit.
+proc keep_bays {stage max_pins above} {
+  global block bay_macros bay_edges bay_top
+  find_bays
+  set moved 0
+  set lifted 0
+  for {set round 0} {$round < 4} {incr round} {
+    set misfits 0
+    foreach inst [$block getInsts] {
+      if {[$inst isBlock] || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set bay [inst_bay $inst]
+      if {$bay < 0} {
+        continue
+      }
+      set reached [bays_reached $inst $max_pins]
+      set others [lsearch -all -inline -not -exact $reached $bay]
+      if {[llength $others] == 0} {
+        continue
+      }
+      incr misfits
+      set macros {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[[$other getInst] isBlock]} {
+            lappend macros [lsearch -exact $bay_macros [$other getInst]]
+          }
+        }
+      }
+      set macros [lsort -unique -integer $macros]
+      lassign [$inst getLocation] x y
+      if {[llength $macros] == 1 && [lindex $macros 0] != $bay} {
+        set target [lindex $macros 0]
+        set left [lindex $bay_edges $target 1]
+        set right [expr {$target + 1 < [llength $bay_edges] ? [lindex $bay_edges [expr {$target + 1}] 0] : $left + 6480}]
+        $inst setLocation [expr {($left + $right) / 2}] $y
+        incr moved
+      } else {
+        $inst setLocation $x $above
+        incr lifted
+      }
+    }
+    puts "$stage: bay round $round: $misfits misfits"
+    if {$misfits == 0} {
+      break
+    }
+  }
+  puts "$stage: $moved cells moved to their macro's bay, $lifted lifted above the macro row"
+}
