@@ -16,6 +16,15 @@ read_constraints $sdc_func
 set_platform_rc
 set_platform_dont_use
 
+# Take each layer's wire capacitance from extraction. On the routed slice
+# of record 09, extraction gave 1.23 times the kit's layer capacitance
+# over 355 nets of 10 um and more, and repair here then sized the drivers
+# of long nets for too little load. The fitted values are 0.226, 0.187,
+# 0.234 and 0.235 fF/um on M2 to M5; the kit's resistances stay.
+foreach {layer resistance capacitance} $route_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+
 proc report_corners {label} {
   foreach scene {slow fast} {
     set corner [sta::find_scene $scene]
@@ -75,6 +84,12 @@ report_corners "after repair"
 repair_timing -setup -sequence vt_swap -setup_margin $route_setup_margin
 report_corners "after swap"
 puts [format "global route: utilization %.1f%%" [utilization_pct]]
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {cap slew} \
+  -digits 1 > $build_dir/logs/5_1_grt_setup.rpt
+report_checks -path_delay max -scenes slow -to [get_cells {u_drain.chosen_q* u_drain.read_entry_q*}] \
+  -format full -fields {cap slew} -digits 1 > $build_dir/logs/5_1_grt_drain.rpt
+report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded -digits 1 \
+  > $build_dir/logs/5_1_grt_hold.rpt
 
 # The kit's technology LEF has no antenna rules, so this finds nothing
 # unless the LEF changes; there is no diode cell to repair with.
