@@ -35,7 +35,7 @@ top    --       global route, repaired       +0.6      0          +3.1 (FF)   0 
 top    a79798e  global route, repaired       +9.7      0          +0.4 (FF)   0         --      --                    13_top_route_signoff
 top    a79798e  detailed route, extracted    +15.6     0          -2.4 (FF)   0         0       --                    13_top_route_signoff
 slice  c8a6f9b  detailed route, 20 passes    -111.6    -14,206.6  -13.5 (FF)  1,489     289     52.5% at global route 14_slice_structure
-slice  --       global route, repaired       +11.5     0          +1.3 (FF)   1,148     --      52.3% utilization     14_slice_structure
+slice  97b8048  global route, repaired       +11.5     0          +1.3 (FF)   1,148     --      52.3% utilization     14_slice_structure
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their
