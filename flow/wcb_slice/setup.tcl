@@ -85,11 +85,23 @@ set channel_max_density 50
 #
 # The match stage's merge enable sits between the macros and the match
 # array, just above the channel mouths. The revision adds about 60 gates
-# and 3 flops there (about 8 um2). A partial blockage of 21.6 x 4.32 um at
-# 70% keeps 28 um2 free in that band for them and their clock leaf.
+# (0.1 um2 each, the slice's mean logic cell), 3 scan flops (0.36 um2) and
+# a few hold buffers on their inputs, about 8 um2. Placed at 50% like the
+# channels they need 16 um2 of rows, and with 75% margin 28 um2. Global
+# placement holds the 21.6 x 4.32 um band at 70%, and from legalization on
+# a hard blockage keeps whole rows of it free, as many as 28 um2 needs (5
+# rows, 29.2 um2). The floorplan check measures that free area on the
+# placed, clock tree and final databases.
 set eco_box_width 21.6
 set eco_box_height 4.32
 set eco_max_density 70
+set eco_free_area 28.0
+
+# The revision's three flops go on an ungated clock leaf next to the room.
+# Leaves whose buffer lies within this distance of the room's centre keep
+# three sinks and their slew in hand.
+set eco_leaf_reach 15.0
+set eco_leaf_sinks 3
 
 # Taps
 #
@@ -180,3 +192,7 @@ set scan_enable scan_en
 set scan_domains {core_clk {0 1 2}}
 set scan_exclude {*u_sync* *reset_sync*}
 set scan_buffer BUFx2_ASAP7_75t_R
+
+# Every signal port gets a buffer of its own beside its pin. The top drives
+# an input with BUFx4 and loads an output with 4 fF, so BUFx2 serves.
+set port_buffer BUFx2_ASAP7_75t_R
