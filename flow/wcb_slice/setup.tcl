@@ -97,11 +97,9 @@ set eco_box_height 4.32
 set eco_max_density 70
 set eco_free_area 28.0
 
-# The revision's three flops go on an ungated clock leaf next to the room.
-# Leaves whose buffer lies within this distance of the room's centre keep
-# three sinks and their slew in hand.
-set eco_leaf_reach 15.0
-set eco_leaf_sinks 3
+# The revision's three flops go on the ungated clock leaf nearest the
+# room, which keeps three sinks below the tree's cluster size of 16.
+set eco_leaf_max_sinks 13
 
 # Taps
 #
