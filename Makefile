@@ -141,9 +141,19 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
 # floorplan and scan targets of the placed slice
-.PHONY: check-floorplan
+.PHONY: check-floorplan check-floorplan-final check-floorplan-cases
 check-floorplan: build/wcb_slice/3_2_place.odb
 	LEVEL=wcb_slice BUILD_DIR=build/wcb_slice openroad -exit -no_init tests/check_floorplan.tcl
+
+# the same, with the ECO room and its clock leaf measured on the later databases too
+check-floorplan-final:
+	LEVEL=wcb_slice BUILD_DIR=$(SLICE_DIR) ROOM_STAGES="3_2_place 4_cts $(CHECK_STAGE)" \
+	  openroad -exit -no_init tests/check_floorplan.tcl
+
+check-floorplan-cases:
+	@mkdir -p $(CHECK_DIR)/floorplan
+	@$(call expect_failure,CASE=tests/cases/eco_room_filled.tcl LEVEL=wcb_slice BUILD_DIR=$(SLICE_DIR) \
+	  openroad -exit -no_init tests/check_floorplan.tcl,$(CHECK_DIR)/floorplan/case.log,^FAIL ECO room at 3_2_place)
 
 # Rebuild both levels to GDS, then sign off the slice, the top and the own
 # checks. Every part runs, and the target fails if any part failed.
@@ -190,8 +200,9 @@ endef
   check-four-state-cases check-targets-wcb_slice check-targets-wcb check-targets-cases check-flat-timing \
   check-flat-timing-cases
 checks: check-scan-wcb_slice check-scan-wcb check-four-state check-targets-wcb_slice check-targets-wcb \
-  check-flat-timing
-check-cases: check-scan-cases check-four-state-cases check-targets-cases check-flat-timing-cases
+  check-flat-timing check-floorplan-final
+check-cases: check-scan-cases check-four-state-cases check-targets-cases check-flat-timing-cases \
+  check-floorplan-cases
 
 # scan shift through every chain, from netlists written out of the databases
 check-scan-wcb_slice:

@@ -12,7 +12,8 @@ source [file join $script_dir .. flow scan.tcl]
 # Targets of the specification and the plan, per level
 set targets [dict create \
   wcb_slice [dict create utilization 52.0 top_layer M5 supply_layer M5 pin_edge east pin_layer M4 \
-               macro_count 5 macro_orient MY chains {0 1 2} chain_max 1600] \
+               macro_count 5 macro_orient MY chains {0 1 2} chain_max 1600 \
+               eco_min_gap 1.35] \
   wcb       [dict create top_layer M7 supply_layer M7 chains {24 25 26 27 28} chain_max 1600 \
                slices_west {u_slice0 u_slice1 u_slice2 u_slice3} slices_east {u_slice4 u_slice5 u_slice6 u_slice7} \
                channel_max 10.0 \
@@ -33,6 +34,119 @@ proc result {ok what} {
 proc microns {value} {
   global dbu
   return [expr {double($value) / $dbu}]
+}
+
+# Area of cells over a box, fillers and macros left out, in dbu squared
+proc covered_area {block lx ly ux uy} {
+  set covered 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set dx [expr {min([$cell xMax], $ux) - max([$cell xMin], $lx)}]
+    set dy [expr {min([$cell yMax], $uy) - max([$cell yMin], $ly)}]
+    if {$dx > 0 && $dy > 0} {
+      set covered [expr {$covered + double($dx) * $dy}]
+    }
+  }
+  return $covered
+}
+
+# Free area over a box in gaps of at least min_gap along the rows that
+# lie inside it, in dbu squared. Narrower gaps take no ECO flop and are
+# not counted; fillers count as free.
+proc usable_free_area {block lx ly ux uy min_gap} {
+  set free 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $ly || [$box yMax] > $uy || [$box xMax] <= $lx || [$box xMin] >= $ux} {
+      continue
+    }
+    set row_left [expr {max([$box xMin], $lx)}]
+    set row_right [expr {min([$box xMax], $ux)}]
+    set taken {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_SPACER"} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]
+          && [$cell xMax] > $row_left && [$cell xMin] < $row_right} {
+        lappend taken [list [$cell xMin] [$cell xMax]]
+      }
+    }
+    set x $row_left
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span left right
+      if {$left - $x >= $min_gap} {
+        set free [expr {$free + double($left - $x) * [$box dy]}]
+      }
+      set x [expr {max($x, $right)}]
+    }
+    if {$row_right - $x >= $min_gap} {
+      set free [expr {$free + double($row_right - $x) * [$box dy]}]
+    }
+  }
+  return $free
+}
+
+# The ECO room's box, centred over the middle macro above its channel mouth
+proc eco_room {block} {
+  global dbu eco_box_width eco_box_height macro_halo mouth_height
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+  set middle [[lindex $macros [expr {[llength $macros] / 2}]] getBBox]
+  set left [expr {([$middle xMin] + [$middle xMax]) / 2 - round($eco_box_width / 2.0 * $dbu)}]
+  set bottom [expr {[$middle yMax] + round(($macro_halo + $mouth_height) * $dbu)}]
+  return [list $left $bottom [expr {$left + round($eco_box_width * $dbu)}] [expr {$bottom + round($eco_box_height * $dbu)}]]
+}
+
+# The ungated clock leaf whose buffer is nearest a point: name, distance
+# in um and sinks
+proc eco_leaf {block x y} {
+  global clock_port dbu
+  set best ""
+  set best_distance 1e18
+  set best_sinks 0
+  set queue [list [[$block findBTerm $clock_port] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+        incr sinks
+      }
+    }
+    if {$sinks > 0 && $driver ne ""} {
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best [$net getName]
+        set best_distance $distance
+        set best_sinks $sinks
+      }
+    }
+  }
+  return [list $best [expr {$best_distance / double($dbu)}] $best_sinks]
 }
 
 # Utilization at the floorplan: cells and macros over the core, and the
@@ -181,8 +295,7 @@ if {[dict exists $target macro_count]} {
   }
   result [expr {$soft >= [llength $macros]}] "$soft soft blockages at channel mouths"
 
-  # Room left in each channel for hold buffers, and for the revision's cells
-  # above the middle macro
+  # Room left in each channel for hold buffers
   set boxes {}
   for {set k 0} {$k < [llength $macros]} {incr k} {
     set box [[lindex $macros $k] getBBox]
@@ -194,27 +307,41 @@ if {[dict exists $target macro_count]} {
     }
     lappend boxes [list "channel $k" $left [$box yMin] $right [$box yMax] $channel_max_density]
   }
-  set middle [[lindex $macros [expr {[llength $macros] / 2}]] getBBox]
-  set eco_left [expr {([$middle xMin] + [$middle xMax]) / 2 - round($eco_box_width / 2.0 * $dbu)}]
-  set eco_bottom [expr {[$middle yMax] + round(($macro_halo + $mouth_height) * $dbu)}]
-  lappend boxes [list "revision room" $eco_left $eco_bottom [expr {$eco_left + round($eco_box_width * $dbu)}] \
-    [expr {$eco_bottom + round($eco_box_height * $dbu)}] $eco_max_density]
   foreach item $boxes {
     lassign $item what lx ly ux uy limit
-    set covered 0.0
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} {
-        continue
-      }
-      set cell [$inst getBBox]
-      set dx [expr {min([$cell xMax], $ux) - max([$cell xMin], $lx)}]
-      set dy [expr {min([$cell yMax], $uy) - max([$cell yMin], $ly)}]
-      if {$dx > 0 && $dy > 0} {
-        set covered [expr {$covered + double($dx) * $dy}]
-      }
-    }
+    set covered [covered_area $block $lx $ly $ux $uy]
     set density [expr {100.0 * $covered / (double($ux - $lx) * ($uy - $ly))}]
     result [expr {$density <= $limit}] [format "%s filled %.0f%% (at most %d%%)" $what $density $limit]
+  }
+}
+
+# ECO room above the middle macro: its free area on the placed database and
+# on each later one that ROOM_STAGES names, and room on the clock leaf
+# nearest it once the tree is built
+set room_stages [expr {[info exists ::env(ROOM_STAGES)] ? $::env(ROOM_STAGES) : "3_2_place"}]
+set eco_min_gap [expr {[dict exists $target eco_min_gap] ? round([dict get $target eco_min_gap] * $dbu) : 0}]
+if {[info exists eco_box_width]} {
+  foreach stage $room_stages {
+    if {$stage eq "3_2_place"} {
+      set stage_block $block
+    } elseif {![file exists $build_dir/$stage.odb]} {
+      result 0 "ECO room at $stage: $build_dir/$stage.odb is missing"
+      continue
+    } else {
+      set stage_db [odb::dbDatabase_create]
+      odb::read_db $stage_db $build_dir/$stage.odb
+      set stage_block [[$stage_db getChip] getBlock]
+    }
+    lassign [eco_room $stage_block] lx ly ux uy
+    set free [expr {[usable_free_area $stage_block $lx $ly $ux $uy $eco_min_gap] / $dbu / $dbu}]
+    result [expr {$free >= $eco_free_area}] [format \
+      "ECO room at %s: %.1f um2 free in gaps of %.2f um or more, of %.1f (at least %.1f)" \
+      $stage $free [microns $eco_min_gap] [expr {double($ux - $lx) * ($uy - $ly) / $dbu / $dbu}] $eco_free_area]
+    if {$stage ne "3_2_place"} {
+      lassign [eco_leaf $stage_block [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]] leaf distance sinks
+      result [expr {$leaf ne "" && $sinks <= $eco_leaf_max_sinks}] [format \
+        "ECO leaf at %s: %s, %.1f um from the room, %d sinks (at most %d)" $stage $leaf $distance $sinks $eco_leaf_max_sinks]
+    }
   }
 }
 
