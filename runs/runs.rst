@@ -34,6 +34,7 @@ top    --       clock tree                   +3.3      0          +6.0 (FF)   --
 top    --       global route, repaired       +0.6      0          +3.1 (FF)   0         --      39.4% outside slices  12_top_global_route
 top    a79798e  global route, repaired       +9.7      0          +0.4 (FF)   0         --      --                    13_top_route_signoff
 top    a79798e  detailed route, extracted    +15.6     0          -2.4 (FF)   0         0       --                    13_top_route_signoff
+slice  ea6e646  global route, repaired       +12.5     0          +5.3 (FF)   2,618     --      52.9% utilization     15_slice_clocks_ports
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their
