@@ -85,11 +85,21 @@ set channel_max_density 50
 #
 # The match stage's merge enable sits between the macros and the match
 # array, just above the channel mouths. The revision adds about 60 gates
-# and 3 flops there (about 8 um2). A partial blockage of 21.6 x 4.32 um at
-# 70% keeps 28 um2 free in that band for them and their clock leaf.
+# (0.1 um2 each, the slice's mean logic cell), 3 scan flops (0.36 um2) and
+# a few hold buffers on their inputs, about 8 um2. Placed at 50% like the
+# channels they need 16 um2 of rows, and with 75% margin 28 um2. Global
+# placement holds the 21.6 x 4.32 um band at 70%, and from legalization on
+# a hard blockage keeps whole rows of it free, as many as 28 um2 needs (5
+# rows, 29.2 um2). The floorplan check measures that free area on the
+# placed, clock tree and final databases.
 set eco_box_width 21.6
 set eco_box_height 4.32
 set eco_max_density 70
+set eco_free_area 28.0
+
+# The revision's three flops go on the ungated clock leaf nearest the
+# room, which keeps three sinks below the tree's cluster size of 16.
+set eco_leaf_max_sinks 13
 
 # Taps
 #
@@ -337,3 +347,6 @@ proc keep_bays {stage max_pins above} {
   }
   puts "$stage: $moved cells moved to their macro's bay, $lifted lifted above the macro row"
 }
+# Every signal port gets a buffer of its own beside its pin. The top drives
+# an input with BUFx4 and loads an output with 4 fF, so BUFx2 serves.
+set port_buffer BUFx2_ASAP7_75t_R
