@@ -126,13 +126,21 @@ set pin_margin 1.08
 # Power grid
 #
 # M1 and M2 follow the rows. A VDD and a VSS strap of 0.12 um on M5,
-# 0.072 um apart, every 5.4 um carry the supply over the macros too, whose
-# M4 rails they join by vias, and take about 8% of the M5 tracks. The
-# straps are the slice's supply pins, where the top's M6 straps land.
+# 0.072 um apart, every 5.4 um are the slice's supply pins, where the top's
+# M6 straps land, and take about 8% of the M5 tracks. Each macro draws its
+# current from 18 M4 rails of 0.096 um (5 ohm/um), which the 5.4 um straps
+# cross once or twice, and one of them meets data_macro[3] at its edge
+# with no via. Straps of 0.216 um every 2.16 um over every macro, also
+# pins, put a via within about 1 um of any point on a rail. Signal routing
+# uses under 1% of M5 over the macros.
 set pdn_strap_width 0.12
 set pdn_strap_spacing 0.072
 set pdn_strap_pitch 5.4
 set pdn_strap_offset 1.2
+set pdn_macro_strap_width 0.216
+set pdn_macro_strap_spacing 0.072
+set pdn_macro_strap_pitch 2.16
+set pdn_macro_strap_offset 0.5
 
 # Routing layers
 set min_routing_layer M2
