@@ -118,8 +118,10 @@ synchronizers' flops are not on any chain.
 Power
 -----
 
-The block's supply pins, ``VDD`` and ``VSS``, are its M7 straps, which run
-over the whole strip. Connect them from the SoC's grid above M7. The block
+The block's supply pins, ``VDD`` and ``VSS``, are its M7 straps: a pair
+every 10.8 um that runs over the whole strip, and a pair over every supply
+pin column of each slice, 5.4 um apart, that runs over the slice only.
+Connect all of them from the SoC's grid above M7. The block
 uses the whole static IR-drop budget of 2% per rail from its M7 pins to its
 cells, shared between its two levels, so the SoC's own drop down to those
 pins must be budgeted outside it.

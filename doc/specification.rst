@@ -726,19 +726,77 @@ what 52% of the plan's outline leaves once the macros are counted.
 Power
 -----
 
-=======  ==========================================  ===================
-Level    Grid                                        Supply pins
-=======  ==========================================  ===================
-slice    M1 and M2 rails, M5 straps, joined to the   M5 straps
-         macros' M4 supply straps
-top      M6 and M7 straps over the whole strip       M7
-=======  ==========================================  ===================
+=======  ================================================  =================================
+Level    Grid                                              Supply pins
+=======  ================================================  =================================
+slice    M1 and M2 rails, M5 straps every 5.4 um, joined   M5 straps, both kinds
+         to the macros' M4 rails, and M5 straps every
+         2.16 um over each macro
+top      M1 and M2 rails and M5 straps in the top's rows,  M7 straps, both kinds
+         M6 straps across the strip, M7 straps every
+         10.8 um and over every slice supply pin column
+=======  ================================================  =================================
 
 Static IR drop is at most 2% per rail in total, with each macro taken at
 2.5 mW (an estimate). It is shared out as 1% inside the slice, from its M5
 pins to its cells, and 1% at the top, from the M7 pins to the slices' M5 pins.
 The budget is split because the two drops add along one path, and each level
 is signed off alone.
+
+Grid derivation
+~~~~~~~~~~~~~~~
+
+The sign-off analysis feeds each level at its supply pins on their top layer
+and takes the cells' power from the workload. It adds the 2.5 mW to each
+macro's own Liberty power, so a macro draws 7.69 mW, 11.0 mA at 0.7 V, and the
+five macros take 55 mA of a slice's 63.1 mA (44.2 mW). At the top each slice
+is one instance whose current enters at both ends and the middle of every
+supply pin. The top's own cells draw 23.7 mA (16.6 mW). One percent is 7 mV.
+
+Each path below is the worst one of its level, read node by node from the
+analysis network. The figures come from the run record *Power grid: IR drop
+at both levels*, where the new grids were built on the routed databases of
+commit a79798e.
+
+=======================  ==============================  ================  ===================================  ================
+Path (VDD)               Element and resistance          Before            Change                               After
+=======================  ==============================  ================  ===================================  ================
+slice, macro rail        M4 rail 0.096 um, 5.1 ohm/um,   3.9 mV            a strap within about 1 um of any     2.3 mV
+                         from the macro's middle to                        point on a rail
+                         the nearest strap
+slice, macro rail        V4 under a 0.12 um strap,       3.6 mV            V4 under 0.216 um straps, two        0.3 mV
+                         5.9 ohm, one strap a macro                        straps a rail on each side
+                         (the other meets
+                         ``data_macro[3]`` at its edge)
+slice, total             limit 7 mV                      7.5 mV (1.07%)                                         2.5 mV (0.36%)
+top, slice pin           M5 pin 0.12 um, 3.9 ohm/um,     5.6 mV            an M6 pair just inside each slice    1.1 mV
+                         1.2 um from its end to the                        edge
+                         first M6 strap
+top, slice pin to M6     V5, 0.74 ohm                    0.8 mV            more M6 pairs over the macro row     0.8 mV
+top, M6                  M6 0.288 um, 1.3 ohm/um, up     9.8 mV            an M7 pair over every slice pin      1.4 mV
+                         to 10.8 um to an M7 strap                         column
+top, M6 to M7            V6, 0.29 ohm                    1.2 mV                                                 0.4 mV
+top, total               limit 7 mV                      17.4 mV (2.49%)                                        see the record
+=======================  ==============================  ================  ===================================  ================
+
+The routing tracks that the grids take are:
+
+=========================================  ==============================  ============  ============  =============================
+Layer and place                            Straps                          Before        After         Signal use (routed, a79798e)
+=========================================  ==============================  ============  ============  =============================
+slice M5 over the logic                    0.12 um pair every 5.4 um       8%            8%            36%
+slice M5 over the macros                   0.216 um pair every 2.16 um     8%            31%           under 1%
+top M6 over a slice (1,695 tracks)         0.288 um pairs                  10 (8%)       14 (11%)      49% (side buses)
+top M7 over a slice (1,397 tracks)         0.544 um pairs                  6%            30%           under 1%
+top M7 elsewhere                           0.544 um pair                   every 21.6    every 10.8    2%
+                                                                           um (6%)       um (13%)
+top M5 in the channels and centre          pair every 5.4 um               0.12 um (9%)  0.216 um      10%
+                                                                                         (13%)
+=========================================  ==============================  ============  ============  =============================
+
+A strap blocks its width, the wide-metal spacing on both sides and one wire
+width. The side buses keep about 1,500 of M6's tracks over a slice against
+the plan's 940 nets.
 
 Timing and sign-off
 -------------------

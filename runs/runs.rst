@@ -34,6 +34,7 @@ top    --       clock tree                   +3.3      0          +6.0 (FF)   --
 top    --       global route, repaired       +0.6      0          +3.1 (FF)   0         --      39.4% outside slices  12_top_global_route
 top    a79798e  global route, repaired       +9.7      0          +0.4 (FF)   0         --      --                    13_top_route_signoff
 top    a79798e  detailed route, extracted    +15.6     0          -2.4 (FF)   0         0       --                    13_top_route_signoff
+both   --       power grid on routed a79798e --        --         --          0 / 1,452 --      IR 0.69% / 0.36%      16_power_grid
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their

@@ -12,13 +12,27 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M5 straps where the top has rows, M6 and M7 over everything
+#
+# The M6 pairs start just inside the slices' south edge, every 5.4 um over
+# the macro row, where the slices draw most of their current, and every
+# 10.8 um above it. One more pair lies just inside their north edge, so
+# that both ends and the middle of every slice supply pin are crossed.
+set slice_box [[[ord::get_db_block] findInst [lindex $slices_west 0]] getBBox]
+set core_bottom [[[ord::get_db_block] getCoreArea] yMin]
+set slice_bottom [expr {([$slice_box yMin] - $core_bottom) / 1000.0 + $pdn_m6_edge}]
+set slice_top [expr {([$slice_box yMax] - $core_bottom) / 1000.0 - $pdn_m6_edge - 2 * $pdn_m6_width - $pdn_m6_spacing}]
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing \
   -pitch $pdn_m5_pitch -offset $pdn_m5_offset
 add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacing \
-  -pitch $pdn_m6_pitch -offset $pdn_m6_offset -extend_to_core_ring
+  -pitch $pdn_m6_pitch -offset $slice_bottom -number_of_straps $pdn_m6_count -extend_to_core_ring
+add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacing \
+  -pitch $pdn_m6_pitch -offset [expr {$slice_bottom + $pdn_m6_pitch / 2}] \
+  -number_of_straps $pdn_m6_macro_count -extend_to_core_ring
+add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacing \
+  -pitch $pdn_m6_pitch -offset $slice_top -number_of_straps 1 -extend_to_core_ring
 add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing $pdn_m7_spacing \
   -pitch $pdn_m7_pitch -offset $pdn_m7_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
@@ -26,12 +40,52 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
 
-# Join the slices' M5 supply pins to the M6 straps that cross them
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
-  -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
-add_pdn_connect -grid slices -layers {M5 M6}
+# Put an M7 pair over every slice supply pin column
+#
+# The slices' VDD and VSS pins stand 0.192 um apart, every 5.4 um. Each
+# M7 strap sits beside its own pin, away from the other net's, so the M6
+# straps carry the slices' current only a third of a micron sideways. A
+# mirrored slice has its pins in the opposite order.
+foreach {orient first} {R0 GROUND MY POWER} {
+  define_pdn_grid -name slices_$orient -voltage_domains CORE -macro -cells $slice_master -orient $orient \
+    -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
+  add_pdn_stripe -grid slices_$orient -layer M7 -width $pdn_slice_m7_width -spacing $pdn_slice_m7_spacing \
+    -pitch $pdn_slice_m7_pitch -offset $pdn_slice_m7_offset -starts_with $first
+  add_pdn_connect -grid slices_$orient -layers {M5 M6}
+  add_pdn_connect -grid slices_$orient -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
+}
 
 pdngen
+
+# Make the M7 straps over the slices supply pins too
+set block [ord::get_db_block]
+set m7 [[ord::get_db_tech] findLayer M7]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    lappend slice_boxes [$inst getBBox]
+  }
+}
+set slice_pins 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7} {
+        continue
+      }
+      foreach slice $slice_boxes {
+        if {[$box xMin] >= [$slice xMin] && [$box xMax] <= [$slice xMax]} {
+          odb::dbBox_create $pin $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          incr slice_pins
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: $slice_pins M7 pins over the slices"
 
 # Block M5 over each slice around its supply pins
 #

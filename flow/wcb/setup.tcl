@@ -73,24 +73,37 @@ set pin_margin 2.16
 
 # Power grid
 #
-# M1 and M2 follow the top's rows, with M5 straps as in the slice where
-# there are rows. M6 (horizontal) and M7 (vertical) straps cover the whole
-# strip. The M6 straps cross each slice's M5 supply pins, where they join
-# it. M6 straps of 0.288 um every 10.8 um take 7% of M6, which leaves
-# about 1,540 of its 1,660 tracks for the side buses over the slices. M7
-# straps of 0.544 um every 21.6 um are the supply pins.
-set pdn_m5_width 0.12
+# M1 and M2 follow the top's rows, with M5 straps where there are rows.
+# M6 (horizontal) straps cross each slice's M5 supply pins, where they
+# join it, and M7 (vertical) straps are the supply pins. A slice draws
+# about 63 mA, 55 mA of it in the macro row along its south edge. M6 pairs
+# of 0.288 um therefore lie every 5.4 um over the macro row and every
+# 10.8 um above it, with one more pair just inside the north edge: 14 pairs
+# over a slice take about 11% of M6's 1,695 tracks, against 8% with
+# 10 pairs, and leave about 1,500 for the side buses. M7 carries no signal
+# over the slices, so an M7 pair of 0.544 um stands over every slice
+# supply pin column, 5.4 um apart, beside a regular pattern every 10.8 um
+# over the channels, the centre and the ends. The M5 straps in the
+# channels and the centre are 0.216 um wide, since the channels' repeaters
+# draw their current through them.
+set pdn_m5_width 0.216
 set pdn_m5_spacing 0.072
 set pdn_m5_pitch 5.4
 set pdn_m5_offset 1.2
 set pdn_m6_width 0.288
 set pdn_m6_spacing 0.096
 set pdn_m6_pitch 10.8
-set pdn_m6_offset 2.7
+set pdn_m6_count 10
+set pdn_m6_macro_count 3
+set pdn_m6_edge 0.074
 set pdn_m7_width 0.544
 set pdn_m7_spacing 0.128
-set pdn_m7_pitch 21.6
+set pdn_m7_pitch 10.8
 set pdn_m7_offset 5.4
+set pdn_slice_m7_width 0.544
+set pdn_slice_m7_spacing 0.34
+set pdn_slice_m7_pitch 5.4
+set pdn_slice_m7_offset 0.798
 
 # The kit's M6 to M7 vias stand 34 nm apart against the 45 nm that the
 # rules ask, so the cuts are spaced by hand.
