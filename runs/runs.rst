@@ -37,6 +37,7 @@ top    a79798e  detailed route, extracted    +15.6     0          -2.4 (FF)   0 
 slice  c8a6f9b  detailed route, 20 passes    -111.6    -14,206.6  -13.5 (FF)  1,489     289     52.5% at global route 14_slice_structure
 slice  97b8048  global route, repaired       +11.5     0          +1.3 (FF)   1,148     --      52.3% utilization     14_slice_structure
 slice  ea6e646  global route, repaired       +12.5     0          +5.3 (FF)   2,618     --      52.9% utilization     15_slice_clocks_ports
+both   --       power grid on routed a79798e --        --         --          0 / 1,452 --      IR 0.69% / 0.36%      16_power_grid
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their
