@@ -127,6 +127,55 @@ build/wcb/2_1_floorplan.odb: $(SLICE_VIEWS)
 model:
 	$(MAKE) -C murphi
 
+# ECO revision: the frozen RTL and bench copied to build/eco and patched there
+ECO_DIR := build/eco
+ECO_STAMP := $(ECO_DIR)/stamps/copy
+
+$(ECO_DIR)/stamps/sources: FORCE
+	@mkdir -p $(ECO_DIR)/stamps
+	@flow/stamp.sh $@ $(sort $(wildcard rtl/*.v tb/*)) eco/rtl.patch eco/tb.patch
+
+$(ECO_STAMP): $(ECO_DIR)/stamps/sources
+	@echo "eco: copy rtl and tb to $(ECO_DIR), apply eco/rtl.patch and eco/tb.patch"
+	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	@cp -r rtl tb $(ECO_DIR)/
+	@patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR) <eco/rtl.patch
+	@patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR) <eco/tb.patch
+	@touch $@
+
+.PHONY: eco-rtl bench-eco bench-eco-case synth-eco eco-cells ci-eco
+eco-rtl: $(ECO_STAMP)
+
+# bench of the ECO revision on its patched RTL, at the top and at the slice
+bench-eco: $(ECO_STAMP)
+	signoff run signoff/wcb_eco.toml -j 2 --only design,bench --out build/signoff/bench_eco
+	signoff run signoff/wcb_slice_eco.toml -j 2 --only design,bench --out build/signoff/bench_slice_eco
+
+# The ECO's bench on the base RTL, as if the patch were left out: the snoop
+# run must fail on the one-edge window.
+bench-eco-case: $(ECO_STAMP)
+	@mkdir -p $(ECO_DIR)/case
+	@$(call expect_failure,sh eco/bench_case.sh rtl $(ECO_DIR)/tb $(ECO_DIR)/case +test=snoops +seed=6,$(ECO_DIR)/case/case.log,one-edge window)
+
+# bench, coverage and mutants of the ECO revision, for CI
+ci-eco: $(ECO_STAMP)
+	signoff run signoff/wcb_eco.toml -j 2 --only design,bench,coverage,mutants --out build/signoff/ci_function_eco
+	signoff run signoff/wcb_slice_eco.toml -j 2 --only design,bench,coverage,mutants --out build/signoff/ci_function_wcb_slice_eco
+
+# the patched slice through the base's synthesis script, and its cells against the base's
+build/wcb_slice_eco/1_synth.v: $(ECO_STAMP) flow/synth.tcl
+	@mkdir -p build/wcb_slice_eco/logs
+	@echo "synth wcb_slice_eco: log in build/wcb_slice_eco/logs/1_synth.log"
+	@LEVEL=wcb_slice BUILD_DIR=build/wcb_slice_eco BLACKBOXES= \
+	  VERILOG_FILES="$$(cd $(ECO_DIR) && sh ../../flow/rtl_files.sh wcb_slice | sed 's|^|$(ECO_DIR)/|')" \
+	  yosys -c flow/synth.tcl >build/wcb_slice_eco/logs/1_synth.log 2>&1 \
+	  || { tail -n 20 build/wcb_slice_eco/logs/1_synth.log; exit 1; }
+
+synth-eco: build/wcb_slice_eco/1_synth.v
+
+eco-cells: build/wcb_slice/1_synth.v build/wcb_slice_eco/1_synth.v
+	python3 eco/synth_diff.py build/wcb_slice/1_synth.stat.txt build/wcb_slice_eco/1_synth.stat.txt
+
 # testbench on the RTL
 bench:
 	signoff run signoff/wcb.toml --only lock,design,bench --out build/signoff/bench
@@ -188,10 +237,11 @@ endef
 
 .PHONY: checks check-cases check-scan-wcb_slice check-scan-wcb check-scan-cases check-four-state \
   check-four-state-cases check-targets-wcb_slice check-targets-wcb check-targets-cases check-flat-timing \
-  check-flat-timing-cases
+  check-flat-timing-cases check-eco-cells check-eco-cells-cases
 checks: check-scan-wcb_slice check-scan-wcb check-four-state check-targets-wcb_slice check-targets-wcb \
   check-flat-timing
-check-cases: check-scan-cases check-four-state-cases check-targets-cases check-flat-timing-cases
+check-cases: check-scan-cases check-four-state-cases check-targets-cases check-flat-timing-cases \
+  check-eco-cells-cases
 
 # scan shift through every chain, from netlists written out of the databases
 check-scan-wcb_slice:
@@ -262,3 +312,13 @@ check-flat-timing-cases:
 	@$(call expect_failure,CORNER=slow TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) \
 	  TOP_SPEF=$(SLICE_SPEF) SLICE_SPEF=$(SLICE_SPEF) BUILD_DIR=$(CHECK_DIR)/flat_timing \
 	  sta -exit tests/flat_timing.tcl,$(CHECK_DIR)/flat_timing/unannotated.log,^FAIL unannotated drivers)
+
+# cells that the ECO adds, moves or resizes in the slice, from the frozen check
+# of its sign-off run: at most 400
+ECO_REPORT ?= build/signoff/wcb_slice_eco/report.json
+check-eco-cells:
+	python3 eco/count_cells.py $(ECO_REPORT)
+
+check-eco-cells-cases:
+	@mkdir -p $(CHECK_DIR)/eco_cells
+	@$(call expect_failure,python3 eco/count_cells.py tests/cases/eco_count_over.json,$(CHECK_DIR)/eco_cells/case.log,^FAIL ECO cells: 405)
