@@ -166,15 +166,28 @@ ci-eco: $(ECO_STAMP)
 build/wcb_slice_eco/1_synth.v: $(ECO_STAMP) flow/synth.tcl
 	@mkdir -p build/wcb_slice_eco/logs
 	@echo "synth wcb_slice_eco: log in build/wcb_slice_eco/logs/1_synth.log"
-	@LEVEL=wcb_slice BUILD_DIR=build/wcb_slice_eco BLACKBOXES= \
-	  VERILOG_FILES="$$(cd $(ECO_DIR) && sh ../../flow/rtl_files.sh wcb_slice | sed 's|^|$(ECO_DIR)/|')" \
+	@files=$$(cd $(ECO_DIR) && sh $(CURDIR)/flow/rtl_files.sh wcb_slice) || exit 1; \
+	LEVEL=wcb_slice BUILD_DIR=build/wcb_slice_eco BLACKBOXES= VERILOG_FILES="$$(printf '$(ECO_DIR)/%s ' $$files)" \
 	  yosys -c flow/synth.tcl >build/wcb_slice_eco/logs/1_synth.log 2>&1 \
 	  || { tail -n 20 build/wcb_slice_eco/logs/1_synth.log; exit 1; }
+	@sed -n '/^Summary/,$$p' build/wcb_slice_eco/1_synth.stat.txt
 
 synth-eco: build/wcb_slice_eco/1_synth.v
 
+# ABC maps the whole slice afresh, so the mapped cells differ far from the
+# change. The generic gates before mapping follow the RTL and show the change
+# itself.
 eco-cells: build/wcb_slice/1_synth.v build/wcb_slice_eco/1_synth.v
 	python3 eco/synth_diff.py build/wcb_slice/1_synth.stat.txt build/wcb_slice_eco/1_synth.stat.txt
+	@mkdir -p $(ECO_DIR)/gates
+	@for revision in base eco; do \
+	  dir=$$([ $$revision = base ] && echo . || echo $(ECO_DIR)); \
+	  files=$$(cd $$dir && sh $(CURDIR)/flow/rtl_files.sh wcb_slice) || exit 1; \
+	  echo "generic gates of the $$revision slice: log in $(ECO_DIR)/gates/$$revision.log"; \
+	  VERILOG_FILES="$$(printf "$$dir/%s " $$files)" OUT=$(ECO_DIR)/gates/$$revision.stat \
+	    yosys -c eco/generic_gates.tcl >$(ECO_DIR)/gates/$$revision.log 2>&1 || exit 1; \
+	done
+	python3 eco/synth_diff.py $(ECO_DIR)/gates/base.stat $(ECO_DIR)/gates/eco.stat
 
 # testbench on the RTL
 bench:

@@ -13,10 +13,14 @@ def read(path):
     except OSError as error:
         print(f"FAIL {path} can't be read: {error}")
         sys.exit(1)
-    for count, area, name in re.findall(r"^\s+(\d+)\s+(\S+)\s+(\w+_ASAP7_75t_\w+|fakeregfile_64x64)$", text, re.M):
+    for count, name in re.findall(r"^\s+(\d+)\s+(?:[\d.E+-]+\s+)?(\w+_ASAP7_75t_\w+|fakeregfile_64x64|\$_\w+_)$",
+                                  text, re.M):
         cells[name] = int(count)
-    for label, value in re.findall(r"^  (\S.*?)\s{2,}([\d.]+)$", text.split("Summary of", 1)[-1], re.M):
-        summary[label] = float(value)
+    if "Summary of" in text:
+        for label, value in re.findall(r"^  (\S.*?)\s{2,}([\d.]+)$", text.split("Summary of", 1)[1], re.M):
+            summary[label] = float(value)
+    else:
+        summary["cells"] = float(sum(cells.values()))
     if not cells or not summary:
         print(f"FAIL {path} holds no cell statistics")
         sys.exit(1)

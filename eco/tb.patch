@@ -65,7 +65,7 @@ diff -ruN a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
 --- a/tb/wcb_tb_tests.svh
 +++ b/tb/wcb_tb_tests.svh
-@@ -386,6 +386,164 @@
+@@ -386,6 +386,184 @@
      end
    endtask
  
@@ -130,6 +130,26 @@ diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
 +      eco_offset(offset, 1'b0, 1'b0);
 +    end
 +    eco_offset(0, 1'b0, 1'b1);
++
++    // The pipeline model's counterexample: the store in the lookup's own slot opens the line, and the store of
++    // the next slot must not merge into it.
++    for (int round = 0; round < 4; round++) begin
++      line = random_line();
++      wait_cycles(10);
++      start = cycle + 2;
++      snoop(line, start);
++      if (round % 2 == 0) begin
++        vector_store(line, 1'b0, 32'h0000_00ff, start + 1);
++        vector_store(line, 1'b0, 32'h0000_ff00, start + 2);
++      end else begin
++        scalar_store(line, 3'd2, 8'h3c, start + 1);
++        scalar_store(line, 3'd2, 8'hc3, start + 2);
++      end
++      wait_snoop_done(500, "ECO line opened in the lookup's slot");
++      drain("ECO line opened in the lookup's slot");
++      if (lines_of(line) != 2)
++        fail($sformatf("ECO line opened in the lookup's slot: written %0d times, expected 2", lines_of(line)));
++    end
 +    note("snoops: ECO offsets done");
 +
 +    // A line in the drain buffer: three lines fill the skid buffer under l2w_ready low, so the snooped line
@@ -230,7 +250,7 @@ diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
    // snoops to open, held, draining and absent lines
    task automatic test_snoops();
      line_t line;
-@@ -394,6 +552,8 @@
+@@ -394,6 +572,8 @@
      watchdog_cycles = 60000;
      bring_up();
      configure(4, 0);

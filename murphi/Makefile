@@ -73,9 +73,11 @@ pipeline-base:
 pipeline-eco:
 	@mkdir -p $(BUILD)
 	$(call run,pipe_eco,$(PIPELINE),ECO=1,pass)
+	$(call run,pipe_eco_close,$(PIPELINE),ECO=1 ECO_CLOSE=1,pass)
 	$(call run,pipe_eco_lag,$(PIPELINE),ECO=1 SNOOP_LAG=1,pass)
 	$(call run,pipe_eco_bound,$(PIPELINE),ECO=1 CHECK_BOUND=1,pass)
 	$(call run,pipe_eco_lag_no_inflight,$(PIPELINE),ECO=1 SNOOP_LAG=1 ECO_NO_INFLIGHT=1,ECO:.a.store.younger)
+	$(call run,pipe_eco_no_refusal,$(PIPELINE),ECO=1 ECO_NO_REFUSAL=1,ECO:.a.store.younger)
 
 clean:
 	rm -rf $(BUILD)

@@ -29,7 +29,12 @@
 -- Revisions and switches:
 --   ECO = 0  base: a snooped line takes merges for WINDOW cycles after the
 --            lookup or until it is selected, then closes
---   ECO = 1  a snooped line refuses merges from the lookup and is closed by it
+--   ECO = 1  a snooped line refuses merges from the lookup; it stays open, is a
+--            drain candidate while open, and closes after WINDOW cycles as in
+--            the base, which is what the RTL builds
+--   ECO_CLOSE        the ECO's lookup also closes the lines it marks (the
+--                    model's first reading of the ECO)
+--   ECO_NO_REFUSAL   the ECO without its refusal, as if the patch were left out
 --   SNOOP_LAG        cycles from the lookup to the pending bits (0 or 1)
 --   NO_WINDOW        base without the merge window (fails the drain bound)
 --   NO_HIT_MASK      drain select ignores the store matched in the same cycle,
@@ -46,6 +51,8 @@ const
   NO_HIT_MASK     : 0;
   NO_SLOT_BYPASS  : 0;
   ECO_NO_INFLIGHT : 0;
+  ECO_CLOSE       : 0;
+  ECO_NO_REFUSAL  : 0;
   CHECK_BOUND     : 0;
   RELEASES        : 0;
 
@@ -130,7 +137,7 @@ end;
 -- merge-allowed term of an entry for a store matched this cycle
 function MergeAllowed(i : Entry): boolean;
 begin
-  if ECO = 1 then
+  if ECO = 1 & ECO_NO_REFUSAL = 0 then
     if line[i].pending then return false; end;
     if ECO_NO_INFLIGHT = 0 & snoop & lag > 0 & line[i].tag = snpaddr then return false; end;
     return true;
@@ -163,7 +170,7 @@ function Candidate(i : Entry; hit : Count): boolean;
 begin
   alias l : line[i] do
     if !l.valid | l.selected then return false; end;
-    if l.open & !(ECO = 0 & l.pending) then return false; end;
+    if l.open & !l.pending then return false; end;
     if InFlight(i) then return false; end;
     if NO_HIT_MASK = 0 & hit = i then return false; end;
     return true;
@@ -335,27 +342,27 @@ ruleset st : 0..8; mk : 0..2; sn : 0..NADDR; cl : 0..ENTRIES; gr : boolean do
       if CHECK_BOUND = 1 then
         if since <= BOUND then since := since + 1; end;
         assert since <= BOUND "snooped line not drained within the bound";
-      elsif ECO = 0 & since < WINDOW then
+      elsif (ECO = 0 | ECO_CLOSE = 0) & since < WINDOW then
         since := since + 1;
       end;
       if lag > 0 then lag := lag - 1; end;
     end;
 
-    -- pending bits after the lag; the ECO closes the marked lines
+    -- pending bits after the lag; ECO_CLOSE closes the marked lines
     if snoop & lag = 0 then
       for i : Entry do
         if marks[i] then
           if line[i].valid then
             line[i].pending := true;
-            if ECO = 1 then line[i].open := false; end;
+            if ECO = 1 & ECO_CLOSE = 1 then line[i].open := false; end;
           end;
           marks[i] := false;
         end;
       end;
     end;
 
-    -- base window: the snooped lines close when merges stop
-    if ECO = 0 & NO_WINDOW = 0 & snoop & since >= WINDOW then
+    -- window: the snooped lines close when the base's merges stop
+    if (ECO = 0 | ECO_CLOSE = 0) & NO_WINDOW = 0 & snoop & since >= WINDOW then
       for i : Entry do
         if line[i].valid then
           if line[i].pending then line[i].open := false; end;
