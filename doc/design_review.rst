@@ -208,3 +208,111 @@ hang or a loss of order, so all six are serious.
      - An L2 port rule states that writes to one line take effect in the
        order of their ``l2w`` transfers.
      - ``test=review``: memory ends with the younger data.
+
+ECO review
+----------
+
+The ECO changes the architecture, so its plan was reviewed in the same way.
+Unlike the tables above, this one gives each case's status: fixed, already
+handled, still open, or wrong. The physical ECO stage, which synthesizes the
+patched RTL into the signed-off base slice, has not run yet, so every check
+that needs its database is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 28 12 24 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Status
+     - Fix as built, or what remains
+     - Test or run
+   * - E1
+     - serious
+     - The plan's frozen table fails on the ECO itself: new clock sinks fail
+       ``clock_tree``, new gates fail ``logic``, a swept register fails
+       ``placement``, and nothing limits the cells that are moved.
+     - fixed in the configuration, run still open
+     - ``signoff/wcb_slice_eco.toml`` keeps ports, pins, pin order, outline,
+       clock tree and placement, and not ``logic``, which the ECO changes.
+       Only the ECO's own cells, which the stage names ``eco_*``, are excepted.
+       The ECO adds no flop (E3), so no sink is excepted. The top keeps its
+       netlist as well. ``eco/count_cells.py`` sums the cells added, moved and
+       resized from the frozen check and fails above 400, and a goal holds the
+       same sum. The frozen check itself needs the ECO stage's database.
+     - ``make check-eco-cells-cases``: the count fails on a report with 405
+       cells. ``make check-eco-cells`` on the ECO slice's sign-off report is
+       still to run.
+   * - E2
+     - serious
+     - The placement script removes every partial blockage before
+       legalization, so the ECO room (about 28 um2 free) is gone before the
+       clock tree and repair, and the floorplan check looks at it only after
+       placement.
+     - still open
+     - This changes the base flow and belongs to the closure work. The ECO as
+       built needs room for about 32 reconnected or swapped cells and their
+       hold and repair buffers, not for new flops.
+     - The floorplan check on the final base database, still to come.
+   * - E3
+     - serious
+     - The lookup sets the snoop-pending bits at the match edge, so the
+       planned compare of the snooped line with the match stage's stores adds
+       nothing but a loop to the room beside the macros on the one-cycle match
+       path.
+     - fixed
+     - ``eco/rtl.patch`` forms each entry's merge-allowed term from its
+       snoop-pending bit alone. The specification's Snoops section says why
+       this is one reconnection per entry against the estimate of 60 gates and
+       three flops. Timing the match path in the ECO's sign-off is still open
+       with E5.
+     - Pipeline model ``pipe_eco`` passes without the compare at the RTL's
+       timing, and ``pipe_eco_lag_no_inflight`` fails with the marks a cycle
+       late. ``make eco-cells``: 21,450 generic gates in both revisions.
+       ``test=snoops`` on the patched RTL: stores at the snoop's edge and one to
+       five edges after it.
+   * - E4
+     - serious
+     - The reference model lets a snooped line take stores up to 10 cycles
+       after the snoop in both revisions, so a store at +4 passes either way
+       and an ECO patch that leaves the refusal out still passes the bench.
+     - fixed
+     - The reference model takes the revision as a parameter, and the ECO's
+       bench allows one edge (the store that shares the lookup's slot). The
+       interface page states both revisions' rules. The ECO's snoop run adds
+       directed stores at every offset from 0 to 5 cycles after the snoop.
+     - ``make bench-eco`` passes on the patched RTL. ``make bench-eco-case``
+       runs the ECO's bench on the base RTL and fails on the one-edge window.
+   * - E5
+     - moderate
+     - No clean routed base exists, and a further detailed route of the
+       unclean one stopped with DRT-1231 on scan-enable pins.
+     - still open
+     - Both ECO configurations start from the base's signed-off databases
+       (``build/wcb_slice/6_final.odb``, ``build/wcb/6_final.odb``) and judge
+       the databases that the ECO stage will write under
+       ``build/wcb_slice_eco`` and ``build/wcb_eco``. Until the base is signed
+       off and that stage has run, the ECO's sign-off is open.
+     - ``signoff run signoff/wcb_slice_eco.toml`` once the ECO stage has
+       written its database.
+   * - R10
+     - moderate
+     - A snoop-hit term that the ECO adds must stay gated by the lookup slice,
+       or lines with the same tag in other slices refuse merges and drain.
+     - already handled
+     - The ECO adds no snoop-hit term. The only one, which sets the
+       snoop-pending bits, is gated by the lookup slice in both revisions, and
+       the merge-allowed term reads only those bits.
+     - ``test=snoops`` on the patched RTL: stores to a neighbouring slice's
+       line with the same tag after the snoop merge and are not drained.
+       ``test=review``: the base's R10 case.
+   * - Notes
+     - minor
+     - The integration notes said that both revisions have the same clock
+       tree.
+     - fixed
+     - The notes now say that the ECO's sign-off compares the clock tree with
+       the base's. The ECO as built adds no flop, but that comparison has not
+       run yet.
+     - Integration notes, first section.

@@ -5,8 +5,11 @@ Brackley-WCB sits between a vector cluster and the L2, one block per cluster.
 It is a strip about seven times as long as it is high, with the cluster's store
 and ordering ports on its north edge, the L2 ports on its south edge, and APB
 and scan at its west end. It is delivered in two revisions, the base and the
-ECO revision, which differ only in the slices' merge enable. Both have the
-same outline, pins and clock tree. This page gives what you need to place and
+ECO revision, which differ in the slices' merge enable and so in the stores
+that a snooped line takes (the interface page's Snoops section). The ECO
+revision's sign-off compares its ports, pins, outline, clock tree and placement
+with the base's database, apart from the ECO's own cells. This page gives what
+you need to place and
 connect the block. Its behaviour at the ports is in the interface page
 (*Brackley-WCB interface*), and its design, sizes and floorplan are in the
 specification (*Brackley-WCB specification*).

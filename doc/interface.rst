@@ -212,9 +212,21 @@ takes one snoop at a time: ``snp_ready`` stays low from an accepted snoop until
 after its acknowledge.
 
 A line that a snoop matches is written ahead of other closed lines, but an
-ordering hold still applies to it: holds outrank snoops. While a snooped line
-is open it may take further stores, for at most 8 cycles after the snoop's
-lookup, and then closes.
+ordering hold still applies to it: holds outrank snoops. The two revisions
+differ in the stores that a snooped line may still take:
+
+==========  ==================================================================
+Revision    A line that holds a store covered by the snoop also takes
+==========  ==================================================================
+base        further stores while it is open, for at most 8 cycles after the
+            snoop's lookup, and then it closes
+ECO         stores accepted up to the edge after the snoop's acceptance edge,
+            and no later store
+==========  ==================================================================
+
+A store to ``A`` that the line does not take opens a new line, which the snoop
+does not cover. In the ECO revision every store to ``A`` accepted two or more
+cycles after the snoop goes to such a line.
 
 Flow control
 ~~~~~~~~~~~~

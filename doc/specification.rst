@@ -163,8 +163,9 @@ allocates, and its line is closed at once.
 
 The merge-allowed term is one bit per entry, present in both revisions. In the
 base revision it is set except on a snoop-pending line more than 8 cycles after
-its lookup. In the ECO revision it is clear on a snoop-pending line from the
-cycle of the match (see `Snoops`_). The logic that forms the merge enable from
+its lookup. In the ECO revision it is the inverse of the snoop-pending bit, so
+it is clear on a snoop-pending line from the cycle of the match (see
+`Snoops`_). The logic that forms the merge enable from
 the tag matches and this term is placed beside the macros, between them and the
 match array.
 
@@ -417,14 +418,37 @@ merge-allowed term clears, the last write lands within two cycles, and the line
 is selected as soon as it is released.
 
 In the ECO revision a snoop-pending line refuses merges from the cycle of the
-match, and a store that hits it opens a new line. The ECO adds a compare of the
-snooped line against the stores in the match stage and gates their merge hits
-through the merge-allowed term, about 60 gates and three flops per slice. It is
-applied as a script on the routed base slice. The clock tree, macros, pins and
-the top stay as they are, at most 400 cells per slice are added or moved, and
-the new flops join existing clock leaves and scan chains. The cells are placed
+match, and a store that hits it opens a new line, which the snoop does not
+mark. The lookup sets the snoop-pending bits at the edge that ends its match
+cycle, so the store of the next slot already sees them, while the store of the
+lookup's own slot, which the slot's order puts ahead of the snoop, still
+merges. The merge-allowed term is therefore formed from the snoop-pending bit
+alone. The line stays open until drain select picks it or the 8-cycle count
+closes it, as in the base. Since a snoop-pending line is a drain candidate
+while it is open, that close only takes it out of the open lines that capacity
+closes choose from.
+
+The requirement estimated the change at about 60 gates and three flops per
+slice: a compare of the snooped line with the stores in the match stage, and
+flops to carry it into the merge enable. That compare is needed only when the
+snoop-pending bits reach the match stage a cycle after the lookup (see `Models
+and verification`_), and in this design they do not, so it is not built. The
+change then takes the expiry out of each entry's merge-allowed term. Before
+technology mapping the patched slice has the base's 21,450 generic gates of
+each kind, so the change is one reconnection per entry, 32 per slice, and adds
+no flop. After mapping with the base's synthesis script the patched slice has
+25,138 cells against 25,366 and 4,047 flops in both, because ABC maps the
+whole slice afresh. These figures are from ``make eco-cells`` at commit
+12f0b7e. The ECO's cell count is therefore set by the gate-level patch and its
+hold and repair buffers, not by a fresh synthesis.
+
+The ECO is applied as a script on the routed base slice. The clock tree,
+macros, pins and the top stay as they are, and at most 400 cells per slice are
+added, moved or resized, hold and repair buffers included. The cells are placed
 beside the macros, in room that the base floorplan reserves for them (see
-`Slice floorplan`_).
+`Slice floorplan`_). The match path, from the input register through the match
+array and merge enable to the match register, is timed again in the ECO
+revision's sign-off.
 
 The snoop controller returns ``snp_ack`` once all eight slices have pulsed
 ``sn_done`` and all beats granted before the last ``sn_done`` have completed
@@ -646,8 +670,9 @@ The planned tracks of each channel are compared with its routed overflow in
 the run records.
 
 Room for the ECO is reserved beside the macros, next to the merge enable. It
-takes the cells that the ECO may add or move at the slice's utilization, and
-the clock leaves there keep spare capacity for the ECO's flops.
+takes the cells that the ECO may add or move at the slice's utilization. The
+ECO as built adds no flop (see `Snoops`_), but the clock leaves there keep
+spare capacity in case a later change needs one.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -778,7 +803,8 @@ message model covers stores per stream, fences, releases, acquires, drains,
 acknowledges in any order and snoops, for two blocks sharing an L2, and treats
 a message that a state does not expect as an error. The pipeline model follows
 one slice cycle by cycle, with its match, drain select and snoop lookup and
-only the stalls and bypasses described above, in both revisions. Both check
+only the stalls and bypasses described above, in both revisions, with the
+revision as a constant. Both check
 ownership, data, order and deadlock at the smallest size at which requests
 collide, and ``make model`` runs them. Each counterexample becomes a testbench
 case.
@@ -798,9 +824,19 @@ follows the decision given for each:
   interface makes this a cluster obligation.
 * If a snoop's pending marks reach the match stage a cycle late, the ECO
   revision must also compare the snooped line with the stores in the match
-  stage. The base revision needs no such compare.
+  stage. The base revision needs no such compare. The RTL sets the marks at
+  the lookup's own edge, and at that timing the ECO passes without the
+  compare, so it is not built. Without its refusal the ECO fails at once: the
+  store of the slot after the lookup merges into a line that the store of the
+  lookup's own slot opened.
+* The pipeline model first closed the marked lines at the lookup in the ECO
+  revision, while this specification only refuses their merges. The RTL
+  follows the specification, and the model's ECO run now does too: a marked
+  line stays open, is a drain candidate while open, and closes after the
+  8-cycle count. The first reading passes as well, so the two differ in when
+  a marked line leaves the open lines, not in what reaches L2.
 * With the 8-cycle window, a snooped line is answered within 17 cycles of its
-  lookup in the pipeline model, one marked line at a time. Without the window,
+  lookup in the pipeline model, one marked line at a time, in both revisions. Without the window,
   a store to the line every third cycle keeps it from the drain for ever.
 
 Removing any one of the rules (L2 never waits for ``snp_ack``, holds outrank

@@ -38,4 +38,5 @@ top    a79798e  detailed route, extracted    +15.6     0          -2.4 (FF)   0 
 
 Rows without a commit were run on a working tree between commits; their
 records say which scripts they used. The protocol models and the throughput
-change are recorded in 05_protocol_models and 04_capacity_and_throughput.
+change are recorded in 05_protocol_models and 04_capacity_and_throughput, and
+the ECO revision's RTL, bench and pipeline model in 14_eco_function.

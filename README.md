@@ -107,6 +107,12 @@ needs the installed tools `yosys`, `openroad`, `verilator`, `iverilog`, the
 kit's flow platform under `$FLOW_HOME`, and the sign-off command `signoff`,
 which is the project's sign-off.
 
+The ECO revision is kept as patches in `eco/`, which `make eco-rtl` applies to
+copies of the frozen RTL and bench in `build/eco`. `make bench-eco` runs its
+bench at both levels (about 2.5 minutes), `make ci-eco` adds coverage and
+mutants, `make bench-eco-case` shows its bench failing on the base RTL, and
+`make eco-cells` compares the patched slice's synthesis with the base's.
+
 `make signoff` rebuilds both levels to GDS and runs `signoff` on each, then
 the own checks (`make checks check-cases`); it takes hours. `make model` runs
 the Murphi models and needs Debian's `rumur` package (`apt-get install
