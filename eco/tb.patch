@@ -65,7 +65,7 @@ diff -ruN a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
 --- a/tb/wcb_tb_tests.svh
 +++ b/tb/wcb_tb_tests.svh
-@@ -386,6 +386,184 @@
+@@ -386,6 +386,238 @@
      end
    endtask
  
@@ -245,12 +245,66 @@ diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
 +        fail($sformatf("ECO full slice: snooped line written %0d times, expected a second line", lines_of(snooped)));
 +    end
 +    note("snoops: ECO full slice done");
++
++    // The 8-cycle count still closes a snooped line. An acquire holds every vector line that follows. Filler
++    // lines, closed by a fence, take the slice's lowest entries, so that the snooped line lands in a chosen
++    // entry, and as many vector lines follow it as leave the stream just above its close level. A merging
++    // store then puts the stream one entry short for a cycle, and the single capacity close that follows must
++    // take the oldest line still open, the second, since the snooped one has closed. A later store to the
++    // second line opens a new line.
++    foreach (window_entries[round]) begin
++      line_t second;
++      line_t last;
++      int release_id;
++      int fence_id;
++      slice = 3'(rnd());
++      release_id = free_release_id();
++      source.release_busy[release_id] = 1;
++      acquire(2'b10, release_id);
++      wait_queues(100, "ECO window close");
++      for (int i = 0; i < window_entries[round]; i++)
++        vector_store(line_in_slice(random_line(), slice), 1'(i), 32'h0000_0001);
++      wait_queues(200, "ECO window close");
++      fence_id = fence(2'b10);
++      wait_queues(200, "ECO window close");
++      wait_cycles(10);
++      snooped = line_in_slice(random_line(), slice);
++      vector_store(snooped, 1'b0, 32'h0000_000f);
++      second = line_in_slice(random_line(), slice);
++      vector_store(second, 1'b0, 32'h0000_00f0);
++      for (int i = window_entries[round] + 2; i < 20; i++) begin
++        last = line_in_slice(random_line(), slice);
++        vector_store(last, 1'(i), 32'hffff_ffff);
++      end
++      wait_queues(200, "ECO window close");
++      wait_cycles(10);
++      snoop(snooped);
++      wait_queues(100, "ECO window close");
++      wait_cycles(30);
++      vector_store(last, 1'b0, 32'h0f00_0000);
++      wait_queues(100, "ECO window close");
++      wait_cycles(20);
++      vector_store(second, 1'b0, 32'h0000_0f00);
++      wait_queues(100, "ECO window close");
++      wait_cycles(10);
++      scalar_store(random_line(), 3'd4, 8'h18, 0, 2'b01, 4'(release_id));
++      wait_done(release_id, 2000, "ECO window close");
++      wait_done(fence_id, 2000, "ECO window close");
++      wait_snoop_done(2000, "ECO window close");
++      drain("ECO window close");
++      if (lines_of(second) != 2)
++        fail($sformatf("ECO window close, snooped line in entry %0d: the second line written %0d times, expected 2",
++                       window_entries[round], lines_of(second)));
++    end
++    note("snoops: ECO window close done");
 +  endtask
++
++  int window_entries[5] = '{0, 5, 8, 13, 17};
 +
    // snoops to open, held, draining and absent lines
    task automatic test_snoops();
      line_t line;
-@@ -394,6 +572,8 @@
+@@ -394,6 +626,8 @@
      watchdog_cycles = 60000;
      bring_up();
      configure(4, 0);
