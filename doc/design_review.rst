@@ -284,6 +284,8 @@ that needs its database is still open.
        directed stores at every offset from 0 to 5 cycles after the snoop.
      - ``make bench-eco`` passes on the patched RTL. ``make bench-eco-case``
        runs the ECO's bench on the base RTL and fails on the one-edge window.
+       ``make ci-eco`` catches 27 of 30 and 17 of 20 mutants at the top, and
+       28 of 30 and 17 of 20 at the slice (run record 14).
    * - E5
      - moderate
      - No clean routed base exists, and a further detailed route of the

@@ -59,6 +59,9 @@ cases:
 * a slice of 24 vector lines held by a fence, whose snooped line's refused
   stores must allocate at the credit level while the scalar port still takes
   stores
+* the 8-cycle close of a snooped line that an acquire holds, with the line in
+  entries 0, 5, 8, 13 and 17: one capacity close, brought on by a merging
+  store, must take the next open line, which a later store then finds closed
 
 ================================================  ======================================================
 Run                                               Result
@@ -78,6 +81,32 @@ The failing case's first lines:
 
 On the base RTL stores at offsets 4 and 5 did not merge, because drain select
 had picked the line by then. Offsets 2 and 3 and the full-slice case caught it.
+The figures above are from 380237a, before the window-close case was added.
+
+Mutants and coverage
+--------------------
+
+``make ci-eco`` runs bench, coverage and mutants on the patched RTL at both
+levels with two cores. Its first run (12f0b7e) passed the bars but left two
+survivors that belong to the ECO: the snoop age counter stuck below 8 (top,
+mutant 102) and entry 8's window close stuck off (slice, mutant 18). In the
+ECO that close no longer gates merges, so only the choice of a later capacity
+close shows it. The window-close case above was written for them, and both
+mutants, planted by hand in a copy of the patched RTL, fail ``test=snoops``
+with it. The second run, at the commit that adds the case, took 28 min 14 s:
+
+==========================  ===============  ===============  =============  =============
+Level                       Mutants, all     Mutants, control  Lines          Branches
+==========================  ===============  ===============  =============  =============
+``wcb_eco``                 27 of 30         17 of 20          99.8%          99.7%
+``wcb_slice_eco``           28 of 30         17 of 20          100%           100%
+==========================  ===============  ===============  =============  =============
+
+The bars are 26 of 30 and 14 of 20, and all runs together take 10.3 s (top)
+and 13.4 s (slice) of simulation. The survivors left are in logic that the ECO
+does not touch: the drain buffer's beat and stream registers, the close pick,
+a macro clock pin, the APB reset synchronizer's scan-mode bypass, the write
+stage's in-flight mask and a release store's merge term.
 
 Pipeline model
 --------------

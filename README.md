@@ -110,7 +110,8 @@ which is the project's sign-off.
 The ECO revision is kept as patches in `eco/`, which `make eco-rtl` applies to
 copies of the frozen RTL and bench in `build/eco`. `make bench-eco` runs its
 bench at both levels (about 2.5 minutes), `make ci-eco` adds coverage and
-mutants, `make bench-eco-case` shows its bench failing on the base RTL, and
+mutants (about 28 minutes on two cores), `make bench-eco-case` shows its bench
+failing on the base RTL, and
 `make eco-cells` compares the patched slice's synthesis with the base's.
 
 `make signoff` rebuilds both levels to GDS and runs `signoff` on each, then
