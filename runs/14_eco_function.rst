@@ -93,7 +93,7 @@ mutant 102) and entry 8's window close stuck off (slice, mutant 18). In the
 ECO that close no longer gates merges, so only the choice of a later capacity
 close shows it. The window-close case above was written for them, and both
 mutants, planted by hand in a copy of the patched RTL, fail ``test=snoops``
-with it. The second run, at the commit that adds the case, took 28 min 14 s:
+with it. The second run, at 50f0182, took 28 min 14 s:
 
 ==========================  ===============  ===============  =============  =============
 Level                       Mutants, all     Mutants, control  Lines          Branches
