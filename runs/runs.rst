@@ -42,4 +42,5 @@ both   --       power grid on routed a79798e --        --         --          0 
 
 Rows without a commit were run on a working tree between commits; their
 records say which scripts they used. The protocol models and the throughput
-change are recorded in 05_protocol_models and 04_capacity_and_throughput.
+change are recorded in 05_protocol_models and 04_capacity_and_throughput, and
+the ECO revision's RTL, bench and pipeline model in 17_eco_function.
