@@ -38,7 +38,6 @@ proc extract_and_annotate {name} {
   set out [open $script w]
   puts $out "source $project_dir/flow/lib/platform.tcl"
   puts $out "read_db $build_dir/$name.odb"
-  puts $out "set_platform_rc"
   puts $out "extract_parasitics -ext_model_file \$platform_dir/rcx_patterns.rules"
   puts $out "write_spef $build_dir/$name.spef"
   close $out
