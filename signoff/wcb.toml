@@ -1,4 +1,5 @@
 include = "signoff/wcb.limits.toml"
+patience = 3
 design = "designs/wcb.json"
 
 # stage whose database is judged, and the slice's views

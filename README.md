@@ -16,73 +16,69 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Targets and results
 
-Figures are from the runs named in `runs/runs.rst`, at the slow corner (SS,
-0.63 V, 100 C) with 5% OCV unless said otherwise. The register file has a
-typical view only, so paths through it are estimates. The slice figures come
-from its `make` stages at commit ccf5a02 and its sign-off run; the top's come
-from `make signoff` at commit a79798e, which rebuilt the top from its
-floorplan to GDS on the routed slice's views and ran `signoff run` on both
-levels and the own checks (record 13).
+Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless said
+otherwise, each with the run that made it (records in `runs/`, listed in
+`runs/runs.rst`). The register file has a typical view only, so paths
+through it are estimates. No single `make signoff` run yet covers the
+committed flow: the slice figures come from the rebuild of the committed
+flow at c8a6f9b (record 14) and the experiments on branches merged since
+(records 14 to 16), the top's from `make signoff` at a79798e (record 13)
+and its rebuild with the flow of this session (record 18).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) | slice: -79.7 ps setup, -23.3 ps hold (shift) on the unclean route; top: +15.6 ps setup, -2.4 ps hold (FF) routed and extracted | 09, ccf5a02; 13, a79798e |
+| Core clock | 937.5 MHz (1.0667 ns) | slice: -111.6 ps setup (SS), -13.5 ps hold (FF) extracted on an unclean route; top: routed and extracted -12.2 ps setup, -22.2 ps hold (FF) before its post-route repair | 14, c8a6f9b; 18 |
 | Throughput | 1 beat per cycle in and out | 1.0000 in, 1.0000 out over the steady window | bench run test=workload |
 | Store latency | at most 7 cycles | 6 cycles (four-state run, 512 stores) | `make check-four-state`, ccf5a02 |
 | Cells per slice | about 25,000 | 25,366 at `ENTRIES` 32 | 09, 68ac9b1 |
 | Top cells | 14,000 planned | 26,427 synthesized, 2,022 of them drain joins (planned size corrected) | 10, 4b97636 |
-| Utilization per slice | 52% | 52.6% routed (47.9% at the floorplan) | `make check-targets-wcb_slice`, ccf5a02 |
-| Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | 13, a79798e |
-| Slice outline | at most 9,800 um2 (89.4 x 108.5 um) | 89.42 x 108.54 um, 9,706 um2 | floorplan, ccf5a02 |
+| Utilization per slice | 52% | 52.5% at global route | 14, c8a6f9b |
+| Slice outline | at most 9,800 um2 (89.4 x 108.5 um) | 89.42 x 108.54 um, 9,706 um2 | floorplan, c8a6f9b |
 | Top outline | at most 94,500 um2 (830.3 x 112.9 um) | 830.30 x 112.86 um, 93,708 um2 | 13, a79798e |
+| Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | 13, a79798e |
 | Channels between slices | at most 10 um | 5.18 um | 10 |
 | Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 1 APB chain of 109, with the slices' 24 chains on the top's pins; shifted through at both levels | `make checks`, a79798e |
-| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 with 26,954 violations left; top routed on M2-M7 with none | 09; 13 |
-| SLVT share | at most 32% | slice 0.0% (7 of 28,452 cells) | `make check-targets-wcb_slice`, ccf5a02 |
-| IR drop | 1% per level | slice 1.07% VDD; top 2.49% VDD and 2.24% VSS with the slices flat | sign-off runs, a79798e |
-| Mutants | 85% and 70% caught | top 28 of 30, 18 of 20; slice 27 of 30, 17 of 20 | CI |
+| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 with 289 violations left after 20 passes; top routed on M2-M7 with none | 14, c8a6f9b; 18 |
+| SLVT share | at most 32% | slice 0.0% (7 of 28,452 cells); top 0.1% | `make check-targets-*`, ccf5a02, a79798e |
+| IR drop | 1% per level | signed off: slice 1.07% VDD, top 2.49% VDD and 2.24% VSS (a79798e); new grid, analysed on the a79798e layout: slice 0.36%, top 0.69% VDD and 2.40% VSS at the slice clock root | 13; 16 |
+| Mutants | 85% and 70% caught | top 28 of 30, 18 of 20; slice 27 of 30, 17 of 20 (ECO revision: top 27 and 17, slice 28 and 17) | CI; 17 |
 | Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100% | CI |
-| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF OPEN, top SIGNOFF FAIL (misses listed below) | 13, a79798e |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF OPEN, top SIGNOFF FAIL at a79798e; not rerun since | 13, a79798e |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the protocol models
-(`make model`); the RTL of both levels, frozen as below; the testbench with
-its reference model, with mutants and coverage passing at both levels in
-CI; synthesis, constraints by mode and level, floorplan, power grid, scan,
-placement and clock tree of both levels; the slice's global and detailed
-route, fill, GDS and views; the top's global and detailed route (no
-violations), fill, extraction and GDS; the floorplan check, and the own
+(`make model`), in both revisions; the RTL of both levels, frozen as below,
+and the ECO revision as patches whose bench passes at both levels and fails
+on the base RTL; the testbench with its reference model, with mutants and
+coverage passing at both levels in CI; synthesis, constraints by mode and
+level, floorplan, power grid, scan, placement and clock tree of both
+levels; the top's global and detailed route (no violations, twice); the
+floorplan check, which now measures the ECO room at every stage, and the own
 checks for scan shift, four-state reset and store latency, targets and flat
-timing, each seen to fail on its bad-input case. At the top, sign-off's
-clocks check (port skew, clock slew) and its routing, gatesim, equiv and
-power checks pass.
+timing, each seen to fail on its bad-input case. Global route is
+reproducible: the slice's stage gave the same database at 2 and 4 threads
+(record 18).
 
 Open, each listed in `signoff/pending`:
 
-- The slice's detailed route does not converge on the flow of commit
-  ccf5a02: 26,954 violations, in the dense logic above the macro row, so its
-  drc, lvs, slack and slew checks fail on that route. The merged flow of
-  commit 0454de3 (placement padded by pin density, real global-route
-  reserves, twenty passes) fell to 775 violations after eleven passes on a
-  working tree, with setup at -161.1 ps on that unclean route (record 11);
-  it has not yet been rebuilt from floorplan as committed. The slice's clock
-  tree misses the port-skew bar (58.7 ps against 53.3 ps) and the clock slew
-  bar on 19 flops, and its VDD drop is 1.07% against 1%.
-- The top, from `make signoff` at a79798e: hold -2.4 ps at FF on three drain
-  paths; removal -87.2 ps at the core reset's synchronizer in shift mode;
-  slew up to 3.7 ns on the tie nets; 87 ports without a buffer; the four
-  mirrored slices streamed one width west, which also put the front-end
-  markers into drc and stopped lvs; IR drop 2.49% (VDD) and 2.24% (VSS)
-  against 1%. Commits 80b78b2 to aae24b0 fix all but the IR drop in the
-  flow and in sign-off's configuration (record 13). With that configuration
-  the structure, crossings and macros checks pass on the same layout. The
-  top's rebuild with the flow fixes (commit 07ec839) read -30.7 ps setup and
-  -1.0 ps hold at its repaired global route and had not finished routing
-  when these figures were written; nothing after a79798e has been signed
-  off.
-- Flat timing of both levels with their SPEFs (a79798e) reads -79.7 ps setup
-  at SS inside the slice and -1.5 ps (SS) and -2.4 ps (FF) hold at the top.
+- The slice does not route clean. The committed flow of c8a6f9b, rebuilt
+  from its floorplan, stopped at 289 violations after its 20 passes, with
+  setup at -111.6 ps extracted, because extraction reads 1.23 times the
+  kit's layer capacitance (record 14). Macro bays (record 14), port buffers
+  and clock leaves split at the macros (record 15) and the new grid (record
+  16) were each judged at global route on their own branch and are merged,
+  but the merged flow has not been run past placement.
+- The top's post-route repair stage (record 18) is new. Its first run
+  stopped because extraction in the same session drops the router's
+  patches; the mended stage was running when these figures were written.
+- Top IR drop on VSS stays at 2.40% at the slice clock root in the top's
+  boundary row with the new grid; one row lower read 0.68% (record 16).
+- The top has not been signed off since a79798e; its drc and lvs on the
+  restreamed GDS have no verdict (two lvs-only runs stopped without one),
+  and its levels check needs the slice's own PASS.
+- The ECO's database stage, its sign-off and the hand-off views have not
+  been written.
 
 `runs/signoff.csv` holds the slice's main figures as the sign-off command
 wrote them (`signoff run signoff/wcb_slice.toml --record`, commit cbb8cc7);
