@@ -59,12 +59,15 @@ foreach inst [$block getInsts] {
 
 # Repair hold, then setup, with the routed wires in the timing
 #
+# Setup repair only sizes and swaps here: rebuffering reads the nets'
+# global routes, which the routed nets no longer match (RSZ-0074).
+#
 # The hold buffers added at global route were timed without wires, so the
 # margin there is small and the last misses are repaired here, where the
 # other wires are real. The new buffers' own wires are not yet extracted.
 global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin
-repair_timing -setup -repair_tns 100 -setup_margin $routed_setup_margin
+repair_timing -setup -repair_tns 100 -setup_margin $routed_setup_margin -skip_buffering
 detailed_placement
 check_placement -verbose
 
