@@ -59,15 +59,17 @@ foreach inst [$block getInsts] {
 
 # Repair hold, then setup, with the routed wires in the timing
 #
-# Setup repair only sizes and swaps here: rebuffering reads the nets'
-# global routes, which the routed nets no longer match (RSZ-0074).
+# Setup repair only sizes and swaps here. Buffering, unbuffering and
+# cloning read the nets' global routes, which the routed nets no longer
+# match (RSZ-0074).
 #
 # The hold buffers added at global route were timed without wires, so the
 # margin there is small and the last misses are repaired here, where the
 # other wires are real. The new buffers' own wires are not yet extracted.
 global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin
-repair_timing -setup -repair_tns 100 -setup_margin $routed_setup_margin -skip_buffering
+repair_timing -setup -repair_tns 100 -setup_margin $routed_setup_margin \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning
 detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 
