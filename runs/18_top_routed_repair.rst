@@ -51,15 +51,35 @@ session on the saved database, and the stage saves its own database before
 its last extraction. The same SPEF read back gives the same figures as
 before.
 
-Result of the mended stage: see the table below, filled from its log when
-it finished.
+The mended stage was rerun on the top at 8 threads. Repair gave the same
+203 hold buffers and 1,275 unrouted nets, and the detailed router got
+through pin access this time. Its first pass ended at 3,627 violations, and
+the run was still routing when this record was committed, so its result is
+not in the table.
+
+The same stage on the slice's routed database from the rebuild at c8a6f9b
+(289 routing violations left) stopped in setup repair with RSZ-0074 ("Failed
+to build tree from global routes ... found route to 1 pins, expected 10"),
+since buffering, unbuffering and cloning read global routes that the routed
+nets no longer match. With those moves skipped (commits b633b66 and 659157a
+of the stage script; the top's run above predates them and used no such
+move), repair on the extracted slice read::
+
+    routed slow: setup WNS -111.6 TNS -14206.6, hold WNS 16.5 TNS 0.0 (ps)
+    routed fast: setup WNS 188.2 TNS 0.0, hold WNS -13.5 TNS -15.3 (ps)
+    Inserted 3 hold buffers (hold FF +8.3 ps)
+    final | 0 | 79 | 0 | 0 | 2 | +0.0% | 0.374 | 0.0 | 0.0 | 0 | u_lines.pending_q[8]/D
+
+so 79 resized cells and 2 pin swaps cover the slice's -111.6 ps, before the
+resized cells' wires are extracted again. 214 nets were unrouted for the
+router; that detailed route had not finished at landing either.
 
 ==================================  ===========  ==========  ==========
 Top, SS setup / FF hold (ps)        07ec839      this run    note
 ==================================  ===========  ==========  ==========
 global route, after repair          -30.7 / -1.0  +2.0 / -7.5  margin 25 / 10 ps
 routed, extracted                   --           -12.2 / -22.2
-after the repair stage              --           pending
+after the repair stage              --           not finished
 ==================================  ===========  ==========  ==========
 
 Reruns

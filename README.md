@@ -69,9 +69,11 @@ Open, each listed in `signoff/pending`:
   and clock leaves split at the macros (record 15) and the new grid (record
   16) were each judged at global route on their own branch and are merged,
   but the merged flow has not been run past placement.
-- The top's post-route repair stage (record 18) is new. Its first run
-  stopped because extraction in the same session drops the router's
-  patches; the mended stage was running when these figures were written.
+- The post-route repair stage of both levels (record 18) is new. Its first
+  run on the top stopped because extraction in the same session drops the
+  router's patches; the mended stage was still routing on both levels at
+  landing. On the slice's routed rebuild its setup repair (79 resized cells)
+  read +0.4 ps before the router ran, from -111.6 ps.
 - Top IR drop on VSS stays at 2.40% at the slice clock root in the top's
   boundary row with the new grid; one row lower read 0.68% (record 16).
 - The top has not been signed off since a79798e; its drc and lvs on the
