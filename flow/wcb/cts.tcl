@@ -88,7 +88,9 @@ proc connect_clock_net {name driver loads} {
   }
   return $net
 }
-set slice_root [place_clock_buffer slice_clock_root $root_x $tree_y $cts_root_buffer]
+# Keep the root one row below the trunk. In the boundary row its current
+# dropped VSS by 2.40%, one row lower by 0.68% (record 16).
+set slice_root [place_clock_buffer slice_clock_root $root_x [expr {$tree_y - $row_height}] $cts_root_buffer]
 [$slice_root findITerm A] connect [$block findNet $core_clock_net]
 set root_loads {}
 foreach side {west east} names [list $slices_west $slices_east] {
