@@ -70,7 +70,22 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin
 repair_timing -setup -repair_tns 100 -setup_margin $routed_setup_margin \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
+# Legalize only the cells that repair added or resized: every other cell
+# is locked meanwhile, so that its pins keep the access points that the
+# router found for them
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Take the wires off every net whose cells were added, moved or resized
@@ -99,7 +114,34 @@ global_route -end_incremental -congestion_report_file $build_dir/logs/5_2_repair
 
 # Route the touched nets in detail
 set route_iterations 20
-detailed_route -output_drc $build_dir/logs/5_2_repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
+# A pin whose cell stayed can lose its access point once a neighbour
+# changes, and the router then stops (DRT-1231). Its net's wires are then
+# taken off too and the route is run again, at most five times.
+set route_attempt 0
+while 1 {
+  incr route_attempt
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/logs/5_2_repair_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$route_attempt >= 5 || [llength $pins] == 0} {
+    error "repair: detailed route failed: $message"
+  }
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "repair: no pin $pin in the database"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "repair: route attempt $route_attempt stopped at $pin, net [$net getName] rerouted too"
+  }
+}
 check_antennas -report_file $build_dir/logs/5_2_repair_antennas.rpt
 
 save_stage 5_2_repair
