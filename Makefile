@@ -123,6 +123,19 @@ $(SLICE_VIEWS): build/wcb_slice/6_final.odb build/wcb_slice/stamps/views
 views-wcb_slice: $(SLICE_VIEWS)
 build/wcb/2_1_floorplan.odb: $(SLICE_VIEWS)
 
+# Hand-off views of both revisions, one folder each. The target builds no
+# database: it reads the routed ones that make signoff and the ECO stage
+# leave, and fails on any that is missing or older than its views.
+HANDOFF_DIR := build/handoff
+.PHONY: handoff handoff-base handoff-eco
+handoff: handoff-base handoff-eco
+
+handoff-base:
+	THREADS=$(THREADS) flow/lib/handoff.sh base build/wcb_slice build/wcb $(HANDOFF_DIR)/base
+
+handoff-eco:
+	THREADS=$(THREADS) flow/lib/handoff.sh eco build/wcb_slice_eco build/wcb_eco $(HANDOFF_DIR)/eco
+
 # protocol models
 model:
 	$(MAKE) -C murphi
