@@ -136,6 +136,12 @@ handoff-base:
 handoff-eco:
 	THREADS=$(THREADS) flow/lib/handoff.sh eco build/wcb_slice_eco build/wcb_eco $(HANDOFF_DIR)/eco
 
+# planned channel tracks against the routed slice of a revision
+.PHONY: channel-compare
+channel-compare:
+	openroad -python -exit flow/lib/channel_compare.py --db $(SLICE_DIR)/6_final.odb --def $(SLICE_DIR)/6_final.def \
+	  --congestion $(SLICE_DIR)/logs/5_route_congestion.rpt --drc $(SLICE_DIR)/logs/5_route_drc.rpt
+
 # protocol models
 model:
 	$(MAKE) -C murphi

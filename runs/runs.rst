@@ -34,11 +34,12 @@ top    --       clock tree                   +3.3      0          +6.0 (FF)   --
 top    --       global route, repaired       +0.6      0          +3.1 (FF)   0         --      39.4% outside slices  12_top_global_route
 top    a79798e  global route, repaired       +9.7      0          +0.4 (FF)   0         --      --                    13_top_route_signoff
 top    a79798e  detailed route, extracted    +15.6     0          -2.4 (FF)   0         0       --                    13_top_route_signoff
-slice  c8a6f9b  detailed route, 20 passes    -111.6    -14,206.6  -13.5 (FF)  1,489     289     52.5% at global route 14_slice_structure
+slice  c8a6f9b  detailed route, 20 passes    -111.6    -14,206.6  -13.5 (FF)  1,489     289     52.5%, global route   14_slice_structure
 slice  97b8048  global route, repaired       +11.5     0          +1.3 (FF)   1,148     --      52.3% utilization     14_slice_structure
 slice  ea6e646  global route, repaired       +12.5     0          +5.3 (FF)   2,618     --      52.9% utilization     15_slice_clocks_ports
-both   --       power grid on routed a79798e --        --         --          0 / 1,452 --      IR 0.69% / 0.36%      16_power_grid
+both   --       power grid, routed a79798e   --        --         --          0/1,452   --      IR 0.69% / 0.36%      16_power_grid
 top    45d4c64  detailed route, 7 passes     -12.2     -150.4     -22.2 (FF)  0         0       routed, extracted     18_top_routed_repair
+slice  c8a6f9b  channels against the plan    --        --         --          1,484     289     --                    20_channel_comparison
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their
