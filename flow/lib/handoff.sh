@@ -62,7 +62,7 @@ mkdir -p "$out_dir" "$log_dir"
 # Copy the layout, netlists, parasitics and constraints
 copy() {
   cp "$1" "$out_dir/$2" || fail "could not copy $1"
-  echo "handoff $revision: $2 from $1"
+  echo "handoff $revision: $2 from ${1#"$project_dir"/}"
   sources+=("$2 ${1#"$project_dir"/}")
 }
 sources=()

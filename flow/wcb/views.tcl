@@ -25,6 +25,13 @@ if {![info exists ::env(CORNER)]} {
       puts "views: the $corner session wrote no model"
       exit 1
     }
+    set log [open $log_dir/views_$corner.log]
+    foreach line [split [read $log] \n] {
+      if {[string match "views *" $line]} {
+        puts $line
+      }
+    }
+    close $log
     puts "views: wrote $views_dir/${design}_$corner.lib"
   }
   exit 0
@@ -54,6 +61,13 @@ set_platform_rc
 read_spef $build_dir/6_final.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Report the mean clock arrival at the top's registers, which the port
+# budgets count from
+foreach clock {core_clk apb_pclk} {
+  puts [format "views %s: mean arrival of %s at the top's registers %.1f ps" $corner $clock \
+    [mean_clock_arrival $clock]]
+}
 
 # Write the model
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
