@@ -79,8 +79,10 @@ Open, each listed in `signoff/pending`:
 - The top has not been signed off since a79798e; its drc and lvs on the
   restreamed GDS have no verdict (two lvs-only runs stopped without one),
   and its levels check needs the slice's own PASS.
-- The ECO's database stage, its sign-off and the hand-off views have not
-  been written.
+- The ECO's database stage and its sign-off have not been written.
+  `make handoff` writes the base revision's views from the best routed
+  databases, which are not signed off, and stops for the ECO revision,
+  whose databases do not exist yet.
 
 `runs/signoff.csv` holds the slice's main figures as the sign-off command
 wrote them (`signoff run signoff/wcb_slice.toml --record`, commit cbb8cc7);
