@@ -11,13 +11,13 @@ gives what you need to place and connect the block. Its behaviour at the
 ports is in the interface page (*Brackley-WCB interface*), and its design,
 sizes and floorplan are in the specification (*Brackley-WCB specification*).
 
-Unless a figure names another run, it comes from the hand-off run of commit
-74b899c (``make handoff-base``) on the rebuild of the slice at c8a6f9b (run
-record *Slice structure: macro bays and extracted wire load*) and the top of
-run record *Top: hold repaired on the routed database, and reruns*. Neither
-level is signed off, so these are the best routed databases, not signed-off
-ones. Timing figures rest on the register file's typical-only model and are
-estimates.
+Unless a figure names another run, it comes from the hand-off run of run
+record *Hand-off views of the base revision*, on the rebuild of the slice at
+c8a6f9b (run record *Slice structure: macro bays and extracted wire load*)
+and the top of run record *Top: hold repaired on the routed database, and
+reruns*. Neither level is signed off, so these are the best routed
+databases, not signed-off ones. Timing figures rest on the register file's
+typical-only model and are estimates.
 
 Hand-off views
 --------------
