@@ -11,8 +11,8 @@ gives what you need to place and connect the block. Its behaviour at the
 ports is in the interface page (*Brackley-WCB interface*), and its design,
 sizes and floorplan are in the specification (*Brackley-WCB specification*).
 
-Unless a figure names another run, it comes from the hand-off run of run
-record *Hand-off views of the base revision*, on the rebuild of the slice at
+Unless a figure names another run, it comes from the run recorded as
+*Hand-off views of the base revision*, on the rebuild of the slice at
 c8a6f9b (run record *Slice structure: macro bays and extracted wire load*)
 and the top of run record *Top: hold repaired on the routed database, and
 reruns*. Neither level is signed off, so these are the best routed
@@ -240,13 +240,19 @@ The base databases of this hand-off were routed before that grid. Their
 first VSS at x = 5.344 um, the first VDD at x = 6.016 um), and no pairs over
 the slices' pin columns.
 
+Inside the block, each slice's supply pins are its M5 straps, a VDD and a
+VSS strap of 0.12 um every 5.4 um, and in the current flow
+(``flow/wcb_slice/setup.tcl``) also straps of 0.216 um every 2.16 um over
+each macro. The top's M6 straps join them. The slice of these databases
+predates the straps over the macros.
+
 Drop your grid onto every M7 pin from M8, with vias at each crossing, and
 cross each pin at several points along its height. Sign-off's IR analysis
 feeds the block at its M7 pins (the specification's Grid derivation), so
-any drop in your grid, down to a pin and along it, is yours. The block draws about 529 mA on each rail: 63.1 mA per
-slice, 55 mA of it in the macro row along the slice's south edge, and
-23.7 mA in the top's own cells (the specification's Grid derivation, with
-2.5 mW per macro, an estimate).
+any drop in your grid, down to a pin and along it, is yours. The block
+draws about 529 mA on each rail: 63.1 mA per slice, 55 mA of it in the
+macro row along the slice's south edge, and 23.7 mA in the top's own cells
+(the specification's Grid derivation, with 2.5 mW per macro, an estimate).
 
 The static IR-drop limit of 2% per rail is shared between the block's two
 levels: 1% in the slice from its M5 pins to its cells, and 1% at the top from
@@ -265,17 +271,18 @@ What differs between the revisions
 ================================  ====================================================================
 Item                              ECO revision against the base
 ================================  ====================================================================
-behaviour                         a snoop-matched line refuses merges from the cycle of the match;
-                                  every store to the line accepted two or more cycles after the
+behaviour                         a snoop-matched line refuses merges from the cycle of the match,
+                                  so every store to the line accepted two or more cycles after the
                                   snoop opens a new line (the interface page's Snoops section)
 slice                             the merge-allowed term of each entry, formed from the snoop-pending
-                                  bit alone, as ``eco_*`` cells in the room beside the macros; at
-                                  most 400 cells added, moved or resized
-slice views                       own netlist, SPEF, GDS and models; the match path is timed again
+                                  bit alone, as ``eco_*`` cells in the room beside the macros, with
+                                  at most 400 cells added, moved or resized
+slice views                       its own netlist, SPEF, GDS and models, with the match path timed
+                                  again
 top                               the base's netlist, placement and routing, with the ECO slice's
                                   GDS and models
 pins and outline                  held to the base's by the ECO sign-off's frozen check
-scan                              new flops, if any, join existing chains; chain lengths are read
+scan                              new flops, if any, join existing chains, whose lengths are read
                                   from the ECO database's own lists
 ================================  ====================================================================
 
