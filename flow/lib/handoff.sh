@@ -23,10 +23,10 @@ fail() {
 # Check the databases and the slice's views
 echo "handoff $revision: slice from $slice_dir, top from $top_dir"
 inputs=(
-  "$slice_dir/6_final.odb" "$slice_dir/6_final.def" "$slice_dir/6_final.gds" "$slice_dir/6_final.v"
+  "$slice_dir/6_final.odb" "$slice_dir/6_final.gds" "$slice_dir/6_final.v"
   "$slice_dir/6_final.spef" "$slice_dir/views/wcb_slice_slow.lib" "$slice_dir/views/wcb_slice_typical.lib"
   "$slice_dir/views/wcb_slice_fast.lib"
-  "$top_dir/6_final.odb" "$top_dir/6_final.def" "$top_dir/6_final.gds" "$top_dir/6_final.v"
+  "$top_dir/6_final.odb" "$top_dir/6_final.gds" "$top_dir/6_final.v"
   "$top_dir/6_final.spef"
   "$project_dir/constraints/wcb.func.sdc" "$project_dir/constraints/wcb.shift.sdc"
 )
@@ -48,8 +48,8 @@ older() {
     stale=$((stale + 1))
   fi
 }
-older "$slice_dir/6_final.gds" "$slice_dir/6_final.def"
-older "$top_dir/6_final.gds" "$top_dir/6_final.def"
+older "$slice_dir/6_final.gds" "$slice_dir/6_final.odb"
+older "$top_dir/6_final.gds" "$top_dir/6_final.odb"
 older "$top_dir/6_final.gds" "$slice_dir/6_final.gds"
 for corner in slow typical fast; do
   older "$slice_dir/views/wcb_slice_$corner.lib" "$slice_dir/6_final.odb"
