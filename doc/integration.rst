@@ -64,7 +64,7 @@ installation, give the delays against the mean clock arrival listed under
 The ECO folder is written once the ECO databases exist. Until then ``make
 handoff-eco`` stops with::
 
-    FAIL handoff eco: 13 of 15 inputs missing
+    FAIL handoff eco: 11 of 13 inputs missing
 
 Pins
 ----

@@ -1,7 +1,7 @@
 Hand-off views of the base revision
 ===================================
 
-``make handoff`` was run at commit b19347d on one thread. It read the slice
+``make handoff`` was run at commit 8bd4a54 on one thread. It read the slice
 rebuilt from its floorplan with the committed flow of c8a6f9b (record 14:
 289 routing violations after 20 passes, setup -111.6 ps and hold -13.5 ps
 extracted) and the top of record 18 after its repair stage, which the
@@ -29,7 +29,13 @@ either. Both were streamed again by the
 Makefile's GDS rules, with the routed databases held as they were (``make
 -o build/wcb_slice/6_final.odb -o build/wcb/6_final.odb -o
 build/wcb_slice/views/wcb_slice.lef gds-wcb_slice gds-wcb``, 22 s). The
-next run passed.
+next run passed. The script has since compared each GDS with its level's
+database instead of its DEF, which the ECO stage need not write. On a copy
+of the slice folder whose GDS was dated back to the old stream, it stopped
+again::
+
+    handoff case: build/handoff_case/wcb_slice/6_final.gds is older than build/handoff_case/wcb_slice/6_final.odb
+    FAIL handoff case: 1 views older than their databases
 
 The top was placed and routed against the views of the slice of record 09
 (ccf5a02), not of this rebuild. The two abstracts have the same pins and
@@ -69,7 +75,12 @@ Not checked
 -----------
 
 The ECO folder was not written: ``make handoff-eco`` stopped with ``FAIL
-handoff eco: 13 of 15 inputs missing``. No view was read back by another
-tool: the LEF and Liberty were not loaded into a parent design, and the
-GDS was not compared with the layout beyond what its stream log says. The
-models were not compared with flat timing of the netlists and SPEF.
+handoff eco: 11 of 13 inputs missing``. The LEF and the three models were
+read back in OpenROAD on their own (one macro ``wcb`` of 830.304 x
+112.86 um with 1,032 terms, and a cell ``wcb`` in each library), but not
+into a parent design. The GDS was not compared with the layout beyond what
+its stream log says, and the models were not compared with flat timing of
+the netlists and SPEF. A second run of the typical session gave the same
+model bytes, but the typical model's checksum changed once the sessions
+began to read the mean clock arrival before writing it, while the slow and
+fast models did not, and the cause was not looked for.

@@ -40,7 +40,7 @@ slice  ea6e646  global route, repaired       +12.5     0          +5.3 (FF)   2,
 both   --       power grid, routed a79798e   --        --         --          0/1,452   --      IR 0.69% / 0.36%      16_power_grid
 top    45d4c64  detailed route, 7 passes     -12.2     -150.4     -22.2 (FF)  0         0       routed, extracted     18_top_routed_repair
 slice  c8a6f9b  channels against the plan    --        --         --          1,484     289     --                    20_channel_comparison
-both   b19347d  hand-off views, base         -5.6      --         -31.8 (FF)  --        --      --                    21_handoff_base
+both   8bd4a54  hand-off views, base         -5.6      --         -31.8 (FF)  --        --      --                    21_handoff_base
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their
