@@ -55,6 +55,10 @@ repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 global_connect
+
+# Give the second route more rounds. With repair's buffers in, one unit of
+# M4 overflow was left after twenty, on the north edge by the vst pins.
+set route_rounds 50
 global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -verbose \
   -congestion_iterations $route_rounds
 estimate_parasitics -global_routing
