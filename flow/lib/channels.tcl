@@ -90,19 +90,78 @@ proc channel_misfits {} {
     }
     if {[llength $sources] > 0} {
       lappend misfits [list $inst $sources]
+    } elseif {$channel + 1 < [llength $channels] && ![channel_local $inst $channel]} {
+      lappend misfits [list $inst {}]
     }
   }
   return $misfits
 }
 
+# A cell in a channel between two macros belongs there only if a net of
+# its own reaches that channel's macro or another cell in it. Repair put
+# long-wire repeaters of the drain outputs into the channel of
+# data_macro[3], and each such net then passed its mouth twice.
+proc channel_local {inst channel} {
+  global macros
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst} {
+        continue
+      }
+      if {[$cell isBlock]} {
+        if {[lsearch -exact $macros $cell] == $channel} {
+          return 1
+        }
+      } elseif {[cell_channel $cell] == $channel} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Channel of a cell below the macro row's top, or -1
+proc cell_channel {inst} {
+  global channels macro_top
+  lassign [$inst getLocation] x y
+  if {$y >= $macro_top} {
+    return -1
+  }
+  for {set k 0} {$k < [llength $channels]} {incr k} {
+    lassign [lindex $channels $k] left right
+    if {$x >= $left && $x < $right} {
+      return $k
+    }
+  }
+  return -1
+}
+
+# Cells that reach no macro and nothing else in their channel go above the
+# channel mouths, so that they are not legalized into a mouth.
 proc move_channel_misfits {stage} {
-  global channels macro_top macro_halo dbu
+  global channels macro_top macro_halo mouth_height dbu
   set above [expr {$macro_top + round(2 * $macro_halo * $dbu)}]
+  set above_mouth [expr {$macro_top + round(($macro_halo + $mouth_height) * $dbu)}]
   set misfits [channel_misfits]
+  set strays 0
   foreach misfit $misfits {
     lassign $misfit inst sources
     lassign [$inst getLocation] x y
-    if {[llength $sources] == 1} {
+    if {[llength $sources] == 0} {
+      $inst setLocation $x $above_mouth
+      incr strays
+    } elseif {[llength $sources] == 1} {
       lassign [lindex $channels [lindex $sources 0]] left right
       $inst setLocation [expr {($left + $right) / 2}] $y
     } else {
@@ -113,10 +172,16 @@ proc move_channel_misfits {stage} {
   set left_over [channel_misfits]
   foreach misfit $left_over {
     lassign $misfit inst sources
-    lassign [lindex $channels [lindex $sources 0]] left right
-    $inst setLocation [expr {($left + $right) / 2}] $above
+    lassign [$inst getLocation] x y
+    if {[llength $sources] == 0} {
+      $inst setLocation $x $above_mouth
+    } else {
+      lassign [lindex $channels [lindex $sources 0]] left right
+      $inst setLocation [expr {($left + $right) / 2}] $above
+    }
   }
   detailed_placement
-  puts "$stage: [llength $misfits] cells moved out of channels that another macro feeds,\
-    [llength $left_over] of them above the macro row, [llength [channel_misfits]] left"
+  puts "$stage: [llength $misfits] cells moved out of channels that another macro feeds\
+    or that reach nothing in them ($strays), [llength $left_over] of them above the macro row,\
+    [llength [channel_misfits]] left"
 }

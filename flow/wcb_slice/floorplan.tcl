@@ -90,6 +90,20 @@ foreach inst $ordered {
   set x [snap_up [expr {$x + $macro_width + $macro_gap}] $site_width]
 }
 
+# Close the strip between the south edge and each macro on the layers that
+# the macro blocks (M1 to M4). It is one M4 pitch tall and leads under the
+# macro from one bay to the next; on the routed slice of record 14, 190 of
+# the 289 violations left lay at the macros' south corners, where nets were
+# squeezed through it. A net joining two bays goes over the row on M5.
+set tech [ord::get_db_tech]
+foreach inst $ordered {
+  set box [$inst getBBox]
+  foreach name {M1 M2 M3 M4} {
+    odb::dbObstruction_create $block [$tech findLayer $name] \
+      [$box xMin] 0 [$box xMax] [$box yMin]
+  }
+}
+
 # Cut rows around the macros and insert taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -123,6 +123,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 set_placement_padding -global -left $legalize_padding -right $legalize_padding
 detailed_placement
 optimize_mirroring
+
+# Move repair's strays out of the channels
+source $project_dir/flow/lib/channels.tcl
+find_channels
+move_channel_misfits place
 check_placement -verbose
 check_constraints
 global_connect
