@@ -51,11 +51,20 @@ session on the saved database, and the stage saves its own database before
 its last extraction. The same SPEF read back gives the same figures as
 before.
 
-The mended stage was rerun on the top at 8 threads. Repair gave the same
-203 hold buffers and 1,275 unrouted nets, and the detailed router got
-through pin access this time. Its first pass ended at 3,627 violations, and
-the run was still routing when this record was committed, so its result is
-not in the table.
+The mended stage was rerun on the top at 8 threads (scripts of d24e22a).
+Repair gave the same 203 hold buffers and 1,275 unrouted nets, and the
+detailed router got through pin access this time. It converged in 7 passes
+and 33 minutes (peak 20.2 GB), and the stage then read, extracted::
+
+    passes 0 to 6: 3627 452 342 6 4 4 0
+    repaired slow: setup WNS 6.4 TNS 0.0, hold WNS 21.1 TNS 0.0 (ps)
+    repaired fast: setup WNS 256.7 TNS 0.0, hold WNS -2.0 TNS -4.4 (ps)
+
+The finish stage gave the same figures. It counted 1,412 of 32,398 centre
+cells outside the centre: 1,172 long-wire repeaters, 14 of the slices'
+clock tree and 226 others, most of them the 203 hold buffers that this
+stage placed beside their endpoints. That is the last top on the slice
+views of ccf5a02 and the grid of a79798e.
 
 The same stage on the slice's routed database from the rebuild at c8a6f9b
 (289 routing violations left) stopped in setup repair with RSZ-0074 ("Failed
@@ -79,7 +88,7 @@ Top, SS setup / FF hold (ps)        07ec839      this run    note
 ==================================  ===========  ==========  ==========
 global route, after repair          -30.7 / -1.0  +2.0 / -7.5  margin 25 / 10 ps
 routed, extracted                   --           -12.2 / -22.2
-after the repair stage              --           not finished
+after the repair stage              --           +6.4 / -2.0
 ==================================  ===========  ==========  ==========
 
 Reruns
@@ -111,6 +120,13 @@ the repeaters and clock buffers, which must sit over the slices.
 Not run
 -------
 
-Sign-off was not run on this top. The lvs-only run with ``patience = 3`` on
-the restreamed a79798e GDS stopped twice without a verdict or an error in
-its log, and was not tried again.
+Sign-off was not run on this top. The lvs-only runs with ``patience = 3``
+on the restreamed a79798e GDS stopped without a verdict or an error in
+their log. The kernel log shows why: the LVS process was killed for memory
+each time, at 26 GB, 20 GB and, in a third run on this top's GDS, 35 GB
+resident, while a detailed route of 12 to 20 GB ran beside it::
+
+    Out of memory: Killed process 7803 (python3) total-vm:35775200kB, anon-rss:34690860kB
+
+The top's LVS therefore needs the 47 GB machine to itself, and has not yet
+run so.

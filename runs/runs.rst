@@ -39,6 +39,7 @@ slice  97b8048  global route, repaired       +11.5     0          +1.3 (FF)   1,
 slice  ea6e646  global route, repaired       +12.5     0          +5.3 (FF)   2,618     --      52.9% utilization     15_slice_clocks_ports
 both   --       power grid, routed a79798e   --        --         --          0/1,452   --      IR 0.69% / 0.36%      16_power_grid
 top    45d4c64  detailed route, 7 passes     -12.2     -150.4     -22.2 (FF)  0         0       routed, extracted     18_top_routed_repair
+top    d24e22a  routed repair, 7 passes      +6.4      0          -2.0 (FF)   0         0       203 hold buffers      18_top_routed_repair
 slice  c8a6f9b  channels against the plan    --        --         --          1,484     289     --                    20_channel_comparison
 both   8bd4a54  hand-off views, base         -5.6      --         -31.8 (FF)  --        --      --                    21_handoff_base
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
