@@ -189,6 +189,92 @@ eco-cells: build/wcb_slice/1_synth.v build/wcb_slice_eco/1_synth.v
 	done
 	python3 eco/synth_diff.py $(ECO_DIR)/gates/base.stat $(ECO_DIR)/gates/eco.stat
 
+# ECO revision's slice: the edit that makes the base slice's netlist equal
+# to the patched one, applied to the base slice's final database, then its
+# GDS and views. The base's chain report stands, since the edit adds no flop.
+ECO_SLICE_DIR := build/wcb_slice_eco
+ECO_TOP_DIR := build/wcb_eco
+
+$(ECO_SLICE_DIR)/stamps/patch: FORCE
+	@flow/stamp.sh $@ eco/find_patch.py eco/netlist.py
+
+$(ECO_SLICE_DIR)/eco/edit.tcl: build/wcb_slice/6_final.odb $(ECO_SLICE_DIR)/1_synth.v $(ECO_SLICE_DIR)/stamps/patch
+	@mkdir -p $(ECO_SLICE_DIR)/logs $(ECO_SLICE_DIR)/eco
+	@echo "eco patch wcb_slice: log in $(ECO_SLICE_DIR)/logs/patch.log"
+	@python3 eco/find_patch.py --base build/wcb_slice/6_final.v --eco $(ECO_SLICE_DIR)/1_synth.v \
+	  --work $(ECO_SLICE_DIR)/eco --tcl $@ >$(ECO_SLICE_DIR)/logs/patch.log 2>&1 \
+	  || { tail -n 20 $(ECO_SLICE_DIR)/logs/patch.log; exit 1; }
+	@grep -E '^(PASS|FAIL)|tied to|new cells' $(ECO_SLICE_DIR)/logs/patch.log
+
+$(ECO_SLICE_DIR)/stamps/eco: FORCE
+	@flow/stamp.sh $@ $(wildcard flow/lib/*.tcl) flow/wcb_slice/setup.tcl eco/slice.tcl constraints/wcb_slice.func.sdc
+
+$(ECO_SLICE_DIR)/6_final.odb: build/wcb_slice/6_final.odb $(ECO_SLICE_DIR)/eco/edit.tcl $(ECO_SLICE_DIR)/stamps/eco
+	@echo "eco wcb_slice: log in $(ECO_SLICE_DIR)/logs/eco.log"
+	@LEVEL=wcb_slice BUILD_DIR=$(ECO_SLICE_DIR) BASE_DIR=build/wcb_slice ECO_EDIT=$(ECO_SLICE_DIR)/eco/edit.tcl \
+	  THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS) eco/slice.tcl >$(ECO_SLICE_DIR)/logs/eco.log 2>&1 \
+	  || { tail -n 30 $(ECO_SLICE_DIR)/logs/eco.log; exit 1; }
+	@cp build/wcb_slice/scan_chains.txt $(ECO_SLICE_DIR)/scan_chains.txt
+	@grep -E '^(base|eco) (slow|fast):' $(ECO_SLICE_DIR)/logs/eco.log
+
+$(ECO_SLICE_DIR)/stamps/gds: FORCE
+	@flow/stamp.sh $@ -s "lefs=$(GDS_LEFS_wcb_slice)" -s "cells=$(GDS_CELLS_wcb_slice)" flow/lib/stream_gds.py
+
+$(ECO_SLICE_DIR)/6_final.gds: $(ECO_SLICE_DIR)/6_final.odb $(ECO_SLICE_DIR)/stamps/gds
+	@echo "gds wcb_slice_eco: log in $(ECO_SLICE_DIR)/logs/gds.log"
+	@$(PYTHON_EXE) flow/lib/stream_gds.py --def $(ECO_SLICE_DIR)/6_final.def --top wcb_slice --out $@ \
+	  --tech $(ASAP7_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS_wcb_slice)) \
+	  $(addprefix --gds ,$(GDS_CELLS_wcb_slice)) --allow-empty 'fakeregfile_.*' \
+	  >$(ECO_SLICE_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_SLICE_DIR)/logs/gds.log; exit 1; }
+
+$(ECO_SLICE_DIR)/stamps/views: FORCE
+	@flow/stamp.sh $@ $(wildcard flow/lib/*.tcl) flow/wcb_slice/setup.tcl flow/wcb_slice/views.tcl \
+	  constraints/wcb_slice.func.sdc
+
+$(ECO_SLICE_DIR)/views/wcb_slice.lef: $(ECO_SLICE_DIR)/6_final.odb $(ECO_SLICE_DIR)/stamps/views
+	@echo "views wcb_slice_eco: log in $(ECO_SLICE_DIR)/logs/views.log"
+	@LEVEL=wcb_slice BUILD_DIR=$(ECO_SLICE_DIR) THREADS=$(THREADS) VIEW_STAGE=6_final \
+	  openroad -exit -no_init -threads $(THREADS) flow/wcb_slice/views.tcl >$(ECO_SLICE_DIR)/logs/views.log 2>&1 \
+	  || { tail -n 30 $(ECO_SLICE_DIR)/logs/views.log; exit 1; }
+
+# ECO revision's top: the frozen top's database, checked against the ECO
+# slice's abstract, and streamed with the ECO slice's GDS
+$(ECO_TOP_DIR)/stamps/eco: FORCE
+	@flow/stamp.sh $@ flow/lib/platform.tcl eco/top.tcl
+
+$(ECO_TOP_DIR)/6_final.odb: build/wcb/6_final.odb $(ECO_SLICE_DIR)/views/wcb_slice.lef $(ECO_TOP_DIR)/stamps/eco
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	@echo "eco wcb: log in $(ECO_TOP_DIR)/logs/eco.log"
+	@BUILD_DIR=$(ECO_TOP_DIR) BASE_DIR=build/wcb SLICE_LEF=$(ECO_SLICE_DIR)/views/wcb_slice.lef \
+	  openroad -exit -no_init -threads $(THREADS) eco/top.tcl >$(ECO_TOP_DIR)/logs/eco.log 2>&1 \
+	  || { tail -n 30 $(ECO_TOP_DIR)/logs/eco.log; exit 1; }
+	@cp build/wcb/scan_chains.txt $(ECO_TOP_DIR)/scan_chains.txt
+	@grep '^eco top:' $(ECO_TOP_DIR)/logs/eco.log
+
+ECO_GDS_LEFS_wcb := $(GDS_LEFS) $(ECO_SLICE_DIR)/views/wcb_slice.lef
+ECO_GDS_CELLS_wcb := $(GDS_CELLS) $(ECO_SLICE_DIR)/6_final.gds
+
+$(ECO_TOP_DIR)/stamps/gds: FORCE
+	@flow/stamp.sh $@ -s "lefs=$(ECO_GDS_LEFS_wcb)" -s "cells=$(ECO_GDS_CELLS_wcb)" flow/lib/stream_gds.py
+
+$(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/stamps/gds $(ECO_SLICE_DIR)/6_final.gds
+	@echo "gds wcb_eco: log in $(ECO_TOP_DIR)/logs/gds.log"
+	@$(PYTHON_EXE) flow/lib/stream_gds.py --def $(ECO_TOP_DIR)/6_final.def --top wcb --out $@ \
+	  --tech $(ASAP7_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(ECO_GDS_LEFS_wcb)) \
+	  $(addprefix --gds ,$(ECO_GDS_CELLS_wcb)) --allow-empty 'fakeregfile_.*' \
+	  >$(ECO_TOP_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_TOP_DIR)/logs/gds.log; exit 1; }
+
+.PHONY: eco-patch eco-slice eco-top check-floorplan-eco
+eco-patch: $(ECO_SLICE_DIR)/eco/edit.tcl
+eco-slice: $(ECO_SLICE_DIR)/6_final.gds $(ECO_SLICE_DIR)/views/wcb_slice.lef
+eco-top: $(ECO_TOP_DIR)/6_final.gds
+
+# floorplan, scan and ECO room of the ECO slice, whose floorplan and
+# placement are the base's
+check-floorplan-eco:
+	LEVEL=wcb_slice BUILD_DIR=build/wcb_slice ROOM_STAGES="3_2_place 6_final ../wcb_slice_eco/6_final" \
+	  openroad -exit -no_init tests/check_floorplan.tcl
+
 # testbench on the RTL
 bench:
 	signoff run signoff/wcb.toml --only lock,design,bench --out build/signoff/bench
@@ -217,15 +303,18 @@ check-floorplan-cases:
 	@$(call expect_failure,CASE=tests/cases/eco_room_filled.tcl LEVEL=wcb_slice BUILD_DIR=$(SLICE_DIR) \
 	  openroad -exit -no_init tests/check_floorplan.tcl,$(CHECK_DIR)/floorplan/case.log,^FAIL ECO room at 3_2_place)
 
-# Rebuild both levels to GDS, then sign off the slice, the top and the own
-# checks. Every part runs, and the target fails if any part failed.
+# Rebuild both levels and both revisions to GDS, then sign off the slice,
+# the top, their ECO revisions and the own checks. Every part runs, and the target fails if any part failed.
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-wcb_slice views-wcb_slice gds-wcb
+	$(MAKE) gds-wcb_slice views-wcb_slice gds-wcb eco-slice eco-top
 	status=0; \
 	signoff run signoff/wcb_slice.toml || status=1; \
 	signoff run signoff/wcb.toml || status=1; \
+	signoff run signoff/wcb_slice_eco.toml || status=1; \
+	signoff run signoff/wcb_eco.toml || status=1; \
 	$(MAKE) -k checks check-cases || status=1; \
+	$(MAKE) -k checks-eco || status=1; \
 	exit $$status
 
 # what CI runs on every landing
@@ -258,11 +347,16 @@ if [ $$status -ne 0 ] && grep -q -E '$(3)' $(2); then echo "case: the check fail
 else echo "case: the check did not fail with '$(3)'"; exit 1; fi
 endef
 
-.PHONY: checks check-cases check-scan-wcb_slice check-scan-wcb check-scan-cases check-four-state \
+.PHONY: checks checks-eco check-cases check-scan-wcb_slice check-scan-wcb check-scan-cases check-four-state \
   check-four-state-cases check-targets-wcb_slice check-targets-wcb check-targets-cases check-flat-timing \
   check-flat-timing-cases check-eco-cells check-eco-cells-cases
 checks: check-scan-wcb_slice check-scan-wcb check-four-state check-targets-wcb_slice check-targets-wcb \
   check-flat-timing check-floorplan-final
+# the own checks on the ECO revision's databases
+checks-eco:
+	$(MAKE) -k check-eco-cells check-floorplan-eco check-scan-wcb_slice check-scan-wcb check-targets-wcb_slice \
+	  check-targets-wcb check-flat-timing SLICE_DIR=$(ECO_SLICE_DIR) TOP_DIR=$(ECO_TOP_DIR) CHECK_DIR=build/checks_eco
+
 check-cases: check-scan-cases check-four-state-cases check-targets-cases check-flat-timing-cases \
   check-floorplan-cases check-eco-cells-cases
 

@@ -1,0 +1,358 @@
+# ECO stage of the slice
+
+source [file join [file dirname [info script]] .. flow lib platform.tcl]
+source [file join [file dirname [info script]] .. flow wcb_slice setup.tcl]
+
+# Quiet two kit warnings: the FF RVT SIMPLE view has XOR, XNOR and HA arcs
+# that the SS view lacks (STA-1111), and the register file's one view is
+# read for both corners (STA-1140).
+suppress_message STA 1111
+suppress_message STA 1140
+
+set base_dir [file normalize $::env(BASE_DIR)]
+set edit_file [file normalize $::env(ECO_EDIT)]
+
+proc report_corners {label} {
+  foreach scene {slow fast} {
+    set corner [sta::find_scene $scene]
+    puts [format "%s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f (ps)" $label $scene \
+      [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $corner min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]]
+  }
+}
+
+# Extract in a child session, since extraction drops the router's patches
+# from the database that this session goes on with
+proc extract_and_annotate {name} {
+  global build_dir project_dir
+  set script $build_dir/logs/${name}_extract.tcl
+  set out [open $script w]
+  puts $out "source $project_dir/flow/lib/platform.tcl"
+  puts $out "read_db $build_dir/$name.odb"
+  puts $out "extract_parasitics -ext_model_file \$platform_dir/rcx_patterns.rules"
+  puts $out "write_spef $build_dir/$name.spef"
+  close $out
+  exec openroad -exit -no_init -threads $::env(THREADS) $script > $build_dir/logs/${name}_extract.log 2>@1
+  foreach scene {slow fast} {
+    read_spef -corner $scene $build_dir/$name.spef
+  }
+}
+
+# Read the signed-off base slice and the edit
+read_db $base_dir/6_final.odb
+read_platform_libs {slow fast}
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_platform_rc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+source $edit_file
+puts "eco: [llength $eco_cells] new cells and [llength $eco_edits] pins to move, from $edit_file"
+
+# Time the base on its own extraction
+foreach scene {slow fast} {
+  read_spef -corner $scene $base_dir/6_final.spef
+}
+report_corners "base"
+
+# Find the ECO room: centred over the middle macro, above its channel
+# mouth, as the floorplan reserves it
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+set middle [[lindex $macros [expr {[llength $macros] / 2}]] getBBox]
+set room_left [expr {([$middle xMin] + [$middle xMax]) / 2 - round($eco_box_width / 2.0 * $dbu)}]
+set room_bottom [expr {[$middle yMax] + round(($macro_halo + $mouth_height) * $dbu)}]
+set room_right [expr {$room_left + round($eco_box_width * $dbu)}]
+set room_top [expr {$room_bottom + round($eco_box_height * $dbu)}]
+puts [format "eco: room %.3f %.3f %.3f %.3f um" [expr {double($room_left) / $dbu}] \
+  [expr {double($room_bottom) / $dbu}] [expr {double($room_right) / $dbu}] [expr {double($room_top) / $dbu}]]
+
+# Note every cell's place, master and status
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+global_route -start_incremental
+
+# Create the new cells and their nets
+# The database keeps a netlist's brackets escaped in its names.
+proc odb_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc eco_net {name} {
+  global block
+  set net [$block findNet [odb_name $name]]
+  if {$net eq "NULL"} {
+    set net [$block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+set touched {}
+set new_insts {}
+foreach item $eco_cells {
+  lassign $item name master_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: $name is already in the base database"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net_name} $pins {
+    set net [eco_net $net_name]
+    [$inst findITerm $pin] connect $net
+    dict set touched $net_name $net
+  }
+  lappend new_insts $inst
+}
+
+# Move each pin onto its new net, after checking that it is where the
+# edit found it
+foreach item $eco_edits {
+  lassign $item inst_name pin old_name new_name
+  set inst [$block findInst [odb_name $inst_name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $inst_name]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no cell $inst_name"
+  }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old eq "NULL" || ([$old getName] ne $old_name && [$old getName] ne [odb_name $old_name])} {
+    error "eco: $inst_name/$pin is not on $old_name"
+  }
+  $iterm disconnect
+  $iterm connect [eco_net $new_name]
+  dict set touched $old_name $old
+  dict set touched $new_name [eco_net $new_name]
+}
+puts "eco: [llength $new_insts] cells added, [llength $eco_edits] pins moved"
+
+# Place each new cell on a run of fillers in the room, nearest its middle,
+# and take those fillers out. Only fillers give way, so no other cell moves.
+proc room_rows {} {
+  global block room_left room_bottom room_right room_top
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $room_bottom && [$box yMax] <= $room_top} {
+      lappend rows $row
+    }
+  }
+  return $rows
+}
+
+proc filler_runs {row} {
+  global block room_left room_right
+  set box [$row getBBox]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$cell yMin] == [$box yMin] && [$cell xMax] > $room_left && [$cell xMin] < $room_right} {
+      lappend cells $inst
+    }
+  }
+  set cells [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $cells]
+  set runs {}
+  set run {}
+  foreach inst $cells {
+    set spacer [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+    set inside [expr {[[$inst getBBox] xMin] >= $room_left && [[$inst getBBox] xMax] <= $room_right}]
+    if {$spacer && $inside && ([llength $run] == 0 || [[[lindex $run end] getBBox] xMax] == [[$inst getBBox] xMin])} {
+      lappend run $inst
+    } else {
+      if {[llength $run] > 0} {
+        lappend runs $run
+      }
+      set run [expr {$spacer && $inside ? [list $inst] : {}}]
+    }
+  }
+  if {[llength $run] > 0} {
+    lappend runs $run
+  }
+  return $runs
+}
+
+set room_x [expr {($room_left + $room_right) / 2}]
+set room_y [expr {($room_bottom + $room_top) / 2}]
+set removed_fillers 0
+foreach inst $new_insts {
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  set best_distance 1e18
+  foreach row [room_rows] {
+    foreach run [filler_runs $row] {
+      set run_left [[[lindex $run 0] getBBox] xMin]
+      set run_right [[[lindex $run end] getBBox] xMax]
+      if {$run_right - $run_left < $width} {
+        continue
+      }
+
+      # fewest fillers from the run's end nearest the room's middle
+      set from_left [expr {abs($run_left + $width / 2 - $room_x)}]
+      set from_right [expr {abs($run_right - $width / 2 - $room_x)}]
+      set y [[$row getBBox] yMin]
+      set distance [expr {min($from_left, $from_right) + abs($y - $room_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $row $run [expr {$from_left <= $from_right ? "left" : "right"}]]
+      }
+    }
+  }
+  if {[llength $best] == 0} {
+    error "eco: no room left for [$inst getName]"
+  }
+  lassign $best row run side
+  if {$side eq "right"} {
+    set run [lreverse $run]
+  }
+  set taken {}
+  set span 0
+  foreach filler $run {
+    lappend taken $filler
+    set span [expr {$span + [[$filler getMaster] getWidth]}]
+    if {$span >= $width} {
+      break
+    }
+  }
+  set x [expr {$side eq "left" ? [[[lindex $taken 0] getBBox] xMin] : [[[lindex $taken 0] getBBox] xMax] - $width}]
+  foreach filler $taken {
+    odb::dbInst_destroy $filler
+    incr removed_fillers
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus PLACED
+  puts [format "eco: %s (%s) at %.3f %.3f um" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double([[$row getBBox] yMin]) / $dbu}]]
+}
+puts "eco: $removed_fillers fillers taken out of the room"
+
+# Legalize the new cells alone, every other cell locked meanwhile
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $new_insts {
+  puts [format "eco: %s legalized at %.3f %.3f um" [$inst getName] \
+    {*}[lmap value [$inst getLocation] {expr {double($value) / $dbu}}]]
+}
+check_placement -verbose
+global_connect
+
+# Check that no base cell moved or changed
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] x y master status
+    if {[list {*}[$inst getLocation] [[$inst getMaster] getName]] ne [list $x $y $master]} {
+      incr moved
+      puts "eco: base cell $name moved or resized"
+    }
+  }
+}
+if {$moved > 0} {
+  error "eco: $moved base cells moved or resized"
+}
+
+# Take the wires off every net that gained or lost a pin
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $build_dir/logs/eco_congestion.rpt
+
+# Route the touched nets in detail
+set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 20}]
+
+# A pin whose cell stayed can lose its access point once a neighbour
+# changes, and the router then stops (DRT-1231). Its net's wires are then
+# taken off too and the route is run again, at most five times.
+set route_attempt 0
+while 1 {
+  incr route_attempt
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/logs/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$route_attempt >= 5 || [llength $pins] == 0} {
+    error "eco: detailed route failed: $message"
+  }
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: no pin $pin in the database"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: route attempt $route_attempt stopped at $pin, net [$net getName] rerouted too"
+  }
+}
+check_antennas -report_file $build_dir/logs/eco_antennas.rpt
+
+# Fill what is left of the room's gaps
+set fill_cells {}
+foreach vt $platform_vts {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement -prefix eco_fill_ $fill_cells
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Write the database, its DEF and netlist before extraction
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_layout_image 6_final
+
+# Time the ECO slice on its own extraction
+extract_and_annotate 6_final
+report_corners "eco"
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -digits 1 \
+  > $build_dir/logs/6_final_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded -digits 1 \
+  > $build_dir/logs/6_final_hold.rpt
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      report_checks -through [get_pins [$inst getName]/[[$iterm getMTerm] getName]] -path_delay max \
+        -scenes slow -format end
+    }
+  }
+}
+report_design_area
