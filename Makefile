@@ -206,13 +206,19 @@ $(ECO_SLICE_DIR)/eco/edit.tcl: build/wcb_slice/6_final.odb $(ECO_SLICE_DIR)/1_sy
 	  || { tail -n 20 $(ECO_SLICE_DIR)/logs/patch.log; exit 1; }
 	@grep -E '^(PASS|FAIL)|tied to|new cells' $(ECO_SLICE_DIR)/logs/patch.log
 
+# The stage's detailed route goes on to pass ECO_ROUTE_ITERATIONS at most.
+# On a base with routing violations of its own, every pass works on those
+# as well (about 12 minutes a pass on the slice).
+ECO_ROUTE_ITERATIONS ?= 20
+
 $(ECO_SLICE_DIR)/stamps/eco: FORCE
-	@flow/stamp.sh $@ $(wildcard flow/lib/*.tcl) flow/wcb_slice/setup.tcl eco/slice.tcl constraints/wcb_slice.func.sdc
+	@flow/stamp.sh $@ -s "route_iterations=$(ECO_ROUTE_ITERATIONS)" $(wildcard flow/lib/*.tcl) flow/wcb_slice/setup.tcl \
+	  eco/slice.tcl constraints/wcb_slice.func.sdc
 
 $(ECO_SLICE_DIR)/6_final.odb: build/wcb_slice/6_final.odb $(ECO_SLICE_DIR)/eco/edit.tcl $(ECO_SLICE_DIR)/stamps/eco
 	@echo "eco wcb_slice: log in $(ECO_SLICE_DIR)/logs/eco.log"
 	@LEVEL=wcb_slice BUILD_DIR=$(ECO_SLICE_DIR) BASE_DIR=build/wcb_slice ECO_EDIT=$(ECO_SLICE_DIR)/eco/edit.tcl \
-	  THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS) eco/slice.tcl >$(ECO_SLICE_DIR)/logs/eco.log 2>&1 \
+	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS) eco/slice.tcl >$(ECO_SLICE_DIR)/logs/eco.log 2>&1 \
 	  || { tail -n 30 $(ECO_SLICE_DIR)/logs/eco.log; exit 1; }
 	@cp build/wcb_slice/scan_chains.txt $(ECO_SLICE_DIR)/scan_chains.txt
 	@grep -E '^(base|eco) (slow|fast):' $(ECO_SLICE_DIR)/logs/eco.log
@@ -238,7 +244,8 @@ $(ECO_SLICE_DIR)/views/wcb_slice.lef: $(ECO_SLICE_DIR)/6_final.odb $(ECO_SLICE_D
 	  || { tail -n 30 $(ECO_SLICE_DIR)/logs/views.log; exit 1; }
 
 # ECO revision's top: the frozen top's database, checked against the ECO
-# slice's abstract, and streamed with the ECO slice's GDS
+# slice's abstract, and streamed with the ECO slice's GDS. Its wires are
+# the base's, so the base's extraction stands for it.
 $(ECO_TOP_DIR)/stamps/eco: FORCE
 	@flow/stamp.sh $@ flow/lib/platform.tcl eco/top.tcl
 
@@ -248,7 +255,7 @@ $(ECO_TOP_DIR)/6_final.odb: build/wcb/6_final.odb $(ECO_SLICE_DIR)/views/wcb_sli
 	@BUILD_DIR=$(ECO_TOP_DIR) BASE_DIR=build/wcb SLICE_LEF=$(ECO_SLICE_DIR)/views/wcb_slice.lef \
 	  openroad -exit -no_init -threads $(THREADS) eco/top.tcl >$(ECO_TOP_DIR)/logs/eco.log 2>&1 \
 	  || { tail -n 30 $(ECO_TOP_DIR)/logs/eco.log; exit 1; }
-	@cp build/wcb/scan_chains.txt $(ECO_TOP_DIR)/scan_chains.txt
+	@cp build/wcb/scan_chains.txt build/wcb/6_final.spef $(ECO_TOP_DIR)/
 	@grep '^eco top:' $(ECO_TOP_DIR)/logs/eco.log
 
 ECO_GDS_LEFS_wcb := $(GDS_LEFS) $(ECO_SLICE_DIR)/views/wcb_slice.lef
@@ -264,7 +271,14 @@ $(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/stamps/gds
 	  $(addprefix --gds ,$(ECO_GDS_CELLS_wcb)) --allow-empty 'fakeregfile_.*' \
 	  >$(ECO_TOP_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_TOP_DIR)/logs/gds.log; exit 1; }
 
-.PHONY: eco-patch eco-slice eco-top check-floorplan-eco
+# The edit search on a bad input: with the revisions swapped, the base's
+# register reaches more than the patched one, which no reconnection mends.
+check-eco-patch-cases: build/wcb_slice/6_final.odb $(ECO_SLICE_DIR)/1_synth.v
+	@mkdir -p $(CHECK_DIR)/eco_patch
+	@$(call expect_failure,python3 eco/find_patch.py --base $(ECO_SLICE_DIR)/1_synth.v --eco build/wcb_slice/6_final.v \
+	  --work $(CHECK_DIR)/eco_patch --tcl $(CHECK_DIR)/eco_patch/edit.tcl,$(CHECK_DIR)/eco_patch/case.log,^FAIL the change is not a removed dependency)
+
+.PHONY: eco-patch eco-slice eco-top check-floorplan-eco check-eco-patch-cases
 eco-patch: $(ECO_SLICE_DIR)/eco/edit.tcl
 eco-slice: $(ECO_SLICE_DIR)/6_final.gds $(ECO_SLICE_DIR)/views/wcb_slice.lef
 eco-top: $(ECO_TOP_DIR)/6_final.gds
@@ -358,7 +372,7 @@ checks-eco:
 	  check-targets-wcb check-flat-timing SLICE_DIR=$(ECO_SLICE_DIR) TOP_DIR=$(ECO_TOP_DIR) CHECK_DIR=build/checks_eco
 
 check-cases: check-scan-cases check-four-state-cases check-targets-cases check-flat-timing-cases \
-  check-floorplan-cases check-eco-cells-cases
+  check-floorplan-cases check-eco-cells-cases check-eco-patch-cases
 
 # scan shift through every chain, from netlists written out of the databases
 check-scan-wcb_slice:
