@@ -212,16 +212,26 @@ $(ECO_SLICE_DIR)/eco/edit.tcl: build/wcb_slice/6_final.odb $(ECO_SLICE_DIR)/1_sy
 ECO_ROUTE_ITERATIONS ?= 20
 
 $(ECO_SLICE_DIR)/stamps/eco: FORCE
-	@flow/stamp.sh $@ -s "route_iterations=$(ECO_ROUTE_ITERATIONS)" $(wildcard flow/lib/*.tcl) flow/wcb_slice/setup.tcl \
-	  eco/slice.tcl constraints/wcb_slice.func.sdc
+	@flow/stamp.sh $@ $(wildcard flow/lib/*.tcl) flow/wcb_slice/setup.tcl eco/slice.tcl constraints/wcb_slice.func.sdc
 
-$(ECO_SLICE_DIR)/6_final.odb: build/wcb_slice/6_final.odb $(ECO_SLICE_DIR)/eco/edit.tcl $(ECO_SLICE_DIR)/stamps/eco
+$(ECO_SLICE_DIR)/6_1_eco.odb: build/wcb_slice/6_final.odb $(ECO_SLICE_DIR)/eco/edit.tcl $(ECO_SLICE_DIR)/stamps/eco
 	@echo "eco wcb_slice: log in $(ECO_SLICE_DIR)/logs/eco.log"
 	@LEVEL=wcb_slice BUILD_DIR=$(ECO_SLICE_DIR) BASE_DIR=build/wcb_slice ECO_EDIT=$(ECO_SLICE_DIR)/eco/edit.tcl \
-	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS) eco/slice.tcl >$(ECO_SLICE_DIR)/logs/eco.log 2>&1 \
+	  THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS) eco/slice.tcl >$(ECO_SLICE_DIR)/logs/eco.log 2>&1 \
 	  || { tail -n 30 $(ECO_SLICE_DIR)/logs/eco.log; exit 1; }
 	@cp build/wcb_slice/scan_chains.txt $(ECO_SLICE_DIR)/scan_chains.txt
-	@grep -E '^(base|eco) (slow|fast):' $(ECO_SLICE_DIR)/logs/eco.log
+	@grep -E '^(base (slow|fast)|eco: .* (added|taken|rerouted))' $(ECO_SLICE_DIR)/logs/eco.log
+
+$(ECO_SLICE_DIR)/stamps/eco_route: FORCE
+	@flow/stamp.sh $@ -s "route_iterations=$(ECO_ROUTE_ITERATIONS)" $(wildcard flow/lib/*.tcl) flow/wcb_slice/setup.tcl \
+	  eco/route.tcl constraints/wcb_slice.func.sdc
+
+$(ECO_SLICE_DIR)/6_final.odb: $(ECO_SLICE_DIR)/6_1_eco.odb $(ECO_SLICE_DIR)/stamps/eco_route
+	@echo "eco route wcb_slice: log in $(ECO_SLICE_DIR)/logs/eco_route.log"
+	@LEVEL=wcb_slice BUILD_DIR=$(ECO_SLICE_DIR) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) THREADS=$(THREADS) \
+	  openroad -exit -no_init -threads $(THREADS) eco/route.tcl >$(ECO_SLICE_DIR)/logs/eco_route.log 2>&1 \
+	  || { tail -n 30 $(ECO_SLICE_DIR)/logs/eco_route.log; exit 1; }
+	@grep -E '^eco (slow|fast):' $(ECO_SLICE_DIR)/logs/eco_route.log
 
 $(ECO_SLICE_DIR)/stamps/gds: FORCE
 	@flow/stamp.sh $@ -s "lefs=$(GDS_LEFS_wcb_slice)" -s "cells=$(GDS_CELLS_wcb_slice)" flow/lib/stream_gds.py
@@ -278,15 +288,17 @@ check-eco-patch-cases: build/wcb_slice/6_final.odb $(ECO_SLICE_DIR)/1_synth.v
 	@$(call expect_failure,python3 eco/find_patch.py --base $(ECO_SLICE_DIR)/1_synth.v --eco build/wcb_slice/6_final.v \
 	  --work $(CHECK_DIR)/eco_patch --tcl $(CHECK_DIR)/eco_patch/edit.tcl,$(CHECK_DIR)/eco_patch/case.log,^FAIL the change is not a removed dependency)
 
-.PHONY: eco-patch eco-slice eco-top check-floorplan-eco check-eco-patch-cases
+.PHONY: eco-patch eco-edit eco-slice eco-top check-floorplan-eco check-eco-patch-cases
 eco-patch: $(ECO_SLICE_DIR)/eco/edit.tcl
+eco-edit: $(ECO_SLICE_DIR)/6_1_eco.odb
 eco-slice: $(ECO_SLICE_DIR)/6_final.gds $(ECO_SLICE_DIR)/views/wcb_slice.lef
 eco-top: $(ECO_TOP_DIR)/6_final.gds
 
 # floorplan, scan and ECO room of the ECO slice, whose floorplan and
 # placement are the base's
+ECO_STAGE ?= 6_final
 check-floorplan-eco:
-	LEVEL=wcb_slice BUILD_DIR=build/wcb_slice ROOM_STAGES="3_2_place 6_final ../wcb_slice_eco/6_final" \
+	LEVEL=wcb_slice BUILD_DIR=build/wcb_slice ROOM_STAGES="3_2_place 6_final ../wcb_slice_eco/$(ECO_STAGE)" \
 	  openroad -exit -no_init tests/check_floorplan.tcl
 
 # testbench on the RTL

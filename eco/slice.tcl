@@ -23,23 +23,6 @@ proc report_corners {label} {
   }
 }
 
-# Extract in a child session, since extraction drops the router's patches
-# from the database that this session goes on with
-proc extract_and_annotate {name} {
-  global build_dir project_dir
-  set script $build_dir/logs/${name}_extract.tcl
-  set out [open $script w]
-  puts $out "source $project_dir/flow/lib/platform.tcl"
-  puts $out "read_db $build_dir/$name.odb"
-  puts $out "extract_parasitics -ext_model_file \$platform_dir/rcx_patterns.rules"
-  puts $out "write_spef $build_dir/$name.spef"
-  close $out
-  exec openroad -exit -no_init -threads $::env(THREADS) $script > $build_dir/logs/${name}_extract.log 2>@1
-  foreach scene {slow fast} {
-    read_spef -corner $scene $build_dir/$name.spef
-  }
-}
-
 # Read the signed-off base slice and the edit
 read_db $base_dir/6_final.odb
 read_platform_libs {slow fast}
@@ -289,39 +272,6 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/logs/eco_congestion.rpt
 
-# Route the touched nets in detail
-set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 20}]
-
-# A pin whose cell stayed can lose its access point once a neighbour
-# changes, and the router then stops (DRT-1231). Its net's wires are then
-# taken off too and the route is run again, at most five times.
-set route_attempt 0
-while 1 {
-  incr route_attempt
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build_dir/logs/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$route_attempt >= 5 || [llength $pins] == 0} {
-    error "eco: detailed route failed: $message"
-  }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      error "eco: no pin $pin in the database"
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: route attempt $route_attempt stopped at $pin, net [$net getName] rerouted too"
-  }
-}
-check_antennas -report_file $build_dir/logs/eco_antennas.rpt
-
 # Fill what is left of the room's gaps
 set fill_cells {}
 foreach vt $platform_vts {
@@ -334,25 +284,5 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# Write the database, its DEF and netlist before extraction
-save_stage 6_final
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-write_layout_image 6_final
-
-# Time the ECO slice on its own extraction
-extract_and_annotate 6_final
-report_corners "eco"
-report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -digits 1 \
-  > $build_dir/logs/6_final_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded -digits 1 \
-  > $build_dir/logs/6_final_hold.rpt
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      report_checks -through [get_pins [$inst getName]/[[$iterm getMTerm] getName]] -path_delay max \
-        -scenes slow -format end
-    }
-  }
-}
-report_design_area
+# Save the edited slice, placed and with global routes for the new wiring
+save_stage 6_1_eco
