@@ -12,13 +12,14 @@ odb = "build/wcb_slice_eco/$stage.odb"
 gds = "build/wcb_slice_eco/6_final.gds"
 
 # The ECO stage names every cell that it adds eco_*, hold and repair buffers
-# included, and neither moves nor removes a base cell. Its count of added,
-# moved and resized cells is held to 400 by eco/count_cells.py.
+# included, and neither moves nor removes a base cell, so nothing that the
+# table keeps changes. Added cells are no change of placement: an except
+# list for them fails as matching no change. The count of added, moved and
+# resized cells is held to 400 by eco/count_cells.py.
 [frozen]
 start = "build/wcb_slice/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco_*"]
-reason = "eco_* are the ECO's own cells: the merge-allowed terms formed from the snoop-pending bits alone, and their hold and repair buffers"
+reason = "the ECO revision changes only the merge-allowed terms, by moving pins and adding eco_* cells, so the base keeps its ports, pins, outline, clock tree and every cell's place"
 
 [[goal]]
 figure = "eco_cells"
