@@ -214,9 +214,10 @@ ECO review
 
 The ECO changes the architecture, so its plan was reviewed in the same way.
 Unlike the tables above, this one gives each case's status: fixed, already
-handled, still open, or wrong. The physical ECO stage, which synthesizes the
-patched RTL into the signed-off base slice, has not run yet, so every check
-that needs its database is still open.
+handled, still open, or wrong. The physical ECO stage, which edits the
+signed-off base slice to equal the patched RTL's netlist, has run only to its
+global route on an unclean base, so every check that needs its routed
+database is still open.
 
 .. list-table::
    :header-rows: 1
@@ -233,17 +234,17 @@ that needs its database is still open.
      - The plan's frozen table fails on the ECO itself: new clock sinks fail
        ``clock_tree``, new gates fail ``logic``, a swept register fails
        ``placement``, and nothing limits the cells that are moved.
-     - fixed in the configuration, run still open
+     - fixed, routed run still open
      - ``signoff/wcb_slice_eco.toml`` keeps ports, pins, pin order, outline,
        clock tree and placement, and not ``logic``, which the ECO changes.
-       Only the ECO's own cells, which the stage names ``eco_*``, are excepted.
-       The ECO adds no flop (E3), so no sink is excepted. The top keeps its
-       netlist as well. ``eco/count_cells.py`` sums the cells added, moved and
-       resized from the frozen check and fails above 400, and a goal holds the
-       same sum. The frozen check itself needs the ECO stage's database.
+       The ECO's own cells, which the stage names ``eco_*``, are no change of
+       these, so nothing is excepted, and the ECO adds no flop (E3). The top
+       keeps its netlist as well. ``eco/count_cells.py`` sums the cells
+       added, moved and resized from the frozen check and fails above 400,
+       and a goal holds the same sum.
      - ``make check-eco-cells-cases``: the count fails on a report with 405
-       cells. ``make check-eco-cells`` on the ECO slice's sign-off report is
-       still to run.
+       cells. Frozen passes on the ECO edit's database, with 4 cells added
+       and none moved, resized or removed (run record 19).
    * - E2
      - serious
      - The placement script removes every partial blockage before
@@ -293,9 +294,11 @@ that needs its database is still open.
      - still open
      - Both ECO configurations start from the base's signed-off databases
        (``build/wcb_slice/6_final.odb``, ``build/wcb/6_final.odb``) and judge
-       the databases that the ECO stage will write under
-       ``build/wcb_slice_eco`` and ``build/wcb_eco``. Until the base is signed
-       off and that stage has run, the ECO's sign-off is open.
+       the databases that the ECO stage writes under ``build/wcb_slice_eco``
+       and ``build/wcb_eco``. On the unclean c8a6f9b base the stage reached
+       its global route; its detailed route rerouted every net and was
+       stopped in the first pass (run record 19). Until the base is signed
+       off and that stage has routed, the ECO's sign-off is open.
      - ``signoff run signoff/wcb_slice_eco.toml`` once the ECO stage has
        written its database.
    * - R10

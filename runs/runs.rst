@@ -39,9 +39,11 @@ slice  97b8048  global route, repaired       +11.5     0          +1.3 (FF)   1,
 slice  ea6e646  global route, repaired       +12.5     0          +5.3 (FF)   2,618     --      52.9% utilization     15_slice_clocks_ports
 both   --       power grid on routed a79798e --        --         --          0 / 1,452 --      IR 0.69% / 0.36%      16_power_grid
 top    45d4c64  detailed route, 7 passes     -12.2     -150.4     -22.2 (FF)  0         0       routed, extracted     18_top_routed_repair
+slice  4be1dc4  ECO edit, global route       --        --         --          --        --      4 cells added         19_eco_database
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their
 records say which scripts they used. The protocol models and the throughput
 change are recorded in 05_protocol_models and 04_capacity_and_throughput, and
-the ECO revision's RTL, bench and pipeline model in 17_eco_function.
+the ECO revision's RTL, bench and pipeline model in 17_eco_function. The
+ECO row starts from the c8a6f9b slice, whose routing violations it keeps.
