@@ -206,9 +206,7 @@ $(ECO_SLICE_DIR)/eco/edit.tcl: build/wcb_slice/6_final.odb $(ECO_SLICE_DIR)/1_sy
 	  || { tail -n 20 $(ECO_SLICE_DIR)/logs/patch.log; exit 1; }
 	@grep -E '^(PASS|FAIL)|tied to|new cells' $(ECO_SLICE_DIR)/logs/patch.log
 
-# The stage's detailed route goes on to pass ECO_ROUTE_ITERATIONS at most.
-# On a base with routing violations of its own, every pass works on those
-# as well (about 12 minutes a pass on the slice).
+# The ECO's detailed route goes on to pass ECO_ROUTE_ITERATIONS at most.
 ECO_ROUTE_ITERATIONS ?= 20
 
 $(ECO_SLICE_DIR)/stamps/eco: FORCE
@@ -224,7 +222,7 @@ $(ECO_SLICE_DIR)/6_1_eco.odb: build/wcb_slice/6_final.odb $(ECO_SLICE_DIR)/eco/e
 
 $(ECO_SLICE_DIR)/stamps/eco_route: FORCE
 	@flow/stamp.sh $@ -s "route_iterations=$(ECO_ROUTE_ITERATIONS)" $(wildcard flow/lib/*.tcl) flow/wcb_slice/setup.tcl \
-	  eco/route.tcl constraints/wcb_slice.func.sdc
+	  eco/route.tcl eco/hold_nets.py constraints/wcb_slice.func.sdc
 
 $(ECO_SLICE_DIR)/6_final.odb: $(ECO_SLICE_DIR)/6_1_eco.odb $(ECO_SLICE_DIR)/stamps/eco_route
 	@echo "eco route wcb_slice: log in $(ECO_SLICE_DIR)/logs/eco_route.log"

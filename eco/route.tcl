@@ -33,49 +33,103 @@ proc extract_and_annotate {name} {
   }
 }
 
-load_stage 6_1_eco
+set work $build_dir/eco
+set step [expr {[info exists ::env(ECO_ROUTE_STEP)] ? $::env(ECO_ROUTE_STEP) : ""}]
+
+# Run the three steps, each in a session of its own
+if {$step eq ""} {
+  foreach step {hold route final} {
+    set ::env(ECO_ROUTE_STEP) $step
+    puts "eco route: step $step, log in $build_dir/logs/eco_route_$step.log"
+    exec openroad -exit -no_init -threads $::env(THREADS) [info script] > $build_dir/logs/eco_route_$step.log 2>@1
+    foreach line [split [exec cat $build_dir/logs/eco_route_$step.log] \n] {
+      if {[string match "eco*" $line] || [string match "hold_nets*" $line]} {
+        puts $line
+      }
+    }
+  }
+  exit 0
+}
+
+# Hold every routed net as special wiring, so that the router takes only
+# the nets that have no wires. Routed as they are, the router takes every
+# net from its guides again: on the c8a6f9b slice its pass 0 grew to
+# 12.7 GB on 3 threads and found thousands of violations. Held so, pass 0
+# stayed under 8 GB but still ended at 5,321 violations, whose cause is
+# not yet known.
+if {$step eq "hold"} {
+  load_stage 6_1_eco
+  set block [ord::get_db_block]
+  set out [open $work/route_nets.txt w]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      puts $out [$net getName]
+      incr count
+    }
+  }
+  close $out
+  puts "eco route: $count nets to route"
+  write_def $work/route_in.def
+  puts [exec $::env(PYTHON_EXE) $project_dir/eco/hold_nets.py hold $work/route_in.def $work/route_held.def \
+    --nets $work/route_nets.txt]
+  exit 0
+}
+
+if {$step eq "route"} {
+  read_platform_lefs
+  read_def $work/route_held.def
+  set block [ord::get_db_block]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+  global_route -congestion_report_file $build_dir/logs/eco_congestion.rpt
+  set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 20}]
+
+  # A pin whose cell stayed can lose its access point once a neighbour
+  # changes, and the router then stops (DRT-1231). Its net's wires are then
+  # taken off too and the route is run again, at most five times.
+  set route_attempt 0
+  while 1 {
+    incr route_attempt
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build_dir/logs/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$route_attempt >= 5 || [llength $pins] == 0} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "eco: no pin $pin in the database"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: route attempt $route_attempt stopped at $pin, net [$net getName] rerouted too"
+    }
+  }
+  set violations [regexp -all -line {^violation type} [exec cat $build_dir/logs/eco_drc.rpt]]
+  puts "eco: detailed route left $violations violations"
+  write_def $work/route_out.def
+  exit 0
+}
+
+# Put the routed nets' wiring back among the held nets' own, and read
+# the result as the final database
+puts [exec $::env(PYTHON_EXE) $project_dir/eco/hold_nets.py splice $work/route_in.def $work/route_out.def \
+  $work/route_final.def --nets $work/route_nets.txt]
+read_platform_lefs
+read_def $work/route_final.def
 set block [ord::get_db_block]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set new_insts {}
 foreach inst [$block getInsts] {
   if {[string match eco_* [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
     lappend new_insts $inst
-  }
-}
-
-# Route the touched nets in detail
-#
-# The router takes every net from its guides again, not only the touched
-# ones: on the c8a6f9b slice its pass 0 grew to 12.7 GB on 3 threads and
-# found thousands of violations before any repair pass.
-set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 20}]
-
-# A pin whose cell stayed can lose its access point once a neighbour
-# changes, and the router then stops (DRT-1231). Its net's wires are then
-# taken off too and the route is run again, at most five times.
-set route_attempt 0
-while 1 {
-  incr route_attempt
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build_dir/logs/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$route_attempt >= 5 || [llength $pins] == 0} {
-    error "eco: detailed route failed: $message"
-  }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      error "eco: no pin $pin in the database"
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: route attempt $route_attempt stopped at $pin, net [$net getName] rerouted too"
   }
 }
 check_antennas -report_file $build_dir/logs/eco_antennas.rpt

@@ -7,8 +7,9 @@ one: the slice rebuilt at c8a6f9b (record 14), which ends with 289 routing
 violations, -111.6 ps of setup at SS and -13.5 ps of hold at FF, and is not
 signed off. Its build folder was copied unchanged into this run's, with the
 top of record 18 beside it. The patched slice came from ``make synth-eco``
-(25,138 cells, 4,047 flops, as in record 17). Every tool ran on 3 threads at
-the commits of this record.
+(25,138 cells, 4,047 flops, as in record 17). The OpenROAD stages ran on 3
+threads with the scripts of 4be1dc4 (edit and global route) and of this
+record's last commit (route step).
 
 Finding the edit
 ----------------
@@ -18,7 +19,7 @@ Finding the edit
 ports, whose names match, into two combinational netlists with 4,801 inputs
 and 5,112 outputs each. ABC's ``cec`` compares them. A first try with Yosys'
 ``equiv_simple`` had proved 2,473 of the 5,112 outputs after 30 minutes and
-was stopped, while ``cec`` takes under a second.
+was stopped, while ``cec`` takes seconds.
 
 The script then finds, for every register, the outputs that its fan-out
 reaches in each netlist. Only one register differs, and it reaches fewer in
@@ -38,11 +39,10 @@ again::
     find_patch: loads tied to 0: 4 new cells, 32 pins moved: Networks are equivalent.  Time =     9.65 sec
     PASS find_patch: the edited base netlist is equivalent to the patched netlist
 
-The edit is one per entry, as record 17 found in the generic gates. 28
-loads, most of them the ``A2`` pin of an entry's OAI22, move onto the cell's
-other input of the same pair, which carries the entry's ``~pending_q``. Four
-loads move to the copies (two NAND2 and two NOR2 with both inputs on one
-net). One buffer of ``snoop_expired``'s tree then drives nothing. It stays,
+The edit moves 32 loads, as many as the slice has entries. 28 of them move
+onto the other input of the same OR pair in their own cell (26 are the
+``A2`` pin of an OAI22, moved onto its ``A1``). Four move to the copies (two
+NAND2 and two NOR2 with both inputs on one net). One buffer of ``snoop_expired``'s tree then drives nothing. It stays,
 since [frozen] placement counts a removed cell. ``make
 check-eco-patch-cases`` runs the script with the revisions swapped, and it
 fails with ``FAIL the change is not a removed dependency``, as it must.
@@ -86,10 +86,24 @@ most 10 GB beside the other builds on this machine. A probe in a scratch
 folder cleared the guides of every routed net, so that only 114 nets kept
 guides (the 45 and the base's nets without wires). Track assignment then
 took 2,699 wires in place of 162,005, but pass 0 still grew by about 1 GB
-every 30 s (9.1 GB at 20%) and was stopped. The router reads every
-region's shapes, whatever it routes. The way left open is the one that
-holds the other nets' wires as special wiring in a scratch session, routes
-the changed nets and splices their wiring back. It is not written.
+every 30 s (9.1 GB at 20%) and was stopped.
+
+The route step now holds the other nets' wires instead. It writes the
+edited database as DEF, and ``eco/hold_nets.py`` turns every routed net
+into special wiring (each segment and patch a rectangle, each via kept), so
+that global and detailed route take only the 113 nets without wires. A
+third session splices their routing back into the first DEF and reads it
+as ``6_final``. Held so, the route stayed within memory in pass 0 but found
+far more violations than the 45 nets can explain::
+
+    hold_nets: 29027 nets held as special wiring, 114 left to the router
+    [INFO DRT-0199]   Number of violations = 5321.
+    [INFO DRT-0267] cpu time = 00:15:50, elapsed time = 00:08:04, memory = 7447.76 (MB), peak = 7831.79 (MB)
+
+Pass 1 passed 9 GB after two minutes and was stopped, before the router
+wrote its violation report, so their kinds and nets are not known. The base
+ends with 289, so most of them must come from the held wiring as converted,
+or from the router's rules for special wiring. That is the next step.
 
 Checks
 ------
@@ -107,18 +121,18 @@ that match no change: eco_*``. Added cells are no change of what the table
 keeps, so the except list went. Two pending rows had lost the space after
 their key, which stopped sign-off with an error, and were mended.
 
-=======================================  ===================  =========================================
-Check                                    Database             Result
-=======================================  ===================  =========================================
-``find_patch.py`` (ABC ``cec``)          edited ``6_final.v``  equivalent to the patched netlist
-sign-off equiv                           ``6_1_eco``          pass
-sign-off frozen                          ``6_1_eco``          pass: 4 added, 0 moved, resized, removed
-``eco/count_cells.py``                   probe report         ``PASS ECO cells: 4 ... within 400``
-``make check-floorplan-eco``             base, ``6_1_eco``    4 fail, as on the base's ``6_final``
-``make check-scan-wcb_slice``            ``6_1_eco``          see below
-``eco/top.tcl``                          base top             outline and 884 pin shapes equal
-sign-off frozen of the top               ``build/wcb_eco``    error, see below
-=======================================  ===================  =========================================
+=================================  ======================  ==========================================
+Check                              Database                Result
+=================================  ======================  ==========================================
+``find_patch.py`` (ABC ``cec``)    edited ``6_final.v``    equivalent to the patched netlist
+sign-off equiv                     ``6_1_eco``             pass
+sign-off frozen                    ``6_1_eco``             pass: 4 added, 0 moved, resized, removed
+``eco/count_cells.py``             probe report            ``PASS ECO cells: 4 ... within 400``
+``make check-floorplan-eco``       base, ``6_1_eco``       4 fail, as on the base's ``6_final``
+``make check-scan-wcb_slice``      ``6_1_eco``             ``PASS 3 of 3 chains shift as reported``
+``eco/top.tcl``                    base top                outline and 884 pin shapes equal
+sign-off frozen of the top         ``build/wcb_eco``       error, see below
+=================================  ======================  ==========================================
 
 The floorplan check reads the base's floorplan and placement and the rooms
 of the later databases. Its fails are the base's: the ECO room has 22.4 um2
@@ -142,7 +156,7 @@ Slice                           base (c8a6f9b)          ECO
 cells (logic, flops, macros)    28,396                  28,400
 flops                           4,047                   4,047
 cells added, moved, resized     --                      4, 0, 0
-routing violations              289                     not routed
+routing violations              289                     45 nets not routed
 setup SS / hold FF (ps)         -111.6 / -13.5          not timed
 ==============================  ======================  =====================
 
@@ -153,4 +167,4 @@ The ECO slice's detailed route, its routed ``6_final``, its GDS, its routed
 views and its timing were not produced, nor the ECO top's GDS, which needs
 the slice's GDS. Sign-off checks other than frozen and equiv were not run on
 either ECO configuration. ``make eco-slice`` and ``make eco-top`` run every
-step, and on this base they stop at the detailed route.
+step, and on this base they stop in the detailed route.
