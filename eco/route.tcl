@@ -55,8 +55,8 @@ if {$step eq ""} {
 # the nets that have no wires. Routed as they are, the router takes every
 # net from its guides again: on the c8a6f9b slice its pass 0 grew to
 # 12.7 GB on 3 threads and found thousands of violations. Held so, pass 0
-# stayed under 8 GB but still ended at 5,321 violations, whose cause is
-# not yet known.
+# stayed under 8 GB but ended at 5,321 violations, most of them new wires
+# laid over held ones, so the held wiring is not yet a sound obstacle.
 if {$step eq "hold"} {
   load_stage 6_1_eco
   set block [ord::get_db_block]

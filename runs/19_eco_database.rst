@@ -100,10 +100,15 @@ far more violations than the 45 nets can explain::
     [INFO DRT-0199]   Number of violations = 5321.
     [INFO DRT-0267] cpu time = 00:15:50, elapsed time = 00:08:04, memory = 7447.76 (MB), peak = 7831.79 (MB)
 
-Pass 1 passed 9 GB after two minutes and was stopped, before the router
-wrote its violation report, so their kinds and nets are not known. The base
-ends with 289, so most of them must come from the held wiring as converted,
-or from the router's rules for special wiring. That is the next step.
+Pass 1 passed 9 GB after two minutes and was stopped. Pass 0 alone was
+then run once more to get the router's report. Of its 5,321 violations,
+4,647 lie between a routed net and a held one, and 2,775 are shorts, spread
+over 106 of the routed nets at 100 to 200 each. The router therefore laid
+the new wires over the held wiring, and whether it would have cleared them
+in later passes was not seen. The held nets' special wiring is the first
+suspect. Note also that 113 nets had no wires in ``6_1_eco``, against 45
+that the edit unrouted and none in the base: 68 more lost their wires in the
+edit's session, which was not traced further.
 
 Checks
 ------
