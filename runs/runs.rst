@@ -40,6 +40,7 @@ slice  ea6e646  global route, repaired       +12.5     0          +5.3 (FF)   2,
 both   --       power grid, routed a79798e   --        --         --          0/1,452   --      IR 0.69% / 0.36%      16_power_grid
 top    45d4c64  detailed route, 7 passes     -12.2     -150.4     -22.2 (FF)  0         0       routed, extracted     18_top_routed_repair
 top    d24e22a  routed repair, 7 passes      +6.4      0          -2.0 (FF)   0         0       203 hold buffers      18_top_routed_repair
+slice  4be1dc4  ECO edit, global route       --        --         --          --        --      4 cells added         19_eco_database
 slice  c8a6f9b  channels against the plan    --        --         --          1,484     289     --                    20_channel_comparison
 both   8bd4a54  hand-off views, base         -5.6      --         -31.8 (FF)  --        --      --                    21_handoff_base
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
@@ -47,4 +48,5 @@ both   8bd4a54  hand-off views, base         -5.6      --         -31.8 (FF)  --
 Rows without a commit were run on a working tree between commits; their
 records say which scripts they used. The protocol models and the throughput
 change are recorded in 05_protocol_models and 04_capacity_and_throughput, and
-the ECO revision's RTL, bench and pipeline model in 17_eco_function.
+the ECO revision's RTL, bench and pipeline model in 17_eco_function. The
+ECO row starts from the c8a6f9b slice, whose routing violations it keeps.
