@@ -135,16 +135,19 @@ set pin_margin 1.08
 
 # Power grid
 #
-# M1 and M2 follow the rows. A VDD and a VSS strap of 0.12 um on M5,
-# 0.072 um apart, every 5.4 um are the slice's supply pins, where the top's
-# M6 straps land, and take about 8% of the M5 tracks. Each macro draws its
-# current from 18 M4 rails of 0.096 um (5 ohm/um), which the 5.4 um straps
-# cross once or twice, and one of them meets data_macro[3] at its edge
-# with no via. Straps of 0.216 um every 2.16 um over every macro, also
+# M1 and M2 follow the rows. A VDD and a VSS strap of 0.12 um on M5 every
+# 5.4 um, half a pitch apart, are the slice's supply pins, where the top's
+# M6 straps land, and take about 8% of the M5 tracks. Each strap's via
+# stacks down to the rails block M2 to M4 beside it. With the two straps
+# 0.072 um apart, both stacks fell in one gcell column, and in the dense
+# middle of the slice 132 of 198 routing violations lay within 1 um of a
+# pair (record 22). Each macro draws its current from 18 M4 rails of
+# 0.096 um (5 ohm/um), which the 5.4 um straps cross once or twice, and one
+# of them meets data_macro[3] at its edge with no via. Straps of 0.216 um every 2.16 um over every macro, also
 # pins, put a via within about 1 um of any point on a rail. Signal routing
 # uses under 1% of M5 over the macros.
 set pdn_strap_width 0.12
-set pdn_strap_spacing 0.072
+set pdn_strap_spacing 2.58
 set pdn_strap_pitch 5.4
 set pdn_strap_offset 1.2
 set pdn_macro_strap_width 0.216
