@@ -143,9 +143,9 @@ set pin_margin 1.08
 # middle of the slice 132 of 198 routing violations lay within 1 um of a
 # pair (record 22). Each macro draws its current from 18 M4 rails of
 # 0.096 um (5 ohm/um), which the 5.4 um straps cross once or twice, and one
-# of them meets data_macro[3] at its edge with no via. Straps of 0.216 um every 2.16 um over every macro, also
-# pins, put a via within about 1 um of any point on a rail. Signal routing
-# uses under 1% of M5 over the macros.
+# of them meets data_macro[3] at its edge with no via. Straps of 0.216 um
+# every 2.16 um over every macro, also pins, put a via within about 1 um of
+# any point on a rail. Signal routing uses under 1% of M5 over the macros.
 set pdn_strap_width 0.12
 set pdn_strap_spacing 2.58
 set pdn_strap_pitch 5.4
