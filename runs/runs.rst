@@ -43,6 +43,10 @@ top    d24e22a  routed repair, 7 passes      +6.4      0          -2.0 (FF)   0 
 slice  4be1dc4  ECO edit, global route       --        --         --          --        --      4 cells added         19_eco_database
 slice  c8a6f9b  channels against the plan    --        --         --          1,484     289     --                    20_channel_comparison
 both   8bd4a54  hand-off views, base         -5.6      --         -31.8 (FF)  --        --      --                    21_handoff_base
+slice  76835f2  global route, repaired       -29.6     -632.2     -8.6 (FF)   933       --      52.7% utilization     22_slice_merged_route
+slice  76835f2  detailed route, 20 passes    -20.1     -384.5     -9.0 (FF)   933       292     routed, extracted     22_slice_merged_route
+slice  d9edf3b  global route, repaired       -36.5     -260.4     +4.3 (FF)   744       --      straps split          22_slice_merged_route
+top    a382952  routed repair, 10 passes     +2.7      0          +0.4 (FF)   0         0       347 hold buffers      23_top_new_grid
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their

@@ -9,7 +9,7 @@ drains are acknowledged, and L2 snoop invalidations drain a matching line
 before they are acknowledged. The design has two levels: the slice partition
 `wcb_slice`, hardened once and placed eight times, and the top `wcb`.
 
-![Routed slice: macro row along the south edge, logic above](runs/wcb_slice_routed.png)
+![Routed top on the new grid (record 23, a382952): eight slices in a row, the centre between slices 3 and 4](runs/wcb_routed_new_grid.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the integration notes in `doc/integration.rst`.
@@ -20,14 +20,14 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless said
 otherwise, each with the run that made it (records in `runs/`, listed in
 `runs/runs.rst`). The register file has a typical view only, so paths
 through it are estimates. No single `make signoff` run yet covers the
-committed flow: the slice figures come from the rebuild of the committed
-flow at c8a6f9b (record 14) and the experiments on branches merged since
-(records 14 to 16), the top's from `make signoff` at a79798e (record 13)
-and its rebuild with the flow of this session (record 18).
+committed flow. The slice figures come from its rebuild with the merged
+flow at 76835f2 (record 22), the top's from its rebuild at a382952 on the
+slice views of ccf5a02 with part of sign-off (record 23), and older rows
+name their own runs.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) | slice: -111.6 ps setup (SS), -13.5 ps hold (FF) extracted on an unclean route; top: routed and extracted -12.2 ps setup, -22.2 ps hold (FF) before its post-route repair | 14, c8a6f9b; 18 |
+| Core clock | 937.5 MHz (1.0667 ns) | slice: -20.1 ps setup (SS), -9.0 ps hold (FF) routed and extracted on an unclean route; top: +2.7 ps setup, +0.4 ps hold (FF) after its post-route repair, every slack item of sign-off passed | 22, 76835f2; 23, a382952 |
 | Throughput | 1 beat per cycle in and out | 1.0000 in, 1.0000 out over the steady window | bench run test=workload |
 | Store latency | at most 7 cycles | 6 cycles (four-state run, 512 stores) | `make check-four-state`, ccf5a02 |
 | Cells per slice | about 25,000 | 25,366 at `ENTRIES` 32 | 09, 68ac9b1 |
@@ -38,12 +38,12 @@ and its rebuild with the flow of this session (record 18).
 | Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | 13, a79798e |
 | Channels between slices | at most 10 um | 5.18 um | 10 |
 | Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 1 APB chain of 109, with the slices' 24 chains on the top's pins; shifted through at both levels | `make checks`, a79798e |
-| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 with 289 violations left after 20 passes; top routed on M2-M7 with none | 14, c8a6f9b; 18 |
+| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 with 292 violations left after 20 passes; top routed on M2-M7 with none | 22, 76835f2; 23, a382952 |
 | SLVT share | at most 32% | slice 0.0% (7 of 28,452 cells); top 0.1% | `make check-targets-*`, ccf5a02, a79798e |
-| IR drop | 1% per level | signed off: slice 1.07% VDD, top 2.49% VDD and 2.24% VSS (a79798e); new grid, analysed on the a79798e layout: slice 0.36%, top 0.69% VDD and 2.40% VSS at the slice clock root | 13; 16 |
+| IR drop | 1% per level | slice, new grid on the a79798e layout: 0.36% VDD, 0.24% VSS; top, new grid, routed: 0.68% VDD, 5.27% VSS at a port buffer in the north boundary row | 16; 23, a382952 |
 | Mutants | 85% and 70% caught | top 28 of 30, 18 of 20; slice 27 of 30, 17 of 20 (ECO revision: top 27 and 17, slice 28 and 17) | CI; 17 |
 | Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100% | CI |
-| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF OPEN, top SIGNOFF FAIL at a79798e; not rerun since | 13, a79798e |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF OPEN, top SIGNOFF FAIL at a79798e; top at a382952, six checks only: grid, power, clocks pass, electrical and ir open | 13, a79798e; 23 |
 
 ## What is closed and what is open
 
@@ -53,7 +53,7 @@ and the ECO revision as patches whose bench passes at both levels and fails
 on the base RTL; the testbench with its reference model, with mutants and
 coverage passing at both levels in CI; synthesis, constraints by mode and
 level, floorplan, power grid, scan, placement and clock tree of both
-levels; the top's global and detailed route (no violations, twice); the
+levels; the top's global and detailed route (no violations, three times); the
 floorplan check, which now measures the ECO room at every stage, and the own
 checks for scan shift, four-state reset and store latency, targets and flat
 timing, each seen to fail on its bad-input case. Global route is
@@ -62,27 +62,30 @@ reproducible: the slice's stage gave the same database at 2 and 4 threads
 
 Open, each listed in `signoff/pending`:
 
-- The slice does not route clean. The committed flow of c8a6f9b, rebuilt
-  from its floorplan, stopped at 289 violations after its 20 passes, with
-  setup at -111.6 ps extracted, because extraction reads 1.23 times the
-  kit's layer capacitance (record 14). Macro bays (record 14), port buffers
-  and clock leaves split at the macros (record 15) and the new grid (record
-  16) were each judged at global route on their own branch and are merged,
-  but the merged flow has not been run past placement.
-- The post-route repair stage of both levels (record 18) is new. Its first
-  run on the top stopped because extraction in the same session drops the
-  router's patches; the mended stage was still routing on both levels at
-  landing. On the slice's routed rebuild its setup repair (79 resized cells)
-  read +0.4 ps before the router ran, from -111.6 ps.
-- Top IR drop on VSS stays at 2.40% at the slice clock root in the top's
-  boundary row with the new grid; one row lower read 0.68% (record 16).
-- The top has not been signed off since a79798e; its drc and lvs on the
-  restreamed GDS have no verdict (two lvs-only runs stopped without one),
-  and its levels check needs the slice's own PASS.
-- The ECO's database stage and its sign-off have not been written.
-  `make handoff` writes the base revision's views from the best routed
-  databases, which are not signed off, and stops for the ECO revision,
-  whose databases do not exist yet.
+- The slice does not route clean. The merged flow, rebuilt from its
+  floorplan at 76835f2, stopped at 292 violations after its 20 passes
+  (record 22), although global-route overflow fell from 2,882 to 933 once
+  repair's strays were kept out of the macro channels and the strip under
+  the macros was closed. Most violations now lie in the logic's middle,
+  beside M5 strap pairs whose two via stacks share one gcell column.
+  Splitting the pairs (branch s5-straps) was judged at global route only
+  and needs the top's M7 to follow. The repair stage's 20 further passes
+  ended at 451 violations and then stopped in post-processing on a pin
+  without access point (DRT-1231); its retry was still routing at landing.
+- The slice's setup after routing is -20.1 ps at SS (from -111.6 ps), and
+  global route's timing now tracks extraction within 10 ps (record 22).
+- The top's VSS drop is 5.27% in its north boundary row, whose rail no
+  strap reaches there; the slice clock root's move did not cure it. The
+  top's `scan_mode` input runs unbuffered to the centre (1.76 ns slew).
+- The top's lvs needs the machine to itself: every run so far was killed
+  for memory at 26 to 35 GB beside a detailed route (record 18). Its drc,
+  lvs and levels check have no verdict on the new grid.
+- The ECO stage (record 19) finds the edit from the two netlists, places
+  4 cells in the ECO room and passes sign-off's frozen and equivalence
+  checks on the base of c8a6f9b, but its detailed route on that unclean
+  base did not finish. `make handoff` writes the base revision's views
+  from the best routed databases (record 21), which are not signed off,
+  and stops for the ECO revision.
 
 `runs/signoff.csv` holds the slice's main figures as the sign-off command
 wrote them (`signoff run signoff/wcb_slice.toml --record`, commit cbb8cc7);
