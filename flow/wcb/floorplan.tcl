@@ -95,6 +95,24 @@ foreach name $slices_east {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
+# Keep the north and south pins off the M5 strap pairs of the power grid
+#
+# The rails of the boundary rows lie on the core's edge, and a strap meets
+# them only where it runs on to the die's edge, which pdngen stops short of
+# any pin beside it. With pins over the whole centre span, no VSS strap met
+# the north row's rail there and it dropped 5.27% (record 23). pdngen
+# centres the first strap of each pair the offset in from the core's west
+# edge; a pin stays a tenth of a micron clear of both straps.
+set core_west [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set strap_clearance [expr {0.1 + 0.012}]
+set strap_stretches {}
+for {set centre_x [expr {$core_west + $pdn_m5_offset}]} {$centre_x < $width} {set centre_x [expr {$centre_x + $pdn_m5_pitch}]} {
+  lappend strap_stretches [list [expr {$centre_x - $pdn_m5_width / 2 - $strap_clearance}] \
+    [expr {$centre_x + $pdn_m5_width * 1.5 + $pdn_m5_spacing + $strap_clearance}]]
+}
+dict set ::pin_keepouts north $strap_stretches
+dict set ::pin_keepouts south $strap_stretches
+
 # Place the pins: store and fence north, L2 south, APB and scan west
 set middle [expr {$centre_left + $centre / 2.0}]
 set half [expr {$pin_span / 2.0}]

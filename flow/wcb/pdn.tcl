@@ -25,7 +25,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing \
-  -pitch $pdn_m5_pitch -offset $pdn_m5_offset
+  -pitch $pdn_m5_pitch -offset $pdn_m5_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacing \
   -pitch $pdn_m6_pitch -offset $slice_bottom -number_of_straps $pdn_m6_count -extend_to_core_ring
 add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacing \
@@ -40,17 +40,70 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
 
-# Put an M7 pair over every slice supply pin column
+# Put an M7 strap over every slice supply pin column
 #
-# The slices' VDD and VSS pins stand 0.192 um apart, every 5.4 um. Each
-# M7 strap sits beside its own pin, away from the other net's, so the M6
-# straps carry the slices' current only a third of a micron sideways. A
-# mirrored slice has its pins in the opposite order.
-foreach {orient first} {R0 GROUND MY POWER} {
+# The slice's VDD and VSS pins are M5 straps the height of the slice, each
+# net at its own pitch. Each M7 strap is centred over its own pin, so the
+# M6 straps carry the slices' current only to the nearest M7. The places
+# are read from the slice's abstract for each orientation, since a
+# mirrored slice has its pins in the opposite order, and the pins' pitch
+# and spacing follow from them.
+proc slice_pin_columns {master} {
+  set height [$master getHeight]
+  set columns {}
+  foreach net {VDD VSS} {
+    set xs {}
+    foreach mpin [[$master findMTerm $net] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M5" && [$box getDY] >= 0.9 * $height} {
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+    lappend columns $net [lsort -integer -unique $xs]
+  }
+  return $columns
+}
+set slice_columns [slice_pin_columns [[ord::get_db] findMaster $slice_master]]
+set slice_width [[[ord::get_db] findMaster $slice_master] getWidth]
+set vdd_columns [dict get $slice_columns VDD]
+set vss_columns [dict get $slice_columns VSS]
+set column_pitch [expr {[lindex $vdd_columns 1] - [lindex $vdd_columns 0]}]
+if {[llength $vdd_columns] < 2 || [llength $vss_columns] < 2
+    || [lindex $vss_columns 1] - [lindex $vss_columns 0] != $column_pitch} {
+  error "pdn: the slice's supply pins are not at one pitch per net ($slice_columns)"
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach orient {R0 MY} {
+  if {$orient eq "R0"} {
+    set vdd_first [lindex $vdd_columns 0]
+    set vss_first [lindex $vss_columns 0]
+  } else {
+    set vdd_first [expr {$slice_width - [lindex $vdd_columns end]}]
+    set vss_first [expr {$slice_width - [lindex $vss_columns end]}]
+  }
+  if {$vdd_first < $vss_first} {
+    lassign [list POWER $vdd_first $vss_first] first x0 x1
+  } else {
+    lassign [list GROUND $vss_first $vdd_first] first x0 x1
+  }
+  set width_dbu [expr {round($pdn_slice_m7_width * $dbu)}]
+  set spacing_dbu [expr {$x1 - $x0 - $width_dbu}]
+  if {$spacing_dbu >= round($pdn_slice_m7_spacing * $dbu)} {
+    set offset [expr {double($x0 - $width_dbu / 2) / $dbu}]
+  } else {
+    # pins too close for a strap over each: a pair centred over both
+    set spacing_dbu [expr {round($pdn_slice_m7_spacing * $dbu)}]
+    set offset [expr {double(($x0 + $x1) / 2 - $width_dbu - $spacing_dbu / 2) / $dbu}]
+  }
+  set spacing [expr {double($spacing_dbu) / $dbu}]
+  set pitch [expr {double($column_pitch) / $dbu}]
+  puts [format "pdn: M7 over %s slices from %.3f um, %s first, spacing %.3f um, pitch %.3f um" \
+    $orient $offset $first $spacing $pitch]
   define_pdn_grid -name slices_$orient -voltage_domains CORE -macro -cells $slice_master -orient $orient \
     -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
-  add_pdn_stripe -grid slices_$orient -layer M7 -width $pdn_slice_m7_width -spacing $pdn_slice_m7_spacing \
-    -pitch $pdn_slice_m7_pitch -offset $pdn_slice_m7_offset -starts_with $first
+  add_pdn_stripe -grid slices_$orient -layer M7 -width $pdn_slice_m7_width -spacing $spacing \
+    -pitch $pitch -offset $offset -starts_with $first
   add_pdn_connect -grid slices_$orient -layers {M5 M6}
   add_pdn_connect -grid slices_$orient -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
 }

@@ -142,6 +142,29 @@ repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_R/L
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# buffer_ports leaves out inputs that it does not see switching, such as
+# scan_mode under case analysis, whose unbuffered net ran from the west
+# end to the centre with 1.76 ns of slew at sign-off (record 23). Any input
+# that still meets logic gets its buffer from insert_buffer, as in the
+# slice. The clocks keep their trees.
+set block [ord::get_db_block]
+set port_buffer_master [[ord::get_db] findMaster $port_buffer]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $port_buffer_master} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]]
+  incr port_buffers
+}
+puts "place: $port_buffers inputs buffered by insert_buffer"
 detailed_placement -max_displacement $legalize_reach
 
 estimate_parasitics -placement

@@ -81,11 +81,15 @@ set pin_margin 2.16
 # 10.8 um above it, with one more pair just inside the north edge: 14 pairs
 # over a slice take about 11% of M6's 1,695 tracks, against 8% with
 # 10 pairs, and leave about 1,500 for the side buses. M7 carries no signal
-# over the slices, so an M7 pair of 0.544 um stands over every slice
-# supply pin column, 5.4 um apart, beside a regular pattern every 10.8 um
-# over the channels, the centre and the ends. The M5 straps in the
-# channels and the centre are 0.216 um wide, since the channels' repeaters
-# draw their current through them.
+# over the slices, so an M7 strap of 0.544 um stands over every slice
+# supply pin column (pdn.tcl reads their places from the slice's
+# abstract), beside a regular pattern every 10.8 um over the channels, the
+# centre and the ends; pins too close for a strap each get a pair 0.34 um
+# apart centred over both. The M5 straps in the channels and the centre are
+# 0.216 um wide, since the channels' repeaters draw their current through
+# them, and reach the core's edge, so that the rails of the boundary rows
+# at the north and south edges meet a strap of their own net (the north
+# row's VSS rail met none and dropped 5.27%, record 23).
 set pdn_m5_width 0.216
 set pdn_m5_spacing 0.072
 set pdn_m5_pitch 5.4
@@ -102,8 +106,6 @@ set pdn_m7_pitch 10.8
 set pdn_m7_offset 5.4
 set pdn_slice_m7_width 0.544
 set pdn_slice_m7_spacing 0.34
-set pdn_slice_m7_pitch 5.4
-set pdn_slice_m7_offset 0.798
 
 # The kit's M6 to M7 vias stand 34 nm apart against the 45 nm that the
 # rules ask, so the cuts are spaced by hand.
@@ -140,6 +142,7 @@ set place_overflow 0.25
 set legalize_reach {200 40}
 set max_wire_length 100
 set port_buffer BUFx4_ASAP7_75t_R
+set clock_ports {core_clk apb_pclk}
 set scan_enable scan_en
 set scan_domains {core_clk {24 25 26 27} apb_pclk {28}}
 set scan_exclude {*_sync.* *u_core_reset.* *u_apb_reset.*}
