@@ -161,7 +161,8 @@ foreach bterm [$block getBTerms] {
   if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $port_buffer_master} {
     continue
   }
-  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]]
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+    -buffer_name port_input_$port_buffers -net_name port_input_${port_buffers}_net
   incr port_buffers
 }
 puts "place: $port_buffers inputs buffered by insert_buffer"

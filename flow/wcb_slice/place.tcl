@@ -93,7 +93,8 @@ foreach bterm [$block getBTerms] {
   if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq [[ord::get_db] findMaster $port_buffer]} {
     continue
   }
-  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]]
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+    -buffer_name port_input_$port_buffers -net_name port_input_${port_buffers}_net
   incr port_buffers
 }
 puts "place: $port_buffers inputs buffered by insert_buffer"
