@@ -68,6 +68,40 @@ foreach inst [$block getInsts] {
 # other wires are real. The new buffers' own wires are not yet extracted.
 global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin
+
+# repair_timing -hold can stop with endpoints still short (RSZ-0064): on the
+# slice it left 5 scan inputs, in_data[192]/SI worst at -9.0 ps, and
+# inserted no buffer (record 22). A delay cell goes in front of each such
+# load pin that has 40 ps of setup slack to give, up to three rounds.
+set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
+set mended 0
+for {set round 1} {$round <= 3} {incr round} {
+  # each call of find_timing_paths frees the path ends of the one before
+  set hold_pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $routed_hold_margin \
+      -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    lappend hold_pins [$path_end pin]
+  }
+  set short {}
+  foreach pin $hold_pins {
+    set setup_ends [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    if {[llength $setup_ends] > 0 && [[lindex $setup_ends 0] slack] < 40e-12} {
+      puts [format "repair: hold at %s left, %.1f ps of setup" [get_full_name $pin] \
+        [expr {1e12 * [[lindex $setup_ends 0] slack]}]]
+      continue
+    }
+    lappend short $pin
+  }
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach pin $short {
+    insert_buffer -buffer_cell [get_name $hold_cell] -load_pins [list $pin] \
+      -buffer_name hold_mend_$mended -net_name hold_mend_${mended}_net
+    incr mended
+  }
+}
+puts "repair: $mended delay cells put in front of hold endpoints that repair left"
 repair_timing -setup -repair_tns 100 -setup_margin $routed_setup_margin \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
 # Legalize only the cells that repair added or resized: every other cell
