@@ -647,9 +647,12 @@ edge. The merge enable and write register lie just above the macro row,
 between the macros and the match array. The match array, age matrix and
 control fill the region above.
 
-Each macro channel carries the macro's 208 signal nets: 64 bits each of write
-data, write mask and read data, two 6-bit addresses, two enables and two
-clocks. Size a channel from its track density, as in the reference document
+Each data macro has 208 signal pins: 64 bits each of write data, write mask
+and read data, two 6-bit addresses, two enables and two clocks. The write
+mask repeats each byte enable over its byte's eight bits, so the 64
+write-mask pins share nets: in the routed slice they were driven by 32
+nets, and a data macro's channel carried 175 nets, the valid macro's 206
+(the channel comparison in the run records). Size a channel from its track density, as in the reference document
 *Channel Routing: Tracks and Doglegs* (sections Principles and Mechanisms, and
 Applications and Interdisciplinary Connections):
 
@@ -657,12 +660,12 @@ Applications and Interdisciplinary Connections):
    that the vertical constraint graph has no cycle and no dogleg is needed.
 2. Take the channel density d as the largest number of nets that cross one
    cross-section of the channel. All nets leave at the channel's north end,
-   so d = 208.
+   so d = 175 (206 at the valid macro).
 3. Add the tracks b that power straps block at that cross-section. The
    reference's lower bound is then d + b tracks.
 4. Divide by the vertical tracks per um of the channel's routing layers. M3
-   (36 nm pitch) and M5 (48 nm pitch) give 48.6 tracks per um, so 208 nets need
-   about 4.3 um before straps.
+   (36 nm pitch) and M5 (48 nm pitch) give 48.6 tracks per um, so 175 nets need
+   about 3.6 um before straps, and 206 about 4.2 um.
 5. Add room at the pins for about five hold buffers per macro input, which the
    macros' 50 ps hold time needs at every corner.
 
