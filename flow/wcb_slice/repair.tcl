@@ -67,6 +67,12 @@ foreach inst [$block getInsts] {
 # margin there is small and the last misses are repaired here, where the
 # other wires are real. The new buffers' own wires are not yet extracted.
 global_route -start_incremental
+# Slew, load and fanout on extracted wires. The last repair_design ran on
+# placement's estimates at the clock tree stage, and the routed slice of
+# 76835f2 then had 691 pins over the kit's 320 ps at SS on 171 nets, most of
+# them long broadcast nets such as a BUFx2 driving 43 fF over 95 um
+# (record 24). The margins leave room for the new buffers' own wires.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $routed_hold_margin
 
 # repair_timing -hold can stop with endpoints still short (RSZ-0064): on the
