@@ -60,10 +60,6 @@ global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -ver
 # 11 in the router's pin access (FlexGCWorker initPA0), a full one does not.
 estimate_parasitics -global_routing
 report_corners "global route"
-# Slew, load and fanout with global routing's wires: the clock tree stage's
-# repair_design read placement's estimates, and the routed slice of 76835f2
-# had 691 pins over 320 ps at SS (record 24)
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $route_hold_margin
