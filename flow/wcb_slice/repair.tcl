@@ -152,8 +152,11 @@ puts "repair: [dict size $touched] nets rerouted"
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/logs/5_2_repair_congestion.rpt
 
-# Route the touched nets in detail
-set route_iterations 20
+# Route the touched nets in detail. On the unclean route of 76835f2 the
+# reroute's passes 0 to 9 fell from 921 to 232 violations, pass 10 rose to
+# 1,047 and pass 20 ended at 451 (record 22), so the reroute stops after
+# pass 9; on a clean route the top's reroute converged by then too.
+set route_iterations 9
 # A pin whose cell stayed can lose its access point once a neighbour
 # changes, and the router then stops (DRT-1231). Its net's wires are then
 # taken off too and the route is run again, at most five times.
