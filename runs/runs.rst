@@ -47,6 +47,10 @@ slice  76835f2  global route, repaired       -29.6     -632.2     -8.6 (FF)   93
 slice  76835f2  detailed route, 20 passes    -20.1     -384.5     -9.0 (FF)   933       292     routed, extracted     22_slice_merged_route
 slice  d9edf3b  global route, repaired       -36.5     -260.4     +4.3 (FF)   744       --      straps split          22_slice_merged_route
 top    a382952  routed repair, 10 passes     +2.7      0          +0.4 (FF)   0         0       347 hold buffers      23_top_new_grid
+slice  --       global route, trials         --        --         --          1,237+    --      placement ideas       24_split_straps_routed
+slice  0ae8417  detailed route, 20 passes    -33.3     -1,562.8   +6.2 (FF)   744       202     routed, extracted     24_split_straps_routed
+top    4feec39  detailed route, 8 passes     -8.6      -11.5      -29.3 (FF)  0         0       ccf5a02 slice views   24_split_straps_routed
+top    4feec39  routed repair, 64 passes     +2.7      0          +5.2 (FF)   0         304     IR 0.69% / 0.67%      24_split_straps_routed
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their

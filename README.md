@@ -20,14 +20,15 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless said
 otherwise, each with the run that made it (records in `runs/`, listed in
 `runs/runs.rst`). The register file has a typical view only, so paths
 through it are estimates. No single `make signoff` run yet covers the
-committed flow. The slice figures come from its rebuild with the merged
-flow at 76835f2 (record 22), the top's from its rebuild at a382952 on the
-slice views of ccf5a02 with part of sign-off (record 23), and older rows
-name their own runs.
+committed flow. The slice figures come from its rebuild with split M5
+straps (record 24, route scripts of 0ae8417), the top's from its rebuild
+with the boundary-rail and port fixes (record 24, 4feec39) on the slice
+views of ccf5a02 with part of sign-off, and older rows name their own
+runs.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) | slice: -20.1 ps setup (SS), -9.0 ps hold (FF) routed and extracted on an unclean route; top: +2.7 ps setup, +0.4 ps hold (FF) after its post-route repair, every slack item of sign-off passed | 22, 76835f2; 23, a382952 |
+| Core clock | 937.5 MHz (1.0667 ns) | slice: -33.3 ps setup (SS), +6.2 ps hold (FF) routed and extracted on an unclean route, before its repair stage; top: +2.7 ps setup, +5.2 ps hold (FF) after its post-route repair, every slack item of sign-off passed | 24, 0ae8417; 24, 4feec39 |
 | Throughput | 1 beat per cycle in and out | 1.0000 in, 1.0000 out over the steady window | bench run test=workload |
 | Store latency | at most 7 cycles | 6 cycles (four-state run, 512 stores) | `make check-four-state`, ccf5a02 |
 | Cells per slice | about 25,000 | 25,366 at `ENTRIES` 32 | 09, 68ac9b1 |
@@ -38,12 +39,12 @@ name their own runs.
 | Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | 13, a79798e |
 | Channels between slices | at most 10 um | 5.18 um | 10 |
 | Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 1 APB chain of 109, with the slices' 24 chains on the top's pins; shifted through at both levels | `make checks`, a79798e |
-| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 with 292 violations left after 20 passes; top routed on M2-M7 with none | 22, 76835f2; 23, a382952 |
+| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 with 202 violations left after 20 passes; top routed on M2-M7 with none in 8 passes, 304 left after its repair stage's reroute | 24, 0ae8417; 24, 4feec39 |
 | SLVT share | at most 32% | slice 0.0% (7 of 28,452 cells); top 0.1% | `make check-targets-*`, ccf5a02, a79798e |
-| IR drop | 1% per level | slice, new grid on the a79798e layout: 0.36% VDD, 0.24% VSS; top, new grid, routed: 0.68% VDD, 5.27% VSS at a port buffer in the north boundary row | 16; 23, a382952 |
+| IR drop | 1% per level | slice, new grid on the a79798e layout: 0.36% VDD, 0.24% VSS (split straps not yet analysed); top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 16; 24, 4feec39 |
 | Mutants | 85% and 70% caught | top 28 of 30, 18 of 20; slice 27 of 30, 17 of 20 (ECO revision: top 27 and 17, slice 28 and 17) | CI; 17 |
 | Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100% | CI |
-| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF OPEN, top SIGNOFF FAIL at a79798e; top at a382952, six checks only: grid, power, clocks pass, electrical and ir open | 13, a79798e; 23 |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF OPEN, top SIGNOFF FAIL at a79798e; top at 4feec39, six checks only: grid, power, slack, clocks and ir pass (ir's only failure is its stale pending row), electrical open | 13, a79798e; 24 |
 
 ## What is closed and what is open
 
@@ -62,21 +63,27 @@ reproducible: the slice's stage gave the same database at 2 and 4 threads
 
 Open, each listed in `signoff/pending`:
 
-- The slice does not route clean. The merged flow, rebuilt from its
-  floorplan at 76835f2, stopped at 292 violations after its 20 passes
-  (record 22), although global-route overflow fell from 2,882 to 933 once
-  repair's strays were kept out of the macro channels and the strip under
-  the macros was closed. Most violations now lie in the logic's middle,
-  beside M5 strap pairs whose two via stacks share one gcell column.
-  Splitting the pairs (branch s5-straps) was judged at global route only
-  and needs the top's M7 to follow. The repair stage's 20 further passes
-  ended at 451 violations and then stopped in post-processing on a pin
-  without access point (DRT-1231); its retry was still routing at landing.
-- The slice's setup after routing is -20.1 ps at SS (from -111.6 ps), and
-  global route's timing now tracks extraction within 10 ps (record 22).
-- The top's VSS drop is 5.27% in its north boundary row, whose rail no
-  strap reaches there; the slice clock root's move did not cure it. The
-  top's `scan_mode` input runs unbuffered to the centre (1.76 ns slew).
+- The slice does not route clean. With its M5 strap pairs split half a
+  pitch apart (record 24) it stopped at 202 violations after its 20 passes,
+  from 292 (record 22): the logic's middle fell from 198 to 89, but the
+  macro row rose to 112, mostly drain outputs whose drivers sit above the
+  west macros and whose pins lie at the bottom of the east edge, left as
+  M4 shorts over `u_valid`'s rails. The pin plan of those outputs is the
+  next change. Placement ideas judged at global route this session (a
+  wider strap pitch, a blockage over the middle, two routability modes)
+  were all worse.
+- The slice's routed setup is -33.3 ps at SS, hold +6.2 ps at FF, before
+  its repair stage. The routed slice of 76835f2 had 691 pins over the
+  kit's 320 ps slew; the repair stage now runs repair_design on extracted
+  wires and puts delay cells on hold endpoints that repair_timing leaves.
+  On this session's route its reroute began at 152,459 violations and had
+  not ended at landing.
+- The top's boundary rows now meet straps of their own nets (pins keep off
+  the strap pairs), and its drop is 0.69% VDD, 0.67% VSS. Its slew is
+  still over the limit on 645 pins at SS: the APB read data outputs are
+  driven 640 um from the east, and `scan_mode`, now buffered at its pin,
+  reaches 0.78 ns at the centre. Its repair stage's reroute, after a
+  DRT-1231 retry, left 304 violations where the first route had none.
 - The top's lvs needs the machine to itself: every run so far was killed
   for memory at 26 to 35 GB beside a detailed route (record 18). Its drc,
   lvs and levels check have no verdict on the new grid.
