@@ -173,6 +173,21 @@ proc read_constraints {file} {
   }
 }
 
+# Repair slew, load and fanout with the level's case analysis lifted.
+# Under a constant, as on a test control in functional mode, the timer
+# computes no slew, so repair_design leaves the net as it is; sign-off
+# measures it all the same. case_ports holds port and value pairs, which
+# are put back afterwards.
+proc repair_design_uncased {case_ports args} {
+  foreach {port value} $case_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design {*}$args
+  foreach {port value} $case_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 # Stop on an unconstrained endpoint, an unclocked register or a loop
 proc check_constraints {} {
   sta::redirect_string_begin

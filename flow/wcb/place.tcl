@@ -127,6 +127,52 @@ scan_write_report $chains $build_dir/scan_chains.txt
 global_connect
 save_stage 3_1_gpl
 
+# Put each buffer of a constant output at its pin
+#
+# Global placement leaves the pins out (-skip_io), so a cell that drives
+# an output port and nothing else sits wherever its inputs pull it. The
+# reserved APB read data bits are a tie cell behind a synthesis buffer
+# each, and the buffer of apb_prdata[20] sat at x = 638 um, 640 um from its
+# pin at the west end, with 1.125 ns of slew at SS; repair_design never
+# saw it, since the timer computes no slew on a constant (record 24). Such
+# buffers move to their pins, and the tie repair below puts a tie cell
+# beside each. Other outputs' drivers stay where they are: moved to their
+# pins too (246 buffers more than 50 um away), they crowded the north
+# margin and global route overflowed there by 35; buffer_ports gives
+# those a buffer at the pin.
+set pin_drivers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set driver [[lindex [$net getITerms] 0] getInst]
+  if {[$driver isFixed] || ![string match {[BI][UN][FV]*} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set constant 0
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {[$iterm isInputSignal] && $input ne "NULL"} {
+      foreach source [$input getITerms] {
+        if {[$source isOutputSignal] && [string match TIE* [[[$source getInst] getMaster] getName]]} {
+          set constant 1
+        }
+      }
+    }
+  }
+  if {!$constant} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$driver getMaster] getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$driver getMaster] getHeight])}]
+  $driver setLocation $x $y
+  incr pin_drivers
+}
+puts "place: $pin_drivers buffers of constant outputs moved to their pins"
+detailed_placement -max_displacement $legalize_reach
+
 # Repair slew, load and fanout, then setup, each on legal positions
 #
 # The store, snoop and marker buses fan out to four slices a side. Left to
@@ -169,7 +215,7 @@ puts "place: $port_buffers inputs buffered by insert_buffer"
 detailed_placement -max_displacement $legalize_reach
 
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design_uncased $case_ports -max_wire_length $max_wire_length
 detailed_placement -max_displacement $legalize_reach
 estimate_parasitics -placement
 report_stage_timing "after repair_design"

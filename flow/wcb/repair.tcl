@@ -17,6 +17,13 @@ set_platform_rc
 set_platform_dont_use
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+# The incremental global route below routes every net again from the
+# placement: it takes the global route stage's reserves, so that its guides
+# match the ones that the detailed route followed (on the slice, without
+# them the reroute's first pass began at 152,459 violations, with them at
+# 28,801; record 25)
+set_global_routing_layer_adjustment $min_routing_layer-M5 $routing_adjustment
+set_global_routing_layer_adjustment M6-$max_routing_layer $upper_routing_adjustment
 set block [ord::get_db_block]
 
 proc report_corners {label} {
@@ -72,7 +79,7 @@ global_route -start_incremental
 # 76835f2 then had 691 pins over the kit's 320 ps at SS on 171 nets, most of
 # them long broadcast nets such as a BUFx2 driving 43 fF over 95 um
 # (record 24). The margins leave room for the new buffers' own wires.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_uncased $case_ports -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $routed_hold_margin
 
 # repair_timing -hold can stop with endpoints still short (RSZ-0064): on the
@@ -152,8 +159,11 @@ puts "repair: [dict size $touched] nets rerouted"
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/logs/5_2_repair_congestion.rpt
 
-# Route the touched nets in detail
-set route_iterations 64
+# Route the touched nets in detail. On record 24's top the reroute after
+# a DRT-1231 retry stayed at 304 violations from pass 4 to pass 64, while
+# the first route had converged in 8 passes, so the reroute stops after
+# pass 20.
+set route_iterations 20
 # A pin whose cell stayed can lose its access point once a neighbour
 # changes, and the router then stops (DRT-1231). Its net's wires are then
 # taken off too and the route is run again, at most five times.

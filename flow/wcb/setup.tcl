@@ -143,6 +143,12 @@ set legalize_reach {200 40}
 set max_wire_length 100
 set port_buffer BUFx4_ASAP7_75t_R
 set clock_ports {core_clk apb_pclk}
+
+# Ports that the functional SDC holds constant, with their values: slew
+# repair lifts them for its own run (repair_design_uncased). scan_mode's
+# net from its pin at the west end to the centre reached 0.78 ns at SS
+# with its buffer at the pin, since repair_design saw no slew (record 24).
+set case_ports {scan_mode 0}
 set scan_enable scan_en
 set scan_domains {core_clk {24 25 26 27} apb_pclk {28}}
 set scan_exclude {*_sync.* *u_core_reset.* *u_apb_reset.*}

@@ -19,6 +19,22 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set block [ord::get_db_block]
 
+# Route globally with the global route stage's reserves and wire models.
+# The incremental global route below routes every net again from the
+# placement, and without them it made guides unlike the ones that the
+# detailed route followed: on record 24's slice the reroute's first pass,
+# which rips up every net in each window and follows the guides, began at
+# 152,459 violations where the route had ended at 202; with them, at 28,801
+# (record 25), about a fresh route's first pass, so the reroute is still
+# nearly as long as the route itself.
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set route_rounds 5
+foreach {layer resistance capacitance} $route_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+
 proc report_corners {label} {
   foreach scene {slow fast} {
     set corner [sta::find_scene $scene]
@@ -66,7 +82,7 @@ foreach inst [$block getInsts] {
 # The hold buffers added at global route were timed without wires, so the
 # margin there is small and the last misses are repaired here, where the
 # other wires are real. The new buffers' own wires are not yet extracted.
-global_route -start_incremental
+global_route -start_incremental -congestion_iterations $route_rounds -allow_congestion
 # Slew, load and fanout on extracted wires. The last repair_design ran on
 # placement's estimates at the clock tree stage, and the routed slice of
 # 76835f2 then had 691 pins over the kit's 320 ps at SS on 171 nets, most of
@@ -150,7 +166,12 @@ dict for {name net} $touched {
 }
 puts "repair: [dict size $touched] nets rerouted"
 global_connect
-global_route -end_incremental -congestion_report_file $build_dir/logs/5_2_repair_congestion.rpt
+# The slice's global route keeps some overflow, so the incremental route
+# is allowed it too, with the global route stage's rounds: without a limit
+# it went on dropping one clock root's spacing rule after another
+# (GRT-0273) for over 20 minutes.
+global_route -end_incremental -congestion_report_file $build_dir/logs/5_2_repair_congestion.rpt \
+  -congestion_iterations $route_rounds -allow_congestion
 
 # Route the touched nets in detail. On the unclean route of 76835f2 the
 # reroute's passes 0 to 9 fell from 921 to 232 violations, pass 10 rose to

@@ -46,8 +46,11 @@ set column_margin 0.216
 # 64 wmask, 12 address, 2 enables, 2 clocks). The channel has terminals on
 # one side only, since the neighbour's back edge has none, so its vertical
 # constraint graph has no edge and no dogleg is needed. Every net leaves by
-# the north mouth, so the density there is 208 tracks. Vertical tracks are
-# M3 (0.036 um) and M5 (0.048 um), 48.6 per um, so 4.3 um at full use. M5
+# the north mouth. The gap was sized for 208 tracks there, one per pin;
+# the write mask repeats each byte enable over its byte's bits, so a data
+# macro's channel carries 175 nets and the valid macro's 206 (the
+# specification's channel section). Vertical tracks are M3 (0.036 um) and
+# M5 (0.048 um), 48.6 per um, so 208 tracks take 4.3 um at full use. M5
 # straps take about 8% of M5 and cell pin access about 30% of M3, which
 # leaves 38 per um and 5.5 um. The pin side keeps 0.9 um for M4 stubs and
 # vias, so the gap is 6.48 um (120 sites). Less the two halos, its rows are
@@ -75,7 +78,7 @@ set macro_order {*data* *valid*}
 set macro_halo 1.08
 
 # Each channel mouth is a soft blockage 4.32 um tall and 1.08 um wider than
-# the gap on each side, where the 208 nets turn out of the channel and
+# the gap on each side, where the channel's nets turn out of it and
 # global placement would otherwise pack logic.
 set mouth_height 4.32
 set mouth_overhang 1.08
@@ -111,26 +114,41 @@ set tap_distance 25
 # Pins
 #
 # Every signal pin is on the east edge on M4, two tracks (0.096 um) apart
-# at least. The clock pin is on the M4 track nearest mid-height. Below it,
-# from the south: the drain outputs, formed by the drain buffer next to the
-# macros, then the grant, reports, reset and scan. Above it, going north:
-# the settings, then the store slot (data first, since it goes down to the
-# write register by the macros), marker and snoop, whose tag and line reach
-# the match array in the upper half.
+# at least. The clock pin is on the M4 track nearest mid-height. Below it
+# lie the slice's outputs, with the grant, reset and scan; above it, going
+# north, the settings, then the store slot (data first, since it goes down
+# to the write register by the macros), marker and snoop, whose tag and
+# line reach the match array in the upper half.
+#
+# Below the macro row's top the east bay beside u_valid is closed to the
+# west on M2 to M4, so a pin there is reached only through the bay's north
+# side, which u_valid's 206 channel nets also cross. With the drain data
+# spread down to the south edge, 185 of its 256 pins lay below the row's
+# top, their drivers above the west macros, and the global route took 24
+# of them across u_valid's zero-capacity gcells (418 of its 744 units of
+# overflow lay over the macros; record 24). The drain data therefore has
+# the stretch from the row's top to the clock to itself (256 pins, about
+# 0.099 um apart), and the rest of the south pins, whose logic is either
+# in the bay (dr_mask from u_valid) or a few control bits, lie below the
+# row's top.
 set pin_layer M4
 set pin_depth 0.24
 set clock_port core_clk
 set clock_clearance 0.48
-set pins_south {
-  dr_data dr_mask dr_line dr_valid dr_last dr_stream dr_epoch dr_release
+set pins_low {
+  dr_mask dr_line dr_valid dr_last dr_stream dr_epoch dr_release
   dr_req dr_grant credit_scalar credit_vector alloc_valid alloc_stream
   alloc_epoch mk_done sn_done scan_out scan_in scan_en rst_n
 }
+set pins_south {dr_data}
 set pins_north {
   slice_id watermark timeout rel_scalar rel_vector
   st_data st_mask st_valid st_beat st_stream st_epoch st_release
   st_tag mk_valid mk_close sn_valid sn_line
 }
+# The drain data starts one M4 track above the macro row's top, the low
+# pins end one track below it.
+set pin_row_clearance 0.096
 set pin_margin 1.08
 
 # Power grid
