@@ -323,6 +323,14 @@ proc bays_reached {inst max_pins} {
 # which a route can only join over the row: to the bay of the one macro
 # that it reaches, else just above the row. Moves are repeated, since a
 # move can make a neighbour a misfit.
+#
+# As written, the macros that a cell reaches are gathered over its supply
+# nets too, which reach every macro, so no misfit reaches exactly one and
+# every misfit is lifted above the row (1 of 550 moved to its macro's bay
+# on record 24's slice). Gathered over signal nets only, 210 cells went to
+# their macro's channel and the first global route overflowed by 4,704
+# against 874 (record 25), so the lifting is kept, as every routed slice
+# so far has run with it.
 proc keep_bays {stage max_pins above} {
   global block bay_macros bay_edges bay_top
   find_bays
