@@ -89,12 +89,10 @@ other ``apb_``                               west   M4     y 3.948 to 66.924    
 
 Each slice (89.424 x 108.54 um, ``build/wcb_slice/views/wcb_slice.lef``) has
 every signal pin on its inner edge, the east edge in R0, on M4. From the
-south: below the macro row's top, ``dr_mask`` (from y 1.212 um),
-``dr_line``, the other drain control bits, the grant, credits, reports,
-scan and reset up to y 28.044 um; then ``dr_data[0]`` to ``dr_data[255]``
-from y 28.428 to 53.724 um; ``core_clk`` at y 54.252 um; then the settings,
-the released-epoch bits, the store slot, the marker and the snoop from
-y 54.780 up to y 107.388 um (the floorplan of record 25). The slices are internal to the block, so you need
+south: the drain outputs (``dr_data`` from y 1.164 um), the grant, credits,
+reports, scan and reset up to y 53.676 um, ``core_clk`` at y 54.252 um, then
+the settings, the released-epoch bits, the store slot, the marker and the
+snoop up to y 107.388 um. The slices are internal to the block, so you need
 them only to time the block flat.
 
 Port budgets

@@ -639,17 +639,7 @@ Slice floorplan
 ~~~~~~~~~~~~~~~
 
 All signal pins of the slice are on its inner edge, the east edge of its
-outline, on M4, at least two tracks (0.096 um) apart. The clock pin sits at
-mid-height on that edge. Between the macro row's top and the clock lie the
-256 drain data pins, about 0.099 um apart; below the row's top, in the bay
-east of the valid macro, lie the other drain outputs (``dr_mask``, whose
-drain buffer is fed by the valid macro beside the bay, ``dr_line`` and the
-control bits), the reports and credits, reset and scan. Below the row's top
-that bay is closed to the west on M2 to M4 by the macros, so a pin there is
-reached only across the bay's north side, which the valid macro's channel
-nets also cross: with the drain data spread down to the south edge, its
-nets were routed across the valid macro (the run records). Above the clock,
-going north, lie the settings, the store slot, marker and snoop. The
+outline, on M4. The clock pin sits at mid-height on that edge. The
 five macros stand upright in a row along the south edge, mirrored (MY) so that
 their pins, all on one 28 um edge on M4, face the inner edge. Each macro has a
 channel on its pin side. The input and drain registers lie along the inner

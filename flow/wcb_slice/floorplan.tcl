@@ -144,14 +144,10 @@ set eco_left [expr {([$middle xMin] + [$middle xMax]) / 2.0 / $dbu - $eco_box_wi
 create_blockage -region [list $eco_left $mouth_top [expr {$eco_left + $eco_box_width}] \
   [expr {$mouth_top + $eco_box_height}]] -max_density $eco_max_density
 
-# Place the signal pins on the inner edge, the clock at mid-height, the
-# drain data between the macro row's top and the clock
+# Place the signal pins on the inner edge, the clock at mid-height
 set clock_y [on_track $pin_layer [expr {$height / 2.0}]]
 place_edge_pin [lindex [ports_of $clock_port] 0] east $pin_layer $clock_y $pin_depth
-set row_top [expr {$macro_bottom + $macro_height}]
-place_pin_run $pins_low east $pin_layer $pin_margin [expr {$row_top - $pin_row_clearance}] $pin_depth
-place_pin_run $pins_south east $pin_layer [expr {$row_top + $pin_row_clearance}] \
-  [expr {$clock_y - $clock_clearance}] $pin_depth
+place_pin_run $pins_south east $pin_layer $pin_margin [expr {$clock_y - $clock_clearance}] $pin_depth
 place_pin_run $pins_north east $pin_layer [expr {$clock_y + $clock_clearance}] [expr {$height - $pin_margin}] $pin_depth
 check_pins_placed
 

@@ -114,41 +114,26 @@ set tap_distance 25
 # Pins
 #
 # Every signal pin is on the east edge on M4, two tracks (0.096 um) apart
-# at least. The clock pin is on the M4 track nearest mid-height. Below it
-# lie the slice's outputs, with the grant, reset and scan; above it, going
-# north, the settings, then the store slot (data first, since it goes down
-# to the write register by the macros), marker and snoop, whose tag and
-# line reach the match array in the upper half.
-#
-# Below the macro row's top the east bay beside u_valid is closed to the
-# west on M2 to M4, so a pin there is reached only through the bay's north
-# side, which u_valid's 206 channel nets also cross. With the drain data
-# spread down to the south edge, 185 of its 256 pins lay below the row's
-# top, their drivers above the west macros, and the global route took 24
-# of them across u_valid's zero-capacity gcells (418 of its 744 units of
-# overflow lay over the macros; record 24). The drain data therefore has
-# the stretch from the row's top to the clock to itself (256 pins, about
-# 0.099 um apart), and the rest of the south pins, whose logic is either
-# in the bay (dr_mask from u_valid) or a few control bits, lie below the
-# row's top.
+# at least. The clock pin is on the M4 track nearest mid-height. Below it,
+# from the south: the drain outputs, formed by the drain buffer next to the
+# macros, then the grant, reports, reset and scan. Above it, going north:
+# the settings, then the store slot (data first, since it goes down to the
+# write register by the macros), marker and snoop, whose tag and line reach
+# the match array in the upper half.
 set pin_layer M4
 set pin_depth 0.24
 set clock_port core_clk
 set clock_clearance 0.48
-set pins_low {
-  dr_mask dr_line dr_valid dr_last dr_stream dr_epoch dr_release
+set pins_south {
+  dr_data dr_mask dr_line dr_valid dr_last dr_stream dr_epoch dr_release
   dr_req dr_grant credit_scalar credit_vector alloc_valid alloc_stream
   alloc_epoch mk_done sn_done scan_out scan_in scan_en rst_n
 }
-set pins_south {dr_data}
 set pins_north {
   slice_id watermark timeout rel_scalar rel_vector
   st_data st_mask st_valid st_beat st_stream st_epoch st_release
   st_tag mk_valid mk_close sn_valid sn_line
 }
-# The drain data starts one M4 track above the macro row's top, the low
-# pins end one track below it.
-set pin_row_clearance 0.096
 set pin_margin 1.08
 
 # Power grid
