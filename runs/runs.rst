@@ -51,6 +51,11 @@ slice  --       global route, trials         --        --         --          1,
 slice  0ae8417  detailed route, 20 passes    -33.3     -1,562.8   +6.2 (FF)   744       202     routed, extracted     24_split_straps_routed
 top    4feec39  detailed route, 8 passes     -8.6      -11.5      -29.3 (FF)  0         0       ccf5a02 slice views   24_split_straps_routed
 top    4feec39  routed repair, 64 passes     +2.7      0          +5.2 (FF)   0         304     IR 0.69% / 0.67%      24_split_straps_routed
+slice  --       global route, trials         --        --         --          725+      --      seven ideas           25_macro_row_crossings
+slice  11a0e29  detailed route, 20 passes    -32.4     -169.3     +1.4 (FF)   803       256     drain pins moved      25_macro_row_crossings
+slice  0ae8417  routed, sign-off ir          --        --         --          744       202     IR 0.42% / 0.29%      25_macro_row_crossings
+top    --       detailed route, 9 passes     -90.8     -1,227.7   -24.7 (FF)  0         0       rec. 24 slice views   25_macro_row_crossings
+top    --       routed repair, 6 passes      -197.4    -2,460.8   -7.4 (FF)   0         0       78 slew pins at SS    25_macro_row_crossings
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their

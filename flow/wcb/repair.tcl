@@ -15,7 +15,6 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_platform_rc
 set_platform_dont_use
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 # The incremental global route below routes every net again from the
 # placement: it takes the global route stage's reserves, so that its guides
@@ -80,6 +79,11 @@ global_route -start_incremental
 # them long broadcast nets such as a BUFx2 driving 43 fF over 95 um
 # (record 24). The margins leave room for the new buffers' own wires.
 repair_design_uncased $case_ports -slew_margin 10 -cap_margin 10
+# The kit's hold buffers (HB*xp67) are freed for hold repair only. Freed
+# from the start, repair_design took them as wire repeaters: on the top of
+# record 25, wire7663, an HB1xp67 behind u_slice0/dr_data[44] driving 20.7
+# fF with 391 ps of slew, took the drain path from -90.8 to -197.4 ps.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $routed_hold_margin
 
 # repair_timing -hold can stop with endpoints still short (RSZ-0064): on the

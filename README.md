@@ -21,10 +21,12 @@ otherwise, each with the run that made it (records in `runs/`, listed in
 `runs/runs.rst`). The register file has a typical view only, so paths
 through it are estimates. No single `make signoff` run yet covers the
 committed flow. The slice figures come from its rebuild with split M5
-straps (record 24, route scripts of 0ae8417), the top's from its rebuild
-with the boundary-rail and port fixes (record 24, 4feec39) on the slice
-views of ccf5a02 with part of sign-off, and older rows name their own
-runs.
+straps (record 24, route scripts of 0ae8417), whose IR drop sign-off read
+on that route in record 25; the top's from its rebuild with the
+boundary-rail and port fixes (record 24, 4feec39) on the slice views of
+ccf5a02, and from its test rebuild on record 24's slice views with this
+session's top scripts (record 25, those of 11a0e29); older rows name their
+own runs.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -39,12 +41,12 @@ runs.
 | Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | 13, a79798e |
 | Channels between slices | at most 10 um | 5.18 um | 10 |
 | Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 1 APB chain of 109, with the slices' 24 chains on the top's pins; shifted through at both levels | `make checks`, a79798e |
-| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 with 202 violations left after 20 passes; top routed on M2-M7 with none in 8 passes, 304 left after its repair stage's reroute | 24, 0ae8417; 24, 4feec39 |
+| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 with 202 violations left after 20 passes (256 with the drain data's pins moved, reverted); top routed on M2-M7 with none in 8 passes, 304 left after its repair stage's reroute; on record 24's slice views none in 9 passes and none after its repair stage | 24, 0ae8417; 25, 11a0e29; 24, 4feec39; 25 |
 | SLVT share | at most 32% | slice 0.0% (7 of 28,452 cells); top 0.1% | `make check-targets-*`, ccf5a02, a79798e |
-| IR drop | 1% per level | slice, new grid on the a79798e layout: 0.36% VDD, 0.24% VSS (split straps not yet analysed); top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 16; 24, 4feec39 |
+| IR drop | 1% per level | slice, split straps, on its routed (unclean) layout: 0.42% VDD, 0.29% VSS; top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 25, 0ae8417; 24, 4feec39 |
 | Mutants | 85% and 70% caught | top 28 of 30, 18 of 20; slice 27 of 30, 17 of 20 (ECO revision: top 27 and 17, slice 28 and 17) | CI; 17 |
 | Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100% | CI |
-| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF OPEN, top SIGNOFF FAIL at a79798e; top at 4feec39, six checks only: grid, power, slack, clocks and ir pass (ir's only failure is its stale pending row), electrical open | 13, a79798e; 24 |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF OPEN, top SIGNOFF FAIL at a79798e; top at 4feec39, six checks only: grid, power, slack, clocks and ir pass (ir's only failure is its stale pending row), electrical open; top on record 24's slice views: grid and clocks pass, electrical open (78 slew pins at SS), slack fails (-197.4 ps), power and ir could not run (no slice GDS) | 13, a79798e; 24; 25 |
 
 ## What is closed and what is open
 
@@ -63,27 +65,33 @@ reproducible: the slice's stage gave the same database at 2 and 4 threads
 
 Open, each listed in `signoff/pending`:
 
-- The slice does not route clean. With its M5 strap pairs split half a
-  pitch apart (record 24) it stopped at 202 violations after its 20 passes,
-  from 292 (record 22): the logic's middle fell from 198 to 89, but the
-  macro row rose to 112, mostly drain outputs whose drivers sit above the
-  west macros and whose pins lie at the bottom of the east edge, left as
-  M4 shorts over `u_valid`'s rails. The pin plan of those outputs is the
-  next change. Placement ideas judged at global route this session (a
-  wider strap pitch, a blockage over the middle, two routability modes)
-  were all worse.
+- The slice does not route clean. With its M5 strap pairs split (record
+  24) it stopped at 202 violations after its 20 passes: 89 in the logic's
+  middle, 112 in the macro row. At global route 454 of the 744 units of
+  overflow lie over the macros, where M2 to M4 have no track: drain
+  outputs, write data of data_macro[3], three clock nets and shared
+  address nets routed across a macro (record 25). Moving the drain data's
+  pins between the macro row's top and the clock took the drain outputs
+  off the macros but routed to 256 (write data across `u_valid`, the middle
+  at 149) and was reverted; seven further placement ideas judged at
+  global route were worse or stopped.
 - The slice's routed setup is -33.3 ps at SS, hold +6.2 ps at FF, before
-  its repair stage. The routed slice of 76835f2 had 691 pins over the
-  kit's 320 ps slew; the repair stage now runs repair_design on extracted
-  wires and puts delay cells on hold endpoints that repair_timing leaves.
-  On this session's route its reroute began at 152,459 violations and had
-  not ended at landing.
-- The top's boundary rows now meet straps of their own nets (pins keep off
-  the strap pairs), and its drop is 0.69% VDD, 0.67% VSS. Its slew is
-  still over the limit on 645 pins at SS: the APB read data outputs are
-  driven 640 um from the east, and `scan_mode`, now buffered at its pin,
-  reaches 0.78 ns at the centre. Its repair stage's reroute, after a
-  DRT-1231 retry, left 304 violations where the first route had none.
+  its repair stage, and 691 pins were over the kit's 320 ps slew on an
+  earlier route. The repair stage's reroute began at 152,459 violations
+  because its incremental global route lacked the global route's layer
+  reserves; with them it begins at 28,801 (record 25), as long as a fresh
+  route, so the stage has not been run to its end on an unclean slice.
+  It now also frees the kit's hold buffers only for hold repair.
+- The top's slew, rebuilt on record 24's slice views with `scan_mode`'s
+  case analysis lifted for slew repair and the constant APB outputs'
+  buffers at their pins, is over on 78 pins at SS (645 before); that
+  rebuild's first global route overflowed by 52 in the north margin near
+  S3, as the unchanged top scripts did on the same views (58; run with
+  overflow allowed for the test), and its
+  repair stage put an HB1xp67 in as a wire repeater on a drain path
+  (-197.4 ps), which the ordering fix above removes (rerun in record 25).
+  Record 24's slice drives its drain data about 165 ps later than the
+  ccf5a02 slice did, which the top's drain paths pay.
 - The top's lvs needs the machine to itself: every run so far was killed
   for memory at 26 to 35 GB beside a detailed route (record 18). Its drc,
   lvs and levels check have no verdict on the new grid.
