@@ -112,7 +112,8 @@ u_valid (87 M4 shorts in the row, 42 of them with a supply rail). The
 middle's violations gathered at x 30 to 50 um, y 60 to 70 um (116 of 149):
 M3 spacing (27) and end-of-line keep-outs on M2 to M4 (39) between the
 logic's own nets, 11 of them with the clock root's net ``core_clk_regs``
-and its delay chain. Why the pin plan moved them there was not traced. The pin plan is therefore not
+and its delay chain. Why the pin plan moved them there was not traced. The routed layout is in ``runs/wcb_slice_routed_s7a.png`` (written by the
+finish stage). The pin plan is therefore not
 kept: 48ba735 reverts it, and the drain data's pins stay spread up from the
 south edge.
 
