@@ -297,4 +297,8 @@ clock pin at 16.9 fF) now drives ``wire7663``, an HB1xp67 that
 repair_design put in as a wire repeater (20.7 fF, 391 ps of slew, 194 ps),
 and three join ORs follow. The stage had freed the kit's hold buffers
 before repair_design; they are now freed just before hold repair, at both
-levels (rerun below).
+levels. The top's repair stage was run again with that order on the same
+routed database (4 threads): 79 slew buffers, 149 hold buffers, reroute
+clean in 6 passes (``1827 277 263 19 7 7 0``), and repaired, extracted
+-16.3 ps setup at SS (TNS -16.3 ps) and -7.2 ps hold at FF, against
+-197.4 and -7.4 ps. Its sign-off was not run before landing.

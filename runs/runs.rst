@@ -56,6 +56,7 @@ slice  11a0e29  detailed route, 20 passes    -32.4     -169.3     +1.4 (FF)   80
 slice  0ae8417  routed, sign-off ir          --        --         --          744       202     IR 0.42% / 0.29%      25_macro_row_crossings
 top    --       detailed route, 9 passes     -90.8     -1,227.7   -24.7 (FF)  0         0       rec. 24 slice views   25_macro_row_crossings
 top    --       routed repair, 6 passes      -197.4    -2,460.8   -7.4 (FF)   0         0       78 slew pins at SS    25_macro_row_crossings
+top    --       repair, hold cells freed     -16.3     -16.3      -7.2 (FF)   0         0       rerun of the repair   25_macro_row_crossings
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their

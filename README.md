@@ -89,7 +89,8 @@ Open, each listed in `signoff/pending`:
   S3, as the unchanged top scripts did on the same views (58; run with
   overflow allowed for the test), and its
   repair stage put an HB1xp67 in as a wire repeater on a drain path
-  (-197.4 ps), which the ordering fix above removes (rerun in record 25).
+  (-197.4 ps); with the hold cells freed only for hold repair the rerun
+  stage read -16.3 ps setup at SS and -7.2 ps hold at FF (record 25).
   Record 24's slice drives its drain data about 165 ps later than the
   ccf5a02 slice did, which the top's drain paths pay.
 - The top's lvs needs the machine to itself: every run so far was killed
