@@ -46,8 +46,11 @@ set column_margin 0.216
 # 64 wmask, 12 address, 2 enables, 2 clocks). The channel has terminals on
 # one side only, since the neighbour's back edge has none, so its vertical
 # constraint graph has no edge and no dogleg is needed. Every net leaves by
-# the north mouth, so the density there is 208 tracks. Vertical tracks are
-# M3 (0.036 um) and M5 (0.048 um), 48.6 per um, so 4.3 um at full use. M5
+# the north mouth. The gap was sized for 208 tracks there, one per pin;
+# the write mask repeats each byte enable over its byte's bits, so a data
+# macro's channel carries 175 nets and the valid macro's 206 (the
+# specification's channel section). Vertical tracks are M3 (0.036 um) and
+# M5 (0.048 um), 48.6 per um, so 208 tracks take 4.3 um at full use. M5
 # straps take about 8% of M5 and cell pin access about 30% of M3, which
 # leaves 38 per um and 5.5 um. The pin side keeps 0.9 um for M4 stubs and
 # vias, so the gap is 6.48 um (120 sites). Less the two halos, its rows are
@@ -75,7 +78,7 @@ set macro_order {*data* *valid*}
 set macro_halo 1.08
 
 # Each channel mouth is a soft blockage 4.32 um tall and 1.08 um wider than
-# the gap on each side, where the 208 nets turn out of the channel and
+# the gap on each side, where the channel's nets turn out of it and
 # global placement would otherwise pack logic.
 set mouth_height 4.32
 set mouth_overhang 1.08
@@ -305,6 +308,14 @@ proc bays_reached {inst max_pins} {
 # which a route can only join over the row: to the bay of the one macro
 # that it reaches, else just above the row. Moves are repeated, since a
 # move can make a neighbour a misfit.
+#
+# As written, the macros that a cell reaches are gathered over its supply
+# nets too, which reach every macro, so no misfit reaches exactly one and
+# every misfit is lifted above the row (1 of 550 moved to its macro's bay
+# on record 24's slice). Gathered over signal nets only, 210 cells went to
+# their macro's channel and the first global route overflowed by 4,704
+# against 874 (record 25), so the lifting is kept, as every routed slice
+# so far has run with it.
 proc keep_bays {stage max_pins above} {
   global block bay_macros bay_edges bay_top
   find_bays
