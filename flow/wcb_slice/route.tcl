@@ -1,17 +1,63 @@
 # Slice detailed route
+#
+# Each round of the detailed route runs in an OpenROAD session of its own,
+# which this script starts, waits for and reads back.
 
 source [file join [file dirname [info script]] .. lib platform.tcl]
 source [file join [file dirname [info script]] setup.tcl]
-
-load_stage 5_1_grt
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 
 # Route in detail on the global route's layers. The router runs passes 0
 # to route_iterations. With the padded placement, eleven passes took 83
 # minutes on 7 threads and ended at 775 violations, still falling, so the
 # route goes on to pass 20.
 set route_iterations 20
-detailed_route -output_drc $build_dir/logs/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
-check_antennas -report_file $build_dir/logs/5_route_antennas.rpt
 
-save_stage 5_route
+# Resume round
+#
+# Record 24's slice stopped at 202 violations after pass 20, falling by
+# about 15 a pass in passes 17 to 20 at 8 minutes each. A new detailed
+# route on the routed database keeps its wires: its first pass reroutes
+# only the windows that hold a violation, and its own schedule's passes
+# then take 2 to 4 minutes each. From record 24's routed slice one such
+# round fell from 296 to 89 by pass 16; pass 17, whose windows are larger,
+# rose to 146, and passes from 23 on took 11 minutes each; a second round
+# from the 89 was back at 90 by its pass 7 (record 26). So one round is
+# run, to pass 16. A second call of detailed_route in the session that
+# routed does not behave so: on the same database it began at 592 against
+# 296, so each round is a session of its own that reads the database
+# written before.
+set resume_iterations 16
+set resume_rounds 1
+
+proc route_round {round source iterations} {
+  global build_dir project_dir
+  set script $build_dir/logs/route_round$round.tcl
+  set out [open $script w]
+  puts $out "source $project_dir/flow/lib/platform.tcl"
+  puts $out "source $project_dir/flow/wcb_slice/setup.tcl"
+  puts $out "load_stage $source"
+  puts $out {set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer}
+  puts $out "detailed_route -output_drc \$build_dir/logs/5_route_drc.rpt -droute_end_iter $iterations -verbose 1"
+  puts $out {puts "route round: [detailed_route_num_drvs] violations"}
+  puts $out {check_antennas -report_file $build_dir/logs/5_route_antennas.rpt}
+  puts $out "save_stage 5_route"
+  close $out
+  set log $build_dir/logs/route_round$round.log
+  exec openroad -exit -no_init -threads $::env(THREADS) $script > $log 2>@1
+  set in [open $log]
+  set text [read $in]
+  close $in
+  if {![regexp {route round: (\d+) violations} $text -> left]} {
+    error "route: round $round wrote no violation count (see $log)"
+  }
+  puts "route: round $round (passes 0 to $iterations from $source) left $left violations"
+  return $left
+}
+
+set left [route_round 0 5_1_grt $route_iterations]
+for {set round 1} {$left > 0 && $round <= $resume_rounds} {incr round} {
+  set left [route_round $round 5_route $resume_iterations]
+}
+if {$left > 0} {
+  puts "route: $left violations left after $resume_rounds resume round(s)"
+}
