@@ -60,6 +60,17 @@ global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -ver
 # 11 in the router's pin access (FlexGCWorker initPA0), a full one does not.
 estimate_parasitics -global_routing
 report_corners "global route"
+# Slew, load and fanout on the global route's wires, before the detailed
+# route. The last repair_design ran on placement's estimates, and record
+# 24's routed slice had 691 pins over the kit's 320 ps at SS on 171 nets,
+# most of them long broadcast nets such as a BUFx2 driving 43 fF over 95
+# um. Repaired only after the detailed route, each new buffer's net is
+# routed again, and a reroute rips up every net in the windows it crosses:
+# 670 touched nets made the repair stage's first pass 28,801 violations,
+# as many as a fresh route (record 25). The margins leave room for the
+# detailed route's detours.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+report_corners "after repair_design"
 repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $route_hold_margin

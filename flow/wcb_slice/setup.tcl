@@ -188,6 +188,9 @@ set route_layer_rc {
 # for the detailed route's own detours.
 set route_setup_margin 10
 set route_hold_margin 15
+# and slew and load repair there keeps 15% of each limit
+set route_slew_margin 15
+set route_cap_margin 15
 
 # The routed slice is repaired once more on extracted wires
 set routed_setup_margin 0
