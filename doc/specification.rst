@@ -641,8 +641,12 @@ Slice floorplan
 All signal pins of the slice are on its inner edge, the east edge of its
 outline, on M4. The clock pin sits at mid-height on that edge. The
 five macros stand upright in a row along the south edge, mirrored (MY) so that
-their pins, all on one 28 um edge on M4, face the inner edge. Each macro has a
-channel on its pin side. The input and drain registers lie along the inner
+their pins, all on one 28 um edge on M4, face the inner edge: the byte-valid
+macro at the west end, then the four data macros, so that the bay between the
+last data macro and the inner edge is left to that macro's channel and to the
+drain data's pins below the row (the run record *Slice: resumed detailed
+routes and the guides across the macros*). Each macro has a channel on its pin
+side. The input and drain registers lie along the inner
 edge. The merge enable and write register lie just above the macro row,
 between the macros and the match array. The match array, age matrix and
 control fill the region above.

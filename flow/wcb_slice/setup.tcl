@@ -67,9 +67,16 @@ set macro_count 5
 set macro_bottom 0.288
 set macro_gap 6.48
 
-# Order along the row, west to east: the data macros, then the byte-valid
-# macro next to the drain logic that forms dr_mask.
-set macro_order {*data* *valid*}
+# Order along the row, west to east: the byte-valid macro, then the data
+# macros. With the valid macro last, its channel and the east bay below
+# the row top (x 68 to 89.4 um) held its 206 nets and 126 hold buffers on
+# its inputs, beside the port buffers of the drain data's 190 pins below
+# the row top; the drain outputs from the western bays found the bay's top
+# full and were routed through the macros, as was data_macro[3]'s write
+# data, driven from the bay across u_valid. With the valid macro first,
+# the repaired global route overflowed 426 units against 768 (317 over the
+# macros against 459, 109 elsewhere against 308; record 26).
+set macro_order {*valid* *data*}
 
 # Keep-outs
 #
