@@ -36,12 +36,17 @@ proc report_corners {label} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set_global_routing_layer_adjustment $min_routing_layer-M5 $routing_adjustment
 set_global_routing_layer_adjustment M6-$max_routing_layer $upper_routing_adjustment
-# Congestion stops the stage after twenty rounds of overflow repair, with
+# The first route only gives repair its wires, and is routed again below
+# from the start, so it may keep overflow. On record 24's slice views it
+# kept 52 units after twenty rounds (44 on M4, in the north margin at
+# S3's north-east corner, by the centre) and stopped the stage there
+# (GRT-0116); allowed, the second route below had none (record 26).
+# The second route may keep none: congestion stops the stage there, with
 # the overflowing gcells in the congestion report.
 set route_rounds 20
 pin_access
-global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -verbose \
-  -congestion_iterations $route_rounds
+global_route -congestion_report_file $build_dir/logs/5_1_grt_congestion.rpt -verbose \
+  -congestion_iterations $route_rounds -allow_congestion
 
 # Repair setup and hold with global routing parasitics, then legalize and
 # route again from the start
