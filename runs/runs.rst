@@ -57,6 +57,12 @@ slice  0ae8417  routed, sign-off ir          --        --         --          74
 top    --       detailed route, 9 passes     -90.8     -1,227.7   -24.7 (FF)  0         0       rec. 24 slice views   25_macro_row_crossings
 top    --       routed repair, 6 passes      -197.4    -2,460.8   -7.4 (FF)   0         0       78 slew pins at SS    25_macro_row_crossings
 top    --       repair, hold cells freed     -16.3     -16.3      -7.2 (FF)   0         0       rerun of the repair   25_macro_row_crossings
+slice  --       resumed route, passes 0-16   --        --         --          744       89      record 24's route     26_resumed_routes
+slice  --       s7a resumed, to pass 12      --        --         --          803       187     stopped               26_resumed_routes
+slice  --       global route, slew repaired  +10.2     0          +0.3 (FF)   768       --      54.3% utilization     26_resumed_routes
+slice  --       detailed route, 20 passes    --        --         --          768       238     slew repaired at GRT  26_resumed_routes
+slice  --       resumed route, passes 0-16   --        --         --          768       147     slew repaired at GRT  26_resumed_routes
+slice  --       global route, valid macro W  +10.6     0          -21.9 (FF)  426       --      54.3% utilization     26_resumed_routes
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their
