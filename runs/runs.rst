@@ -63,6 +63,15 @@ slice  --       global route, slew repaired  +10.2     0          +0.3 (FF)   76
 slice  --       detailed route, 20 passes    --        --         --          768       238     slew repaired at GRT  26_resumed_routes
 slice  --       resumed route, passes 0-16   --        --         --          768       147     slew repaired at GRT  26_resumed_routes
 slice  --       global route, valid macro W  +10.6     0          -21.9 (FF)  426       --      54.3% utilization     26_resumed_routes
+slice  8c8b478  detailed route, 20 passes    --        --         --          426       200     valid macro W         27_macro_row_band
+slice  8c8b478  resumed route, passes 0-16   --        --         --          426       96      valid macro W         27_macro_row_band
+slice  --       global route, mouth buffers  --        --         --          --        --      30 nets still cross   27_macro_row_band
+slice  --       global route, CUGR           --        --         --          --        --      257 nets cross        27_macro_row_band
+slice  --       trunk guides, resumed        --        --         --          744       1,389   stopped at pass 11    27_macro_row_band
+slice  --       trunk guides, 11 passes      --        --         --          426       924     stopped               27_macro_row_band
+slice  --       global route, reserves       --        --         --          336       --      M4 0.10 (303 M2 too)  27_macro_row_band
+slice  --       global route, drain pins up  --        --         --          1,563     --      valid macro W         27_macro_row_band
+slice  --       placement, write fences      --        --         --          --        --      GPL-0305              27_macro_row_band
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their

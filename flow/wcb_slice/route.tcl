@@ -29,29 +29,73 @@ set route_iterations 20
 set resume_iterations 16
 set resume_rounds 1
 
+# A pin can lose its access point in a later pass once a neighbouring net
+# is routed again, and the router then stops (DRT-1231): a resumed route
+# from which 53 nets' wires had been taken off stopped so in its pass 2 at
+# match_data[64]'s register (record 27). The round then takes that pin's
+# net's wires off too, saves the database as it read it, and the round
+# is run again from there, at most five times.
+set route_attempts 5
+
 proc route_round {round source iterations} {
-  global build_dir project_dir
-  set script $build_dir/logs/route_round$round.tcl
-  set out [open $script w]
-  puts $out "source $project_dir/flow/lib/platform.tcl"
-  puts $out "source $project_dir/flow/wcb_slice/setup.tcl"
-  puts $out "load_stage $source"
-  puts $out {set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer}
-  puts $out "detailed_route -output_drc \$build_dir/logs/5_route_drc.rpt -droute_end_iter $iterations -verbose 1"
-  puts $out {puts "route round: [detailed_route_num_drvs] violations"}
-  puts $out {check_antennas -report_file $build_dir/logs/5_route_antennas.rpt}
-  puts $out "save_stage 5_route"
-  close $out
-  set log $build_dir/logs/route_round$round.log
-  exec openroad -exit -no_init -threads $::env(THREADS) $script > $log 2>@1
-  set in [open $log]
-  set text [read $in]
-  close $in
-  if {![regexp {route round: (\d+) violations} $text -> left]} {
-    error "route: round $round wrote no violation count (see $log)"
+  global build_dir project_dir route_attempts
+  for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
+    set script $build_dir/logs/route_round$round.tcl
+    set out [open $script w]
+    puts $out "source $project_dir/flow/lib/platform.tcl"
+    puts $out "source $project_dir/flow/wcb_slice/setup.tcl"
+    puts $out "load_stage $source"
+    puts $out {set block [ord::get_db_block]}
+    puts $out {set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer}
+    puts $out "utl::teeStringBegin"
+    puts $out "set failed \[catch {detailed_route -output_drc \$build_dir/logs/5_route_drc.rpt -droute_end_iter $iterations -verbose 1} message\]"
+    puts $out "set route_log \[utl::teeStringEnd\]"
+    puts $out {
+if {$failed} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {[llength $pins] == 0} {
+    error "route round: detailed route failed: $message"
   }
-  puts "route: round $round (passes 0 to $iterations from $source) left $left violations"
-  return $left
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "route round: no pin $pin in the database"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "route round: access point lost at $pin, net [$net getName] taken off"
+  }
+  save_stage 5_route_retry
+  puts "route round: retry"
+  exit
+}
+puts "route round: [detailed_route_num_drvs] violations"
+check_antennas -report_file $build_dir/logs/5_route_antennas.rpt
+save_stage 5_route
+}
+    close $out
+    set log $build_dir/logs/route_round$round.log
+    if {$attempt > 1} {
+      append log .$attempt
+    }
+    exec openroad -exit -no_init -threads $::env(THREADS) $script > $log 2>@1
+    set in [open $log]
+    set text [read $in]
+    close $in
+    if {[regexp {route round: (\d+) violations} $text -> left]} {
+      puts "route: round $round (passes 0 to $iterations from $source, attempt $attempt) left $left violations"
+      file delete -force $build_dir/5_route_retry.odb
+      return $left
+    }
+    if {![string match "*route round: retry*" $text]} {
+      error "route: round $round wrote no violation count (see $log)"
+    }
+    puts "route: round $round attempt $attempt stopped on a pin without access; run again"
+    set source 5_route_retry
+  }
+  error "route: round $round stopped $route_attempts times on pins without access"
 }
 
 set left [route_round 0 5_1_grt $route_iterations]
