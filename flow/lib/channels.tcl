@@ -3,7 +3,7 @@
 # Find each macro's pin-side channel, from its pin edge to the next
 # macro's back, or one gap wide for the last
 proc find_channels {} {
-  global block dbu macro_gap macros channels macro_top
+  global block dbu macro_gap macros channels macro_top macro_foot
   set macros {}
   foreach inst [$block getInsts] {
     if {[$inst isBlock]} {
@@ -19,6 +19,7 @@ proc find_channels {} {
     lappend channels [list $left $right]
   }
   set macro_top [[[lindex $macros 0] getBBox] yMax]
+  set macro_foot [[[lindex $macros 0] getBBox] yMin]
 }
 
 # Find the macros that a cell reaches directly or through a chain of
@@ -60,16 +61,16 @@ proc macros_reached {inst} {
 # cross the macro between on M2 to M4, where its obstruction leaves no
 # track. A cell fed by one macro goes to that macro's channel at the same
 # height, one fed by several, or one that the legalizer puts back, to just
-# above the macro row.
+# out of the macro row on its nearer side.
 proc channel_misfits {} {
-  global block macros channels macro_top
+  global block macros channels macro_top macro_foot
   set misfits {}
   foreach inst [$block getInsts] {
     if {[$inst isBlock] || [$inst isFixed]} {
       continue
     }
     lassign [$inst getLocation] x y
-    if {$y >= $macro_top} {
+    if {$y >= $macro_top || $y < $macro_foot} {
       continue
     }
     set channel -1
@@ -131,11 +132,11 @@ proc channel_local {inst channel} {
   return 0
 }
 
-# Channel of a cell below the macro row's top, or -1
+# Channel of a cell in the macro row, or -1
 proc cell_channel {inst} {
-  global channels macro_top
+  global channels macro_top macro_foot
   lassign [$inst getLocation] x y
-  if {$y >= $macro_top} {
+  if {$y >= $macro_top || $y < $macro_foot} {
     return -1
   }
   for {set k 0} {$k < [llength $channels]} {incr k} {
@@ -147,25 +148,32 @@ proc cell_channel {inst} {
   return -1
 }
 
-# Cells that reach no macro and nothing else in their channel go above the
-# channel mouths, so that they are not legalized into a mouth.
+# Cells that reach no macro and nothing else in their channel go out of
+# the row past the channel mouth on their nearer side, above the row or
+# below it, so that they are not legalized into a mouth.
+proc out_of_row {inst y clearance} {
+  global macro_top macro_foot dbu
+  if {$y - $macro_foot < $macro_top - $y} {
+    return [expr {$macro_foot - round($clearance * $dbu) - [[$inst getMaster] getHeight]}]
+  }
+  return [expr {$macro_top + round($clearance * $dbu)}]
+}
+
 proc move_channel_misfits {stage} {
   global channels macro_top macro_halo mouth_height dbu
-  set above [expr {$macro_top + round(2 * $macro_halo * $dbu)}]
-  set above_mouth [expr {$macro_top + round(($macro_halo + $mouth_height) * $dbu)}]
   set misfits [channel_misfits]
   set strays 0
   foreach misfit $misfits {
     lassign $misfit inst sources
     lassign [$inst getLocation] x y
     if {[llength $sources] == 0} {
-      $inst setLocation $x $above_mouth
+      $inst setLocation $x [out_of_row $inst $y [expr {$macro_halo + $mouth_height}]]
       incr strays
     } elseif {[llength $sources] == 1} {
       lassign [lindex $channels [lindex $sources 0]] left right
       $inst setLocation [expr {($left + $right) / 2}] $y
     } else {
-      $inst setLocation $x $above
+      $inst setLocation $x [out_of_row $inst $y [expr {2 * $macro_halo}]]
     }
   }
   detailed_placement
@@ -174,14 +182,14 @@ proc move_channel_misfits {stage} {
     lassign $misfit inst sources
     lassign [$inst getLocation] x y
     if {[llength $sources] == 0} {
-      $inst setLocation $x $above_mouth
+      $inst setLocation $x [out_of_row $inst $y [expr {$macro_halo + $mouth_height}]]
     } else {
       lassign [lindex $channels [lindex $sources 0]] left right
-      $inst setLocation [expr {($left + $right) / 2}] $above
+      $inst setLocation [expr {($left + $right) / 2}] [out_of_row $inst $y [expr {2 * $macro_halo}]]
     }
   }
   detailed_placement
   puts "$stage: [llength $misfits] cells moved out of channels that another macro feeds\
-    or that reach nothing in them ($strays), [llength $left_over] of them above the macro row,\
+    or that reach nothing in them ($strays), [llength $left_over] of them out of the macro row,\
     [llength [channel_misfits]] left"
 }

@@ -172,12 +172,13 @@ proc all_clock_leaves {net} {
   return $leaves
 }
 
-# Zone of a point in the macro row: a channel's index, or -1 above the
-# row, where a wire reaches any channel without crossing a macro
+# Zone of a point in the macro row: a channel's index, or -1 above or
+# below the row, where a wire reaches any channel without crossing a macro
 set macro_row_top [expr {$macro_top + round($macro_halo * $dbu)}]
+set macro_row_foot [expr {$macro_foot - round($macro_halo * $dbu)}]
 proc macro_row_zone {x y} {
-  global channels macro_row_top
-  if {$y >= $macro_row_top} {
+  global channels macro_row_top macro_row_foot
+  if {$y >= $macro_row_top || $y < $macro_row_foot} {
     return -1
   }
   set zone 0

@@ -78,7 +78,7 @@ foreach inst $macros {
   }
 }
 
-# Place the macros along the south edge, pins east
+# Place the macros in a row above the drain band, pins east
 set macro_width [expr {double([[[lindex $ordered 0] getMaster] getWidth]) / $dbu}]
 set macro_height [expr {double([[[lindex $ordered 0] getMaster] getHeight]) / $dbu}]
 set site_width 0.054
@@ -88,20 +88,6 @@ foreach inst $ordered {
   $inst setPlacementStatus FIRM
   puts [format "floorplan: macro %s at %.3f, %s" [$inst getName] $x $macro_orient]
   set x [snap_up [expr {$x + $macro_width + $macro_gap}] $site_width]
-}
-
-# Close the strip between the south edge and each macro on the layers that
-# the macro blocks (M1 to M4). It is one M4 pitch tall and leads under the
-# macro from one bay to the next; on the routed slice of record 14, 190 of
-# the 289 violations left lay at the macros' south corners, where nets were
-# squeezed through it. A net joining two bays goes over the row on M5.
-set tech [ord::get_db_tech]
-foreach inst $ordered {
-  set box [$inst getBBox]
-  foreach name {M1 M2 M3 M4} {
-    odb::dbObstruction_create $block [$tech findLayer $name] \
-      [$box xMin] 0 [$box xMax] [$box yMin]
-  }
 }
 
 # Cut rows around the macros and insert taps and end caps
@@ -129,13 +115,18 @@ foreach channel $channels {
     -max_density $channel_max_density
 }
 
-# Block the channel mouths for global placement
+# Block both mouths of each channel for global placement: the write side
+# turns out of the north mouth, the read data out of the south one
 set mouth_bottom [expr {$macro_bottom + $macro_height + $macro_halo}]
 set mouth_top [expr {$mouth_bottom + $mouth_height}]
+set foot_top [expr {$macro_bottom - $macro_halo}]
+set foot_bottom [expr {max($foot_top - $mouth_height, $core_bottom)}]
 foreach channel $channels {
   lassign $channel left right
-  create_blockage -region [list [expr {max($left - $mouth_overhang, 0)}] $mouth_bottom \
-    [expr {min($right + $mouth_overhang, $core_right)}] $mouth_top] -soft
+  foreach {bottom top} [list $mouth_bottom $mouth_top $foot_bottom $foot_top] {
+    create_blockage -region [list [expr {max($left - $mouth_overhang, 0)}] $bottom \
+      [expr {min($right + $mouth_overhang, $core_right)}] $top] -soft
+  }
 }
 
 # Reserve room for the merge enable revision above the middle macro

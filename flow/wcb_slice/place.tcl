@@ -110,7 +110,7 @@ report_stage_timing "after repair_timing"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 find_bays
-keep_bays place $bay_max_pins [expr {$bay_top + round(($macro_halo + $mouth_height) * $dbu)}]
+keep_bays place $bay_max_pins [expr {round(($macro_halo + $mouth_height) * $dbu)}]
 
 # Drop the partial blockages before legalizing. The legalizer fails on cells
 # inside them (DPL-0036), and global placement has already kept the room.

@@ -62,9 +62,23 @@ set macro_master fakeregfile_64x64
 set macro_orient MY
 set macro_count 5
 
-# The macros sit on the core's south edge, at the first M4 track pitch
-# above it (0.288 um), so that their pins at 0.096 um spacing are on track.
-set macro_bottom 0.288
+# The row stands a drain band above the core's south edge. Each macro's
+# read data pins are the lowest quarter of its pin edge (0.1 to 7.3 um
+# from its foot), and its write data, mask, addresses, enables and clocks
+# lie above them, so the read data leaves each channel by its south mouth
+# and the write side enters by the north one. The drain buffer and output
+# registers (586 flops, about 270 um2 with their selects and port
+# buffers) sit in the band below the row, and their 256 data and 32 mask
+# outputs run east there to the drain pins, low on the east edge, instead
+# of through the band above the row, where on the routed slice of record
+# 27 they were 209 of the 435 nets crossing the top of data_macro[3].
+# Under data_macro[3] the drain band carries the three western data
+# macros' 192 outputs and the 32 mask outputs: at 17.7 M4 tracks per um
+# after the global route's reserve that takes 12.7 um, and M2 takes the
+# cells' own wiring. The foot is 12.384 um up (129 M4 pitches of 0.096 um
+# from the first track at 0.288 um), so that the pins stay on track, with
+# 11.3 um of rows below the halo.
+set macro_bottom 12.384
 set macro_gap 6.48
 
 # Order along the row, west to east: the byte-valid macro, then the data
@@ -230,17 +244,19 @@ set scan_buffer BUFx2_ASAP7_75t_R
 
 # Macro bays
 #
-# Below the macro row's top the macros block M2 to M4, so a net whose pins
-# lie in two bays there must be routed over the row. Placement and the
-# repairs at global route keep each cell that sits below the top in the
-# bay of the macro whose pins it drives or reads, and lift any other cell
-# that reaches another bay to just above the row.
+# Between the macro row's foot and top the macros block M2 to M4, so a net
+# whose pins lie in two bays there must be routed over or under the row.
+# Placement and the repairs at global route keep each cell that sits in the
+# row in the bay of the macro whose pins it drives or reads, and move any
+# other cell that reaches another bay to just above or below the row,
+# whichever is nearer.
 set bay_max_pins 16
 
-# Find the bays below the macro row's top: bay k runs from macro k's pin
-# edge to the next macro's back, and the last one to the core's east edge
+# Find the bays between the macro row's foot and top: bay k runs from
+# macro k's pin edge to the next macro's back, and the last one to the
+# core's east edge
 proc find_bays {} {
-  global block bay_macros bay_edges bay_top
+  global block bay_macros bay_edges bay_top bay_bottom
   set bay_macros {}
   foreach inst [$block getInsts] {
     if {[$inst isBlock]} {
@@ -253,12 +269,13 @@ proc find_bays {} {
     lappend bay_edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
   }
   set bay_top [[[lindex $bay_macros 0] getBBox] yMax]
+  set bay_bottom [[[lindex $bay_macros 0] getBBox] yMin]
 }
 
-# Bay of a point, or -1 above the macro row
+# Bay of a point, or -1 above or below the macro row
 proc bay_at {x y} {
-  global bay_edges bay_top
-  if {$y >= $bay_top} {
+  global bay_edges bay_top bay_bottom
+  if {$y >= $bay_top || $y < $bay_bottom} {
     return -1
   }
   set bay 0
@@ -275,10 +292,10 @@ proc inst_bay {inst} {
   return [bay_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Bays that a cell's nets reach below the macro row: a macro's pins count
-# in its own bay, a port below the row in the last bay
+# Bays that a cell's nets reach in the macro row: a macro's pins count
+# in its own bay, a port beside the row in the last bay
 proc bays_reached {inst max_pins} {
-  global bay_macros bay_top
+  global bay_macros bay_top bay_bottom
   set reached {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -305,7 +322,7 @@ proc bays_reached {inst max_pins} {
     }
     foreach bterm [$net getBTerms] {
       foreach bpin [$bterm getBPins] {
-        if {[[$bpin getBBox] yMax] < $bay_top} {
+        if {[[$bpin getBBox] yMax] < $bay_top && [[$bpin getBBox] yMin] >= $bay_bottom} {
           lappend reached [expr {[llength $bay_macros] - 1}]
         }
       }
@@ -314,21 +331,23 @@ proc bays_reached {inst max_pins} {
   return [lsort -unique -integer $reached]
 }
 
-# Move every cell below the macro row whose nets reach another bay there,
-# which a route can only join over the row: to the bay of the one macro
-# that it reaches, else just above the row. Moves are repeated, since a
-# move can make a neighbour a misfit.
+# Move every cell in the macro row whose nets reach another bay there,
+# which a route can only join over or under the row: to the bay of the one
+# macro that it reaches, else just out of the row on its nearer side.
+# Moves are repeated, since a move can make a neighbour a misfit.
 #
 # As written, the macros that a cell reaches are gathered over its supply
 # nets too, which reach every macro, so no misfit reaches exactly one and
-# every misfit is lifted above the row (1 of 550 moved to its macro's bay
+# every misfit is moved out of the row (1 of 550 moved to its macro's bay
 # on record 24's slice). Gathered over signal nets only, 210 cells went to
 # their macro's channel and the first global route overflowed by 4,704
-# against 874 (record 25), so the lifting is kept, as every routed slice
-# so far has run with it.
-proc keep_bays {stage max_pins above} {
-  global block bay_macros bay_edges bay_top
+# against 874 (record 25), so moving out of the row is kept, as every
+# routed slice so far has run with it.
+proc keep_bays {stage max_pins clearance} {
+  global block bay_macros bay_edges bay_top bay_bottom
   find_bays
+  set above [expr {$bay_top + $clearance}]
+  set below [expr {$bay_bottom - $clearance}]
   set moved 0
   set lifted 0
   for {set round 0} {$round < 4} {incr round} {
@@ -368,7 +387,11 @@ proc keep_bays {stage max_pins above} {
         $inst setLocation [expr {($left + $right) / 2}] $y
         incr moved
       } else {
-        $inst setLocation $x $above
+        if {$y - $bay_bottom < $bay_top - $y} {
+          $inst setLocation $x [expr {$below - [[$inst getMaster] getHeight]}]
+        } else {
+          $inst setLocation $x $above
+        }
         incr lifted
       }
     }
@@ -377,7 +400,7 @@ proc keep_bays {stage max_pins above} {
       break
     }
   }
-  puts "$stage: $moved cells moved to their macro's bay, $lifted lifted above the macro row"
+  puts "$stage: $moved cells moved to their macro's bay, $lifted moved out of the macro row"
 }
 # Every signal port gets a buffer of its own beside its pin. The top drives
 # an input with BUFx4 and loads an output with 4 fF, so BUFx2 serves.
