@@ -90,7 +90,7 @@ set macro_gap 6.48
 # data, driven from the bay across u_valid. With the valid macro first,
 # the repaired global route overflowed 426 units against 768 (317 over the
 # macros against 459, 109 elsewhere against 308; record 26).
-set macro_order {*valid* *data*}
+set macro_order {*data* *valid*}
 
 # Keep-outs
 #
