@@ -321,3 +321,114 @@ database is still open.
        the base's. The ECO as built adds no flop, but that comparison has not
        run yet.
      - Integration notes, first section.
+
+Raised macro row
+----------------
+
+Raising the slice's macro row above a drain band changes the floorplan of
+the plan, so the change was reviewed in the same way, from the requirements,
+the specification's slice floorplan and the slice's settings, with the global
+route of the first trial (s10b in run record 28) for figures. The table gives
+each case's status as in the ECO review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 28 12 24 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Status
+     - Fix as built, or what remains
+     - Test or run
+   * - F1
+     - serious
+     - With the valid macro last, all 256 drain data outputs pass under it,
+       not the 224 that the settings counted. That needs 14.5 um of M4 at
+       17.7 tracks per um, more than the 12.4 um below the foot, and the
+       trial's band overflowed under the valid macro.
+     - still open
+     - The settings now count 256 nets against the band's 219 M4 tracks
+       after the reserve, with M2 beside them. Two fixes were tried and
+       not kept: the band held for the drain alone at global placement
+       (F2), which cleared it but crowded the logic above the row, and a
+       foot 3.84 um higher, which starved that logic.
+     - Run record 28: 64 units of overflow in the band at global route
+       (s10b); none with the band held (s10e), whose detailed route began
+       at 33,068 violations against 24,449; 1,095 units in all with the
+       higher foot (s10f).
+   * - F2
+     - serious
+     - The write data pins lie nearer each channel's south mouth than its
+       north one, so global placement drew 40% of every store register stage
+       (in_data, match_data, write_data) into the band, which was 60% full
+       against a plan of about 270 um2 of drain cells.
+     - still open
+     - Global placement with the band blocked, the drain's cells then
+       dropped into it, left 11 store flops there, but the logic above the
+       row took the band's share of the area and its detailed route began
+       worse (F1). A fence region for the drain stopped global placement
+       (GPL-0301). The specification states where the store registers go.
+     - Run record 28 (s10b and s10e).
+   * - F3
+     - moderate
+     - The drain pins were spread over the south half of the edge, so 211
+       of them lay beside the row and 21 above it, and their wires climbed
+       the east bay, some through the valid macro.
+     - still open
+     - Packing the drain data and mask pins at 0.096 um from the south end
+       (1.08 to 28.7 um) was tried and not kept: the repaired global route
+       overflowed 288 units against 214, 115 of them over the macros
+       against 39.
+     - Run record 28 (s10g).
+   * - F4
+     - moderate
+     - The top placed its extra M6 pairs for a row on the slices' south
+       edge, so with the row raised one pair lay over the band and the
+       macro straps' north ends lay 6.6 um past the last pair.
+     - fixed, top run still open
+     - The top's power grid finds the row from the slice abstract's macro
+       straps and puts the pairs over it. The top has not been rebuilt on
+       the raised slice, and its IR drop has not been measured there.
+     - On the old slice the script gives the old three pairs from
+       7.364 um. The top's IR run, still to come.
+   * - F5
+     - moderate
+     - The drain output registers' clock comes from a gate in channel 2
+       whose first buffers feed leaves both below and above the row, and
+       the drain registers arrive up to 35.9 ps after the port registers'
+       mean at SS, against a balance that only delays early leaves.
+     - still open
+     - Place the drain's clock gates and first levels in the band, and
+       bound late port leaves too.
+     - The slice's skew and port latency checks on its routed database.
+   * - F6
+     - minor
+     - The channel comparison still counts every net at the north mouth.
+     - still open
+     - Count each net towards the mouth it uses.
+     - The channel comparison run.
+   * - F7
+     - minor
+     - Figures in the settings and specification were wrong: the band has
+       40 rows (10.8 um), the foot is 126 pitches up, the read data pins
+       span 0.1 to 6.2 um above the foot.
+     - fixed
+     - Corrected.
+     - None.
+   * - F8
+     - minor
+     - Utilization at global route is 54.9% (s10b; 54.2% on s10e), against
+       52%, since repair and hold cells grew the cell area by 19.6% against
+       the 11.5% planned. This predates the change.
+     - still open
+     - Listed in ``signoff/pending`` with the slice's routed figures.
+     - The targets check on the final database.
+   * - F9
+     - minor
+     - The ECO room above the middle macro lies about 67 um from the median
+       of the snoop-pending bits' loads that the ECO reconnects. This
+       predates the change.
+     - still open
+     - Place the ECO's cells beside their nets, or move the room.
+     - The ECO stage's timing on its routed database.

@@ -639,17 +639,27 @@ Slice floorplan
 ~~~~~~~~~~~~~~~
 
 All signal pins of the slice are on its inner edge, the east edge of its
-outline, on M4. The clock pin sits at mid-height on that edge. The
-five macros stand upright in a row along the south edge, mirrored (MY) so that
-their pins, all on one 28 um edge on M4, face the inner edge: the byte-valid
-macro at the west end, then the four data macros, so that the bay between the
-last data macro and the inner edge is left to that macro's channel and to the
-drain data's pins below the row (the run record *Slice: resumed detailed
-routes and the guides across the macros*). Each macro has a channel on its pin
-side. The input and drain registers lie along the inner
-edge. The merge enable and write register lie just above the macro row,
-between the macros and the match array. The match array, age matrix and
-control fill the region above.
+outline, on M4. The clock pin sits at mid-height on that edge. The five
+macros stand upright in a row near the south edge, mirrored (MY) so that
+their pins, all on one 28 um edge on M4, face the inner edge: the four data
+macros, then the byte-valid macro next to the inner edge, beside the drain
+mask's pins. The row's foot stands 12.384 um above the die's south edge,
+and the band below it (40 rows under the macros' halo) holds the drain
+buffer and output registers. Each macro's read data pins are the lowest
+quarter of its pin edge, so the read data leaves each channel by the
+channel's south mouth into that band, and the drain outputs run east in it,
+under the row, to the drain pins low on the inner edge. The write mask,
+addresses, enables and clocks enter by the channel's north mouth. The write
+data pins lie just above the read data, nearer the south mouth, and global
+placement puts about 40% of the store registers in the band (the run
+record *Slice: the macro row raised above a drain band*). With the row on
+the south edge every drain output ran east through the band just above the
+row, which was full, and the router took nets across the macros (the run
+record *Slice: the band above the macro row, and the ways round the macros
+tried*). Each macro has a channel on its pin side. The input registers lie
+along the inner edge. The merge enable and write register lie just above
+the macro row, between the macros and the match array. The match array,
+age matrix and control fill the region above.
 
 Each data macro has 208 signal pins: 64 bits each of write data, write mask
 and read data, two 6-bit addresses, two enables and two clocks. The write
@@ -663,8 +673,11 @@ Applications and Interdisciplinary Connections):
 1. Order the logic's pins along the channel in the macro's pin order, so
    that the vertical constraint graph has no cycle and no dogleg is needed.
 2. Take the channel density d as the largest number of nets that cross one
-   cross-section of the channel. All nets leave at the channel's north end,
-   so d = 175 (206 at the valid macro).
+   cross-section of the channel. With every net leaving at the north end,
+   d = 175 (206 at the valid macro). Since the row was raised, the read
+   data leaves at the south end, and the write data at either, so at most
+   128 nets cross one cross-section. The channels keep the width sized for
+   175 and 206.
 3. Add the tracks b that power straps block at that cross-section. The
    reference's lower bound is then d + b tracks.
 4. Divide by the vertical tracks per um of the channel's routing layers. M3

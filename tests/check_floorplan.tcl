@@ -237,7 +237,7 @@ foreach net {VDD VSS} {
   result [expr {$high == 0}] "$net grid below $top_layer ($high shapes above)"
 }
 
-# Macros: count, orientation, row along the south edge, channels, halos
+# Macros: count, orientation, the row's foot, channels, halos
 if {[dict exists $target macro_count]} {
   set macros {}
   foreach inst [$block getInsts] {
@@ -254,8 +254,8 @@ if {[dict exists $target macro_count]} {
     result [expr {[$inst getOrient] eq $orient}] "[$inst getName] orientation [$inst getOrient] (target $orient)"
     result [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
       "[$inst getName] fixed ([$inst getPlacementStatus])"
-    result [expr {[microns [$box yMin]] <= $macro_bottom + 0.001 && [$box yMin] >= [$core yMin]}] \
-      [format "%s on the south edge (y %.3f)" [$inst getName] [microns [$box yMin]]]
+    result [expr {abs([microns [$box yMin]] - $macro_bottom) <= 0.001}] \
+      [format "%s foot at the row's height (y %.3f, target %.3f)" [$inst getName] [microns [$box yMin]] $macro_bottom]
   }
   for {set k 0} {$k + 1 < [llength $macros]} {incr k} {
     set gap [microns [expr {[[[lindex $macros [expr {$k + 1}]] getBBox] xMin] - [[[lindex $macros $k] getBBox] xMax]}]]
@@ -286,14 +286,14 @@ if {[dict exists $target macro_count]} {
   }
   result [expr {$intruders == 0}] "no cell within $macro_halo um of a macro ($intruders found)"
 
-  # A soft blockage over each channel mouth
+  # A soft blockage over each channel's north and south mouths
   set soft 0
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
       incr soft
     }
   }
-  result [expr {$soft >= [llength $macros]}] "$soft soft blockages at channel mouths"
+  result [expr {$soft >= 2 * [llength $macros]}] "$soft soft blockages at channel mouths"
 
   # Room left in each channel for hold buffers
   set boxes {}

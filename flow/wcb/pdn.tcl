@@ -13,14 +13,55 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M5 straps where the top has rows, M6 and M7 over everything
 #
-# The M6 pairs start just inside the slices' south edge, every 5.4 um over
-# the macro row, where the slices draw most of their current, and every
-# 10.8 um above it. One more pair lies just inside their north edge, so
+# The M6 pairs start just inside the slices' south edge, every 10.8 um,
+# and every 5.4 um over the macro row, where the slices draw most of
+# their current. One more pair lies just inside their north edge, so
 # that both ends and the middle of every slice supply pin are crossed.
 set slice_box [[[ord::get_db_block] findInst [lindex $slices_west 0]] getBBox]
 set core_bottom [[[ord::get_db_block] getCoreArea] yMin]
 set slice_bottom [expr {([$slice_box yMin] - $core_bottom) / 1000.0 + $pdn_m6_edge}]
 set slice_top [expr {([$slice_box yMax] - $core_bottom) / 1000.0 - $pdn_m6_edge - 2 * $pdn_m6_width - $pdn_m6_spacing}]
+
+# Find the slice's macro row from its abstract
+#
+# The straps over the slice's macros are its M5 supply pins shorter than
+# the slice, apart from the stubs at its edges. The extra pairs go half a pitch after the regular ones, on
+# every such place whose pair lies within the row.
+set slice_cell [[ord::get_db] findMaster $slice_master]
+set row_low ""
+set row_high ""
+foreach net {VDD VSS} {
+  foreach mpin [[$slice_cell findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M5" || [$box getDY] >= 0.9 * [$slice_cell getHeight]
+          || [$box getDY] < 1000} {
+        continue
+      }
+      if {$row_low eq "" || [$box yMin] < $row_low} {
+        set row_low [$box yMin]
+      }
+      if {$row_high eq "" || [$box yMax] > $row_high} {
+        set row_high [$box yMax]
+      }
+    }
+  }
+}
+if {$row_low eq ""} {
+  error "pdn: no macro straps among the slice's M5 supply pins"
+}
+set row_low [expr {([$slice_box yMin] + $row_low - $core_bottom) / 1000.0}]
+set row_high [expr {([$slice_box yMin] + $row_high - $core_bottom) / 1000.0}]
+set pair_height [expr {2 * $pdn_m6_width + $pdn_m6_spacing}]
+set macro_first [expr {$slice_bottom + $pdn_m6_pitch / 2}]
+while {$macro_first < $row_low} {
+  set macro_first [expr {$macro_first + $pdn_m6_pitch}]
+}
+set macro_pairs 0
+while {$macro_first + $macro_pairs * $pdn_m6_pitch + $pair_height <= $row_high} {
+  incr macro_pairs
+}
+puts [format "pdn: slice macro row %.3f to %.3f um, %d extra M6 pairs from %.3f um" \
+  $row_low $row_high $macro_pairs $macro_first]
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -29,8 +70,7 @@ add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacin
 add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacing \
   -pitch $pdn_m6_pitch -offset $slice_bottom -number_of_straps $pdn_m6_count -extend_to_core_ring
 add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacing \
-  -pitch $pdn_m6_pitch -offset [expr {$slice_bottom + $pdn_m6_pitch / 2}] \
-  -number_of_straps $pdn_m6_macro_count -extend_to_core_ring
+  -pitch $pdn_m6_pitch -offset $macro_first -number_of_straps $macro_pairs -extend_to_core_ring
 add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacing \
   -pitch $pdn_m6_pitch -offset $slice_top -number_of_straps 1 -extend_to_core_ring
 add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing $pdn_m7_spacing \

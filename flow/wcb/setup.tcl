@@ -76,9 +76,10 @@ set pin_margin 2.16
 # M1 and M2 follow the top's rows, with M5 straps where there are rows.
 # M6 (horizontal) straps cross each slice's M5 supply pins, where they
 # join it, and M7 (vertical) straps are the supply pins. A slice draws
-# about 63 mA, 55 mA of it in the macro row along its south edge. M6 pairs
-# of 0.288 um therefore lie every 5.4 um over the macro row and every
-# 10.8 um above it, with one more pair just inside the north edge: 14 pairs
+# about 63 mA, 55 mA of it in its macro row. M6 pairs of 0.288 um
+# therefore lie every 10.8 um and every 5.4 um over the macro row, which
+# pdn.tcl finds in the slice's abstract, with one more pair just inside
+# the north edge: 14 pairs
 # over a slice take about 11% of M6's 1,695 tracks, against 8% with
 # 10 pairs, and leave about 1,500 for the side buses. M7 carries no signal
 # over the slices, so an M7 strap of 0.544 um stands over every slice
@@ -98,7 +99,6 @@ set pdn_m6_width 0.288
 set pdn_m6_spacing 0.096
 set pdn_m6_pitch 10.8
 set pdn_m6_count 10
-set pdn_m6_macro_count 3
 set pdn_m6_edge 0.074
 set pdn_m7_width 0.544
 set pdn_m7_spacing 0.128

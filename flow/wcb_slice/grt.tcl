@@ -43,13 +43,11 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# About 1,450 units of overflow stay. Two thirds lie over the macros,
-# where 74 nets join cells on both sides of a macro (drain buffer bits and
-# their output registers, scan hops, the read data of data_macro[3]) on
-# layers that the macro blocks; the detailed router takes them round. Each
-# stalled set of rounds also drops one clock root's spacing rule and
-# starts again, so five rounds are run: with twenty, the first route had
-# not ended after 9 minutes.
+# Some overflow stays, 275 units on the floorplan of record 28, nearly
+# all in the match logic above the row; the detailed router takes it
+# round. Each stalled set of rounds also drops one clock root's spacing
+# rule and starts again, so five rounds are run: with twenty, the first
+# route had not ended after 9 minutes.
 set route_rounds 5
 pin_access
 global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -verbose \

@@ -37,16 +37,17 @@ set column_margin 0.216
 
 # Macro row
 #
-# Five fakeregfile_64x64 (8.36 x 28 um) stand upright along the south edge
-# in MY, so that their pins, all on one edge on M4, face the inner (east)
-# edge. Macro k's pin side opens into a channel that ends at the back of
-# macro k+1, or for the last macro in the drain logic.
+# Five fakeregfile_64x64 (8.36 x 28 um) stand upright in a row near the
+# south edge in MY, so that their pins, all on one edge on M4, face the
+# inner (east) edge. Macro k's pin side opens into a channel that ends at
+# the back of macro k+1, or for the last macro in the drain logic.
 #
 # Channel width: each macro has 208 signal pins (64 rdata, 64 wdata,
 # 64 wmask, 12 address, 2 enables, 2 clocks). The channel has terminals on
 # one side only, since the neighbour's back edge has none, so its vertical
-# constraint graph has no edge and no dogleg is needed. Every net leaves by
-# the north mouth. The gap was sized for 208 tracks there, one per pin;
+# constraint graph has no edge and no dogleg is needed. The gap was sized
+# with every net leaving by the north mouth, for 208 tracks there, one per
+# pin (since the row was raised the read data leaves by the south mouth);
 # the write mask repeats each byte enable over its byte's bits, so a data
 # macro's channel carries 175 nets and the valid macro's 206 (the
 # specification's channel section). Vertical tracks are M3 (0.036 um) and
@@ -62,34 +63,32 @@ set macro_master fakeregfile_64x64
 set macro_orient MY
 set macro_count 5
 
-# The row stands a drain band above the core's south edge. Each macro's
-# read data pins are the lowest quarter of its pin edge (0.1 to 7.3 um
-# from its foot), and its write data, mask, addresses, enables and clocks
-# lie above them, so the read data leaves each channel by its south mouth
-# and the write side enters by the north one. The drain buffer and output
-# registers (586 flops, about 270 um2 with their selects and port
-# buffers) sit in the band below the row, and their 256 data and 32 mask
-# outputs run east there to the drain pins, low on the east edge, instead
-# of through the band above the row, where on the routed slice of record
-# 27 they were 209 of the 435 nets crossing the top of data_macro[3].
-# Under data_macro[3] the drain band carries the three western data
-# macros' 192 outputs and the 32 mask outputs: at 17.7 M4 tracks per um
-# after the global route's reserve that takes 12.7 um, and M2 takes the
-# cells' own wiring. The foot is 12.384 um up (129 M4 pitches of 0.096 um
-# from the first track at 0.288 um), so that the pins stay on track, with
-# 11.3 um of rows below the halo.
+# The row stands on a drain band at the south edge. Each macro's read
+# data pins are the lowest quarter of its pin edge (0.1 to 6.2 um above
+# its foot), so the read data leaves each channel by its south mouth into
+# the band, where the drain buffer and output registers sit (544 flops,
+# about 270 um2 with their selects and inverters). Their 256 data and 32
+# mask outputs run east under the row to the drain pins, instead of
+# through the band above the row, where on the routed slice of record 27
+# they were 209 of the 435 nets crossing the top of data_macro[3]. Every
+# data output passes under the valid macro at the east end, where the
+# band's 258 M4 tracks (219 after the global route's reserve) and its M2
+# take them. The foot is 126 M4 pitches of 0.096 um above the first track
+# at 0.288 um, so that the pins stay on track, with 40 rows (10.8 um)
+# below the halo. A foot 3.84 um higher gave the logic above the row too
+# little height (record 28).
 set macro_bottom 12.384
 set macro_gap 6.48
 
-# Order along the row, west to east: the byte-valid macro, then the data
-# macros. With the valid macro last, its channel and the east bay below
-# the row top (x 68 to 89.4 um) held its 206 nets and 126 hold buffers on
-# its inputs, beside the port buffers of the drain data's 190 pins below
-# the row top; the drain outputs from the western bays found the bay's top
-# full and were routed through the macros, as was data_macro[3]'s write
-# data, driven from the bay across u_valid. With the valid macro first,
-# the repaired global route overflowed 426 units against 768 (317 over the
-# macros against 459, 109 elsewhere against 308; record 26).
+# Order along the row, west to east: the four data macros, then the
+# byte-valid macro, whose read data forms dr_mask beside the drain pins.
+# With the row on the south edge, the valid macro went first (record 26):
+# at the east end its channel and the east bay below the row's top were
+# full and the drain outputs from the western bays were routed through
+# the macros. With the row raised above the drain band, the drain outputs
+# run under the row instead, and from the floorplan the repaired global
+# route overflowed 214 units with the valid macro last, 516 with it first
+# and 485 with it fourth (record 28).
 set macro_order {*data* *valid*}
 
 # Keep-outs
