@@ -72,6 +72,16 @@ slice  --       trunk guides, 11 passes      --        --         --          42
 slice  --       global route, reserves       --        --         --          336       --      M4 0.10 (303 M2 too)  27_macro_row_band
 slice  --       global route, drain pins up  --        --         --          1,563     --      valid macro W         27_macro_row_band
 slice  --       placement, write fences      --        --         --          --        --      GPL-0305              27_macro_row_band
+slice  --       global route, raised row     +13.0     0          -8.1 (FF)   516       --      valid macro first     28_raised_macro_row
+slice  --       global route, raised row     +10.2     0          -6.8 (FF)   214       --      valid macro last      28_raised_macro_row
+slice  --       global route, raised row     +10.6     0          -5.9 (FF)   485       --      valid macro fourth    28_raised_macro_row
+slice  --       global route, foot 16.7 um   +11.1     0          -37.5 (FF)  1,677     --      valid macro last      28_raised_macro_row
+slice  --       global route, band held      +12.1     0          +1.0 (SS)   378       --      54.2% utilization     28_raised_macro_row
+slice  --       detailed route, band held    --        --         --          378       28,162  stopped at pass 2     28_raised_macro_row
+slice  --       global route, foot 16.2 um   +10.2     0          -4.7 (FF)   1,095     --      band held             28_raised_macro_row
+slice  --       global route, pins packed    +12.8     0          +0.6 (FF)   288       --      55.0% utilization     28_raised_macro_row
+slice  --       detailed route, 20 passes    --        --         --          214       240     valid macro last      28_raised_macro_row
+slice  --       resumed route, extracted     +17.5     0          -7.6 (FF)   214       45      valid macro last      28_raised_macro_row
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their

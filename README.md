@@ -20,11 +20,11 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless said
 otherwise, each with the run that made it (records in `runs/`, listed in
 `runs/runs.rst`). The register file has a typical view only, so paths
 through it are estimates. No single `make signoff` run yet covers the
-committed flow. The slice figures come from its rebuild with split M5
-straps (record 24, route scripts of 0ae8417), whose IR drop sign-off read
-on that route in record 25 and whose route was resumed in record 26, and
-from the route of the valid macro's move to the row's west end (record 27,
-the committed flow of 8c8b478); the top's from its rebuild with the
+committed flow. The slice's route and routed timing come from the raised
+macro row (record 28, run s10b, whose scripts are those committed with
+that record); its older figures from its rebuild with split M5 straps
+(record 24, route scripts of 0ae8417), whose IR drop sign-off read on that
+route in record 25; the top's from its rebuild with the
 boundary-rail and port fixes (record 24, 4feec39) on the slice views of
 ccf5a02, and from its test rebuild on record 24's slice views with this
 session's top scripts (record 25, those of 11a0e29); older rows name their
@@ -32,7 +32,7 @@ own runs.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) | slice: -33.3 ps setup (SS), +6.2 ps hold (FF) routed and extracted on an unclean route, before its repair stage; top: +2.7 ps setup, +5.2 ps hold (FF) after its post-route repair, every slack item of sign-off passed | 24, 0ae8417; 24, 4feec39 |
+| Core clock | 937.5 MHz (1.0667 ns) | slice: +17.5 ps setup (SS), -7.6 ps hold (FF, 16 endpoints) routed and extracted on the raised row's route (45 violations), before its repair stage; after that stage -33.1 ps setup, +4.2 ps hold, on a reroute that left 568 violations; top: +2.7 ps setup, +5.2 ps hold (FF) after its post-route repair, every slack item of sign-off passed | 28, s10b; 24, 4feec39 |
 | Throughput | 1 beat per cycle in and out | 1.0000 in, 1.0000 out over the steady window | bench run test=workload |
 | Store latency | at most 7 cycles | 6 cycles (four-state run, 512 stores) | `make check-four-state`, ccf5a02 |
 | Cells per slice | about 25,000 | 25,366 at `ENTRIES` 32 | 09, 68ac9b1 |
@@ -43,7 +43,7 @@ own runs.
 | Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | 13, a79798e |
 | Channels between slices | at most 10 um | 5.18 um | 10 |
 | Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 1 APB chain of 109, with the slices' 24 chains on the top's pins; shifted through at both levels | `make checks`, a79798e |
-| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 with 202 violations left after 20 passes, 89 after a resume round of 16 more (256 and 187 with the drain data's pins moved, reverted); with the valid macro at the row's west end (committed flow of 8c8b478) 200 after 20 passes, 96 after its resume round (83 in the macro row); top routed on M2-M7 with none in 8 passes, 304 left after its repair stage's reroute; on record 24's slice views none in 9 passes and none after its repair stage | 24, 0ae8417; 26; 25, 11a0e29; 27, 8c8b478; 24, 4feec39; 25 |
+| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5: with the macro row raised above a drain band, 240 violations after 20 passes and 45 after the resume round (13 in the macro row, 32 in the match logic); earlier floorplans 202 and 89 (record 24), 200 and 96 (record 27); top routed on M2-M7 with none in 8 passes, 304 left after its repair stage's reroute; on record 24's slice views none in 9 passes and none after its repair stage | 28, s10b; 24; 27; 25, 11a0e29; 24, 4feec39; 25 |
 | SLVT share | at most 32% | slice 0.0% (7 of 28,452 cells); top 0.1% | `make check-targets-*`, ccf5a02, a79798e |
 | IR drop | 1% per level | slice, split straps, on its routed (unclean) layout: 0.42% VDD, 0.29% VSS; top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 25, 0ae8417; 24, 4feec39 |
 | Mutants | 85% and 70% caught | top 28 of 30, 18 of 20; slice 27 of 30, 17 of 20 (ECO revision: top 27 and 17, slice 28 and 17) | CI; 17 |
@@ -67,32 +67,24 @@ reproducible: the slice's stage gave the same database at 2 and 4 threads
 
 Open, each listed in `signoff/pending`:
 
-- The slice does not route clean. Record 24's route (split M5 straps)
-  stopped at 202 violations after its 20 passes; resumed from its own
-  wires for 16 more passes in a new session it fell to 89 (record 26): the
-  logic's middle cleared (4 left), and 85 remain in the macro row, M4 wires
-  whose global guides cross a macro, which no number of passes removes.
-  With the valid macro at the row's west end the committed flow (8c8b478)
-  routed to 200 after 20 passes, 102 of them in the row on 49 nets, the
-  same nets whose guides cross a macro (record 27); its resume round left 96, 83 of them in
-  the row on 42 nets and 13 in the middle (record 24's round: 85 and 4).
-  Record 27 traced the crossings to the band just above the row, which the
-  drain data's east-going wires fill (209 of the 435 nets with M4 guides
-  there, over data_macro[3] at 8.5 to 11 tracks per gcell of 10.1): a
-  buffer at each bay's mouth, the CUGR global router, trunk guides above
-  the row, lower global route reserves, the drain data's pins above the
-  row with the valid macro first, and fences for the write registers
-  (global placement diverged) each failed or made it worse. Slew repair at
-  global route (655 buffers) made the route of record 24's placement
-  worse: 238 after pass 20 against 202, and 147 after the resume round
-  against 89 (61 in the middle against 4).
-- The slice's routed setup is -33.3 ps at SS, hold +6.2 ps at FF, before
-  its repair stage, and 691 pins were over the kit's 320 ps slew on an
-  earlier route. The repair stage's reroute began at 152,459 violations
-  because its incremental global route lacked the global route's layer
-  reserves; with them it begins at 28,801 (record 25), as long as a fresh
-  route, so the stage has not been run to its end on an unclean slice.
-  It now also frees the kit's hold buffers only for hold repair.
+- The slice does not route clean. With the macro row raised 12.4 um above
+  the south edge, so that the read data leaves each channel by its south
+  mouth into a drain band and the drain outputs run east under the row
+  (record 28), the route stopped at 240 violations after its 20 passes and
+  at 45 after the resume round: 13 in the macro row, on nets that the
+  global route still took across a macro (three of them clock nets), and
+  32 in the match logic at x 30 to 40 um, 20 of them M3 spacing faults
+  beside the M5 straps' via stacks. The earlier floorplans left 89 and 96,
+  mostly in the row (records 26 and 27). Holding the band for the drain
+  alone, a higher row and the drain pins packed low were tried and not
+  kept (record 28).
+- The slice's routed timing on extracted wires is +17.5 ps setup at SS and
+  -7.6 ps hold at FF on 16 endpoints (record 28). The repair stage fixed
+  the hold with 12 buffers and 65 slew violations with 55 buffers and 15
+  resized cells, and rerouted 155 nets, but its reroute's first
+  pass began at 6,230 violations and its ninth ended at 568, with setup at
+  -33.1 ps, so the stage undoes the route; putting the untouched nets'
+  guides back before the reroute gave the same first pass.
 - The top's slew, rebuilt on record 24's slice views with `scan_mode`'s
   case analysis lifted for slew repair and the constant APB outputs'
   buffers at their pins, is over on 78 pins at SS (645 before); that
