@@ -135,12 +135,18 @@ reroute's passes went::
     6230 2027 1593 976 798 754 701 608 568
 
 and on the rerouted wires the slice read -33.1 ps setup (TNS -2,160.9 ps)
-and +4.2 ps hold at FF, so the stage undid the route. Why its first pass
-starts so high was not traced. The guides of the 30,544 untouched nets,
-put back from the routed database before the reroute, gave the same first
-pass (6,230), so the incremental global route's new guides are not the
-cause, and that change is not kept. The resume round, which reads the
-routed database unchanged, began at 296.
+and +4.2 ps hold at FF, so the stage undid the route. The guides of the
+30,544 untouched nets, put back from the routed database before the
+reroute, gave the same first pass (6,230), so the incremental global
+route's new guides are not the cause, and that change is not kept. With
+the stage's repairs taken out (no cell changed, no net touched) the same
+session's first pass ended at 78, as a first pass resumed from the routed
+database does, so the 6,230 come from the repairs themselves: the 55 slew
+buffers and 12 hold buffers on long nets, the 15 resized cells and the 82
+cells legalized around them. The repairs that the routed slice needs must
+therefore be made before the detailed route: the global route stage keeps
+15% of the slew and load limits and 15 ps of hold in hand, which left 65
+slew violations and 16 hold endpoints on the extracted wires.
 
 What was not run
 ----------------

@@ -83,8 +83,9 @@ Open, each listed in `signoff/pending`:
   the hold with 12 buffers and 65 slew violations with 55 buffers and 15
   resized cells, and rerouted 155 nets, but its reroute's first
   pass began at 6,230 violations and its ninth ended at 568, with setup at
-  -33.1 ps, so the stage undoes the route; putting the untouched nets'
-  guides back before the reroute gave the same first pass.
+  -33.1 ps, so the stage undoes the route. Without its repairs the same
+  reroute's first pass ended at 78, so those repairs must move before the
+  detailed route.
 - The top's slew, rebuilt on record 24's slice views with `scan_mode`'s
   case analysis lifted for slew repair and the constant APB outputs'
   buffers at their pins, is over on 78 pins at SS (645 before); that
