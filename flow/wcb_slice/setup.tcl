@@ -37,16 +37,17 @@ set column_margin 0.216
 
 # Macro row
 #
-# Five fakeregfile_64x64 (8.36 x 28 um) stand upright along the south edge
-# in MY, so that their pins, all on one edge on M4, face the inner (east)
-# edge. Macro k's pin side opens into a channel that ends at the back of
-# macro k+1, or for the last macro in the drain logic.
+# Five fakeregfile_64x64 (8.36 x 28 um) stand upright in a row near the
+# south edge in MY, so that their pins, all on one edge on M4, face the
+# inner (east) edge. Macro k's pin side opens into a channel that ends at
+# the back of macro k+1, or for the last macro in the drain logic.
 #
 # Channel width: each macro has 208 signal pins (64 rdata, 64 wdata,
 # 64 wmask, 12 address, 2 enables, 2 clocks). The channel has terminals on
 # one side only, since the neighbour's back edge has none, so its vertical
-# constraint graph has no edge and no dogleg is needed. Every net leaves by
-# the north mouth. The gap was sized for 208 tracks there, one per pin;
+# constraint graph has no edge and no dogleg is needed. The gap was sized
+# with every net leaving by the north mouth, for 208 tracks there, one per
+# pin (since the row was raised the read data leaves by the south mouth);
 # the write mask repeats each byte enable over its byte's bits, so a data
 # macro's channel carries 175 nets and the valid macro's 206 (the
 # specification's channel section). Vertical tracks are M3 (0.036 um) and
@@ -62,21 +63,33 @@ set macro_master fakeregfile_64x64
 set macro_orient MY
 set macro_count 5
 
-# The macros sit on the core's south edge, at the first M4 track pitch
-# above it (0.288 um), so that their pins at 0.096 um spacing are on track.
-set macro_bottom 0.288
+# The row stands on a drain band at the south edge. Each macro's read
+# data pins are the lowest quarter of its pin edge (0.1 to 6.2 um above
+# its foot), so the read data leaves each channel by its south mouth into
+# the band, where the drain buffer and output registers sit (544 flops,
+# about 270 um2 with their selects and inverters). Their 256 data and 32
+# mask outputs run east under the row to the drain pins, instead of
+# through the band above the row, where on the routed slice of record 27
+# they were 209 of the 435 nets crossing the top of data_macro[3]. Every
+# data output passes under the valid macro at the east end, where the
+# band's 258 M4 tracks (219 after the global route's reserve) and its M2
+# take them. The foot is 126 M4 pitches of 0.096 um above the first track
+# at 0.288 um, so that the pins stay on track, with 40 rows (10.8 um)
+# below the halo. A foot 3.84 um higher gave the logic above the row too
+# little height (record 28).
+set macro_bottom 12.384
 set macro_gap 6.48
 
-# Order along the row, west to east: the byte-valid macro, then the data
-# macros. With the valid macro last, its channel and the east bay below
-# the row top (x 68 to 89.4 um) held its 206 nets and 126 hold buffers on
-# its inputs, beside the port buffers of the drain data's 190 pins below
-# the row top; the drain outputs from the western bays found the bay's top
-# full and were routed through the macros, as was data_macro[3]'s write
-# data, driven from the bay across u_valid. With the valid macro first,
-# the repaired global route overflowed 426 units against 768 (317 over the
-# macros against 459, 109 elsewhere against 308; record 26).
-set macro_order {*valid* *data*}
+# Order along the row, west to east: the four data macros, then the
+# byte-valid macro, whose read data forms dr_mask beside the drain pins.
+# With the row on the south edge, the valid macro went first (record 26):
+# at the east end its channel and the east bay below the row's top were
+# full and the drain outputs from the western bays were routed through
+# the macros. With the row raised above the drain band, the drain outputs
+# run under the row instead, and from the floorplan the repaired global
+# route overflowed 214 units with the valid macro last, 516 with it first
+# and 485 with it fourth (record 28).
+set macro_order {*data* *valid*}
 
 # Keep-outs
 #
@@ -230,17 +243,19 @@ set scan_buffer BUFx2_ASAP7_75t_R
 
 # Macro bays
 #
-# Below the macro row's top the macros block M2 to M4, so a net whose pins
-# lie in two bays there must be routed over the row. Placement and the
-# repairs at global route keep each cell that sits below the top in the
-# bay of the macro whose pins it drives or reads, and lift any other cell
-# that reaches another bay to just above the row.
+# Between the macro row's foot and top the macros block M2 to M4, so a net
+# whose pins lie in two bays there must be routed over or under the row.
+# Placement and the repairs at global route keep each cell that sits in the
+# row in the bay of the macro whose pins it drives or reads, and move any
+# other cell that reaches another bay to just above or below the row,
+# whichever is nearer.
 set bay_max_pins 16
 
-# Find the bays below the macro row's top: bay k runs from macro k's pin
-# edge to the next macro's back, and the last one to the core's east edge
+# Find the bays between the macro row's foot and top: bay k runs from
+# macro k's pin edge to the next macro's back, and the last one to the
+# core's east edge
 proc find_bays {} {
-  global block bay_macros bay_edges bay_top
+  global block bay_macros bay_edges bay_top bay_bottom
   set bay_macros {}
   foreach inst [$block getInsts] {
     if {[$inst isBlock]} {
@@ -253,12 +268,13 @@ proc find_bays {} {
     lappend bay_edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
   }
   set bay_top [[[lindex $bay_macros 0] getBBox] yMax]
+  set bay_bottom [[[lindex $bay_macros 0] getBBox] yMin]
 }
 
-# Bay of a point, or -1 above the macro row
+# Bay of a point, or -1 above or below the macro row
 proc bay_at {x y} {
-  global bay_edges bay_top
-  if {$y >= $bay_top} {
+  global bay_edges bay_top bay_bottom
+  if {$y >= $bay_top || $y < $bay_bottom} {
     return -1
   }
   set bay 0
@@ -275,10 +291,10 @@ proc inst_bay {inst} {
   return [bay_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Bays that a cell's nets reach below the macro row: a macro's pins count
-# in its own bay, a port below the row in the last bay
+# Bays that a cell's nets reach in the macro row: a macro's pins count
+# in its own bay, a port beside the row in the last bay
 proc bays_reached {inst max_pins} {
-  global bay_macros bay_top
+  global bay_macros bay_top bay_bottom
   set reached {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -305,7 +321,7 @@ proc bays_reached {inst max_pins} {
     }
     foreach bterm [$net getBTerms] {
       foreach bpin [$bterm getBPins] {
-        if {[[$bpin getBBox] yMax] < $bay_top} {
+        if {[[$bpin getBBox] yMax] < $bay_top && [[$bpin getBBox] yMin] >= $bay_bottom} {
           lappend reached [expr {[llength $bay_macros] - 1}]
         }
       }
@@ -314,21 +330,23 @@ proc bays_reached {inst max_pins} {
   return [lsort -unique -integer $reached]
 }
 
-# Move every cell below the macro row whose nets reach another bay there,
-# which a route can only join over the row: to the bay of the one macro
-# that it reaches, else just above the row. Moves are repeated, since a
-# move can make a neighbour a misfit.
+# Move every cell in the macro row whose nets reach another bay there,
+# which a route can only join over or under the row: to the bay of the one
+# macro that it reaches, else just out of the row on its nearer side.
+# Moves are repeated, since a move can make a neighbour a misfit.
 #
 # As written, the macros that a cell reaches are gathered over its supply
 # nets too, which reach every macro, so no misfit reaches exactly one and
-# every misfit is lifted above the row (1 of 550 moved to its macro's bay
+# every misfit is moved out of the row (1 of 550 moved to its macro's bay
 # on record 24's slice). Gathered over signal nets only, 210 cells went to
 # their macro's channel and the first global route overflowed by 4,704
-# against 874 (record 25), so the lifting is kept, as every routed slice
-# so far has run with it.
-proc keep_bays {stage max_pins above} {
-  global block bay_macros bay_edges bay_top
+# against 874 (record 25), so moving out of the row is kept, as every
+# routed slice so far has run with it.
+proc keep_bays {stage max_pins clearance} {
+  global block bay_macros bay_edges bay_top bay_bottom
   find_bays
+  set above [expr {$bay_top + $clearance}]
+  set below [expr {$bay_bottom - $clearance}]
   set moved 0
   set lifted 0
   for {set round 0} {$round < 4} {incr round} {
@@ -368,7 +386,11 @@ proc keep_bays {stage max_pins above} {
         $inst setLocation [expr {($left + $right) / 2}] $y
         incr moved
       } else {
-        $inst setLocation $x $above
+        if {$y - $bay_bottom < $bay_top - $y} {
+          $inst setLocation $x [expr {$below - [[$inst getMaster] getHeight]}]
+        } else {
+          $inst setLocation $x $above
+        }
         incr lifted
       }
     }
@@ -377,7 +399,7 @@ proc keep_bays {stage max_pins above} {
       break
     }
   }
-  puts "$stage: $moved cells moved to their macro's bay, $lifted lifted above the macro row"
+  puts "$stage: $moved cells moved to their macro's bay, $lifted moved out of the macro row"
 }
 # Every signal port gets a buffer of its own beside its pin. The top drives
 # an input with BUFx4 and loads an output with 4 fF, so BUFx2 serves.
