@@ -18,7 +18,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $pdn_strap_width -spacing $pdn_strap_spacing \
   -pitch $pdn_strap_pitch -offset $pdn_strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 1
 
 # Join the macros' M4 rails to the straps that cross them
 define_pdn_grid -name macro_rails -voltage_domains CORE -macro -cells $macro_master \
