@@ -148,6 +148,32 @@ therefore be made before the detailed route: the global route stage keeps
 15% of the slew and load limits and 15 ps of hold in hand, which left 65
 slew violations and 16 hold endpoints on the extracted wires.
 
+One cut per via at the straps
+-----------------------------
+
+The 20 M3 spacing faults in the match logic lie on the M5 straps' via
+stacks, at x = 33.86, 36.56, 39.26 and 41.96 um. Each stack from an M2 rail
+to a 0.12 um strap had three V2 cuts in a row across the strap
+(``VIA23_1_3_36_36``) and two V3 and V4 cuts, so its M3 pad spans about
+three M3 tracks. The power grid stage now stacks one cut per via
+(``add_pdn_connect -max_columns 1``): 2,698 VDD and 2,915 VSS stacks, as
+before, of single cuts. The detailed router's ``-repair_pdn_vias`` was tried
+on the routed slice first and removed no via.
+
+From the floorplan (s10i, main's flow of this record with that change, 15
+threads) the global route had 9,866 more units of capacity (997,551), and
+overflowed 155 units at the first route and 197 after repair (against s10b's
+264 and 214), 32 of them over the macros; after repair setup read +11.4 ps,
+hold +14.9 ps at SS and +5.3 ps at FF, at 54.9% utilization. Its detailed
+route, against s10b's::
+
+    pass     0      1      2     3     4     5     6     7     8     9   10   11   12   13   14
+    s10i 23861  13261  14849  5589  3464  2500  1973  1592  1102   964  515  384  275  227  183
+    s10b 24449  14041  15624  6021  3842  3103  2668  2197  1790  1389  870  666  528  441  371
+
+The route was still running when this record was written; its end is not
+recorded here. The IR drop of the single-cut grid has not been measured.
+
 What was not run
 ----------------
 

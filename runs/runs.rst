@@ -82,6 +82,8 @@ slice  --       global route, foot 16.2 um   +10.2     0          -4.7 (FF)   1,
 slice  --       global route, pins packed    +12.8     0          +0.6 (FF)   288       --      55.0% utilization     28_raised_macro_row
 slice  --       detailed route, 20 passes    --        --         --          214       240     valid macro last      28_raised_macro_row
 slice  --       resumed route, extracted     +17.5     0          -7.6 (FF)   214       45      valid macro last      28_raised_macro_row
+slice  --       global route, single cuts    +11.4     0          +5.3 (FF)   197       --      54.9% utilization     28_raised_macro_row
+slice  --       detailed route, 14 passes    --        --         --          197       183     still running         28_raised_macro_row
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their

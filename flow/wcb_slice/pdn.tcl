@@ -18,6 +18,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $pdn_strap_width -spacing $pdn_strap_spacing \
   -pitch $pdn_strap_pitch -offset $pdn_strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
+
+# Stack one cut per via from the rails to the straps. With the three cuts
+# that fit under a strap, each stack's M3 pad spans about three M3 tracks
+# beside the strap, and 20 of the 32 violations left in the match logic on
+# record 28's route were M3 spacing faults against those pads.
 add_pdn_connect -grid core -layers {M2 M5} -max_columns 1
 
 # Join the macros' M4 rails to the straps that cross them

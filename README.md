@@ -74,7 +74,9 @@ Open, each listed in `signoff/pending`:
   at 45 after the resume round: 13 in the macro row, on nets that the
   global route still took across a macro (three of them clock nets), and
   32 in the match logic at x 30 to 40 um, 20 of them M3 spacing faults
-  beside the M5 straps' via stacks. The earlier floorplans left 89 and 96,
+  beside the M5 straps' via stacks. With one cut per via in those stacks
+  (now committed) the route stood at 183 after pass 14 against 371, but
+  its end and its IR drop are not yet recorded. The earlier floorplans left 89 and 96,
   mostly in the row (records 26 and 27). Holding the band for the drain
   alone, a higher row and the drain pins packed low were tried and not
   kept (record 28).
