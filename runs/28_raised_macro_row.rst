@@ -171,8 +171,8 @@ route, against s10b's::
     s10i 23861  13261  14849  5589  3464  2500  1973  1592  1102   964  515  384  275  227  183
     s10b 24449  14041  15624  6021  3842  3103  2668  2197  1790  1389  870  666  528  441  371
 
-The route was still running when this record was written; its end is not
-recorded here. The IR drop of the single-cut grid has not been measured.
+The route was still running when this record was written. It ended at 127
+after pass 20 and at 16 after the resume round; record 29 gives its end.
 
 What was not run
 ----------------

@@ -83,7 +83,11 @@ slice  --       global route, pins packed    +12.8     0          +0.6 (FF)   28
 slice  --       detailed route, 20 passes    --        --         --          214       240     valid macro last      28_raised_macro_row
 slice  --       resumed route, extracted     +17.5     0          -7.6 (FF)   214       45      valid macro last      28_raised_macro_row
 slice  --       global route, single cuts    +11.4     0          +5.3 (FF)   197       --      54.9% utilization     28_raised_macro_row
-slice  --       detailed route, 14 passes    --        --         --          197       183     still running         28_raised_macro_row
+slice  --       detailed route, 20 passes    --        --         --          197       127     single cuts           29_route_end_and_repair
+slice  --       resumed route, extracted     +24.3     0          +2.1 (FF)   197       16      73 slew pins at SS    29_route_end_and_repair
+slice  --       repair, 68 nets rerouted     --        --         --          197       189     stopped at pass 8     29_route_end_and_repair
+slice  --       global route, slew again     +10.8     0          -2.6 (FF)   322       --      19 nets cross         29_route_end_and_repair
+slice  --       global route, valid raised   +10.0     0          +8.7 (FF)   195       --      3 nets cross          29_route_end_and_repair
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their

@@ -189,33 +189,50 @@ set slice_pins {}
 foreach inst $slices {
   lappend slice_pins [$inst getName]/core_clk
 }
+#
+# One delay buffer moves the gap by about 26 ps, so the loop stops at the
+# nearest count, within half a step: on record 29's slice views the gap
+# went from +12.8 to -12.8 ps with the eleventh and twelfth buffers, and
+# with a 5 ps bound it went on to 40 buffers.
 set delay_buffer BUFx4_ASAP7_75t_L
 set delays 0
+set step 0.0
+set last_gap ""
+set slice_load slice_clock_root
 while 1 {
   set register_arrival [mean_arrival $core_registers]
   set slice_arrival [expr {[mean_arrival $slice_pins] + $insertion}]
   set gap [expr {$slice_arrival - $register_arrival}]
   puts [format "cts: registers %.1f, slices' registers %.1f (pin plus %.1f), gap %.1f ps, %d delay buffers" \
     $register_arrival $slice_arrival $insertion $gap $delays]
-  if {abs($gap) < 5.0} {
+  if {$last_gap ne ""} {
+    set step [expr {abs($last_gap - $gap)}]
+  }
+  if {abs($gap) < 5.0 || ($step > 0 && abs($gap) <= $step / 2.0)} {
     break
   }
   if {$delays >= 40} {
     error "cts: the trees still differ by [format %.1f $gap] ps after $delays delay buffers"
   }
+  # Delay the early tree: the top's registers are every load of the root
+  # net but the one that leads to the slices
   if {$gap > 0} {
     set loads {}
     foreach iterm [[$block findNet $core_clock_net] getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-        if {[[$iterm getInst] getName] ne "slice_clock_root"} {
+        if {[[$iterm getInst] getName] ne $slice_load} {
           lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         }
       }
     }
   } else {
-    set loads [list slice_clock_root/A]
+    set loads [list $slice_load/A]
   }
+  set last_gap $gap
   incr delays
+  if {$gap < 0} {
+    set slice_load clock_delay_$delays
+  }
   insert_buffer -net $core_clock_net -load_pins $loads -buffer_cell $delay_buffer \
     -location [list [expr {double($root_x) / $dbu}] [expr {double($tree_y - $delays * $row_height) / $dbu}]] \
     -buffer_name clock_delay_$delays -net_name core_clk_delay_$delays

@@ -87,7 +87,7 @@ global_route -start_incremental -congestion_iterations $route_rounds -allow_cong
 # 76835f2 then had 691 pins over the kit's 320 ps at SS on 171 nets, most of
 # them long broadcast nets such as a BUFx2 driving 43 fF over 95 um
 # (record 24). The margins leave room for the new buffers' own wires.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
 # The kit's hold buffers (HB*xp67) are freed for hold repair only. Freed
 # from the start, repair_design took them as wire repeaters: on the top of
 # record 25, wire7663, an HB1xp67 behind u_slice0/dr_data[44] driving 20.7
@@ -179,9 +179,10 @@ global_route -end_incremental -congestion_report_file $build_dir/logs/5_2_repair
 
 # Route the touched nets in detail. On the unclean route of 76835f2 the
 # reroute's passes 0 to 9 fell from 921 to 232 violations, pass 10 rose to
-# 1,047 and pass 20 ended at 451 (record 22), so the reroute stops after
-# pass 9; on a clean route the top's reroute converged by then too.
-set route_iterations 9
+# 1,047 and pass 20 ended at 451 (record 22); on record 28's route they fell
+# from 6,230 to 568 by pass 9, still falling, so the reroute runs the
+# route's 20 passes.
+set route_iterations 20
 # A pin whose cell stayed can lose its access point once a neighbour
 # changes, and the router then stops (DRT-1231). Its net's wires are then
 # taken off too and the route is run again, at most five times.

@@ -212,9 +212,14 @@ set route_hold_margin 15
 set route_slew_margin 15
 set route_cap_margin 15
 
-# The routed slice is repaired once more on extracted wires
+# The routed slice is repaired once more on extracted wires, for actual
+# misses only. Every repair there is rerouted, and each rerouted net
+# disturbs its neighbours' wires: on record 28's route, 12 hold buffers for
+# a 5 ps margin and 55 slew buffers made 155 nets to reroute, whose first
+# pass had 6,230 violations against 78 without them.
 set routed_setup_margin 0
-set routed_hold_margin 5
+set routed_hold_margin 0
+set routed_slew_margin 5
 
 # Placement
 #
