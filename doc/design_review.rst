@@ -405,9 +405,17 @@ each case's status as in the ECO review.
    * - F6
      - minor
      - The channel comparison still counts every net at the north mouth.
-     - still open
-     - Count each net towards the mouth it uses.
-     - The channel comparison run.
+     - fixed, raised valid macro not run
+     - The comparison counts each net at the mouth that its routed wires
+       cross, or on the side of its other terminals when it ends in the
+       channel, and takes each channel's foot and top from its own macro.
+       Its density d is 107 to 153 against 175 and 206, above the
+       specification's 128 in channels 2 and 4, and d + b is at most 164
+       of 246 usable tracks.
+     - Run record *Macro channels: planned tracks against the routed
+       slice*, sections The raised row and Not checked (s10i's routed
+       database). Run s11c, with the valid macro raised alone, has no
+       routed database yet.
    * - F7
      - minor
      - Figures in the settings and specification were wrong: the band has

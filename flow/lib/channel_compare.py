@@ -38,36 +38,42 @@ block = database.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 tech = database.getTech()
 
-# Find the channels: from each macro's pin edge to the next macro's back
+# Find the channels: from each macro's pin edge to the next macro's back,
+# between the channel's own macro's foot and top
 macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()),
                 key=lambda inst: inst.getBBox().xMin())
 if len(macros) != 5:
     fail(f"{len(macros)} macros, not 5")
-mouth = macros[0].getBBox().yMax()
-bottom = macros[0].getBBox().yMin()
 channels = []
 for k, inst in enumerate(macros):
-    left = inst.getBBox().xMax()
-    right = macros[k + 1].getBBox().xMin() if k + 1 < len(macros) else left + round(args.gap * dbu)
-    channels.append({"macro": inst, "left": left, "right": right})
+    box = inst.getBBox()
+    right = macros[k + 1].getBBox().xMin() if k + 1 < len(macros) else box.xMax() + round(args.gap * dbu)
+    channels.append({"macro": inst, "bay": box.xMin(), "left": box.xMax(), "right": right,
+                     "foot": box.yMin(), "top": box.yMax()})
+    print(f"channel_compare: channel {k} x {box.xMax() / dbu:.3f} to {right / dbu:.3f} um, "
+          f"foot {box.yMin() / dbu:.3f} um, top {box.yMax() / dbu:.3f} um")
 
-# Take each macro's signal pins in their order along its pin edge
-for channel in channels:
-    inst = channel["macro"]
+# Take each macro's signal pins by net
+bays_of_net = {}
+net_of_name = {}
+for k, channel in enumerate(channels):
     pins = {}
-    for iterm in inst.getITerms():
+    groups = {}
+    for iterm in channel["macro"].getITerms():
         net = iterm.getNet()
         if net is None or net.getSigType() not in ("SIGNAL", "CLOCK"):
             continue
         found, x, y = iterm.getAvgXY()
         if not found:
             continue
-        name = plain(net.getName())
-        pins[name] = min(pins.get(name, y), y)
+        pins.setdefault(plain(net.getName()), []).append(y)
+        net_of_name[plain(net.getName())] = net
+        groups[plain(net.getName())] = re.sub(r"\[\d+\]$", "", iterm.getMTerm().getName())
     channel["nets"] = pins
-    channel["pin_count"] = sum(1 for iterm in inst.getITerms()
-                               if iterm.getNet() is not None
-                               and iterm.getNet().getSigType() in ("SIGNAL", "CLOCK"))
+    channel["groups"] = groups
+    channel["pin_count"] = sum(len(heights) for heights in pins.values())
+    for name in pins:
+        bays_of_net.setdefault(name, []).append(k)
 
 # Count the far side's terminals, the next macro's back edge: none gives a
 # vertical constraint graph without edges, so no dogleg
@@ -80,58 +86,20 @@ for k, channel in enumerate(channels):
                 far += 1
     channel["far_terminals"] = far
 
-# Take the density of each cross-section as in the reference: every net
-# runs from its pin to the north mouth, so a cross-section at height y is
-# crossed by every net whose pin lies below it
-for channel in channels:
-    spans = [(y, mouth) for y in channel["nets"].values()]
-    sections = sorted({low for low, _ in spans} | {mouth})
-    channel["density"] = max(sum(1 for low, high in spans if low <= y <= high) for y in sections)
-
-# Count the vertical tracks in each channel and those that straps block,
-# at the cross-section just below the mouth
-cut = mouth - round(0.5 * dbu)
-for channel in channels:
-    channel["tracks"] = 0
-    channel["blocked"] = 0
-    for layer_name in ("M3", "M5"):
-        layer = tech.findLayer(layer_name)
-        grid = block.findTrackGrid(layer)
-        xs = [x for x in grid.getGridX() if channel["left"] <= x < channel["right"]]
-        reach = layer.getSpacing() + layer.getWidth() // 2
-        straps = []
-        for net in block.getNets():
-            if net.getSigType() not in ("POWER", "GROUND"):
-                continue
-            for swire in net.getSWires():
-                for box in swire.getWires():
-                    if box.isVia() or box.getTechLayer() != layer:
-                        continue
-                    if box.yMin() <= cut <= box.yMax():
-                        straps.append((box.xMin() - reach, box.xMax() + reach))
-        blocked = sum(1 for x in xs if any(low < x < high for low, high in straps))
-        channel["tracks"] += len(xs)
-        channel["blocked"] += blocked
-
-# Count the horizontal tracks in the strip between the core's south edge
-# and the macro row
-strip_tracks = {}
-for layer_name in ("M2", "M4"):
-    grid = block.findTrackGrid(tech.findLayer(layer_name))
-    strip_tracks[layer_name] = sum(1 for y in grid.getGridY() if y < bottom)
-
-# Read the routed wires: vertical segments across the mouth on M3 and M5,
-# and horizontal ones below the macros, which leave a channel by its
-# south end through the strip between the row and the core's edge
+# Read the routed wires of the macros' nets. A vertical segment across a
+# channel's foot or top within its bay (macro and channel) marks the south
+# or north mouth, and in the last channel a horizontal segment across its
+# east bound, which no macro closes, marks the east side.
 print(f"channel_compare: reading {args.def_file}")
 point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
-segment_start = re.compile(r"(?:ROUTED|NEW)\s+(M\d)\b")
+segment_start = re.compile(r"(?:ROUTED|NEW)\s+(M\d+)\b")
 def_scale = None
+nets_ended = False
 for channel in channels:
-    channel["mouth_nets"] = set()
-    channel["south_nets"] = set()
+    channel["exits"] = {name: set() for name in channel["nets"]}
 net_name = None
 in_nets = False
+last = len(channels) - 1
 with open(args.def_file) as def_file:
     for line in def_file:
         text = line.strip()
@@ -141,70 +109,203 @@ with open(args.def_file) as def_file:
             in_nets = True
             continue
         if text.startswith("END NETS"):
+            nets_ended = True
             break
         if not in_nets:
             continue
         if text.startswith("- "):
             net_name = plain(text.split()[1])
+        if net_name not in bays_of_net:
+            continue
         for match in segment_start.finditer(text):
-            layer = match.group(1)
-            points = point.findall(text[match.end():])
             path = []
-            for px, py in points:
+            for px, py in point.findall(text[match.end():]):
                 x = path[-1][0] if px == "*" else round(int(px) * def_scale)
                 y = path[-1][1] if py == "*" else round(int(py) * def_scale)
                 path.append((x, y))
             for (x0, y0), (x1, y1) in zip(path, path[1:]):
-                if x0 == x1 and layer in ("M3", "M5") and min(y0, y1) <= mouth <= max(y0, y1):
-                    for channel in channels:
-                        if channel["left"] <= x0 < channel["right"]:
-                            channel["mouth_nets"].add(net_name)
-                if y0 == y1 and y0 < bottom:
-                    for channel in channels:
-                        if min(x0, x1) < channel["left"] < max(x0, x1) or min(x0, x1) < channel["right"] < max(x0, x1):
-                            channel["south_nets"].add(net_name)
+                for k in bays_of_net[net_name]:
+                    channel = channels[k]
+                    exits = channel["exits"][net_name]
+                    if x0 == x1 and channel["bay"] <= x0 < channel["right"]:
+                        if min(y0, y1) < channel["top"] < max(y0, y1):
+                            exits.add("north")
+                        if min(y0, y1) < channel["foot"] < max(y0, y1):
+                            exits.add("south")
+                    if (k == last and y0 == y1 and channel["foot"] < y0 < channel["top"]
+                            and min(x0, x1) < channel["right"] < max(x0, x1)):
+                        exits.add("east")
 if def_scale is None:
     fail(f"{args.def_file} has no UNITS line")
+if not nets_ended:
+    fail(f"{args.def_file} ends inside its NETS section")
 
 
-# Read a report of boxes, each with its sources and its comment
+# Decide a net without a wire at either mouth from its other terminals:
+# those above its pins give north, below give south, and both give both
+def terminal_side(net_name, channel):
+    net = net_of_name[net_name]
+    low = min(channel["nets"][net_name])
+    high = max(channel["nets"][net_name])
+    heights = []
+    for iterm in net.getITerms():
+        if iterm.getInst() == channel["macro"]:
+            continue
+        found, x, y = iterm.getAvgXY()
+        if found:
+            heights.append(y)
+    for bterm in net.getBTerms():
+        found, x, y = bterm.getFirstPinLocation()
+        if found:
+            heights.append(y)
+    channel["ends"][net_name] = (max(channel["foot"], min(heights + [low])),
+                                 min(channel["top"], max(heights + [high])))
+    sides = set()
+    if any(y > high for y in heights):
+        sides.add("north")
+    if any(y < low for y in heights):
+        sides.add("south")
+    if not sides and heights:
+        middle = sum(heights) / len(heights)
+        sides.add("north" if middle >= (low + high) / 2 else "south")
+    return sides
+
+
+# Give each net a span from its pins to the mouths it uses. A net that
+# leaves by the east side, or has no other terminal, spans its pins only. A net that ends in the
+# channel is also given a second span, to its last terminal.
+for channel in channels:
+    channel["mouths"] = {}
+    channel["ends"] = {}
+    channel["fallback"] = 0
+    spans = []
+    end_spans = []
+    for name, heights in channel["nets"].items():
+        exits = channel["exits"][name]
+        if not exits:
+            exits = terminal_side(name, channel)
+            channel["fallback"] += 1
+        if {"north", "south"} <= exits:
+            mouth = "both"
+        elif "north" in exits:
+            mouth = "north"
+        elif "south" in exits:
+            mouth = "south"
+        elif "east" in exits:
+            mouth = "east"
+        else:
+            mouth = "none"
+        channel["mouths"][name] = mouth
+        low = channel["foot"] if mouth in ("south", "both") else min(heights)
+        high = channel["top"] if mouth in ("north", "both") else max(heights)
+        spans.append((low, high))
+        end_spans.append(channel["ends"].get(name, (low, high)))
+    channel["spans"] = spans
+    channel["end_spans"] = end_spans
+
+
+def density(channel, y, key="spans"):
+    return sum(1 for low, high in channel[key] if low <= y <= high)
+
+
+# Collect the supply straps on M3 and M5
+strap_boxes = {"M3": [], "M5": []}
+for net in block.getNets():
+    if net.getSigType() not in ("POWER", "GROUND"):
+        continue
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if not box.isVia() and box.getTechLayer().getName() in strap_boxes:
+                strap_boxes[box.getTechLayer().getName()].append(box)
+
+
+# Count the channel tracks that the straps block at one height
+def blocked_tracks(channel, y):
+    blocked = 0
+    for layer_name in ("M3", "M5"):
+        layer = tech.findLayer(layer_name)
+        reach = layer.getSpacing() + layer.getWidth() // 2
+        xs = [x for x in block.findTrackGrid(layer).getGridX() if channel["left"] <= x < channel["right"]]
+        straps = [(box.xMin() - reach, box.xMax() + reach) for box in strap_boxes[layer_name]
+                  if box.yMin() <= y <= box.yMax()]
+        blocked += sum(1 for x in xs if any(low < x < high for low, high in straps))
+    return blocked
+
+
+# Take the density, the straps near each mouth and the bound d + b over
+# every cross-section where a span starts or ends
+for channel in channels:
+    north_cut = channel["top"] - round(0.5 * dbu)
+    south_cut = channel["foot"] + round(0.5 * dbu)
+    sections = sorted({y for span in channel["spans"] for y in span} | {north_cut, south_cut})
+    channel["density"] = max(density(channel, y) for y in sections)
+    end_sections = {y for span in channel["end_spans"] for y in span}
+    channel["density_ends"] = max(density(channel, y, "end_spans") for y in end_sections)
+    channel["blocked_north"] = blocked_tracks(channel, north_cut)
+    channel["blocked_south"] = blocked_tracks(channel, south_cut)
+    channel["bound"] = max(density(channel, y) + blocked_tracks(channel, y) for y in sections)
+    channel["tracks"] = sum(1 for layer_name in ("M3", "M5")
+                            for x in block.findTrackGrid(tech.findLayer(layer_name)).getGridX()
+                            if channel["left"] <= x < channel["right"])
+
+# Count the horizontal tracks below the macro row
+lowest_foot = min(channel["foot"] for channel in channels)
+band_tracks = {}
+for layer_name in ("M2", "M4"):
+    grid = block.findTrackGrid(tech.findLayer(layer_name))
+    band_tracks[layer_name] = sum(1 for y in grid.getGridY() if y < lowest_foot)
+
+
+# Read a report of boxes, each with its sources and its comment. A line of
+# any other form means the report was cut short or is not a report.
 def report_items(path):
     items = []
-    box = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)")
-    kind = sources = comment = None
+    box = re.compile(r"^bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer \S+$")
+    kind = None
     with open(path) as report:
-        for line in report:
-            if line.startswith("violation type:"):
-                kind = line.split(":", 1)[1].strip()
+        for number, line in enumerate(report, 1):
+            text = line.strip()
+            if not text:
+                continue
+            if text.startswith("violation type:"):
+                if kind is not None:
+                    fail(f"{path} line {number}: entry without a bbox")
+                kind = text.split(":", 1)[1].strip()
                 sources, comment = [], ""
-            elif line.strip().startswith("srcs:"):
-                sources = [plain(item.split(":", 1)[1]) for item in line.split(":", 1)[1].split()]
-            elif line.strip().startswith("comment:"):
-                comment = line
+            elif kind is None:
+                fail(f"{path} line {number}: text outside an entry")
+            elif text.startswith("srcs:"):
+                sources = [plain(item.split(":", 1)[1]) for item in text.split(":", 1)[1].split()]
+            elif text.startswith("comment:"):
+                comment = text
+            elif box.match(text):
+                x0, y0, x1, y1 = (float(value) * dbu for value in box.match(text).groups())
+                items.append({"kind": kind, "sources": sources, "comment": comment,
+                              "x": (x0 + x1) / 2, "y": (y0 + y1) / 2})
+                kind = None
             else:
-                match = box.search(line)
-                if match:
-                    x0, y0, x1, y1 = (float(value) * dbu for value in match.groups())
-                    items.append({"kind": kind, "sources": sources, "comment": comment,
-                                  "x": (x0 + x1) / 2, "y": (y0 + y1) / 2})
+                fail(f"{path} line {number}: cannot parse {text[:60]!r}")
+    if kind is not None:
+        fail(f"{path} ends inside an entry")
+    if not items:
+        fail(f"{path} lists nothing")
     return items
 
 
-# Place a report item in a bay: its channel, over its macro, or in the
-# strip below the macro row
+# Place a report item in a bay: its channel, over its macro, or below the
+# bay's own foot
 def region(item):
     for k, channel in enumerate(channels):
-        macro_left = channel["macro"].getBBox().xMin()
-        if macro_left <= item["x"] < channel["right"]:
-            if item["y"] < bottom:
-                return k, "strip"
-            if item["y"] > mouth:
+        if channel["bay"] <= item["x"] < channel["right"]:
+            if item["y"] < channel["foot"]:
+                return k, "below"
+            if item["y"] > channel["top"]:
                 return None
             return k, "channel" if item["x"] >= channel["left"] else "macro"
     return None
 
 
-regions = ("channel", "macro", "strip")
+regions = ("channel", "macro", "below")
 for channel in channels:
     for place in regions:
         channel[f"overflow_{place}"] = 0
@@ -212,13 +313,11 @@ for channel in channels:
 
 # Sum the global route's overflow in each bay
 congestion = report_items(args.congestion)
-if not congestion:
-    fail(f"{args.congestion} lists no congestion")
 overflow_total = 0
 for item in congestion:
     found = re.search(r"overflow:(\d+)", item["comment"])
     if not found:
-        continue
+        fail(f"{args.congestion} has an entry without an overflow figure")
     overflow = int(found.group(1))
     overflow_total += overflow
     where = region(item)
@@ -233,23 +332,36 @@ for item in violations:
         channels[where[0]][f"violations_{where[1]}"] += 1
 
 # Report
-row_overflow = sum(channel[f"overflow_{place}"] for channel in channels for place in regions)
-row_violations = sum(channel[f"violations_{place}"] for channel in channels for place in regions)
-print(f"channel_compare: mouth at y = {mouth / dbu:.3f} um, macro bottom at {bottom / dbu:.3f} um, "
-      f"{args.usable:g} usable tracks per um planned")
+row_overflow = sum(channel[f"overflow_{place}"] for channel in channels for place in ("channel", "macro"))
+row_violations = sum(channel[f"violations_{place}"] for channel in channels for place in ("channel", "macro"))
+print(f"channel_compare: {args.usable:g} usable tracks per um planned")
 print(f"channel_compare: {len(violations)} violations, {row_violations} of them in the macro row; "
       f"{overflow_total} units of overflow, {row_overflow} of them in the macro row")
-print(f"channel_compare: the strip below the macro row holds {strip_tracks['M2']} M2 and "
-      f"{strip_tracks['M4']} M4 tracks")
-columns = ("channel", "macro", "width", "pins", "nets", "far", "density", "blocked", "planned", "tracks",
-           "usable", "mouth", "south", "ovf_chan", "ovf_macro", "drc_chan", "drc_macro", "drc_strip")
+print(f"channel_compare: below the macro row lie {band_tracks['M2']} M2 and {band_tracks['M4']} M4 tracks")
+columns = ("channel", "macro", "width", "pins", "nets", "far", "north", "south", "both", "east", "none", "fallback",
+           "density", "d_ends", "b_north", "b_south", "bound", "tracks", "usable", "ovf_chan", "ovf_macro", "ovf_below",
+           "drc_chan", "drc_macro", "drc_below")
 print(" ".join(f"{column:>10}" for column in columns))
 for k, channel in enumerate(channels):
     width = (channel["right"] - channel["left"]) / dbu
+    mouths = list(channel["mouths"].values())
     row = (k, plain(channel["macro"].getName()).split(".")[0], f"{width:.3f}", channel["pin_count"],
-           len(channel["nets"]), channel["far_terminals"], channel["density"], channel["blocked"],
-           channel["density"] + channel["blocked"], channel["tracks"], round(args.usable * width),
-           len(channel["mouth_nets"]), len(channel["south_nets"]), channel["overflow_channel"],
-           channel["overflow_macro"], channel["violations_channel"], channel["violations_macro"],
-           channel["violations_strip"])
+           len(channel["nets"]), channel["far_terminals"], mouths.count("north"), mouths.count("south"),
+           mouths.count("both"), mouths.count("east"), mouths.count("none"), channel["fallback"],
+           channel["density"], channel["density_ends"],
+           channel["blocked_north"], channel["blocked_south"], channel["bound"], channel["tracks"],
+           round(args.usable * width), channel["overflow_channel"], channel["overflow_macro"],
+           channel["overflow_below"], channel["violations_channel"], channel["violations_macro"],
+           channel["violations_below"])
     print(" ".join(f"{str(value):>10}" for value in row))
+
+# List the mouths of each pin group, as north/south/both/east/none
+order = ("north", "south", "both", "east", "none")
+for k, channel in enumerate(channels):
+    tally = {}
+    for name, mouth in channel["mouths"].items():
+        counts = tally.setdefault(channel["groups"][name], dict.fromkeys(order, 0))
+        counts[mouth] += 1
+    listed = ", ".join(f"{group} {'/'.join(str(counts[mouth]) for mouth in order)}"
+                       for group, counts in sorted(tally.items()))
+    print(f"channel_compare: channel {k} nets by pin group: {listed}")
