@@ -275,6 +275,7 @@ report of s10i cut at 1,000 bytes, it stopped with::
 It also stopped on the report cut after a whole line within an entry, on
 the DEF cut at 20 MB, on an absent report, and on a copy of the database
 without the valid macro (``4 macros, not 5``). A report cut exactly between
-two entries cannot be told from a whole one. An empty violation report
-fails as well, so a route with no violation cannot be compared until the
-script is given a way to tell it from a lost report.
+two entries cannot be told from a whole one. An empty report counts as no
+items, since the router and the global route leave one so when nothing is
+left; a report with text but no entry fails. A report lost after it was
+opened would read as clean.

@@ -287,8 +287,12 @@ def report_items(path):
                 fail(f"{path} line {number}: cannot parse {text[:60]!r}")
     if kind is not None:
         fail(f"{path} ends inside an entry")
-    if not items:
+    # The router and the global route write an empty report when nothing is
+    # left, so only an empty file counts as a clean one
+    if not items and os.path.getsize(path) > 0:
         fail(f"{path} lists nothing")
+    if not items:
+        print(f"channel_compare: {path} is empty, no items")
     return items
 
 
