@@ -267,7 +267,7 @@ not moved.
 
 The script fails when an input is missing, when the database does not hold
 five macros, when the DEF ends inside its nets, and when a report has a line
-it cannot read, ends inside an entry or lists nothing. Given the violation
+it cannot read, ends inside an entry or has text but no entry. Given the violation
 report of s10i cut at 1,000 bytes, it stopped with::
 
     FAIL channel_compare: /var/cache/wcb-build-f6/5_route_drc_cut.rpt line 24: cannot parse 'bbox = (40.2970, 77.0580) - (40.3430, 77.07'
