@@ -254,8 +254,12 @@ if {[dict exists $target macro_count]} {
     result [expr {[$inst getOrient] eq $orient}] "[$inst getName] orientation [$inst getOrient] (target $orient)"
     result [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
       "[$inst getName] fixed ([$inst getPlacementStatus])"
-    result [expr {abs([microns [$box yMin]] - $macro_bottom) <= 0.001}] \
-      [format "%s foot at the row's height (y %.3f, target %.3f)" [$inst getName] [microns [$box yMin]] $macro_bottom]
+    set foot $macro_bottom
+    if {$inst eq [lindex $macros end]} {
+      set foot [expr {$macro_bottom + $last_macro_lift}]
+    }
+    result [expr {abs([microns [$box yMin]] - $foot) <= 0.001}] \
+      [format "%s foot at the row's height (y %.3f, target %.3f)" [$inst getName] [microns [$box yMin]] $foot]
   }
   for {set k 0} {$k + 1 < [llength $macros]} {incr k} {
     set gap [microns [expr {[[[lindex $macros [expr {$k + 1}]] getBBox] xMin] - [[[lindex $macros $k] getBBox] xMax]}]]

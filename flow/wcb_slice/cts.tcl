@@ -177,9 +177,15 @@ proc all_clock_leaves {net} {
 set macro_row_top [expr {$macro_top + round($macro_halo * $dbu)}]
 set macro_row_foot [expr {$macro_foot - round($macro_halo * $dbu)}]
 proc macro_row_zone {x y} {
-  global channels macro_row_top macro_row_foot
+  global channels macros macro_row_top macro_row_foot
   if {$y >= $macro_row_top || $y < $macro_row_foot} {
     return -1
+  }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax] && ($y < [$box yMin] || $y >= [$box yMax])} {
+      return -1
+    }
   }
   set zone 0
   for {set k 0} {$k < [llength $channels]} {incr k} {

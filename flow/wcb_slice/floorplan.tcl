@@ -84,9 +84,13 @@ set macro_height [expr {double([[[lindex $ordered 0] getMaster] getHeight]) / $d
 set site_width 0.054
 set x $core_left
 foreach inst $ordered {
-  place_macro -macro_name [$inst getName] -location [list $x $macro_bottom] -orientation $macro_orient -exact
+  set y $macro_bottom
+  if {$inst eq [lindex $ordered end]} {
+    set y [expr {$macro_bottom + $last_macro_lift}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $macro_orient -exact
   $inst setPlacementStatus FIRM
-  puts [format "floorplan: macro %s at %.3f, %s" [$inst getName] $x $macro_orient]
+  puts [format "floorplan: macro %s at %.3f, %.3f, %s" [$inst getName] $x $y $macro_orient]
   set x [snap_up [expr {$x + $macro_width + $macro_gap}] $site_width]
 }
 
@@ -105,13 +109,13 @@ for {set k 0} {$k < $macro_count} {incr k} {
   } else {
     set right [expr {min($left + $macro_gap, $core_right)}]
   }
-  lappend channels [list $left $right]
+  lappend channels [list $left $right [expr {double([$box yMin]) / $dbu}]]
 }
 
 # Keep channel rows half free for hold buffers
 foreach channel $channels {
-  lassign $channel left right
-  create_blockage -region [list $left $macro_bottom $right [expr {$macro_bottom + $macro_height}]] \
+  lassign $channel left right foot
+  create_blockage -region [list $left $foot $right [expr {$foot + $macro_height}]] \
     -max_density $channel_max_density
 }
 
@@ -119,11 +123,12 @@ foreach channel $channels {
 # turns out of the north mouth, the read data out of the south one
 set mouth_bottom [expr {$macro_bottom + $macro_height + $macro_halo}]
 set mouth_top [expr {$mouth_bottom + $mouth_height}]
-set foot_top [expr {$macro_bottom - $macro_halo}]
-set foot_bottom [expr {max($foot_top - $mouth_height, $core_bottom)}]
 foreach channel $channels {
-  lassign $channel left right
-  foreach {bottom top} [list $mouth_bottom $mouth_top $foot_bottom $foot_top] {
+  lassign $channel left right foot
+  set north_bottom [expr {$foot + $macro_height + $macro_halo}]
+  set south_top [expr {$foot - $macro_halo}]
+  set south_bottom [expr {max($south_top - $mouth_height, $core_bottom)}]
+  foreach {bottom top} [list $north_bottom [expr {$north_bottom + $mouth_height}] $south_bottom $south_top] {
     create_blockage -region [list [expr {max($left - $mouth_overhang, 0)}] $bottom \
       [expr {min($right + $mouth_overhang, $core_right)}] $top] -soft
   }

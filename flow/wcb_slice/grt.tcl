@@ -88,10 +88,32 @@ global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -ver
 estimate_parasitics -global_routing
 report_corners "after repair"
 
+# Repair slew and load once more on the last global route. Setup repair's
+# buffers, the hold buffers and legalization come after the first
+# repair_design, and on the slice of record 28 (s10i) they left 68 pins
+# over 320 ps at SS, such as the 11 loads of one setup buffer at 409 ps
+# and seven write data inverters (INVx1) driving 33 um to data_macro[3]
+# at up to 425 ps. The detailed route kept nearly all of them, and the
+# repair stage's reroute of them undid the route. Faster slews shorten
+# some hold paths, so hold is repaired again with them.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -hold -hold_margin $route_hold_margin
+set_placement_padding -global -left $repair_padding -right $repair_padding
+detailed_placement
+move_channel_misfits grt
+check_placement -verbose
+global_connect
+global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -verbose \
+  -congestion_iterations $route_rounds -allow_congestion
+estimate_parasitics -global_routing
+report_corners "after slew repair"
+
 # Swap threshold voltage where the new route's detours cost setup. A swap
 # keeps the cell's footprint and pins, so the route stays as it is.
 repair_timing -setup -sequence vt_swap -setup_margin $route_setup_margin
 report_corners "after swap"
+
+report_check_types -max_slew -max_capacitance -violators > $build_dir/logs/5_1_grt_drv.rpt
 puts [format "global route: utilization %.1f%%" [utilization_pct]]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {cap slew} \
   -digits 1 > $build_dir/logs/5_1_grt_setup.rpt

@@ -80,6 +80,14 @@ set macro_count 5
 set macro_bottom 12.384
 set macro_gap 6.48
 
+# The last macro stands 3.84 um (40 M4 pitches) higher than the others. All
+# 256 drain data outputs pass under it, with the write data of the east
+# bay's store registers going west, 353 nets in all on the global route of
+# record 28 (s10i), which overflowed there by 36 units and took drain
+# outputs across the macro. Raised, it leaves 40 more M4 tracks under it,
+# while the logic above the rest of the row keeps its height.
+set last_macro_lift 3.84
+
 # Order along the row, west to east: the four data macros, then the
 # byte-valid macro, whose read data forms dr_mask beside the drain pins.
 # With the row on the south edge, the valid macro went first (record 26):
@@ -271,11 +279,18 @@ proc find_bays {} {
   set bay_bottom [[[lindex $bay_macros 0] getBBox] yMin]
 }
 
-# Bay of a point, or -1 above or below the macro row
+# Bay of a point, or -1 above or below the macro row, or under or over
+# a macro that stands higher than the row
 proc bay_at {x y} {
-  global bay_edges bay_top bay_bottom
+  global bay_edges bay_top bay_bottom bay_macros
   if {$y >= $bay_top || $y < $bay_bottom} {
     return -1
+  }
+  foreach inst $bay_macros {
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax] && ($y < [$box yMin] || $y >= [$box yMax])} {
+      return -1
+    }
   }
   set bay 0
   foreach edge $bay_edges {
