@@ -643,9 +643,13 @@ outline, on M4. The clock pin sits at mid-height on that edge. The five
 macros stand upright in a row near the south edge, mirrored (MY) so that
 their pins, all on one 28 um edge on M4, face the inner edge: the four data
 macros, then the byte-valid macro next to the inner edge, beside the drain
-mask's pins. The row's foot stands 12.384 um above the die's south edge,
-and the band below it (40 rows under the macros' halo) holds the drain
-buffer and output registers. Each macro's read data pins are the lowest
+mask's pins. The data macros' foot stands 12.384 um above the die's south
+edge, and the band below it (40 rows under the macros' halo) holds the
+drain buffer and output registers. The valid macro stands 3.84 um higher
+(foot 16.224 um), since every drain data output passes under it: the band
+there carries 353 nets, and with the macro at the row's foot the global
+route took drain outputs across it (the run record *Slice: the single-cut
+route's end, and repairs before the route*). Each macro's read data pins are the lowest
 quarter of its pin edge, so the read data leaves each channel by the
 channel's south mouth into that band, and the drain outputs run east in it,
 under the row, to the drain pins low on the inner edge. The write mask,
@@ -675,9 +679,11 @@ Applications and Interdisciplinary Connections):
 2. Take the channel density d as the largest number of nets that cross one
    cross-section of the channel. With every net leaving at the north end,
    d = 175 (206 at the valid macro). Since the row was raised, the read
-   data leaves at the south end, and the write data at either, so at most
-   128 nets cross one cross-section. The channels keep the width sized for
-   175 and 206.
+   data leaves at the south end, and the write data at either. Counted at
+   the mouth that each routed net uses, d was 107 to 131 at the data
+   macros and 153 at the valid macro, where most nets end on cells in the
+   channel (the channel comparison in the run records). The channels keep
+   the width sized for 175 and 206.
 3. Add the tracks b that power straps block at that cross-section. The
    reference's lower bound is then d + b tracks.
 4. Divide by the vertical tracks per um of the channel's routing layers. M3
