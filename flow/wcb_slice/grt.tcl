@@ -104,9 +104,14 @@ repair_timing -hold -hold_margin $route_hold_margin
 # (timeout_q[0] to [7] among them) missed hold in shift at FF by up to 8 ps,
 # with 11 to 23 ps in functional mode. A hold buffer goes in front of each
 # register fed from an input whose functional hold slack is short of the
-# margin by the difference, where setup has 40 ps to give, up to three rounds.
+# difference and a margin of its own, where setup has 40 ps to give, up to
+# three rounds. The input registers stand by their pins, so these paths
+# are short, and with the global route stage's margin the loop put in 316
+# buffers for 184 registers. The new buffers' wires are estimated
+# only after the next global route: estimated in the loop, their missing
+# routes later stopped the threshold swap (EST-0104).
 set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
-set shift_margin [expr {$route_hold_margin + $shift_input_advance}]
+set shift_margin [expr {$shift_hold_margin + $shift_input_advance}]
 set shift_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
   set short {}
@@ -125,7 +130,6 @@ for {set round 1} {$round <= 3} {incr round} {
     incr shift_buffers
     incr mended
   }
-  estimate_parasitics -global_routing
   if {$mended == 0} {
     break
   }

@@ -219,8 +219,10 @@ set route_hold_margin 15
 # and slew and load repair there keeps 15% of each limit
 set route_slew_margin 15
 set route_cap_margin 15
-# the functional inputs' earliest change less the shift mode's, ps
+# the functional inputs' earliest change less the shift mode's, and the
+# margin kept on the input registers' hold for it, ps
 set shift_input_advance 30
+set shift_hold_margin 5
 
 # The routed slice is repaired once more on extracted wires, for actual
 # misses only. Every repair there is rerouted, and each rerouted net
