@@ -347,16 +347,19 @@ each case's status as in the ECO review.
        not the 224 that the settings counted. That needs 14.5 um of M4 at
        17.7 tracks per um, more than the 12.4 um below the foot, and the
        trial's band overflowed under the valid macro.
-     - still open
-     - The settings now count 256 nets against the band's 219 M4 tracks
-       after the reserve, with M2 beside them. Two fixes were tried and
-       not kept: the band held for the drain alone at global placement
-       (F2), which cleared it but crowded the logic above the row, and a
+     - fixed, route still open
+     - The valid macro alone stands 3.84 um higher, which gives the band
+       about 40 more M4 tracks under it while the logic above the data
+       macros keeps its height. Two fixes were tried before and not kept:
+       the band held for the drain alone at global placement (F2), which
+       cleared it but crowded the logic above the row, and the whole row's
        foot 3.84 um higher, which starved that logic.
      - Run record 28: 64 units of overflow in the band at global route
        (s10b); none with the band held (s10e), whose detailed route began
        at 33,068 violations against 24,449; 1,095 units in all with the
-       higher foot (s10f).
+       higher foot (s10f). Run record 29: 3 crossing nets against 35 at
+       global route (E2b against s10i), and 37 violations at pass 14
+       against 183.
    * - F2
      - serious
      - The write data pins lie nearer each channel's south mouth than its

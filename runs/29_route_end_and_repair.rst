@@ -133,4 +133,60 @@ In E2a the first hold repair stopped with RSZ-0064 after 6 buffers (hold
 at FF -11.1 ps), where s10i's had placed 277; the second hold repair of
 E1b's order took FF to +8.7 ps. Without the raised macro the crossings
 vary from 10 to 35 between runs of the same placement; with it, 3 and 4.
-E2b went on to the detailed route.
+E2b went on to the detailed route (7 threads), against s10i's::
+
+    pass      0      1      2     3     4     5     6     7     8    9   10   11   12   13   14
+    E2b   22364  11541  13410  3643  1447   980   609   522   417  336  203  139   77   47   37
+    s10i  23861  13261  14849  5589  3464  2500  1973  1592  1102  964  515  384  275  227  183
+
+It was stopped by mistake in its pass 15, with another run's process group,
+after 1 h 8 min; a round saves its database only at its end, so the route
+is lost. Up to there it ran about five times below s10i at each pass from
+pass 5 on.
+
+Scan shift hold
+---------------
+
+The slice's sign-off on s10i's route (below) found hold short in the shift
+mode only, at 18 input registers at FF (timeout_q[1] worst, -8.0 ps), since
+shift lets the inputs change at the clock edge and the functional mode 30
+ps after it, and every repair in the flow times the functional mode. The
+global route stage now puts a hold buffer in front of each register fed
+from an input whose functional hold slack is under 35 ps (the 30 ps and 5 ps
+in hand), where setup has 40 ps to give. With the global route's 15 ps in
+place of the 5, the first trial put in 316 buffers for 184 registers and
+then stopped the threshold swap with EST-0104, since it estimated the new
+buffers' wires before they were routed; both are changed. Run E3 is E2b's
+clock tree database through the stage so changed, and then the detailed
+route.
+
+Sign-off of the routed slice
+----------------------------
+
+s10i's route, filled and streamed without a repair stage (build folder
+``/var/cache/wcb-build-s11a``: the route copied as ``5_2_repair``, then
+finish, GDS and views), was signed off with ``signoff run
+signoff/wcb_slice.toml -j 1 --only layout,decks,timing,logic,goals``
+(signoff 1.6d, 47 minutes). The verdict was SIGNOFF FAIL: drc and clocks
+failed only on their pending rows, which nothing failed under, and routing,
+lvs, slack and electrical were open. The figures:
+
+=============  ======  =============================================================
+Check          Result  Figure
+=============  ======  =============================================================
+routing        open    16 router violations; 4 shorts (net1034 and the write gate's
+                       clock to VDD, net598 to VSS, _01295_ to _16696_ on M2)
+lvs            open    3 shorts from the same wires
+drc            pass    deck: 0 violations on 36 of 99 windows; 9,252 stock markers
+slack          open    func passes at every corner (setup SS +24.3 ps); shift hold
+                       -2.5 ps at TT on 5 and -8.0 ps at FF on 18 input registers
+clocks         pass    port skew 40.3 ps at SS (at most 53.3), clock slew 31.4 ps
+                       at TT (at most 60)
+electrical     open    slew over 320 ps on 73 pins at SS, 13 at TT, 5 at FF
+ir             pass    VDD 0.421% (2.95 mV at data_macro[3]), VSS 0.319%
+power          pass    44.66 mW on the workload at TT, 38.41 mW of it the macros
+equiv, rtl     pass
+=============  ======  =============================================================
+
+The single-cut grid's drop is thus 0.421% against 0.42% for record 25's
+split straps with three-cut stacks, well within the 1% limit.
