@@ -186,8 +186,16 @@ set route_iterations 20
 # A pin whose cell stayed can lose its access point once a neighbour
 # changes, and the router then stops (DRT-1231). Its net's wires are then
 # taken off too and the route is run again, at most five times.
+#
+# With nothing repaired the route is kept as it is: a reroute of a routed
+# slice first rips up the windows of every violation left: s10i's resume
+# round went from 127 to 181 in its first pass (record 29).
 set route_attempt 0
-while 1 {
+if {[dict size $touched] == 0} {
+  file copy -force $build_dir/logs/5_route_drc.rpt $build_dir/logs/5_2_repair_drc.rpt
+  puts "repair: nothing repaired, route kept"
+}
+while {[dict size $touched] > 0} {
   incr route_attempt
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $build_dir/logs/5_2_repair_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
