@@ -136,8 +136,8 @@ connect_clock_net core_clk_slices $slice_root $root_loads
 # Balance the slices' registers against the top's
 #
 # The slices' registers are clocked the view's max_clock_tree_path after the
-# slice's pin. Buffers go ahead of whichever tree is early, at the slow
-# corner, until the mean arrivals meet.
+# slice's pin. Buffers go ahead of whichever tree is early until the mean
+# arrivals meet at both corners.
 proc view_insertion {lib} {
   set in [open $lib]
   set text [read $in]
@@ -172,10 +172,34 @@ proc tree_registers {net} {
   return $pins
 }
 
-proc mean_arrival {pins} {
+# Late rising arrival of the core clock at one corner, in ps. Each path
+# tag at a vertex names its scene, and the vertices hold paths only once
+# the timer has run.
+proc scene_arrival {pin scene} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set arrival ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ core_clk \^ \(clock prop\)} [$path tag] -> path_scene] && $path_scene eq $scene} {
+      set time [expr {1e12 * [$path arrival]}]
+      if {$arrival eq "" || $time > $arrival} {
+        set arrival $time
+      }
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    error "cts: no core clock arrival at $pin in scene $scene"
+  }
+  return $arrival
+}
+
+proc mean_arrival {pins scene} {
+  sta::worst_slack_cmd max
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [sta::pin_property [get_pins $pin] arrival_max_rise]}]
+    set sum [expr {$sum + [scene_arrival $pin $scene]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -183,40 +207,59 @@ proc mean_arrival {pins} {
 set ::clock_tree_built 1
 read_constraints $sdc_func
 estimate_parasitics -placement
-set insertion [view_insertion $slice_views/${slice_master}_slow.lib]
+set insertion {}
+foreach scene {slow fast} {
+  dict set insertion $scene [view_insertion $slice_views/${slice_master}_$scene.lib]
+}
 set core_registers [tree_registers [$block findNet $core_clock_net]]
 set slice_pins {}
 foreach inst $slices {
   lappend slice_pins [$inst getName]/core_clk
 }
-#
-# One delay buffer moves the gap by about 26 ps, so the loop stops at the
-# nearest count, within half a step: on record 29's slice views the gap
-# went from +12.8 to -12.8 ps with the eleventh and twelfth buffers, and
-# with a 5 ps bound it went on to 40 buffers.
-set delay_buffer BUFx4_ASAP7_75t_L
+
+# Delay with SLVT buffers. The slices' side is the trunk's wires and the
+# slice's own tree, whose delay grows about 1.5 times from FF to SS; an SLVT
+# buffer's grows 1.5 times and an LVT buffer's 1.7, so an LVT chain that
+# met the slices at SS left the top's registers 37 ps early at FF (record
+# 30). The count that leaves the smaller of the two corners' worse gap is
+# kept: the loop stops when the gaps differ in sign, or when the next
+# buffer, by the last step, would widen the worse one.
+set delay_buffer BUFx4_ASAP7_75t_SL
 set delays 0
-set step 0.0
-set last_gap ""
+set last_gaps {}
 set slice_load slice_clock_root
 while 1 {
-  set register_arrival [mean_arrival $core_registers]
-  set slice_arrival [expr {[mean_arrival $slice_pins] + $insertion}]
-  set gap [expr {$slice_arrival - $register_arrival}]
-  puts [format "cts: registers %.1f, slices' registers %.1f (pin plus %.1f), gap %.1f ps, %d delay buffers" \
-    $register_arrival $slice_arrival $insertion $gap $delays]
-  if {$last_gap ne ""} {
-    set step [expr {abs($last_gap - $gap)}]
+  set gaps {}
+  foreach scene {slow fast} {
+    set register_arrival [mean_arrival $core_registers $scene]
+    set slice_arrival [expr {[mean_arrival $slice_pins $scene] + [dict get $insertion $scene]}]
+    dict set gaps $scene [expr {$slice_arrival - $register_arrival}]
+    puts [format "cts: %s registers %.1f, slices' registers %.1f (pin plus %.1f), gap %.1f ps, %d delay buffers" \
+      $scene $register_arrival $slice_arrival [dict get $insertion $scene] [dict get $gaps $scene] $delays]
   }
-  if {abs($gap) < 5.0 || ($step > 0 && abs($gap) <= $step / 2.0)} {
+  set slow_gap [dict get $gaps slow]
+  set fast_gap [dict get $gaps fast]
+  set worst [expr {max(abs($slow_gap), abs($fast_gap))}]
+  if {$worst < 5.0 || $slow_gap * $fast_gap <= 0} {
     break
   }
-  if {$delays >= 40} {
-    error "cts: the trees still differ by [format %.1f $gap] ps after $delays delay buffers"
+  if {[dict size $last_gaps] > 0} {
+    set next_worst 0.0
+    foreach scene {slow fast} {
+      set step [expr {[dict get $last_gaps $scene] - [dict get $gaps $scene]}]
+      set next_worst [expr {max($next_worst, abs([dict get $gaps $scene] - $step))}]
+    }
+    if {$next_worst >= $worst} {
+      break
+    }
   }
+  if {$delays >= 40} {
+    error "cts: the trees still differ by [format "%.1f ps at SS and %.1f ps at FF" $slow_gap $fast_gap] after $delays delay buffers"
+  }
+
   # Delay the early tree: the top's registers are every load of the root
   # net but the one that leads to the slices
-  if {$gap > 0} {
+  if {$slow_gap > 0} {
     set loads {}
     foreach iterm [[$block findNet $core_clock_net] getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
@@ -228,9 +271,9 @@ while 1 {
   } else {
     set loads [list $slice_load/A]
   }
-  set last_gap $gap
+  set last_gaps $gaps
   incr delays
-  if {$gap < 0} {
+  if {$slow_gap < 0} {
     set slice_load clock_delay_$delays
   }
   insert_buffer -net $core_clock_net -load_pins $loads -buffer_cell $delay_buffer \
