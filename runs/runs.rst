@@ -88,6 +88,8 @@ slice  --       resumed route, extracted     +24.3     0          +2.1 (FF)   19
 slice  --       repair, 68 nets rerouted     --        --         --          197       189     stopped at pass 8     29_route_end_and_repair
 slice  --       global route, slew again     +10.8     0          -2.6 (FF)   322       --      19 nets cross         29_route_end_and_repair
 slice  --       global route, valid raised   +10.0     0          +8.7 (FF)   195       --      3 nets cross          29_route_end_and_repair
+top    f331ecb  clock tree, SS and FF        +0.5      0          +5.4 (FF)   --        --      36.5% outside slices  30_top_clock_balance
+top    f331ecb  global route, repaired       -46.7     -92.1      -6.2 (FF)   0         --      SLVT delay chain      30_top_clock_balance
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their

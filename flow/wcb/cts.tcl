@@ -217,13 +217,12 @@ foreach inst $slices {
   lappend slice_pins [$inst getName]/core_clk
 }
 
-# Delay with SLVT buffers. The slices' side is the trunk's wires and the
-# slice's own tree, whose delay grows about 1.5 times from FF to SS; an SLVT
-# buffer's grows 1.5 times and an LVT buffer's 1.7, so an LVT chain that
-# met the slices at SS left the top's registers 37 ps early at FF (record
-# 30). The count that leaves the smaller of the two corners' worse gap is
-# kept: the loop stops when the gaps differ in sign, or when the next
-# buffer, by the last step, would widen the worse one.
+# Delay with SLVT buffers. The gap to close holds the trunk's wires, which
+# are as slow at FF as at SS, and is 1.43 times as long at SS as at FF. An SLVT
+# buffer's delay grows about 1.55 times and an LVT buffer's 1.7, and an LVT
+# chain that met the slices at SS left them 51 ps late at FF (record 30).
+# The loop stops when the two corners' gaps differ in sign, or when the
+# next buffer, by the last step, would widen the worse of them.
 set delay_buffer BUFx4_ASAP7_75t_SL
 set delays 0
 set last_gaps {}
