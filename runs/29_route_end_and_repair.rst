@@ -157,8 +157,44 @@ in hand), where setup has 40 ps to give. With the global route's 15 ps in
 place of the 5, the first trial put in 316 buffers for 184 registers and
 then stopped the threshold swap with EST-0104, since it estimated the new
 buffers' wires before they were routed; both are changed. Run E3 is E2b's
-clock tree database through the stage so changed, and then the detailed
-route.
+clock tree database through the stage so changed (build folder
+``/var/cache/wcb-build-s11e``, 8 threads), and then the detailed route.
+
+E3
+--
+
+At global route E3 put in 172 hold buffers for the shift mode's inputs.
+Repaired, it overflowed 106, 189 and 228 units on its three routes, with 8
+crossing nets, and read setup +10.8 ps, hold +25.1 ps at SS and +0.6 ps at
+FF, with 26 pins over the slew limit, at 55.2% utilization. Its detailed
+route::
+
+    pass      0      1      2     3     4     5    6    7    8    9   10   11  12  13  14  15  16  17  18  19  20
+    E3    21861  10869  12503  3485  1570  1009  751  542  408  283  140  103  63  44  39  36  27  47  45  45  45
+    resume  115    108    100    47    47    13   13   12   12   12   12   12  12  10
+
+Round 0 ended at 45 (passes 17 to 20 have larger windows and rose from 27),
+and the resume round stopped once on a pin without access
+(``u_lines.tag_q[633]/SE``, DRT-1231), took net966 off and ended at 10
+violations, the fewest of any slice route, after 1 h 27 min for both
+rounds. Eight of the ten are M4 shorts of the three nets whose guides
+cross the valid macro (net510 and net593, drain output inverters in the
+band to their output buffers, and _18464_, from gates above channel 3 to
+gates in the east bay), against the macro and its supply pins; the other two are spacing
+faults at the back edge of data_macro[3] (net3456) and at the valid
+macro's pin edge (net822). The crossing census named each of the three
+nets before the route.
+
+Extracted, the routed slice reads setup +7.9 ps, hold +23.6 ps at SS and
++0.5 ps at FF, with 31 pins on 12 nets over the slew limit at SS, most of
+them on nets that were over at the global route's end too: INVx1 and BUFx2
+drivers over 30 to 40 um that repair_design leaves as they are there.
+
+A valid macro 7.68 um higher (E4, ``/var/cache/wcb-build-s11g``, from the
+floorplan) was worse at global route: 152, 228 and 486 units of overflow
+(173 over the macros), 21 crossing nets, 60 slew pins and 55.4%
+utilization. The raised
+macro stays at 3.84 um.
 
 Sign-off of the routed slice
 ----------------------------
@@ -190,3 +226,36 @@ equiv, rtl     pass
 
 The single-cut grid's drop is thus 0.421% against 0.42% for record 25's
 split straps with three-cut stacks, well within the 1% limit.
+
+The top on the raised slice
+---------------------------
+
+The top was rebuilt from its floorplan on s10i's slice views (build folder
+``/var/cache/wcb-build-s11a``, the top flow of this record, 7 threads). Its
+power grid found the slices' macro row from the abstract at 12.667 to
+43.763 um and placed its 3 extra M6 pairs from 18.164 um. The clock tree
+stage stopped first with ``the trees still differ by 15.8 ps after 40 delay
+buffers``: one delay buffer moves the gap by about 26 ps, the gap went from
++12.8 to -12.8 ps with the eleventh and twelfth, and every buffer after the
+one put ahead of the slices' tree was then added in front of both trees.
+The loop now stops within half a step and delays the right branch; it
+stopped at +12.8 ps with 11 buffers. Record 30 then balances the trees at
+both corners.
+
+The global route overflowed 45 units and then none after repair. The
+detailed route ended with no violation after 6 passes (13,588, 1,771,
+1,323, 74, 9, 9, 0). Extracted, before the repair stage, the top read
+setup -135.2 ps at SS (TNS -2,929.4 ps) and hold -88.5 ps at FF (TNS
+-21,660 ps) on 485 endpoints, nearly all at the slices' store inputs
+(st_data, st_tag, st_mask, sn_line), where the slices' registers were clocked
+111.5 ps after the top's at FF (record 30). The repair stage added 48
+slew buffers and 817 hold buffers, took the wires off 1,768 nets, and its
+incremental global route then ran for over an hour on one core; it was
+stopped, so the top has no repaired, final or signed-off database on the
+raised slice.
+
+The routed slice of E3, from the finish stage's image
+(``write_layout_image`` in ``flow/lib/platform.tcl``), with the valid
+macro standing higher at the east end of the row:
+
+.. image:: wcb_slice_routed_e3.png

@@ -88,6 +88,13 @@ slice  --       resumed route, extracted     +24.3     0          +2.1 (FF)   19
 slice  --       repair, 68 nets rerouted     --        --         --          197       189     stopped at pass 8     29_route_end_and_repair
 slice  --       global route, slew again     +10.8     0          -2.6 (FF)   322       --      19 nets cross         29_route_end_and_repair
 slice  --       global route, valid raised   +10.0     0          +8.7 (FF)   195       --      3 nets cross          29_route_end_and_repair
+slice  --       detailed route, E2b, 14      --        --         --          195       37      stopped by mistake    29_route_end_and_repair
+slice  --       global route, shift hold     +10.8     0          +0.6 (FF)   228       --      8 nets cross          29_route_end_and_repair
+slice  --       detailed route, 20 passes    --        --         --          228       45      valid raised (E3)     29_route_end_and_repair
+slice  --       resumed route, extracted     +7.9      0          +0.5 (FF)   228       10      31 slew pins at SS    29_route_end_and_repair
+slice  --       global route, valid 7.68 up  +10.2     0          +3.0 (FF)   486       --      21 nets cross         29_route_end_and_repair
+top    --       detailed route, 6 passes     --        --         --          0         0       s10i's slice views    29_route_end_and_repair
+top    --       routed, extracted            -135.2    -2,929.4   -88.5 (FF)  0         0       repair stopped        29_route_end_and_repair
 top    f331ecb  clock tree, SS and FF        +0.5      0          +5.4 (FF)   --        --      36.5% outside slices  30_top_clock_balance
 top    f331ecb  global route, repaired       -46.7     -92.1      -6.2 (FF)   0         --      SLVT delay chain      30_top_clock_balance
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
