@@ -99,42 +99,12 @@ report_corners "after repair"
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -hold -hold_margin $route_hold_margin
 
-# Scan shift lets the inputs change 30 ps earlier than the functional mode,
-# which is the only one timed here: on s10i's route 18 input registers
-# (timeout_q[0] to [7] among them) missed hold in shift at FF by up to 8 ps,
-# with 11 to 23 ps in functional mode. A hold buffer goes in front of each
-# register fed from an input whose functional hold slack is short of the
-# difference and a margin of its own, where setup has 40 ps to give, up to
-# three rounds. The input registers stand by their pins, so these paths
-# are short, and with the global route stage's margin the loop put in 316
-# buffers for 184 registers. The new buffers' wires are estimated
-# only after the next global route: estimated in the loop, their missing
-# routes later stopped the threshold swap (EST-0104).
-set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
-set shift_margin [expr {$shift_hold_margin + $shift_input_advance}]
-set shift_buffers 0
-for {set round 1} {$round <= 3} {incr round} {
-  set short {}
-  foreach path_end [find_timing_paths -path_delay min -from [all_inputs] -slack_max $shift_margin \
-      -group_path_count 1000 -endpoint_path_count 1] {
-    lappend short [$path_end pin]
-  }
-  set mended 0
-  foreach pin $short {
-    set setup_ends [find_timing_paths -path_delay max -to $pin -group_path_count 1]
-    if {[llength $setup_ends] > 0 && [[lindex $setup_ends 0] slack] < 40e-12} {
-      continue
-    }
-    insert_buffer -buffer_cell [get_name $hold_cell] -load_pins [list $pin] \
-      -buffer_name shift_hold_$shift_buffers -net_name shift_hold_${shift_buffers}_net
-    incr shift_buffers
-    incr mended
-  }
-  if {$mended == 0} {
-    break
-  }
-}
-puts "global route: $shift_buffers hold buffers for the shift mode's inputs"
+# Hold for the shift mode's inputs. The input registers stand by their
+# pins, so these paths are short, and with the global route stage's margin
+# the loop put in 316 buffers for 184 registers. The new buffers' wires are
+# estimated only after the next global route: estimated in the loop, their
+# missing routes later stopped the threshold swap (EST-0104).
+puts "global route: [repair_shift_hold $shift_hold_margin] hold buffers for the shift mode's inputs"
 
 set_placement_padding -global -left $repair_padding -right $repair_padding
 detailed_placement

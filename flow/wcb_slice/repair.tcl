@@ -128,6 +128,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 puts "repair: $mended delay cells put in front of hold endpoints that repair left"
+puts "repair: [repair_shift_hold $routed_hold_margin] hold buffers for the shift mode's inputs"
 repair_timing -setup -repair_tns 100 -setup_margin $routed_setup_margin \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
 # Legalize only the cells that repair added or resized: every other cell

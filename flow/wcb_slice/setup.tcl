@@ -220,9 +220,46 @@ set route_hold_margin 15
 set route_slew_margin 15
 set route_cap_margin 15
 # the functional inputs' earliest change less the shift mode's, and the
-# margin kept on the input registers' hold for it, ps
+# margin kept on the input registers' hold for it at global route, ps: with
+# 5 ps, E3's timeout_q[3] had no buffer and missed by 1.2 ps once routed
 set shift_input_advance 30
-set shift_hold_margin 5
+set shift_hold_margin 10
+
+# Scan shift lets the inputs change 30 ps earlier than the functional mode,
+# which is the only one the flow times: on s10i's route 18 input registers
+# (timeout_q[0] to [7] among them) missed hold in shift at FF by up to 8 ps,
+# with 11 to 23 ps in functional mode (record 29). A hold buffer goes in
+# front of each register fed from an input whose functional hold slack is
+# short of the difference and the margin, where setup has 40 ps to give,
+# up to three rounds. Returns the number of buffers.
+proc repair_shift_hold {margin} {
+  global shift_input_advance
+  set hold_cell [get_name [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]]
+  set limit [expr {$margin + $shift_input_advance}]
+  set buffers 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set short {}
+    foreach path_end [find_timing_paths -path_delay min -from [all_inputs] -slack_max $limit \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      lappend short [$path_end pin]
+    }
+    set mended 0
+    foreach pin $short {
+      set setup_ends [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+      if {[llength $setup_ends] > 0 && [[lindex $setup_ends 0] slack] < 40e-12} {
+        continue
+      }
+      set name shift_hold_[llength [get_cells -quiet shift_hold_*]]
+      insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
+      incr buffers
+      incr mended
+    }
+    if {$mended == 0} {
+      break
+    }
+  }
+  return $buffers
+}
 
 # The routed slice is repaired once more on extracted wires, for actual
 # misses only. Every repair there is rerouted, and each rerouted net

@@ -20,15 +20,13 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless said
 otherwise, each with the run that made it (records in `runs/`, listed in
 `runs/runs.rst`). The register file has a typical view only, so paths
 through it are estimates. No single `make signoff` run yet covers the
-committed flow. The slice's route and routed timing come from the raised
-macro row (record 28, run s10b, whose scripts are those committed with
-that record); its older figures from its rebuild with split M5 straps
-(record 24, route scripts of 0ae8417), whose IR drop sign-off read on that
-route in record 25; the top's from its rebuild with the
-boundary-rail and port fixes (record 24, 4feec39) on the slice views of
-ccf5a02, and from its test rebuild on record 24's slice views with this
-session's top scripts (record 25, those of 11a0e29); older rows name their
-own runs.
+committed flow. The slice's route and routed timing come from run E3 of
+record 29 (the slice flow of branch s11 as merged with that record, from
+the floorplan), its sign-off figures from the same record's sign-off of
+E3's route and of run s10i's (the flow of 43f55ca); the top's from its
+rebuild with the boundary-rail and port fixes (record 24, 4feec39) on the
+slice views of ccf5a02, its route on the raised slice from record 29;
+older rows name their own runs.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
