@@ -30,23 +30,23 @@ older rows name their own runs.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) | slice: +17.5 ps setup (SS), -7.6 ps hold (FF, 16 endpoints) routed and extracted on the raised row's route (45 violations), before its repair stage; after that stage -33.1 ps setup, +4.2 ps hold, on a reroute that left 568 violations; top: +2.7 ps setup, +5.2 ps hold (FF) after its post-route repair, every slack item of sign-off passed | 28, s10b; 24, 4feec39 |
+| Core clock | 937.5 MHz (1.0667 ns) | slice, routed and extracted (E3, 10 routing violations, no repair after the route): +7.9 ps setup (SS), +0.5 ps hold (FF); every slack item of sign-off passes but shift-mode hold at FF, -1.2 ps at one input register (timeout_q[3]); top: +2.7 ps setup, +5.2 ps hold (FF) after its post-route repair, every slack item of sign-off passed (record 24); on the raised slice, before repair: -135.2 ps setup, -88.5 ps hold (FF), the clock trees then balanced at both corners (record 30) | 29, E3; 24, 4feec39; 29; 30 |
 | Throughput | 1 beat per cycle in and out | 1.0000 in, 1.0000 out over the steady window | bench run test=workload |
 | Store latency | at most 7 cycles | 6 cycles (four-state run, 512 stores) | `make check-four-state`, ccf5a02 |
 | Cells per slice | about 25,000 | 25,366 at `ENTRIES` 32 | 09, 68ac9b1 |
 | Top cells | 14,000 planned | 26,427 synthesized, 2,022 of them drain joins (planned size corrected) | 10, 4b97636 |
-| Utilization per slice | 52% | 52.5% at global route | 14, c8a6f9b |
+| Utilization per slice | 52% | 55.2% at global route (E3), 54.9% on s10i's final database: missed, since repair and hold cells add about 20% to the cell area against the 11.5% planned | 29, E3 and s11a |
 | Slice outline | at most 9,800 um2 (89.4 x 108.5 um) | 89.42 x 108.54 um, 9,706 um2 | floorplan, c8a6f9b |
 | Top outline | at most 94,500 um2 (830.3 x 112.9 um) | 830.30 x 112.86 um, 93,708 um2 | 13, a79798e |
 | Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | 13, a79798e |
 | Channels between slices | at most 10 um | 5.18 um | 10 |
 | Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 1 APB chain of 109, with the slices' 24 chains on the top's pins; shifted through at both levels | `make checks`, a79798e |
-| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5: with the macro row raised above a drain band, 240 violations after 20 passes and 45 after the resume round (13 in the macro row, 32 in the match logic); earlier floorplans 202 and 89 (record 24), 200 and 96 (record 27); top routed on M2-M7 with none in 8 passes, 304 left after its repair stage's reroute; on record 24's slice views none in 9 passes and none after its repair stage | 28, s10b; 24; 27; 25, 11a0e29; 24, 4feec39; 25 |
+| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5: with the valid macro standing 3.84 um higher than the raised row, 45 violations after 20 passes and 10 after the resume round, 8 of them on the three nets whose global guides cross the valid macro; with it at the row's foot 127 and 16 (s10i); top routed on M2-M7: on the raised slice's views none after 6 passes; on older slice views none in 8 and 9 passes | 29, E3 and s10i; 24; 25 |
 | SLVT share | at most 32% | slice 0.0% (7 of 28,452 cells); top 0.1% | `make check-targets-*`, ccf5a02, a79798e |
-| IR drop | 1% per level | slice, split straps, on its routed (unclean) layout: 0.42% VDD, 0.29% VSS; top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 25, 0ae8417; 24, 4feec39 |
+| IR drop | 1% per level | slice, single-cut grid, routed: 0.421% VDD, 0.376% VSS (E3; s10i 0.421% and 0.319%); top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 29, E3 and s10i; 24, 4feec39 |
 | Mutants | 85% and 70% caught | top 28 of 30, 18 of 20; slice 27 of 30, 17 of 20 (ECO revision: top 27 and 17, slice 28 and 17) | CI; 17 |
 | Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100% | CI |
-| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF OPEN, top SIGNOFF FAIL at a79798e; top at 4feec39, six checks only: grid, power, slack, clocks and ir pass (ir's only failure is its stale pending row), electrical open; top on record 24's slice views: grid and clocks pass, electrical open (78 slew pins at SS), slack fails (-197.4 ps), power and ir could not run (no slice GDS) | 13, a79798e; 24; 25 |
+| Sign-off | SIGNOFF PASS at every level | slice, layout, decks, timing, logic and goals on E3's route: 18 checks pass (drc, ir, clocks, power, equiv, rtl among them), routing, lvs, slack and electrical open; no whole run on the committed flow; top SIGNOFF FAIL at a79798e; top at 4feec39, six checks only: grid, power, slack, clocks and ir pass, electrical open | 29, E3; 13, a79798e; 24 |
 
 ## What is closed and what is open
 
@@ -65,27 +65,32 @@ reproducible: the slice's stage gave the same database at 2 and 4 threads
 
 Open, each listed in `signoff/pending`:
 
-- The slice does not route clean. With the macro row raised 12.4 um above
-  the south edge, so that the read data leaves each channel by its south
-  mouth into a drain band and the drain outputs run east under the row
-  (record 28), the route stopped at 240 violations after its 20 passes and
-  at 45 after the resume round: 13 in the macro row, on nets that the
-  global route still took across a macro (three of them clock nets), and
-  32 in the match logic at x 30 to 40 um, 20 of them M3 spacing faults
-  beside the M5 straps' via stacks. With one cut per via in those stacks
-  (now committed) the route stood at 183 after pass 14 against 371, but
-  its end and its IR drop are not yet recorded. The earlier floorplans left 89 and 96,
-  mostly in the row (records 26 and 27). Holding the band for the drain
-  alone, a higher row and the drain pins packed low were tried and not
-  kept (record 28).
-- The slice's routed timing on extracted wires is +17.5 ps setup at SS and
-  -7.6 ps hold at FF on 16 endpoints (record 28). The repair stage fixed
-  the hold with 12 buffers and 65 slew violations with 55 buffers and 15
-  resized cells, and rerouted 155 nets, but its reroute's first
-  pass began at 6,230 violations and its ninth ended at 568, with setup at
-  -33.1 ps, so the stage undoes the route. Without its repairs the same
-  reroute's first pass ended at 78, so those repairs must move before the
-  detailed route.
+- The slice does not route clean. With the macro row raised above a
+  drain band (record 28), one cut per via at the M5 straps, the valid
+  macro 3.84 um higher than the rest of the row, and slew, hold and the
+  shift mode's input hold repaired again after the global route's last
+  legalization (record 29, E3), the route ended at 45 violations after 20
+  passes and at 10 after the resume round, the fewest so far: 8 on the
+  three nets whose global guides still cross the valid macro on M4, and 2
+  spacing faults at macro edges. The census of crossing nets at global
+  route names them before the route; with the valid macro at the row's
+  foot it counted 35 and the route left 16 (s10i), and with the macro
+  7.68 um higher, 21.
+- The slice's timing on E3's extracted route passes in the functional
+  mode (setup +7.9 ps at SS, hold +0.5 ps at FF); shift-mode hold misses
+  by 1.2 ps at one input register, and slew is over 320 ps on 31 pins at
+  SS, on 12 nets that the global route stage's repair left. A repair after
+  the route still reroutes what it touches: on s10i's route 68 nets took
+  the route from 16 to 189 violations by pass 8, and on a copy of E3's 26
+  nets from 10 to 118 by pass 6 (record 29). Utilization is 55.2% against
+  52%.
+- The top was rebuilt on the raised slice's views and routed with no
+  violation, but on extracted wires it read -135.2 ps setup at SS and
+  -88.5 ps hold at FF, since its clock balance held at SS only; its
+  repair stage then had 1,768 nets to reroute and was stopped (record 29).
+  The balance now holds at both corners at global route (record 30: FF hold
+  -61.5 to -6.2 ps), with setup at SS -46.7 ps on two input-port paths and
+  the slices' clock trunk routed partly on M2, both open.
 - The top's slew, rebuilt on record 24's slice views with `scan_mode`'s
   case analysis lifted for slew repair and the constant APB outputs'
   buffers at their pins, is over on 78 pins at SS (645 before); that
