@@ -1,5 +1,5 @@
 Slice: the single-cut route's end, and repairs before the route
-==============================================================
+===============================================================
 
 Record 28 ended with the slice's detailed route (run s10i, main's flow of
 43f55ca, 15 threads, build folder ``/var/cache/wcb-build-s10i``) still
@@ -39,7 +39,7 @@ write_data[223], read_valid[31], net138   wires ending in a macro's edge strip
 ========================================  =====================================================
 
 The census of record 27 counts 35 nets whose M2 to M4 guides cross a
-macro's interior on this global route; 30 of them cross the valid macro.
+macro's interior on this global route; 31 of them cross the valid macro.
 
 Routed timing and slew
 ----------------------
@@ -103,7 +103,7 @@ overflow.
 The valid macro raised
 ----------------------
 
-The census of s10i's global route puts 30 of its 35 crossing nets on the
+The census of s10i's global route puts 31 of its 35 crossing nets on the
 valid macro. All 256 drain data outputs pass under it, with the write data
 of the east bay's store registers going west (353 nets in the band at
 x = 63.8 um, 199 of them on M4), and the band there overflowed by 36
@@ -189,6 +189,23 @@ Extracted, the routed slice reads setup +7.9 ps, hold +23.6 ps at SS and
 +0.5 ps at FF, with 31 pins on 12 nets over the slew limit at SS, most of
 them on nets that were over at the global route's end too: INVx1 and BUFx2
 drivers over 30 to 40 um that repair_design leaves as they are there.
+
+The repair stage (0 ps hold and 5% slew margins) was run on a copy of
+E3's route (``/var/cache/wcb-build-s11h``, 8 threads). It found 14 slew
+violations, inserted 11 buffers and no hold buffer, and took the wires off
+26 nets. Its reroute went::
+
+    pass      0    1    2    3    4    5    6    7   8   9  10  11  12  13  14  15  16  17  18  19  20
+    s11h   1279  500  431  204  159  121  118  100  62  52  35  35   9   9   8   8   8  26  26  13  13
+
+so 26 nets cost the route 3 violations (13 against 10), far less than on
+s10i. But extracted, setup fell to -84.4 ps at SS (TNS -10,012.1 ps, 100
+endpoints): one of the new buffers, load_slew4480 (BUFx3), drives 61.5 fF
+of an in_tag bit's broadcast to the match logic at 180 ps of slew, and the
+gate after it takes 267.5 ps. At repair the buffer's wires were estimated
+from the global route, so the setup repair that follows saw no violation.
+The repaired database was not kept, and E3's route goes to sign-off as it
+is.
 
 A valid macro 7.68 um higher (E4, ``/var/cache/wcb-build-s11g``, from the
 floorplan) was worse at global route: 152, 228 and 486 units of overflow

@@ -80,9 +80,11 @@ Open, each listed in `signoff/pending`:
   mode (setup +7.9 ps at SS, hold +0.5 ps at FF); shift-mode hold misses
   by 1.2 ps at one input register, and slew is over 320 ps on 31 pins at
   SS, on 12 nets that the global route stage's repair left. A repair after
-  the route still reroutes what it touches: on s10i's route 68 nets took
-  the route from 16 to 189 violations by pass 8, and on a copy of E3's 26
-  nets from 10 to 118 by pass 6 (record 29). Utilization is 55.2% against
+  the route reroutes what it touches: on s10i's route 68 nets took the
+  route from 16 to 189 violations by pass 8; on a copy of E3's, 26 nets
+  took it from 10 to 13 after 20 passes, but one new slew buffer on an
+  in_tag broadcast took setup to -84.4 ps, since its wires were estimated
+  when the setup repair ran (record 29). Utilization is 55.2% against
   52%.
 - The top was rebuilt on the raised slice's views and routed with no
   violation, but on extracted wires it read -135.2 ps setup at SS and
