@@ -357,9 +357,9 @@ each case's status as in the ECO review.
      - Run record 28: 64 units of overflow in the band at global route
        (s10b); none with the band held (s10e), whose detailed route began
        at 33,068 violations against 24,449; 1,095 units in all with the
-       higher foot (s10f). Run record 29: 3 crossing nets against 35 at
-       global route (E2b against s10i), and 37 violations at pass 14
-       against 183.
+       higher foot (s10f). Run record 29: 3 to 8 crossing nets against 35
+       at global route (E2b and E3 against s10i); E3's route ended at 10
+       violations against 16, 8 of them on its three crossing nets.
    * - F2
      - serious
      - The write data pins lie nearer each channel's south mouth than its
