@@ -94,6 +94,8 @@ slice  --       detailed route, 20 passes    --        --         --          22
 slice  --       resumed route, extracted     +7.9      0          +0.5 (FF)   228       10      31 slew pins at SS    29_route_end_and_repair
 slice  --       repair on E3, 26 nets        -84.4     -10,012.1  +1.0 (FF)   228       13      not kept              29_route_end_and_repair
 slice  --       global route, valid 7.68 up  +10.2     0          +3.0 (FF)   486       --      21 nets cross         29_route_end_and_repair
+slice  --       global route, E5             +10.7     0          -12.0 (FF)  220       --      8 nets cross          29_route_end_and_repair
+slice  --       global route, valid 5.76 up  +10.8     0          +11.8 (FF)  315       --      12 nets cross         29_route_end_and_repair
 top    --       detailed route, 6 passes     --        --         --          0         0       s10i's slice views    29_route_end_and_repair
 top    --       routed, extracted            -135.2    -2,929.4   -88.5 (FF)  0         0       repair stopped        29_route_end_and_repair
 top    f331ecb  clock tree, SS and FF        +0.5      0          +5.4 (FF)   --        --      36.5% outside slices  30_top_clock_balance
