@@ -211,7 +211,7 @@ A valid macro 7.68 um higher (E4, ``/var/cache/wcb-build-s11g``, from the
 floorplan) was worse at global route: 152, 228 and 486 units of overflow
 (173 over the macros), 21 crossing nets, 60 slew pins and 55.4%
 utilization. With the shift hold margin at 10 ps, two more global routes
-ran on the final flow of this record (4 threads each): E5, from E3's clock
+ran (4 threads each): E5, from E3's clock
 tree database with the macro 3.84 um up, put in 231 shift hold buffers and
 ended with 8 crossing nets, 220 units of overflow and hold at FF -12.0 ps
 (in_data[110] to match_data[110], a register pair whose clock skew moved
@@ -219,7 +219,10 @@ after the last legalization); E6, from the floorplan with the macro 5.76 um
 up, 12 crossing nets, 315 units and 48 slew pins. Neither went on to the
 detailed route. The raised macro stays at 3.84 um, and between runs of the
 same flow the crossing nets range from 3 to 8, the floor that the detailed
-route leaves.
+route leaves. The shift hold margin stays at 5 ps, as in E3, and the repair
+stage now runs the same loop on extracted wires with no margin, for
+misses such as timeout_q[3]; on E3's route it found 6 registers (a
+trial on the routed database, not saved).
 
 Sign-off of the routed slice
 ----------------------------

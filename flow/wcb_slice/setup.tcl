@@ -220,10 +220,12 @@ set route_hold_margin 15
 set route_slew_margin 15
 set route_cap_margin 15
 # the functional inputs' earliest change less the shift mode's, and the
-# margin kept on the input registers' hold for it at global route, ps: with
-# 5 ps, E3's timeout_q[3] had no buffer and missed by 1.2 ps once routed
+# margin kept on the input registers' hold for it at global route, ps. With
+# 5 ps E3's timeout_q[3] got no buffer and missed by 1.2 ps once routed,
+# which the repair stage's own pass takes; with 10 ps (E5) the global route
+# ended with hold at FF -12.0 ps elsewhere (record 29).
 set shift_input_advance 30
-set shift_hold_margin 10
+set shift_hold_margin 5
 
 # Scan shift lets the inputs change 30 ps earlier than the functional mode,
 # which is the only one the flow times: on s10i's route 18 input registers
