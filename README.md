@@ -21,8 +21,9 @@ otherwise, each with the run that made it (records in `runs/`, listed in
 `runs/runs.rst`). The register file has a typical view only, so paths
 through it are estimates. No single `make signoff` run yet covers the
 committed flow. The slice's route and routed timing come from run E3 of
-record 29 (the slice flow of branch s11 as merged with that record, from
-the floorplan), its sign-off figures from the same record's sign-off of
+record 29 (the slice flow of 2818b03 from the floorplan, then the finish
+stage on the route with no repair stage; the flow as merged differs from
+it only in the repair stage), its sign-off figures from the same record's sign-off of
 E3's route and of run s10i's (the flow of 43f55ca); the top's from its
 rebuild with the boundary-rail and port fixes (record 24, 4feec39) on the
 slice views of ccf5a02, its route on the raised slice from record 29;
@@ -42,7 +43,7 @@ older rows name their own runs.
 | Channels between slices | at most 10 um | 5.18 um | 10 |
 | Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 1 APB chain of 109, with the slices' 24 chains on the top's pins; shifted through at both levels | `make checks`, a79798e |
 | Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5: with the valid macro standing 3.84 um higher than the raised row, 45 violations after 20 passes and 10 after the resume round, 8 of them on the three nets whose global guides cross the valid macro; with it at the row's foot 127 and 16 (s10i); top routed on M2-M7: on the raised slice's views none after 6 passes; on older slice views none in 8 and 9 passes | 29, E3 and s10i; 24; 25 |
-| SLVT share | at most 32% | slice 0.0% (7 of 28,452 cells); top 0.1% | `make check-targets-*`, ccf5a02, a79798e |
+| SLVT share | at most 32% | slice 0.9% (278 of 29,940 cells, s10i's final database); top 0.1% | `make check-targets-wcb_slice`, 29; a79798e |
 | IR drop | 1% per level | slice, single-cut grid, routed: 0.421% VDD, 0.376% VSS (E3; s10i 0.421% and 0.319%); top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 29, E3 and s10i; 24, 4feec39 |
 | Mutants | 85% and 70% caught | top 28 of 30, 18 of 20; slice 27 of 30, 17 of 20 (ECO revision: top 27 and 17, slice 28 and 17) | CI; 17 |
 | Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100% | CI |
