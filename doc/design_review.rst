@@ -347,16 +347,19 @@ each case's status as in the ECO review.
        not the 224 that the settings counted. That needs 14.5 um of M4 at
        17.7 tracks per um, more than the 12.4 um below the foot, and the
        trial's band overflowed under the valid macro.
-     - still open
-     - The settings now count 256 nets against the band's 219 M4 tracks
-       after the reserve, with M2 beside them. Two fixes were tried and
-       not kept: the band held for the drain alone at global placement
-       (F2), which cleared it but crowded the logic above the row, and a
+     - fixed, route still open
+     - The valid macro alone stands 3.84 um higher, which gives the band
+       about 40 more M4 tracks under it while the logic above the data
+       macros keeps its height. Two fixes were tried before and not kept:
+       the band held for the drain alone at global placement (F2), which
+       cleared it but crowded the logic above the row, and the whole row's
        foot 3.84 um higher, which starved that logic.
      - Run record 28: 64 units of overflow in the band at global route
        (s10b); none with the band held (s10e), whose detailed route began
        at 33,068 violations against 24,449; 1,095 units in all with the
-       higher foot (s10f).
+       higher foot (s10f). Run record 29: 3 to 8 crossing nets against 35
+       at global route (E2b and E3 against s10i); E3's route ended at 10
+       violations against 16, 8 of them on its three crossing nets.
    * - F2
      - serious
      - The write data pins lie nearer each channel's south mouth than its
@@ -405,9 +408,17 @@ each case's status as in the ECO review.
    * - F6
      - minor
      - The channel comparison still counts every net at the north mouth.
-     - still open
-     - Count each net towards the mouth it uses.
-     - The channel comparison run.
+     - fixed, raised valid macro not run
+     - The comparison counts each net at the mouth that its routed wires
+       cross, or on the side of its other terminals when it ends in the
+       channel, and takes each channel's foot and top from its own macro.
+       Its density d is 107 to 153 against 175 and 206, above the
+       specification's 128 in channels 2 and 4, and d + b is at most 164
+       of 246 usable tracks.
+     - Run record *Macro channels: planned tracks against the routed
+       slice*, sections The raised row and Not checked (s10i's routed
+       database). Run s11c, with the valid macro raised alone, has no
+       routed database yet.
    * - F7
      - minor
      - Figures in the settings and specification were wrong: the band has

@@ -87,7 +87,7 @@ global_route -start_incremental -congestion_iterations $route_rounds -allow_cong
 # 76835f2 then had 691 pins over the kit's 320 ps at SS on 171 nets, most of
 # them long broadcast nets such as a BUFx2 driving 43 fF over 95 um
 # (record 24). The margins leave room for the new buffers' own wires.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
 # The kit's hold buffers (HB*xp67) are freed for hold repair only. Freed
 # from the start, repair_design took them as wire repeaters: on the top of
 # record 25, wire7663, an HB1xp67 behind u_slice0/dr_data[44] driving 20.7
@@ -128,6 +128,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 puts "repair: $mended delay cells put in front of hold endpoints that repair left"
+puts "repair: [repair_shift_hold $routed_hold_margin] hold buffers for the shift mode's inputs"
 repair_timing -setup -repair_tns 100 -setup_margin $routed_setup_margin \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
 # Legalize only the cells that repair added or resized: every other cell
@@ -179,14 +180,23 @@ global_route -end_incremental -congestion_report_file $build_dir/logs/5_2_repair
 
 # Route the touched nets in detail. On the unclean route of 76835f2 the
 # reroute's passes 0 to 9 fell from 921 to 232 violations, pass 10 rose to
-# 1,047 and pass 20 ended at 451 (record 22), so the reroute stops after
-# pass 9; on a clean route the top's reroute converged by then too.
-set route_iterations 9
+# 1,047 and pass 20 ended at 451 (record 22); on record 28's route they fell
+# from 6,230 to 568 by pass 9, still falling, so the reroute runs the
+# route's 20 passes.
+set route_iterations 20
 # A pin whose cell stayed can lose its access point once a neighbour
 # changes, and the router then stops (DRT-1231). Its net's wires are then
 # taken off too and the route is run again, at most five times.
+#
+# With nothing repaired the route is kept as it is: a reroute of a routed
+# slice first rips up the windows of every violation left: s10i's resume
+# round went from 127 to 181 in its first pass (record 29).
 set route_attempt 0
-while 1 {
+if {[dict size $touched] == 0} {
+  file copy -force $build_dir/logs/5_route_drc.rpt $build_dir/logs/5_2_repair_drc.rpt
+  puts "repair: nothing repaired, route kept"
+}
+while {[dict size $touched] > 0} {
   incr route_attempt
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $build_dir/logs/5_2_repair_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]

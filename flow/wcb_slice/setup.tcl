@@ -80,6 +80,14 @@ set macro_count 5
 set macro_bottom 12.384
 set macro_gap 6.48
 
+# The last macro stands 3.84 um (40 M4 pitches) higher than the others. All
+# 256 drain data outputs pass under it, with the write data of the east
+# bay's store registers going west, 353 nets in all on the global route of
+# record 28 (s10i), which overflowed there by 36 units and took drain
+# outputs across the macro. Raised, it leaves 40 more M4 tracks under it,
+# while the logic above the rest of the row keeps its height.
+set last_macro_lift 3.84
+
 # Order along the row, west to east: the four data macros, then the
 # byte-valid macro, whose read data forms dr_mask beside the drain pins.
 # With the row on the south edge, the valid macro went first (record 26):
@@ -211,10 +219,58 @@ set route_hold_margin 15
 # and slew and load repair there keeps 15% of each limit
 set route_slew_margin 15
 set route_cap_margin 15
+# the functional inputs' earliest change less the shift mode's, and the
+# margin kept on the input registers' hold for it at global route, ps. With
+# 5 ps E3's timeout_q[3] got no buffer and missed by 1.2 ps once routed,
+# which the repair stage's own pass takes; with 10 ps (E5) the global route
+# ended with hold at FF -12.0 ps elsewhere (record 29).
+set shift_input_advance 30
+set shift_hold_margin 5
 
-# The routed slice is repaired once more on extracted wires
+# Scan shift lets the inputs change 30 ps earlier than the functional mode,
+# which is the only one the flow times: on s10i's route 18 input registers
+# (timeout_q[0] to [7] among them) missed hold in shift at FF by up to 8 ps,
+# with 11 to 23 ps in functional mode (record 29). A hold buffer goes in
+# front of each register fed from an input whose functional hold slack is
+# short of the difference and the margin, where setup has 40 ps to give,
+# up to three rounds. Returns the number of buffers.
+proc repair_shift_hold {margin} {
+  global shift_input_advance
+  set hold_cell [get_name [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]]
+  set limit [expr {$margin + $shift_input_advance}]
+  set buffers 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set short {}
+    foreach path_end [find_timing_paths -path_delay min -from [all_inputs] -slack_max $limit \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      lappend short [$path_end pin]
+    }
+    set mended 0
+    foreach pin $short {
+      set setup_ends [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+      if {[llength $setup_ends] > 0 && [[lindex $setup_ends 0] slack] < 40e-12} {
+        continue
+      }
+      set name shift_hold_[llength [get_cells -quiet shift_hold_*]]
+      insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
+      incr buffers
+      incr mended
+    }
+    if {$mended == 0} {
+      break
+    }
+  }
+  return $buffers
+}
+
+# The routed slice is repaired once more on extracted wires, for actual
+# misses only. Every repair there is rerouted, and each rerouted net
+# disturbs its neighbours' wires: on record 28's route, 12 hold buffers for
+# a 5 ps margin and 55 slew buffers made 155 nets to reroute, whose first
+# pass had 6,230 violations against 78 without them.
 set routed_setup_margin 0
-set routed_hold_margin 5
+set routed_hold_margin 0
+set routed_slew_margin 5
 
 # Placement
 #
@@ -271,11 +327,18 @@ proc find_bays {} {
   set bay_bottom [[[lindex $bay_macros 0] getBBox] yMin]
 }
 
-# Bay of a point, or -1 above or below the macro row
+# Bay of a point, or -1 above or below the macro row, or under or over
+# a macro that stands higher than the row
 proc bay_at {x y} {
-  global bay_edges bay_top bay_bottom
+  global bay_edges bay_top bay_bottom bay_macros
   if {$y >= $bay_top || $y < $bay_bottom} {
     return -1
+  }
+  foreach inst $bay_macros {
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax] && ($y < [$box yMin] || $y >= [$box yMax])} {
+      return -1
+    }
   }
   set bay 0
   foreach edge $bay_edges {
