@@ -282,6 +282,19 @@ incremental global route then ran for over an hour on one core; it was
 stopped, so the top has no repaired, final or signed-off database on the
 raised slice.
 
+The top was then rebuilt from its floorplan on E3's slice views, with
+record 30's balance at both corners (build folder
+``/var/cache/wcb-build-s11t``, main's top flow of fc817d8, 12 threads).
+Its power grid found the macro row at 12.667 to 45.906 um, the valid
+macro's higher top, and kept its 3 extra M6 pairs from 18.164 um. The
+clock tree stage stopped at 14 SLVT delay buffers, with the slices'
+registers 7.6 ps early at SS and 19.1 ps late at FF. The global route
+overflowed 71 units and then none; after repair it read setup -62.0 ps at
+SS and hold -30.4 ps at FF, with the new hold buffers not yet routed. The
+detailed route ended with no violation after 7 passes (13,800, 1,744,
+1,376, 97, 40, 38, 38, 0). Its repair stage, extraction and sign-off did
+not run in this record.
+
 The routed slice of E3, from the finish stage's image
 (``write_layout_image`` in ``flow/lib/platform.tcl``), with the valid
 macro standing higher at the east end of the row:

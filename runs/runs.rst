@@ -98,6 +98,8 @@ slice  --       global route, E5             +10.7     0          -12.0 (FF)  22
 slice  --       global route, valid 5.76 up  +10.8     0          +11.8 (FF)  315       --      12 nets cross         29_route_end_and_repair
 top    --       detailed route, 6 passes     --        --         --          0         0       s10i's slice views    29_route_end_and_repair
 top    --       routed, extracted            -135.2    -2,929.4   -88.5 (FF)  0         0       repair stopped        29_route_end_and_repair
+top    fc817d8  global route, repaired       -62.0     -929.6     -30.4 (FF)  0         --      on E3's slice views   29_route_end_and_repair
+top    fc817d8  detailed route, 7 passes     --        --         --          0         0       on E3's slice views   29_route_end_and_repair
 top    f331ecb  clock tree, SS and FF        +0.5      0          +5.4 (FF)   --        --      36.5% outside slices  30_top_clock_balance
 top    f331ecb  global route, repaired       -46.7     -92.1      -6.2 (FF)   0         --      SLVT delay chain      30_top_clock_balance
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================

@@ -42,7 +42,7 @@ older rows name their own runs.
 | Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | 13, a79798e |
 | Channels between slices | at most 10 um | 5.18 um | 10 |
 | Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 1 APB chain of 109, with the slices' 24 chains on the top's pins; shifted through at both levels | `make checks`, a79798e |
-| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5: with the valid macro standing 3.84 um higher than the raised row, 45 violations after 20 passes and 10 after the resume round, 8 of them on the three nets whose global guides cross the valid macro; with it at the row's foot 127 and 16 (s10i); top routed on M2-M7: on the raised slice's views none after 6 passes; on older slice views none in 8 and 9 passes | 29, E3 and s10i; 24; 25 |
+| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5: with the valid macro standing 3.84 um higher than the raised row, 45 violations after 20 passes and 10 after the resume round, 8 of them on the three nets whose global guides cross the valid macro; with it at the row's foot 127 and 16 (s10i); top routed on M2-M7: on the raised slice's views none after 6 passes (s10i's) and 7 (E3's); on older slice views none in 8 and 9 passes | 29, E3 and s10i; 24; 25 |
 | SLVT share | at most 32% | slice 0.9% (278 of 29,940 cells, s10i's final database); top 0.1% | `make check-targets-wcb_slice`, 29; a79798e |
 | IR drop | 1% per level | slice, single-cut grid, routed: 0.421% VDD, 0.376% VSS (E3; s10i 0.421% and 0.319%); top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 29, E3 and s10i; 24, 4feec39 |
 | Mutants | 85% and 70% caught | top 28 of 30, 18 of 20; slice 27 of 30, 17 of 20 (ECO revision: top 27 and 17, slice 28 and 17) | CI; 17 |
@@ -93,7 +93,9 @@ Open, each listed in `signoff/pending`:
   repair stage then had 1,768 nets to reroute and was stopped (record 29).
   The balance now holds at both corners at global route (record 30: FF hold
   -61.5 to -6.2 ps), with setup at SS -46.7 ps on two input-port paths and
-  the slices' clock trunk routed partly on M2, both open.
+  the slices' clock trunk routed partly on M2, both open. Rebuilt so on
+  E3's slice views, the top routed with no violation after 7 passes; its
+  repair stage and sign-off did not run (record 29).
 - The top's slew, rebuilt on record 24's slice views with `scan_mode`'s
   case analysis lifted for slew repair and the constant APB outputs'
   buffers at their pins, is over on 78 pins at SS (645 before); that
