@@ -98,31 +98,7 @@ save_stage 5_route
   error "route: round $round stopped $route_attempts times on pins without access"
 }
 
-# Guides that cross a macro are moved around it first (flow/lib/guides.tcl):
-# on E3's global route of record 29 the census named 8 nets, and the 3 whose
-# runs crossed the valid macro deep on M4 ended as 8 of the route's 10
-# violations. The runs that only reach over a macro's pin edge corner are
-# listed and left, as the router found its way there.
-set script $build_dir/logs/route_guides.tcl
-set out [open $script w]
-puts $out "source $project_dir/flow/lib/platform.tcl"
-puts $out "source $project_dir/flow/wcb_slice/setup.tcl"
-puts $out "source $project_dir/flow/lib/guides.tcl"
-puts $out "load_stage 5_1_grt"
-puts $out {lassign [guides::detour_macro_crossings [ord::get_db_block]] moved left}
-puts $out {puts "route guides: $moved nets moved, $left runs left"}
-puts $out "save_stage 5_route_guides"
-close $out
-exec openroad -exit -no_init -threads $::env(THREADS) $script > $build_dir/logs/route_guides.log 2>@1
-set in [open $build_dir/logs/route_guides.log]
-set text [read $in]
-close $in
-if {![regexp {route guides: (\d+) nets moved, (\d+) runs left} $text -> moved runs_left]} {
-  error "route: the guides' detour wrote no count (see $build_dir/logs/route_guides.log)"
-}
-puts "route: guides of $moved nets moved around macros, $runs_left crossing runs left"
-
-set left [route_round 0 5_route_guides $route_iterations]
+set left [route_round 0 5_1_prep $route_iterations]
 for {set round 1} {$left > 0 && $round <= $resume_rounds} {incr round} {
   set left [route_round $round 5_route $resume_iterations]
 }
