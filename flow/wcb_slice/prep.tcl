@@ -15,6 +15,8 @@ source [file join [file dirname [info script]] .. lib platform.tcl]
 source [file join [file dirname [info script]] setup.tcl]
 source $project_dir/flow/lib/guides.tcl
 
+set prep_shift_hold_margin 15
+
 # Quiet two kit warnings: the FF RVT SIMPLE view has XOR, XNOR and HA arcs
 # that the SS view lacks (STA-1111), and the register file's one view is
 # read for both corners (STA-1140).
@@ -66,6 +68,12 @@ global_route -start_incremental -congestion_iterations $route_rounds -allow_cong
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $route_hold_margin
+# The shift mode's input hold, which only the functional mode's 30 ps
+# stand for here: E3's route missed it at timeout_q[3] by 8.1 ps at FF (the
+# flow's own extraction; 1.2 ps in sign-off's), whose functional slack had
+# been over the global route stage's 35 ps there. The margin here covers
+# what the detailed route's wires and the clock leaves' loads moved.
+puts "prep: [repair_shift_hold $prep_shift_hold_margin] hold buffers for the shift mode's inputs"
 set_placement_padding -global -left $repair_padding -right $repair_padding
 detailed_placement
 source $project_dir/flow/lib/channels.tcl
