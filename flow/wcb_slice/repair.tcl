@@ -177,6 +177,11 @@ global_connect
 # (GRT-0273) for over 20 minutes.
 global_route -end_incremental -congestion_report_file $build_dir/logs/5_2_repair_congestion.rpt \
   -congestion_iterations $route_rounds -allow_congestion
+# The rerouted nets' guides, moved around the macros as in the route
+# preparation stage
+source $project_dir/flow/lib/guides.tcl
+lassign [guides::detour_macro_crossings $block] moved runs_left
+puts "repair: guides of $moved nets moved around macros, $runs_left crossing runs left"
 
 # Route the touched nets in detail. On the unclean route of 76835f2 the
 # reroute's passes 0 to 9 fell from 921 to 232 violations, pass 10 rose to

@@ -80,12 +80,13 @@ set macro_count 5
 set macro_bottom 12.384
 set macro_gap 6.48
 
-# The last macro stands 3.84 um (40 M4 pitches) higher than the others. All
-# 256 drain data outputs pass under it, with the write data of the east
-# bay's store registers going west, 353 nets in all on the global route of
-# record 28 (s10i), which overflowed there by 36 units and took drain
-# outputs across the macro. Raised, it leaves 40 more M4 tracks under it,
-# while the logic above the rest of the row keeps its height.
+# The last macro stands 3.84 um (40 pin pitches of 0.096 um) higher than
+# the others. All 256 drain data outputs pass under it, with the write data
+# of the east bay's store registers going west, 353 nets in all on the
+# global route of record 28 (s10i), which overflowed there by 36 units and
+# took drain outputs across the macro. Raised, it leaves 80 more M4 tracks
+# (0.048 um) under it, while the logic above the rest of the row keeps its
+# height.
 set last_macro_lift 3.84
 
 # Order along the row, west to east: the four data macros, then the
