@@ -202,3 +202,50 @@ proc check_constraints {} {
   }
   puts "constraints: check_setup is clean"
 }
+
+# Threshold swaps on a routed level's extracted wires. A swap keeps the
+# cell's footprint and pins, so the route stays as it is and the extracted
+# parasitics stand. Setup first, then the drivers of pins over the slew
+# limit, one threshold faster per round (RVT to LVT to SLVT). The resizer's
+# swap marks nets for the global router, so an incremental global route is
+# opened first and never closed: nothing is rerouted.
+proc swap_thresholds_on_extracted {} {
+  global min_routing_layer max_routing_layer min_clock_layer max_clock_layer
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+  global_route -start_incremental
+  repair_timing -setup -sequence vt_swap -setup_margin 0
+  set swapped 0
+  for {set round 1} {$round <= 2} {incr round} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::teeStringEnd]
+    set drivers {}
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+        foreach net [get_nets -quiet -of_objects [get_pins $name]] {
+          foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+          }
+        }
+      }
+    }
+    set round_swaps 0
+    foreach name [dict keys $drivers] {
+      set cell [get_cells $name]
+      if {[regexp {^(.*)_ASAP7_75t_(R|L)$} [get_property $cell ref_name] -> base vt]} {
+        set faster [expr {$vt eq "R" ? "L" : "SL"}]
+        set lib_cell [lindex [get_lib_cells */${base}_ASAP7_75t_$faster] 0]
+        if {$lib_cell ne ""} {
+          replace_cell $cell $lib_cell
+          incr round_swaps
+        }
+      }
+    }
+    incr swapped $round_swaps
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  puts "threshold swaps on extracted wires: $swapped drivers of slew violations"
+  return $swapped
+}

@@ -201,3 +201,12 @@ check_antennas -report_file $build_dir/logs/5_2_repair_antennas.rpt
 save_stage 5_2_repair
 extract_and_annotate 5_2_repair
 report_corners "repaired"
+
+# Setup and slew on the extracted wires, by threshold swaps only, which
+# leave the route as it is. On the top of record 29's rebuild on E3's slice
+# views (s11t), the repaired route read -98.4 ps at SS on the drain joins'
+# paths, which the setup repair before the reroute had timed on estimated
+# wires; ten swaps took it to +0.5 ps, with hold at FF unchanged.
+swap_thresholds_on_extracted
+report_corners "swapped"
+save_stage 5_2_repair
