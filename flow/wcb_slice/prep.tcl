@@ -63,7 +63,15 @@ report_corners "global route"
 puts "prep: [slew_pin_count] pins over the slew or load limit on the global route"
 
 # Slew and load, then hold again at the global route stage's margin, since
-# faster slews shorten hold paths; the new cells are legalized as there
+# faster slews shorten hold paths. Only the new and resized cells are
+# legalized, with every other cell locked where it stands: legalizing all
+# cells moved them by 582 um in all, and the incremental global route then
+# gave 3,741 nets new guides, against which the detailed route's passes 0
+# to 4 ran at 1.2 to 3.2 times E3's violations (run C of record 31).
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental -congestion_iterations $route_rounds -allow_congestion
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
@@ -74,8 +82,21 @@ repair_timing -hold -hold_margin $route_hold_margin
 # been over the global route stage's 35 ps there. The margin here covers
 # what the detailed route's wires and the clock leaves' loads moved.
 puts "prep: [repair_shift_hold $prep_shift_hold_margin] hold buffers for the shift mode's inputs"
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set_placement_padding -global -left $repair_padding -right $repair_padding
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "prep: [expr {[llength [$block getInsts]] - [llength $locked]}] new or resized cells legalized, [llength $locked] locked"
 source $project_dir/flow/lib/channels.tcl
 find_channels
 move_channel_misfits prep
