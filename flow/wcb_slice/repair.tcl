@@ -163,13 +163,31 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The signal nets of the route's own violations are taken off too, so that
+# the reroute routes them anew from their guides instead of mending the
+# wires in windows around each violation, as the resume round does
+set repaired [dict size $touched]
+set faulty 0
+set in [open $build_dir/logs/5_route_drc.rpt]
+set report [read $in]
+close $in
+foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "repair: the route's violations name net $name, which the database lacks"
+  }
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched $name]} {
+    dict set touched $name $net
+    incr faulty
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "repair: [dict size $touched] nets rerouted"
+puts "repair: [dict size $touched] nets rerouted, $repaired for repairs and $faulty for the route's violations"
 global_connect
 # The slice's global route keeps some overflow, so the incremental route
 # is allowed it too, with the global route stage's rounds: without a limit
