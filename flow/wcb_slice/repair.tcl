@@ -244,97 +244,16 @@ while {[dict size $touched] > 0} {
   }
 }
 check_antennas -report_file $build_dir/logs/5_2_repair_antennas.rpt
-if {[dict size $touched] > 0} {
-  set left [detailed_route_num_drvs]
-} else {
-  set left -1
-}
+
 save_stage 5_2_repair
-
-# Each of the sessions below reads the database that the one before wrote
-proc repair_session {name body} {
-  global build_dir project_dir
-  set script $build_dir/logs/repair_$name.tcl
-  set out [open $script w]
-  puts $out "source $project_dir/flow/lib/platform.tcl"
-  puts $out "source $project_dir/flow/wcb_slice/setup.tcl"
-  puts $out "suppress_message STA 1111"
-  puts $out "suppress_message STA 1140"
-  puts $out "load_stage 5_2_repair"
-  puts $out {set block [ord::get_db_block]}
-  puts $out $body
-  close $out
-  set log $build_dir/logs/repair_$name.log
-  exec openroad -exit -no_init -threads $::env(THREADS) $script > $log 2>@1
-  set in [open $log]
-  set text [read $in]
-  close $in
-  return $text
-}
-
-# Resume round, as in the route stage, in a session of its own: on run
-# B's route (record 31) the route stage's own round ended at 13 violations
-# and its resume round at 2
-set resume_iterations 16
-if {$left > 0} {
-  set text [repair_session resume [format {
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
-detailed_route -output_drc $build_dir/logs/5_2_repair_drc.rpt -droute_end_iter %d -verbose 1
-puts "repair resume: [detailed_route_num_drvs] violations"
-check_antennas -report_file $build_dir/logs/5_2_repair_antennas.rpt
-save_stage 5_2_repair
-} $resume_iterations]]
-  if {![regexp {repair resume: (\d+) violations} $text -> resumed]} {
-    error "repair: the resume round wrote no violation count (see $build_dir/logs/repair_resume.log)"
-  }
-  puts "repair: $left violations after the reroute, $resumed after the resume round"
-} elseif {$left == 0} {
-  puts "repair: no violation after the reroute"
-}
-
-# Extraction, then setup and slew on the extracted wires by threshold swaps
-# only, which leave the route as it is. On the top of record 29's rebuild
-# on E3's slice views (s11t), the repaired route read -98.4 ps at SS on the
-# drain joins' paths, which the setup repair before the reroute had timed
-# on estimated wires; ten swaps took it to +0.5 ps, with hold at FF
-# unchanged.
-set script $build_dir/logs/5_2_repair_extract.tcl
-set out [open $script w]
-puts $out "source $project_dir/flow/lib/platform.tcl"
-puts $out "read_db $build_dir/5_2_repair.odb"
-puts $out "extract_parasitics -ext_model_file \$platform_dir/rcx_patterns.rules"
-puts $out "write_spef $build_dir/5_2_repair.spef"
-close $out
-exec openroad -exit -no_init -threads $::env(THREADS) $script > $build_dir/logs/5_2_repair_extract.log 2>@1
-set text [repair_session swap {
-read_platform_libs {slow fast}
-set ::clock_tree_built 1
-read_constraints $sdc_func
-set_platform_rc
-set_platform_dont_use
-foreach scene {slow fast} {
-  read_spef -corner $scene $build_dir/5_2_repair.spef
-}
-proc report_corners {label} {
-  foreach scene {slow fast} {
-    set corner [sta::find_scene $scene]
-    puts [format "%s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f (ps)" $label $scene \
-      [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
-      [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
-      [expr {1e12 * [sta::worst_slack_scene $corner min]}] \
-      [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]]
-  }
-}
+extract_and_annotate 5_2_repair
 report_corners "repaired"
+
+# Setup and slew on the extracted wires, by threshold swaps only, which
+# leave the route as it is. On the top of record 29's rebuild on E3's slice
+# views (s11t), the repaired route read -98.4 ps at SS on the drain joins'
+# paths, which the setup repair before the reroute had timed on estimated
+# wires; ten swaps took it to +0.5 ps, with hold at FF unchanged.
 swap_thresholds_on_extracted
 report_corners "swapped"
 save_stage 5_2_repair
-}]
-foreach line [split $text \n] {
-  if {[regexp {^(repaired|swapped) |^threshold swaps} $line]} {
-    puts $line
-  }
-}
-if {![regexp {swapped slow} $text]} {
-  error "repair: the swap session did not finish (see $build_dir/logs/repair_swap.log)"
-}
