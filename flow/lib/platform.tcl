@@ -205,16 +205,55 @@ proc check_constraints {} {
 
 # Threshold swaps on a routed level's extracted wires. A swap keeps the
 # cell's footprint and pins, so the route stays as it is and the extracted
-# parasitics stand. Setup first, then the drivers of pins over the slew
-# limit, one threshold faster per round (RVT to LVT to SLVT). The resizer's
-# swap marks nets for the global router, so an incremental global route is
-# opened first and never closed: nothing is rerouted.
+# parasitics stand. Setup first: every cell on the data path of each
+# failing endpoint goes one threshold faster (RVT to LVT to SLVT), for up
+# to three rounds; then the drivers of pins over the slew limit, likewise.
+# The swaps use replace_cell only, in a session where neither the resizer's
+# repair nor an incremental global route has run: with an incremental
+# global route open, each swap took its cell's nets' wires off, and run B's
+# repair (record 31) so left 50 nets unrouted; the resizer's own swap,
+# with no global route loaded, stopped with signal 11 in the global
+# router's callback.
+proc faster_threshold {cell} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [get_property $cell ref_name] -> base vt]} {
+    return 0
+  }
+  set faster [expr {$vt eq "R" ? "L" : "SL"}]
+  set lib_cell [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$faster] 0]
+  if {$lib_cell eq ""} {
+    return 0
+  }
+  replace_cell $cell $lib_cell
+  return 1
+}
+
 proc swap_thresholds_on_extracted {} {
-  global min_routing_layer max_routing_layer min_clock_layer max_clock_layer
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
-  global_route -start_incremental
-  repair_timing -setup -sequence vt_swap -setup_margin 0
-  set swapped 0
+  set setup_swaps 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 \
+        -endpoint_path_count 1 -sort_by_slack] {
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] eq "output" && ![sta::Pin_is_top_level_port $pin]} {
+          dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+        }
+      }
+    }
+    set round_swaps 0
+    foreach name [dict keys $cells] {
+      set cell [get_cells $name]
+      # registers, clock gates and macros keep their thresholds
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|fakeregfile|wcb_slice)} [get_property $cell ref_name]]} {
+        continue
+      }
+      incr round_swaps [faster_threshold $cell]
+    }
+    incr setup_swaps $round_swaps
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  set slew_swaps 0
   for {set round 1} {$round <= 2} {incr round} {
     utl::teeStringBegin
     report_check_types -max_slew -violators
@@ -231,21 +270,13 @@ proc swap_thresholds_on_extracted {} {
     }
     set round_swaps 0
     foreach name [dict keys $drivers] {
-      set cell [get_cells $name]
-      if {[regexp {^(.*)_ASAP7_75t_(R|L)$} [get_property $cell ref_name] -> base vt]} {
-        set faster [expr {$vt eq "R" ? "L" : "SL"}]
-        set lib_cell [lindex [get_lib_cells */${base}_ASAP7_75t_$faster] 0]
-        if {$lib_cell ne ""} {
-          replace_cell $cell $lib_cell
-          incr round_swaps
-        }
-      }
+      incr round_swaps [faster_threshold [get_cells $name]]
     }
-    incr swapped $round_swaps
+    incr slew_swaps $round_swaps
     if {$round_swaps == 0} {
       break
     }
   }
-  puts "threshold swaps on extracted wires: $swapped drivers of slew violations"
-  return $swapped
+  puts "threshold swaps on extracted wires: $setup_swaps cells on failing setup paths, $slew_swaps drivers of slew violations"
+  return [expr {$setup_swaps + $slew_swaps}]
 }

@@ -203,10 +203,53 @@ extract_and_annotate 5_2_repair
 report_corners "repaired"
 
 # Setup and slew on the extracted wires, by threshold swaps only, which
-# leave the route as it is. On the top of record 29's rebuild on E3's slice
-# views (s11t), the repaired route read -98.4 ps at SS on the drain joins'
-# paths, which the setup repair before the reroute had timed on estimated
-# wires; ten swaps took it to +0.5 ps, with hold at FF unchanged.
+# leave the route as it is (swap_thresholds_on_extracted in
+# flow/lib/platform.tcl), in a session of their own: in this one the
+# incremental global route would take the swapped cells' wires off. On the
+# top of record 29's rebuild on E3's slice views (s11t), the repaired route
+# read -98.4 ps at SS on the drain joins' paths, which the setup repair
+# before the reroute had timed on estimated wires; the swaps took it to
+# +14.5 ps, and FF hold from +3.4 to +5.1 ps (record 31).
+set script $build_dir/logs/5_2_repair_swap.tcl
+set out [open $script w]
+puts $out "source $project_dir/flow/lib/platform.tcl"
+puts $out "source $project_dir/flow/wcb/setup.tcl"
+puts $out {
+suppress_message STA 1111
+suppress_message STA 1140
+load_stage 5_2_repair
+read_platform_libs {slow fast} [list slow $slice_views/${slice_master}_slow.lib fast $slice_views/${slice_master}_fast.lib]
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_platform_rc
+set_platform_dont_use
+foreach scene {slow fast} {
+  read_spef -corner $scene $build_dir/5_2_repair.spef
+}
+proc report_corners {label} {
+  foreach scene {slow fast} {
+    set corner [sta::find_scene $scene]
+    puts [format "%s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f (ps)" $label $scene \
+      [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $corner min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]]
+  }
+}
 swap_thresholds_on_extracted
 report_corners "swapped"
 save_stage 5_2_repair
+}
+close $out
+exec openroad -exit -no_init -threads $::env(THREADS) $script > $build_dir/logs/5_2_repair_swap.log 2>@1
+set in [open $build_dir/logs/5_2_repair_swap.log]
+set text [read $in]
+close $in
+foreach line [split $text \n] {
+  if {[regexp {^swapped |^threshold swaps} $line]} {
+    puts $line
+  }
+}
+if {![regexp {swapped fast} $text]} {
+  error "repair: the threshold swap session did not finish (see $build_dir/logs/5_2_repair_swap.log)"
+}
