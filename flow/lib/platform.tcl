@@ -205,9 +205,14 @@ proc check_constraints {} {
 
 # Threshold swaps on a routed level's extracted wires. A swap keeps the
 # cell's footprint and pins, so the route stays as it is and the extracted
-# parasitics stand. Setup first: every cell on the data path of each
-# failing endpoint goes one threshold faster (RVT to LVT to SLVT), for up
-# to three rounds; then the drivers of pins over the slew limit, likewise.
+# parasitics stand. Setup first, endpoint by endpoint from the worst: the
+# cells on its worst path go one threshold faster (RVT to LVT to SLVT) one
+# at a time until it passes, for up to three rounds; then the drivers of
+# pins over the slew limit, likewise. A swap that leaves any pin of its
+# cell under the hold floor (ps, at any corner) is taken back: every cell
+# on every failing path at once (run B2 of record 31, 381 cells) took setup
+# from -62.3 to +28.0 ps but FF hold from +0.5 to -2.9 ps.
+#
 # The swaps use replace_cell only, in a session where neither the resizer's
 # repair nor an incremental global route has run: with an incremental
 # global route open, each swap took its cell's nets' wires off, and run B's
@@ -216,37 +221,77 @@ proc check_constraints {} {
 # router's callback.
 proc faster_threshold {cell} {
   if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [get_property $cell ref_name] -> base vt]} {
-    return 0
+    return ""
   }
   set faster [expr {$vt eq "R" ? "L" : "SL"}]
   set lib_cell [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$faster] 0]
   if {$lib_cell eq ""} {
+    return ""
+  }
+  set before [lindex [get_lib_cells -of_objects $cell] 0]
+  replace_cell $cell $lib_cell
+  return $before
+}
+
+proc cell_hold_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Swap a cell one threshold faster unless hold falls under the floor;
+# returns 1 for a swap kept
+proc guarded_swap {cell hold_floor} {
+  set before [faster_threshold $cell]
+  if {$before eq ""} {
     return 0
   }
-  replace_cell $cell $lib_cell
+  if {[cell_hold_slack $cell] < $hold_floor} {
+    replace_cell $cell $before
+    return 0
+  }
   return 1
 }
 
-proc swap_thresholds_on_extracted {} {
+proc swap_thresholds_on_extracted {{hold_floor 0.0}} {
   set setup_swaps 0
+  set taken_back 0
   for {set round 1} {$round <= 3} {incr round} {
-    set cells {}
+    set ends {}
     foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 \
         -endpoint_path_count 1 -sort_by_slack] {
+      set cells {}
       foreach pin [[$path_end path] pins] {
         if {[get_property $pin direction] eq "output" && ![sta::Pin_is_top_level_port $pin]} {
-          dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+          lappend cells [get_full_name [get_cells -of_objects $pin]]
         }
       }
+      lappend ends [list [get_full_name [$path_end pin]] $cells]
     }
     set round_swaps 0
-    foreach name [dict keys $cells] {
-      set cell [get_cells $name]
-      # registers, clock gates and macros keep their thresholds
-      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|fakeregfile|wcb_slice)} [get_property $cell ref_name]]} {
-        continue
+    foreach end $ends {
+      lassign $end end_name cells
+      set end_pin [get_pins $end_name]
+      foreach name $cells {
+        if {[get_property $end_pin slack_max] >= 0} {
+          break
+        }
+        set cell [get_cells $name]
+        # registers, clock gates and macros keep their thresholds
+        if {[regexp {^(DFF|SDF|DHL|DLL|ICG|fakeregfile|wcb_slice)} [get_property $cell ref_name]]} {
+          continue
+        }
+        if {[guarded_swap $cell $hold_floor]} {
+          incr round_swaps
+        } elseif {[regexp {_ASAP7_75t_(R|L)$} [get_property $cell ref_name]]} {
+          incr taken_back
+        }
       }
-      incr round_swaps [faster_threshold $cell]
     }
     incr setup_swaps $round_swaps
     if {$round_swaps == 0} {
@@ -270,13 +315,13 @@ proc swap_thresholds_on_extracted {} {
     }
     set round_swaps 0
     foreach name [dict keys $drivers] {
-      incr round_swaps [faster_threshold [get_cells $name]]
+      incr round_swaps [guarded_swap [get_cells $name] $hold_floor]
     }
     incr slew_swaps $round_swaps
     if {$round_swaps == 0} {
       break
     }
   }
-  puts "threshold swaps on extracted wires: $setup_swaps cells on failing setup paths, $slew_swaps drivers of slew violations"
+  puts "threshold swaps on extracted wires: $setup_swaps cells on failing setup paths, $slew_swaps drivers of slew violations, $taken_back taken back for hold"
   return [expr {$setup_swaps + $slew_swaps}]
 }

@@ -256,7 +256,7 @@ report_corners "repaired"
 # top of record 29's rebuild on E3's slice views (s11t), the repaired route
 # read -98.4 ps at SS on the drain joins' paths, which the setup repair
 # before the reroute had timed on estimated wires; the swaps took it to
-# +14.5 ps, and FF hold from +3.4 to +5.1 ps (record 31).
+# +5.9 ps with 34 cells and 14 slew drivers, FF hold unchanged (record 31).
 set script $build_dir/logs/5_2_repair_swap.tcl
 set out [open $script w]
 puts $out "source $project_dir/flow/lib/platform.tcl"
