@@ -349,8 +349,10 @@ each case's status as in the ECO review.
        trial's band overflowed under the valid macro.
      - fixed, route still open
      - The valid macro alone stands 3.84 um higher, which gives the band
-       about 40 more M4 tracks under it while the logic above the data
-       macros keeps its height. Two fixes were tried before and not kept:
+       80 more M4 tracks under it while the logic above the data macros
+       keeps its height. The few guides that still cross it, where the
+       global router's search kept to the net's box, are moved around it
+       before the detailed route. Two fixes were tried before and not kept:
        the band held for the drain alone at global placement (F2), which
        cleared it but crowded the logic above the row, and the whole row's
        foot 3.84 um higher, which starved that logic.
@@ -359,7 +361,10 @@ each case's status as in the ECO review.
        at 33,068 violations against 24,449; 1,095 units in all with the
        higher foot (s10f). Run record 29: 3 to 8 crossing nets against 35
        at global route (E2b and E3 against s10i); E3's route ended at 10
-       violations against 16, 8 of them on its three crossing nets.
+       violations against 16, 8 of them on its three crossing nets. Run
+       record 31: with the detour, 4 nets moved over the valid macro and
+       the route of E3's global route ended at 2 violations, neither on a
+       crossing net (run B).
    * - F2
      - serious
      - The write data pins lie nearer each channel's south mouth than its

@@ -102,6 +102,13 @@ top    fc817d8  global route, repaired       -62.0     -929.6     -30.4 (FF)  0 
 top    fc817d8  detailed route, 7 passes     --        --         --          0         0       on E3's slice views   29_route_end_and_repair
 top    f331ecb  clock tree, SS and FF        +0.5      0          +5.4 (FF)   --        --      36.5% outside slices  30_top_clock_balance
 top    f331ecb  global route, repaired       -46.7     -92.1      -6.2 (FF)   0         --      SLVT delay chain      30_top_clock_balance
+slice  db39d90  prep, detour on E3           --        --         --          228       --      4 nets moved          31_macro_detours
+slice  db39d90  detailed route, 20 passes    --        --         --          228       13      run B                 31_macro_detours
+slice  db39d90  resumed route, extracted     +15.2     0          +0.2 (FF)   228       2       33 slew pins at SS    31_macro_detours
+slice  --       prep repairs, all legalized  +10.8     0          +15.1 (FF)  --        --      C: 2,908 at pass 7    31_macro_detours
+slice  --       prep repairs, new legalized  +10.8     0          +15.1 (FF)  --        --      E: 187 at pass 17     31_macro_detours
+slice  152cec2  repair on B, 37 nets         +0.1      0          +0.5 (FF)   --        2       50 nets unrouted      31_macro_detours
+top    fc817d8  repair on E3's views         -98.4     -741.6     +3.4 (FF)   --        0       855 nets rerouted     31_macro_detours
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their

@@ -20,34 +20,35 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless said
 otherwise, each with the run that made it (records in `runs/`, listed in
 `runs/runs.rst`). The register file has a typical view only, so paths
 through it are estimates. No single `make signoff` run yet covers the
-committed flow. The slice's route and routed timing come from run E3 of
-record 29 (the slice flow of 2818b03 from the floorplan, then the finish
-stage on the route with no repair stage; the flow as merged differs from
-it only in the repair stage), its sign-off figures from the same record's sign-off of
-E3's route and of run s10i's (the flow of 43f55ca); the top's from its
-rebuild with the boundary-rail and port fixes (record 24, 4feec39) on the
-slice views of ccf5a02, its route on the raised slice from record 29;
+committed flow. The slice's route, routed timing and sign-off figures
+come from run B of record 31: E3's global route (record 29, the slice's
+global route stage of 2818b03, which differs from main's only in the names
+of its shift hold buffers), then main's route preparation stage (the
+guides' detour of db39d90) and route stage, and the finish stage on the
+route with no repair stage. The top's figures come from its rebuild with
+the boundary-rail and port fixes (record 24, 4feec39) on the slice views
+of ccf5a02, its route on the raised slice from record 29;
 older rows name their own runs.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) | slice, routed and extracted (E3, 10 routing violations, no repair after the route): +7.9 ps setup (SS), +0.5 ps hold (FF); every slack item of sign-off passes but shift-mode hold at FF, -1.2 ps at one input register (timeout_q[3]); top: +2.7 ps setup, +5.2 ps hold (FF) after its post-route repair, every slack item of sign-off passed (record 24); on the raised slice, before repair: -135.2 ps setup, -88.5 ps hold (FF), the clock trees then balanced at both corners (record 30) | 29, E3; 24, 4feec39; 29; 30 |
+| Core clock | 937.5 MHz (1.0667 ns) | slice, routed and extracted (B, 2 routing violations, no repair after the route): +15.2 ps setup (SS), +0.16 ps hold (FF); every slack item of sign-off passes in both modes at every corner, shift hold at timeout_q[3] +8.3 ps at TT; top: +2.7 ps setup, +5.2 ps hold (FF) after its post-route repair, every slack item of sign-off passed (record 24); on E3's slice views after its repair stage -98.4 ps setup and +3.4 ps hold (FF), and in a trial of the threshold swaps on that database +5.9 ps and +3.4 ps (record 31) | 31, B; 24, 4feec39; 31 |
 | Throughput | 1 beat per cycle in and out | 1.0000 in, 1.0000 out over the steady window | bench run test=workload |
 | Store latency | at most 7 cycles | 6 cycles (four-state run, 512 stores) | `make check-four-state`, ccf5a02 |
 | Cells per slice | about 25,000 | 25,366 at `ENTRIES` 32 | 09, 68ac9b1 |
 | Top cells | 14,000 planned | 26,427 synthesized, 2,022 of them drain joins (planned size corrected) | 10, 4b97636 |
-| Utilization per slice | 52% | 55.2% at global route (E3), 54.9% on s10i's final database: missed, since repair and hold cells add about 20% to the cell area against the 11.5% planned | 29, E3 and s11a |
+| Utilization per slice | 52% | 55.2% at global route (E3, the global route that run B takes), 54.9% on s10i's final database: missed, since repair and hold cells add about 20% to the cell area against the 11.5% planned | 29, E3 and s11a |
 | Slice outline | at most 9,800 um2 (89.4 x 108.5 um) | 89.42 x 108.54 um, 9,706 um2 | floorplan, c8a6f9b |
 | Top outline | at most 94,500 um2 (830.3 x 112.9 um) | 830.30 x 112.86 um, 93,708 um2 | 13, a79798e |
 | Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | 13, a79798e |
 | Channels between slices | at most 10 um | 5.18 um | 10 |
 | Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 1 APB chain of 109, with the slices' 24 chains on the top's pins; shifted through at both levels | `make checks`, a79798e |
-| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5: with the valid macro standing 3.84 um higher than the raised row, 45 violations after 20 passes and 10 after the resume round, 8 of them on the three nets whose global guides cross the valid macro; with it at the row's foot 127 and 16 (s10i); top routed on M2-M7: on the raised slice's views none after 6 passes (s10i's) and 7 (E3's); on older slice views none in 8 and 9 passes | 29, E3 and s10i; 24; 25 |
+| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5: with the guides that crossed the valid macro moved around it, 13 violations after 20 passes and 2 after the resume round, both M4 wires in a macro's edge strip (B); with the valid macro 3.84 um higher and no detour 45 and 10 (E3); top routed on M2-M7: on the raised slice's views none after 6 passes (s10i's) and 7 (E3's), and none after its repair stage's reroute of 855 nets on E3's views (9 passes); on older slice views none in 8 and 9 passes | 31, B; 29, E3; 31; 24; 25 |
 | SLVT share | at most 32% | slice 0.9% (278 of 29,940 cells, s10i's final database); top 0.1% | `make check-targets-wcb_slice`, 29; a79798e |
-| IR drop | 1% per level | slice, single-cut grid, routed: 0.421% VDD, 0.376% VSS (E3; s10i 0.421% and 0.319%); top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 29, E3 and s10i; 24, 4feec39 |
+| IR drop | 1% per level | slice, single-cut grid, routed: 0.421% VDD, 0.375% VSS (B; E3 0.421% and 0.376%); top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 31, B; 24, 4feec39 |
 | Mutants | 85% and 70% caught | top 28 of 30, 18 of 20; slice 27 of 30, 17 of 20 (ECO revision: top 27 and 17, slice 28 and 17) | CI; 17 |
 | Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100% | CI |
-| Sign-off | SIGNOFF PASS at every level | slice, layout, decks, timing, logic and goals on E3's route: 18 checks pass (drc, ir, clocks, power, equiv, rtl among them), routing, lvs, slack and electrical open; no whole run on the committed flow; top SIGNOFF FAIL at a79798e; top at 4feec39, six checks only: grid, power, slack, clocks and ir pass, electrical open | 29, E3; 13, a79798e; 24 |
+| Sign-off | SIGNOFF PASS at every level | slice, layout, decks, timing, logic and goals on B's route: 18 checks pass (lvs, slack, drc, ir, clocks, power, equiv, rtl among them; lvs and slack fail only on their pending rows, now removed), routing (2 violations) and electrical (33 slew pins at SS) open; no whole run on the committed flow; top SIGNOFF FAIL at a79798e; top at 4feec39, six checks only: grid, power, slack, clocks and ir pass, electrical open | 31, B; 13, a79798e; 24 |
 
 ## What is closed and what is open
 
@@ -66,36 +67,37 @@ reproducible: the slice's stage gave the same database at 2 and 4 threads
 
 Open, each listed in `signoff/pending`:
 
-- The slice does not route clean. With the macro row raised above a
-  drain band (record 28), one cut per via at the M5 straps, the valid
-  macro 3.84 um higher than the rest of the row, and slew, hold and the
-  shift mode's input hold repaired again after the global route's last
-  legalization (record 29, E3), the route ended at 45 violations after 20
-  passes and at 10 after the resume round, the fewest so far: 8 on the
-  three nets whose global guides still cross the valid macro on M4, and 2
-  spacing faults at macro edges. The census of crossing nets at global
-  route names them before the route; with the valid macro at the row's
-  foot it counted 35 and the route left 16 (s10i), and with the macro
-  7.68 um higher, 21.
-- The slice's timing on E3's extracted route passes in the functional
-  mode (setup +7.9 ps at SS, hold +0.5 ps at FF); shift-mode hold misses
-  by 1.2 ps at one input register, and slew is over 320 ps on 31 pins at
-  SS, on 12 nets that the global route stage's repair left. A repair after
-  the route reroutes what it touches: on s10i's route 68 nets took the
-  route from 16 to 189 violations by pass 8; on a copy of E3's, 26 nets
-  took it from 10 to 13 after 20 passes, but one new slew buffer on an
-  in_tag broadcast took setup to -84.4 ps, since its wires were estimated
-  when the setup repair ran (record 29). Utilization is 55.2% against
-  52%.
-- The top was rebuilt on the raised slice's views and routed with no
-  violation, but on extracted wires it read -135.2 ps setup at SS and
-  -88.5 ps hold at FF, since its clock balance held at SS only; its
-  repair stage then had 1,768 nets to reroute and was stopped (record 29).
-  The balance now holds at both corners at global route (record 30: FF hold
-  -61.5 to -6.2 ps), with setup at SS -46.7 ps on two input-port paths and
-  the slices' clock trunk routed partly on M2, both open. Rebuilt so on
-  E3's slice views, the top routed with no violation after 7 passes; its
-  repair stage and sign-off did not run (record 29).
+- The slice does not route clean yet, by 2 violations. The global
+  router took a few nets' guides across the valid macro where the band
+  around it was full, since its maze search keeps to the net's bounding
+  box; the route preparation stage now moves each such guide around the
+  macro, to where the global route's own saved capacity leaves room
+  (record 31). On E3's global route it moved 4 nets, and the route (run B)
+  ended at 13 violations after 20 passes and 2 after the resume round,
+  the fewest so far (E3: 45 and 10): a spacing fault of net3322 at
+  data_macro[3]'s back edge and a short of net812 against the valid
+  macro's pin edge, both M4 wires in a macro's edge strip. The slice's
+  lvs now passes on B's route.
+- The slice's slew is over 320 ps on 33 pins at SS and 3 at TT on B's
+  route, on INVx1 and BUFx2 drivers over 30 to 40 um that the global
+  route stage's repair left; its functional and shift timing pass at
+  every corner (setup +15.2 ps at SS, hold +0.16 ps at FF). Repairing the
+  slew before the detailed route (runs C and E of record 31) slowed that
+  route several times over. The repair stage on B's route mends them with
+  12 buffers and a reroute of 37 nets, which ended at 2 violations with
+  net812 then shorted to VDD, and then threshold swaps on the extracted
+  wires, which took setup from -62.3 ps to +28.0 ps but FF hold to -2.9
+  ps (run B2, not signed off); the swaps now keep hold, and a run of the
+  stage with them had not ended (record 31). Utilization is 55.2%
+  against 52%.
+- The top was rebuilt on E3's slice views and routed with no violation;
+  its repair stage added 362 hold buffers and 48 slew buffers and rerouted
+  855 nets with no violation after 9 passes, but read -98.4 ps setup at SS
+  on the drain joins, timed on estimated wires, which threshold swaps on
+  the extracted wires took to +5.9 ps in a trial (record 31). Its clock
+  trunk routed partly on M2 and the slews on nets that cross a whole
+  slice between channel repeaters (9 pins over at SS) stay open. The top
+  has not been rebuilt on the slice to be signed off.
 - The top's slew, rebuilt on record 24's slice views with `scan_mode`'s
   case analysis lifted for slew repair and the constant APB outputs'
   buffers at their pins, is over on 78 pins at SS (645 before); that
