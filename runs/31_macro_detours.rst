@@ -69,7 +69,10 @@ moved net: a spacing fault of net3322 against data_macro[3]'s back edge
 No net of B's route crosses a macro on M4 any more.
 
 Extracted (``rcx_patterns.rules``), B's route reads setup +15.2 ps at SS
-and hold +0.2 ps at FF.
+and hold +0.2 ps at FF. The routed slice from the finish stage's image,
+with the valid macro standing higher at the east end of the row:
+
+.. image:: wcb_slice_routed_b.png
 
 B's route was filled and streamed as it was, with no repair stage (build
 folder ``/var/cache/wcb-build-s12g``: the route copied as ``5_2_repair``,
