@@ -121,14 +121,14 @@ legalized and routed globally again, incrementally. At the estimate that
 left no pin over the slew limit, setup +10.8 ps, hold +15.1 ps at FF, 55.4%
 utilization. But the detailed route ran far behind E3's:
 
-====  =============================================  ======  ======  ======  =======
+====  =============================================  ======  ======  =======  =======
 Run   Prep stage                                     Pass 4  Pass 7  Pass 17  Stopped
-====  =============================================  ======  ======  ======  =======
-E3    none (record 29)                               1,570   542     47      --
-C     repairs, every cell legalized                  4,985   2,908   --      pass 8
-E     repairs, only new and resized cells legalized  3,463   1,687   187     pass 18
-B     the detour only                                1,739   391     21      --
-====  =============================================  ======  ======  ======  =======
+====  =============================================  ======  ======  =======  =======
+E3    none (record 29)                               1,570   542     47       --
+C     repairs, every cell legalized                  4,985   2,908   --       pass 8
+E     repairs, only new and resized cells legalized  3,463   1,687   187      pass 18
+B     the detour only                                1,739   391     21       --
+====  =============================================  ======  ======  =======  =======
 
 Legalizing every cell moved them by 582 um in all and gave 953 nets other
 gcells in their guides; with the other cells locked, 283 um and 151 nets.
