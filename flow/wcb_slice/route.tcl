@@ -98,7 +98,7 @@ save_stage 5_route
   error "route: round $round stopped $route_attempts times on pins without access"
 }
 
-set left [route_round 0 5_1_grt $route_iterations]
+set left [route_round 0 5_1_prep $route_iterations]
 for {set round 1} {$left > 0 && $round <= $resume_rounds} {incr round} {
   set left [route_round $round 5_route $resume_iterations]
 }
