@@ -220,8 +220,10 @@ slices' registers 18.5 ps late at FF, and its global route read setup
 -56.1 ps at SS and hold -7.0 ps at FF after repair. Its first start was
 stopped in the global route stage by a kill aimed at a sign-off run that
 had been started from the same shell command, so the stages from the
-global route on were run again; the detailed route and the repair stage
-(with the swaps of 37ad76b) had not ended when this record was written.
+global route on were run again. The detailed route ended with no
+violation after 8 passes (13,788, 1,809, 1,455, 120, 5, 3, 2, 2, 0); the
+repair stage (with the swaps of 37ad76b) had not ended when this record
+was written.
 
 What is left
 ------------

@@ -109,6 +109,7 @@ slice  --       prep repairs, all legalized  +10.8     0          +15.1 (FF)  --
 slice  --       prep repairs, new legalized  +10.8     0          +15.1 (FF)  --        --      E: 187 at pass 17     31_macro_detours
 slice  152cec2  repair on B, 37 nets         +0.1      0          +0.5 (FF)   --        2       50 nets unrouted      31_macro_detours
 top    fc817d8  repair on E3's views         -98.4     -741.6     +3.4 (FF)   --        0       855 nets rerouted     31_macro_detours
+top    116979d  detailed route, 8 passes     --        --         --          0         0       B's first views       31_macro_detours
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their
