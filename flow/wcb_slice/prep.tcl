@@ -20,14 +20,26 @@
 # global route in their place left 30 pins over the slew limit again. Those
 # repairs are made on the routed slice by the repair stage instead, on
 # extracted wires.
+#
+# The macros' edge strips on M4 are blocked here as well
+# (flow/lib/edge_strips.tcl says why); the strips are narrower than a gcell,
+# so the global route is the same with or without them.
 
 source [file join [file dirname [info script]] .. lib platform.tcl]
 source [file join [file dirname [info script]] setup.tcl]
 source $project_dir/flow/lib/guides.tcl
+source $project_dir/flow/lib/edge_strips.tcl
 
 load_stage 5_1_grt
 set block [ord::get_db_block]
 lassign [guides::detour_macro_crossings $block] moved runs_left
 puts "prep: guides of $moved nets moved around macros, $runs_left crossing runs left"
+set strips [edge_strips::block_macro_strips $block M4]
+foreach s $strips {
+  lassign $s inst x0 y0 x1 y1
+  puts [format "prep: M4 blockage in %s's edge strip, x %.3f to %.3f um" $inst \
+    [expr {double($x0) / [$block getDbUnitsPerMicron]}] [expr {double($x1) / [$block getDbUnitsPerMicron]}]]
+}
+puts "prep: [llength $strips] edge strip blockages on M4"
 
 save_stage 5_1_prep
