@@ -112,3 +112,71 @@ proc edge_strips::block_macro_strips {block layer_name} {
   }
   return $made
 }
+
+# Upper layer blockage beside the pin edge
+#
+# With the strip blocked, run R1's route still dropped net812 from M5 into
+# the valid macro's pin edge strip (via at x 67.932 beside the blockage),
+# since the M5 tracks over the strip are free and the bay east of the
+# macro is full. A blockage one wire wide on the upper layer from the
+# obstruction's edge takes the two M5 tracks over the strip out of use, so
+# that a net comes down to the pins no closer than the pin column's own
+# track.
+proc edge_strips::block_pin_edge_tracks {block lower_name upper_name} {
+  set tech [[$block getDb] getTech]
+  set lower [$tech findLayer $lower_name]
+  set upper [$tech findLayer $upper_name]
+  if {$lower eq "NULL" || $upper eq "NULL"} {
+    error "edge_strips: no layer $lower_name or $upper_name"
+  }
+  set width [$upper getWidth]
+  set made {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set w [$master getWidth]
+    set h [$master getHeight]
+    set ox0 $w
+    set ox1 0
+    foreach box [$master getObstructions] {
+      set l [$box getTechLayer]
+      if {$l eq "NULL" || [$l getName] ne $lower_name} continue
+      if {[$box yMin] > 0 || [$box yMax] < $h} continue
+      set ox0 [expr {min($ox0, [$box xMin])}]
+      set ox1 [expr {max($ox1, [$box xMax])}]
+    }
+    if {$ox1 <= $ox0} continue
+    # the sides whose strip holds signal pins
+    set sides {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set l [$box getTechLayer]
+          if {$l eq "NULL" || [$l getName] ne $lower_name} continue
+          if {[$box xMax] <= $ox0} { dict set sides low 1 }
+          if {[$box xMin] >= $ox1} { dict set sides high 1 }
+        }
+      }
+    }
+    set bb [$inst getBBox]
+    set orient [$inst getOrient]
+    foreach side [dict keys $sides] {
+      if {$side eq "low"} {
+        set a [expr {$ox0 - $width}]
+        set b $ox0
+      } else {
+        set a $ox1
+        set b [expr {$ox1 + $width}]
+      }
+      switch -- $orient {
+        R0 - MX { set x0 [expr {[$bb xMin] + $a}]; set x1 [expr {[$bb xMin] + $b}] }
+        MY - R180 { set x0 [expr {[$bb xMax] - $b}]; set x1 [expr {[$bb xMax] - $a}] }
+        default { error "edge_strips: [$inst getName] orientation $orient not handled" }
+      }
+      odb::dbObstruction_create $block $upper $x0 [$bb yMin] $x1 [$bb yMax]
+      lappend made [list [$inst getName] $x0 [$bb yMin] $x1 [$bb yMax]]
+    }
+  }
+  return $made
+}
