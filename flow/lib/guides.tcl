@@ -390,3 +390,115 @@ proc guides::box_guide {ln vn horizontal a0 a1 c0 c1 xs ys} {
   }
   return [list $ln $vn [lindex $xs $i0] [lindex $ys $j0] [lindex $xs [expr {$i1 + 1}]] [lindex $ys [expr {$j1 + 1}]] 0]
 }
+
+# M5 runs beside a macro's pin edge, moved one column out
+#
+# The gcell column that holds a macro's pin edge is partly over the macro,
+# and the global router counts the M5 tracks over the macro's edge strip
+# as room, though a net can only come down to M4 outside the strip. A net
+# whose M5 run stands in that column then drops into the strip: net812,
+# from wire815 north of the valid macro down to waddr_in[0], did so in
+# every slice route since record 27, ending as a short or a spacing fault
+# against the macro (runs B, R1 and R2 of record 32), with the strip
+# blocked on M4 and, in R2, the M5 tracks over it blocked too. Each such
+# run, its M5 guides and its M4-M5 via guides in that column, moves to the
+# next column out, and an M4 guide over both columns joins it at each end.
+proc guides::shift_pin_edge_runs {block {nets {}}} {
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "guides: the database has no gcell grid; run the global route first"
+  }
+  set die [$block getDieArea]
+  set macros [macro_boxes $block]
+  # each macro's pin edge: x, the side (1 east, -1 west) and its y span
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set b [$inst getBBox]
+    set sum 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pb [$iterm getBBox]
+      set sum [expr {$sum + ([$pb xMin] + [$pb xMax]) / 2.0}]
+      incr count
+    }
+    if {$count == 0} continue
+    set mid [expr {$sum / $count}]
+    if {$mid > ([$b xMin] + [$b xMax]) / 2.0} {
+      lappend edges [list [$b xMax] 1 [$b yMin] [$b yMax]]
+    } else {
+      lappend edges [list [$b xMin] -1 [$b yMin] [$b yMax]]
+    }
+  }
+  if {[llength $nets] == 0} {
+    set nets [$block getNets]
+  }
+  set moved 0
+  foreach net $nets {
+    set guides {}
+    foreach g [$net getGuides] {
+      set b [$g getBox]
+      set via [$g getViaLayer]
+      lappend guides [list [[$g getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+        [$b xMin] [$b yMin] [$b xMax] [$b yMax] [$g isCongested]]
+    }
+    set drop {}
+    set add {}
+    foreach guide $guides {
+      lassign $guide lname vname x0 y0 x1 y1 congested
+      if {$lname ne "M5" || $vname ne "M5"} continue
+      foreach edge $edges {
+        lassign $edge ex side ey0 ey1
+        if {!($x0 < $ex && $x1 > $ex) || $y1 <= $ey0 || $y0 >= $ey1} continue
+        set width [expr {$x1 - $x0}]
+        set height [expr {$y1 - $y0}]
+        set row [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+        if {$height < 2 * $row} continue
+        # only a run that ends beside the macro comes down there
+        if {!($y0 >= $ey0 && $y0 < $ey1) && !($y1 > $ey0 && $y1 <= $ey1)} continue
+        if {$side > 0} {
+          set n0 $x1; set n1 [expr {$x1 + $width}]
+        } else {
+          set n0 [expr {$x0 - $width}]; set n1 $x0
+        }
+        if {$n0 < [$die xMin] || $n1 > [$die xMax]} continue
+        set blocked 0
+        foreach m $macros {
+          lassign $m name a0 b0 a1 b1
+          if {$n1 > $a0 && $n0 < $a1 && $y1 > $b0 && $y0 < $b1} { set blocked 1 }
+        }
+        if {$blocked} continue
+        # drop the run and the column's M4-M5 vias along it
+        foreach other $guides {
+          lassign $other ol ov ox0 oy0 ox1 oy1
+          if {$ox0 == $x0 && $ox1 == $x1 && $oy0 >= $y0 && $oy1 <= $y1
+              && (($ol eq "M5" && $ov eq "M5") || ($ol eq "M4" && $ov eq "M5"))} {
+            lappend drop $other
+          }
+        }
+        set c0 [expr {min($x0, $n0)}]
+        set c1 [expr {max($x1, $n1)}]
+        lappend add [list M5 M5 $n0 $y0 $n1 $y1 0]
+        foreach {e0 e1} [list $y0 [expr {$y0 + $row}] [expr {$y1 - $row}] $y1] {
+          lappend add [list M4 M4 $c0 $e0 $c1 $e1 0]
+          lappend add [list M4 M5 $n0 $e0 $n1 $e1 0]
+        }
+        break
+      }
+    }
+    if {[llength $add] == 0} continue
+    $net clearGuides
+    foreach guide [concat $guides $add] {
+      if {[lsearch -exact $drop $guide] >= 0} continue
+      lassign $guide lname vname x0 y0 x1 y1 congested
+      set via [expr {$vname eq "" ? "NULL" : [$tech findLayer $vname]}]
+      odb::dbGuide_create $net [$tech findLayer $lname] $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+    puts "guides: [$net getName]'s M5 run beside a pin edge moved one column out"
+    incr moved
+  }
+  puts "guides: M5 runs of $moved nets moved off the pin edges"
+  return $moved
+}

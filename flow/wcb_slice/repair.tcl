@@ -200,6 +200,9 @@ global_route -end_incremental -congestion_report_file $build_dir/logs/5_2_repair
 source $project_dir/flow/lib/guides.tcl
 lassign [guides::detour_macro_crossings $block] moved runs_left
 puts "repair: guides of $moved nets moved around macros, $runs_left crossing runs left"
+# The rerouted nets' M5 runs that end beside a macro's pin edge, moved one
+# column out (guides::shift_pin_edge_runs says why)
+guides::shift_pin_edge_runs $block [dict values $touched]
 
 # Route the touched nets in detail. On the unclean route of 76835f2 the
 # reroute's passes 0 to 9 fell from 921 to 232 violations, pass 10 rose to
