@@ -21,8 +21,7 @@
 # repairs are made on the routed slice by the repair stage instead, on
 # extracted wires.
 #
-# The macros' edge strips on M4, and the M5 tracks over the pin edge's
-# strip, are blocked here as well
+# The macros' edge strips on M4 are blocked here as well
 # (flow/lib/edge_strips.tcl says why); the strips are narrower than a gcell,
 # so the global route is the same with or without them.
 
@@ -42,10 +41,5 @@ foreach s $strips {
     [expr {double($x0) / [$block getDbUnitsPerMicron]}] [expr {double($x1) / [$block getDbUnitsPerMicron]}]]
 }
 puts "prep: [llength $strips] edge strip blockages on M4"
-foreach s [edge_strips::block_pin_edge_tracks $block M4 M5] {
-  lassign $s inst x0 y0 x1 y1
-  puts [format "prep: M5 blockage beside %s's pin edge, x %.3f to %.3f um" $inst \
-    [expr {double($x0) / [$block getDbUnitsPerMicron]}] [expr {double($x1) / [$block getDbUnitsPerMicron]}]]
-}
 
 save_stage 5_1_prep
