@@ -399,7 +399,7 @@ proc guides::box_guide {ln vn horizontal a0 a1 c0 c1 xs ys} {
 # whose M5 run stands in that column then drops into the strip: net812,
 # from wire815 north of the valid macro down to waddr_in[0], did so in
 # every slice route since record 27, ending as a short or a spacing fault
-# against the macro (runs B, R1 and R2 of record 32), with the strip
+# against the macro (run B of record 31, R1 and R2 of record 32), with the strip
 # blocked on M4 and, in R2, the M5 tracks over it blocked too. Each such
 # run, its M5 guides and its M4-M5 via guides in that column, moves to the
 # next column out, and an M4 guide over both columns joins it at each end.
