@@ -325,3 +325,76 @@ proc swap_thresholds_on_extracted {{hold_floor 0.0}} {
   puts "threshold swaps on extracted wires: $setup_swaps cells on failing setup paths, $slew_swaps drivers of slew violations, $taken_back taken back for hold"
   return [expr {$setup_swaps + $slew_swaps}]
 }
+
+# Larger drives for the drivers of pins over the slew limit, on extracted
+# wires. repair_design on the routed slice found these nets (run R1b of
+# record 32: 3 nets, one a BUFx3 over 285 um of wire with 680 ps at its far
+# load) and changed none of them, since it buffers only along global
+# routes. Each driver takes the next larger cell of its family and
+# threshold, by area, until its net's pins are all under the limit or the
+# family ends. The new footprint takes the cell's nets off their wires, so
+# this runs before the reroute of the repair stage.
+proc slew_pins {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      dict set pins $name 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+proc size_slew_drivers_on_extracted {} {
+  set drivers {}
+  foreach name [slew_pins] {
+    foreach net [get_nets -quiet -of_objects [get_pins $name]] {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
+      }
+    }
+  }
+  set sized 0
+  dict for {name net_name} $drivers {
+    set cell [get_cells $name]
+    set ref [get_property $cell ref_name]
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|fakeregfile)} $ref]
+        || ![regexp {^(.+)x(p?[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $ref -> family drive vt]} {
+      continue
+    }
+    set area [get_property [lindex [get_lib_cells -of_objects $cell] 0] area]
+    set larger {}
+    foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+      set a [get_property $lib_cell area]
+      # only cells with a layout in the database
+      if {[[ord::get_db] findMaster [get_name $lib_cell]] eq "NULL" || [get_property $lib_cell dont_use]} {
+        continue
+      }
+      if {$a > $area} {
+        dict set larger [get_name $lib_cell] $a
+      }
+    }
+    # each size once, though every corner's library holds it
+    set larger [lmap {cell_name a} $larger {list $a $cell_name}]
+    set net_pins [lmap pin [get_pins -of_objects [get_nets $net_name]] {get_full_name $pin}]
+    foreach candidate [lsort -real -index 0 $larger] {
+      replace_cell $cell [lindex [get_lib_cells */[lindex $candidate 1]] 0]
+      set left 0
+      foreach pin [slew_pins] {
+        if {$pin in $net_pins} {
+          incr left
+        }
+      }
+      if {$left == 0} {
+        break
+      }
+    }
+    if {[get_property $cell ref_name] ne $ref} {
+      puts "slew sizing: $name $ref to [get_property $cell ref_name]"
+      incr sized
+    }
+  }
+  return $sized
+}

@@ -81,6 +81,7 @@ foreach inst [$block getInsts] {
 # The hold buffers added at global route were timed without wires, so the
 # margin there is small and the last misses are repaired here, where the
 # other wires are real. The new buffers' own wires are not yet extracted.
+puts "repair: [size_slew_drivers_on_extracted] drivers of slew violations sized up on the extracted wires"
 global_route -start_incremental -congestion_iterations $route_rounds -allow_congestion
 # Slew, load and fanout on extracted wires. The last repair_design ran on
 # placement's estimates at the clock tree stage, and the routed slice of
