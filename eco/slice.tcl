@@ -65,8 +65,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-global_route -start_incremental
-
 # Create the new cells and their nets
 # The database keeps a netlist's brackets escaped in its names.
 proc odb_name {name} {
@@ -262,15 +260,26 @@ if {$moved > 0} {
   error "eco: $moved base cells moved or resized"
 }
 
-# Take the wires off every net that gained or lost a pin
+# Take the wires off every net that gained or lost a pin. The global
+# route is left to the route stage: an incremental one here also took the
+# wires off 13 nets that the edit left alone (on run B2's slice).
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $build_dir/logs/eco_congestion.rpt
+puts "eco: [dict size $touched] nets to reroute"
+
+# Clear the guides of a net that the edit left with one pin (a buffer whose
+# loads all moved). The detailed router stops at such a pin with its old
+# guides (DRT-0222).
+dict for {name net} $touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    $net clearGuides
+    puts "eco: [$net getName] left with one pin, guides cleared"
+  }
+}
 
 # Fill what is left of the room's gaps
 set fill_cells {}
@@ -284,5 +293,19 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# Save the edited slice, placed and with global routes for the new wiring
+# Check that only the edited nets lost their wires
+set edited [lmap net [dict values $touched] {$net getName}]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getName] ni $edited} {
+    puts "eco: [$net getName] has no wires but was not edited"
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  error "eco: $unrouted nets that the edit left alone have no wires"
+}
+
+# Save the edited slice, placed, with the edited nets unrouted
 save_stage 6_1_eco
