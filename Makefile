@@ -237,18 +237,18 @@ $(ECO_SLICE_DIR)/6_1_eco.odb: build/wcb_slice/6_final.odb $(ECO_SLICE_DIR)/eco/e
 	  THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS) eco/slice.tcl >$(ECO_SLICE_DIR)/logs/eco.log 2>&1 \
 	  || { tail -n 30 $(ECO_SLICE_DIR)/logs/eco.log; exit 1; }
 	@cp build/wcb_slice/scan_chains.txt $(ECO_SLICE_DIR)/scan_chains.txt
-	@grep -E '^(base (slow|fast)|eco: .* (added|taken|rerouted))' $(ECO_SLICE_DIR)/logs/eco.log
+	@grep -E '^(base (slow|fast)|eco: .* (added|taken|reroute))' $(ECO_SLICE_DIR)/logs/eco.log
 
 $(ECO_SLICE_DIR)/stamps/eco_route: FORCE
 	@flow/stamp.sh $@ -s "route_iterations=$(ECO_ROUTE_ITERATIONS)" $(wildcard flow/lib/*.tcl) flow/wcb_slice/setup.tcl \
-	  eco/route.tcl eco/hold_nets.py constraints/wcb_slice.func.sdc
+	  eco/route.tcl constraints/wcb_slice.func.sdc
 
 $(ECO_SLICE_DIR)/6_final.odb: $(ECO_SLICE_DIR)/6_1_eco.odb $(ECO_SLICE_DIR)/stamps/eco_route
 	@echo "eco route wcb_slice: log in $(ECO_SLICE_DIR)/logs/eco_route.log"
 	@LEVEL=wcb_slice BUILD_DIR=$(ECO_SLICE_DIR) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) THREADS=$(THREADS) \
 	  openroad -exit -no_init -threads $(THREADS) eco/route.tcl >$(ECO_SLICE_DIR)/logs/eco_route.log 2>&1 \
 	  || { tail -n 30 $(ECO_SLICE_DIR)/logs/eco_route.log; exit 1; }
-	@grep -E '^eco (slow|fast):' $(ECO_SLICE_DIR)/logs/eco_route.log
+	@grep -E '^(eco route: .*(route|left)|eco (slow|fast):)' $(ECO_SLICE_DIR)/logs/eco_route.log
 
 $(ECO_SLICE_DIR)/stamps/gds: FORCE
 	@flow/stamp.sh $@ -s "lefs=$(GDS_LEFS_wcb_slice)" -s "cells=$(GDS_CELLS_wcb_slice)" flow/lib/stream_gds.py
