@@ -323,7 +323,86 @@ proc swap_thresholds_on_extracted {{hold_floor 0.0}} {
     }
   }
   puts "threshold swaps on extracted wires: $setup_swaps cells on failing setup paths, $slew_swaps drivers of slew violations, $taken_back taken back for hold"
-  return [expr {$setup_swaps + $slew_swaps}]
+  set hold_swaps [hold_swaps_on_extracted]
+  return [expr {$setup_swaps + $slew_swaps + $hold_swaps}]
+}
+
+# Hold by threshold swaps the other way: the cells on a path short of hold
+# go one threshold slower (SLVT to LVT to RVT), endpoint by endpoint, each
+# taken back if any pin of its cell falls under the setup floor (ps). The
+# top's repair on R1's slice views (record 32) ended at -2.7 ps FF hold
+# after its hold buffers' wires were routed.
+proc slower_threshold {cell} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [get_property $cell ref_name] -> base vt]} {
+    return ""
+  }
+  set slower [expr {$vt eq "SL" ? "L" : "R"}]
+  set lib_cell [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$slower] 0]
+  if {$lib_cell eq "" || [[ord::get_db] findMaster [get_name $lib_cell]] eq "NULL"} {
+    return ""
+  }
+  set before [lindex [get_lib_cells -of_objects $cell] 0]
+  replace_cell $cell $lib_cell
+  return $before
+}
+
+proc cell_setup_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc hold_swaps_on_extracted {{setup_floor 0.0}} {
+  set swaps 0
+  set taken_back 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 \
+        -endpoint_path_count 1 -sort_by_slack] {
+      set cells {}
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] eq "output" && ![sta::Pin_is_top_level_port $pin]} {
+          lappend cells [get_full_name [get_cells -of_objects $pin]]
+        }
+      }
+      lappend ends [list [get_full_name [$path_end pin]] $cells]
+    }
+    set round_swaps 0
+    foreach end $ends {
+      lassign $end end_name cells
+      set end_pin [get_pins $end_name]
+      foreach name $cells {
+        if {[get_property $end_pin slack_min] >= 0} {
+          break
+        }
+        set cell [get_cells $name]
+        if {[regexp {^(DFF|SDF|DHL|DLL|ICG|fakeregfile|wcb_slice)} [get_property $cell ref_name]]} {
+          continue
+        }
+        set before [slower_threshold $cell]
+        if {$before eq ""} {
+          continue
+        }
+        if {[cell_setup_slack $cell] < $setup_floor} {
+          replace_cell $cell $before
+          incr taken_back
+        } else {
+          incr round_swaps
+        }
+      }
+    }
+    incr swaps $round_swaps
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  puts "threshold swaps on extracted wires: $swaps cells on paths short of hold one threshold slower, $taken_back taken back for setup"
+  return $swaps
 }
 
 # Larger drives for the drivers of pins over the slew limit, on extracted
