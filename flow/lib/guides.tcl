@@ -502,3 +502,51 @@ proc guides::shift_pin_edge_runs {block {nets {}}} {
   puts "guides: M5 runs of $moved nets moved off the pin edges"
   return $moved
 }
+
+# Nets whose guides reach more than limit um beyond their pins' box
+#
+# The top's second global route left 62 nets that cross slice S3 with
+# guides down a channel to the south margin, along it on M2 and M4 and up
+# the next channel, taken while M6 over the slice still had overflow and
+# kept when it cleared; their far ends were the top's slew misses (record
+# 32). The repair stage takes them again in its incremental route.
+proc guides::detoured_nets {block limit} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {round($limit * $dbu)}]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set b [$bterm getBBox]
+      lappend xs [expr {([$b xMin] + [$b xMax]) / 2}]
+      lappend ys [expr {([$b yMin] + [$b yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} continue
+    set b [[lindex $guides 0] getBox]
+    set gx0 [$b xMin]; set gy0 [$b yMin]; set gx1 [$b xMax]; set gy1 [$b yMax]
+    foreach g $guides {
+      set b [$g getBox]
+      set gx0 [expr {min($gx0, [$b xMin])}]
+      set gy0 [expr {min($gy0, [$b yMin])}]
+      set gx1 [expr {max($gx1, [$b xMax])}]
+      set gy1 [expr {max($gy1, [$b yMax])}]
+    }
+    set beyond [expr {max(0, [tcl::mathfunc::min {*}$xs] - $gx0) + max(0, $gx1 - [tcl::mathfunc::max {*}$xs])
+                      + max(0, [tcl::mathfunc::min {*}$ys] - $gy0) + max(0, $gy1 - [tcl::mathfunc::max {*}$ys])}]
+    if {$beyond > $reach} {
+      lappend found $net
+    }
+  }
+  return $found
+}
