@@ -110,6 +110,15 @@ slice  --       prep repairs, new legalized  +10.8     0          +15.1 (FF)  --
 slice  152cec2  repair on B, 37 nets         +0.1      0          +0.5 (FF)   --        2       50 nets unrouted      31_macro_detours
 top    fc817d8  repair on E3's views         -98.4     -741.6     +3.4 (FF)   --        0       855 nets rerouted     31_macro_detours
 top    116979d  detailed route, 8 passes     --        --         --          0         0       B's first views       31_macro_detours
+slice  8d774c6  detailed route, strips (R1)  --        --         --          228       17      net812's via left     32_edge_strips
+slice  8d774c6  resumed route, extracted     +19.7     0          -0.1 (FF)   228       2       net812 only           32_edge_strips
+slice  8d774c6  repair on R1, 34 nets        +0.2      0          +0.2 (FF)   --        3       15 slew pins at SS    32_edge_strips
+slice  301ad0c  detailed route, M5 (R2)      --        --         --          228       26      stopped in resume     32_edge_strips
+slice  5f80363  repair, net812 moved (R1b)   +0.2      0          +0.4 (FF)   --        0       first clean route     32_edge_strips
+slice  396402c  repair, slew sizing (R1c)    +29.4     0          +0.3 (FF)   --        0       4 slew pins at SS     32_edge_strips
+top    8d774c6  repair on R1's views (T1)    +1.8      0          -2.7 (FF)   --        0       15 slew pins at SS    32_edge_strips
+top    e8848a4  hold swaps on T1             +1.8      0          +0.6 (FF)   --        0       2 cells slower        32_edge_strips
+slice  273a4fd  ECO route on B2 (E1)         -91.2     -11,697.0  -2.9 (FF)   --        7       none on ECO nets      32_edge_strips
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their
