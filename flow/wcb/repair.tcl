@@ -72,24 +72,7 @@ foreach inst [$block getInsts] {
 # The hold buffers added at global route were timed without wires, so the
 # margin there is small and the last misses are repaired here, where the
 # other wires are real. The new buffers' own wires are not yet extracted.
-#
-# The nets whose guides stray more than 20 um beyond their pins are routed
-# again too. The incremental route reroutes only nets whose pins change in
-# its own session, so their pins are taken off while it starts.
-source $project_dir/flow/lib/guides.tcl
-set detoured [guides::detoured_nets $block 20]
-set detoured_pins {}
-foreach net $detoured {
-  foreach iterm [$net getITerms] {
-    lappend detoured_pins $iterm $net
-    $iterm disconnect
-  }
-}
 global_route -start_incremental
-foreach {iterm net} $detoured_pins {
-  $iterm connect $net
-}
-puts "repair: [llength $detoured] nets with guides over 20 um beyond their pins routed again"
 # Slew, load and fanout on extracted wires. The last repair_design ran on
 # placement's estimates at the clock tree stage, and the routed slice of
 # 76835f2 then had 691 pins over the kit's 320 ps at SS on 171 nets, most of
@@ -158,9 +141,6 @@ check_placement -verbose
 
 # Take the wires off every net whose cells were added, moved or resized
 set touched {}
-foreach net $detoured {
-  dict set touched [$net getName] $net
-}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
