@@ -347,7 +347,7 @@ each case's status as in the ECO review.
        not the 224 that the settings counted. That needs 14.5 um of M4 at
        17.7 tracks per um, more than the 12.4 um below the foot, and the
        trial's band overflowed under the valid macro.
-     - fixed, route still open
+     - fixed
      - The valid macro alone stands 3.84 um higher, which gives the band
        80 more M4 tracks under it while the logic above the data macros
        keeps its height. The few guides that still cross it, where the
@@ -355,7 +355,9 @@ each case's status as in the ECO review.
        before the detailed route. Two fixes were tried before and not kept:
        the band held for the drain alone at global placement (F2), which
        cleared it but crowded the logic above the row, and the whole row's
-       foot 3.84 um higher, which starved that logic.
+       foot 3.84 um higher, which starved that logic. The last faults,
+       vias in the macros' edge strips, are blocked there, and a rerouted
+       net's M5 run leaves the column of a macro's pin edge.
      - Run record 28: 64 units of overflow in the band at global route
        (s10b); none with the band held (s10e), whose detailed route began
        at 33,068 violations against 24,449; 1,095 units in all with the
@@ -364,7 +366,9 @@ each case's status as in the ECO review.
        violations against 16, 8 of them on its three crossing nets. Run
        record 31: with the detour, 4 nets moved over the valid macro and
        the route of E3's global route ended at 2 violations, neither on a
-       crossing net (run B).
+       crossing net (run B). Run record 32: with the edge strips blocked,
+       2 on net812 (R1), and none after the repair stage moved its M5 run
+       off the pin edge (R1b, R1c).
    * - F2
      - serious
      - The write data pins lie nearer each channel's south mouth than its
