@@ -277,8 +277,9 @@ The other 17 checks run passed (bench, coverage, mutants, gatesim, equiv,
 rtl, corners, parasitics, macros, sdc, constrained, exceptions, crossings,
 placement, grid, size, structure, design, goals); frozen, antenna,
 rebuilt, levels and faults were not applicable. Verdict SIGNOFF FAIL, on
-routing's and record's rows; with the pending rows as now committed the
-slice would read OPEN. R1b's whole run (before the sizing) read the same
+routing's and record's rows. With the pending rows as now committed, a
+run of routing, electrical and record alone on the same database (104e9b6,
+4 min) read routing PASS and electrical and record OPEN. R1b's whole run (before the sizing) read the same
 but for electrical, 15 pins at SS.
 
 Not run
