@@ -81,6 +81,7 @@ foreach inst [$block getInsts] {
 # The hold buffers added at global route were timed without wires, so the
 # margin there is small and the last misses are repaired here, where the
 # other wires are real. The new buffers' own wires are not yet extracted.
+puts "repair: [size_slew_drivers_on_extracted] drivers of slew violations sized up on the extracted wires"
 global_route -start_incremental -congestion_iterations $route_rounds -allow_congestion
 # Slew, load and fanout on extracted wires. The last repair_design ran on
 # placement's estimates at the clock tree stage, and the routed slice of
@@ -200,6 +201,9 @@ global_route -end_incremental -congestion_report_file $build_dir/logs/5_2_repair
 source $project_dir/flow/lib/guides.tcl
 lassign [guides::detour_macro_crossings $block] moved runs_left
 puts "repair: guides of $moved nets moved around macros, $runs_left crossing runs left"
+# The rerouted nets' M5 runs that end beside a macro's pin edge, moved one
+# column out (guides::shift_pin_edge_runs says why)
+guides::shift_pin_edge_runs $block [dict values $touched]
 
 # Route the touched nets in detail. On the unclean route of 76835f2 the
 # reroute's passes 0 to 9 fell from 921 to 232 violations, pass 10 rose to
