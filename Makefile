@@ -50,10 +50,15 @@ synth-$(1): build/$(1)/1_synth.v
 synth: synth-$(1)
 endef
 
+# the flow/lib scripts besides platform.tcl that a stage's script sources,
+# so that a change to one of them redoes only the stages that read it
+lib_sources = $(filter-out flow/lib/platform.tcl,$(sort $(shell sed -n 's|.*flow/lib/\([a-z_]*\.tcl\).*|flow/lib/\1|p' $(1))))
+
 # one OpenROAD stage: level, script, database written, database read
 define stage_rules
 build/$(1)/stamps/$(2): FORCE
-	@flow/stamp.sh $$@ -s "level=$(1)" $$(wildcard flow/lib/*.tcl) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl \
+	@flow/stamp.sh $$@ -s "level=$(1)" flow/lib/platform.tcl $$(call lib_sources,flow/$(1)/$(2).tcl) \
+	  flow/$(1)/setup.tcl flow/$(1)/$(2).tcl \
 	  $$(wildcard flow/scan.tcl) $$(wildcard constraints/$(1).*.sdc)
 
 build/$(1)/$(3).odb: $(4) build/$(1)/stamps/$(2)

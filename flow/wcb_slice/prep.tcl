@@ -23,7 +23,11 @@
 #
 # The macros' edge strips on M4 are blocked here as well
 # (flow/lib/edge_strips.tcl says why); the strips are narrower than a gcell,
-# so the global route is the same with or without them.
+# so the global route is the same with or without them. M5 runs that end
+# beside a macro's pin edge are moved one column out
+# (guides::shift_pin_edge_runs says why): the repair stage did so for
+# net812 on R1's route (record 32, R1b), the only net left with violations
+# there; on E3's global route 66 nets have such runs.
 
 source [file join [file dirname [info script]] .. lib platform.tcl]
 source [file join [file dirname [info script]] setup.tcl]
@@ -41,5 +45,6 @@ foreach s $strips {
     [expr {double($x0) / [$block getDbUnitsPerMicron]}] [expr {double($x1) / [$block getDbUnitsPerMicron]}]]
 }
 puts "prep: [llength $strips] edge strip blockages on M4"
+puts "prep: M5 runs of [guides::shift_pin_edge_runs $block] nets moved off the macros' pin edges"
 
 save_stage 5_1_prep
