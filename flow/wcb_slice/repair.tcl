@@ -66,6 +66,20 @@ proc extract_and_annotate {name} {
 extract_and_annotate 5_route
 report_corners "routed"
 
+# Find the slew misses on detoured nets before any repair. Their drivers
+# are sized below, but a net whose route runs far round its pins keeps its
+# slew whatever drives it, so such nets are routed again.
+source $project_dir/flow/lib/detours.tcl
+set slew_nets {}
+foreach name [slew_pins] {
+  set iterm [$block findITerm $name]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict set slew_nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+}
+set slew_detours [detours::find $block [dict values $slew_nets]]
+puts "repair: [dict size $slew_nets] nets with slew misses, [llength $slew_detours] of them detoured"
+
 # Note every cell's place and master, to find what repair touches
 set before {}
 foreach inst [$block getInsts] {
@@ -182,13 +196,21 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
     incr faulty
   }
 }
+set detoured 0
+foreach net $slew_detours {
+  if {![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] $net
+    incr detoured
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "repair: [dict size $touched] nets rerouted, $repaired for repairs and $faulty for the route's violations"
+puts "repair: [dict size $touched] nets rerouted, $repaired for repairs, $faulty for the route's violations\
+  and $detoured for slew on a detour"
 global_connect
 # The slice's global route keeps some overflow, so the incremental route
 # is allowed it too, with the global route stage's rounds: without a limit
@@ -196,6 +218,13 @@ global_connect
 # (GRT-0273) for over 20 minutes.
 global_route -end_incremental -congestion_report_file $build_dir/logs/5_2_repair_congestion.rpt \
   -congestion_iterations $route_rounds -allow_congestion
+# Route the rerouted nets that came out detoured once more. The new nets
+# are routed after every other, around the overflow that the slice's
+# global route keeps.
+lassign [detours::reroute $block $route_rounds [dict values $touched]] count before after left
+puts [format "repair: %d rerouted nets detoured, their guides %.0f to %.0f um, %d still detoured" \
+  $count $before $after $left]
+
 # The rerouted nets' guides, moved around the macros as in the route
 # preparation stage
 source $project_dir/flow/lib/guides.tcl
