@@ -66,6 +66,16 @@ global_connect
 set route_rounds 50
 global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -verbose \
   -congestion_iterations $route_rounds
+# Route the detoured nets once more, now that the overflow has cleared.
+# On the top of record 32 (T1) the second route left 121 nets reaching
+# over 20 um beyond their pins, side-bus bits across S3 that ran down a
+# channel and along the south margin on M2 and M4 while M6 over S3 had
+# free tracks, and their far ends broke the slew limit.
+source $project_dir/flow/lib/detours.tcl
+set block [ord::get_db_block]
+lassign [detours::reroute $block $route_rounds {} $build_dir/logs/5_route_congestion.rpt 0] count before after left
+puts [format "global route: %d detoured nets routed again, their guides %.0f to %.0f um, %d still detoured" \
+  $count $before $after $left]
 estimate_parasitics -global_routing
 report_corners "after repair"
 puts [format "global route: utilization outside the slices %.1f%%" [own_cell_utilization_pct $slice_master]]

@@ -57,6 +57,19 @@ proc extract_and_annotate {name} {
 extract_and_annotate 5_route
 report_corners "routed"
 
+# Find the slew misses on detoured nets before any repair, since a net
+# whose route runs far round its pins keeps its slew whatever drives it
+source $project_dir/flow/lib/detours.tcl
+set slew_nets {}
+foreach name [slew_pins] {
+  set iterm [$block findITerm $name]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict set slew_nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+}
+set slew_detours [detours::find $block [dict values $slew_nets]]
+puts "repair: [dict size $slew_nets] nets with slew misses, [llength $slew_detours] of them detoured"
+
 # Note every cell's place and master, to find what repair touches
 set before {}
 foreach inst [$block getInsts] {
@@ -153,15 +166,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set repaired [dict size $touched]
+foreach net $slew_detours {
+  dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "repair: [dict size $touched] nets rerouted"
+puts "repair: [dict size $touched] nets rerouted, $repaired of them for repairs"
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/logs/5_2_repair_congestion.rpt
+
+# Route the rerouted nets that came out detoured once more
+lassign [detours::reroute $block 50 [dict values $touched] $build_dir/logs/5_2_repair_congestion.rpt 0] \
+  count before after left
+puts [format "repair: %d rerouted nets detoured, their guides %.0f to %.0f um, %d still detoured" \
+  $count $before $after $left]
 
 # Route the touched nets in detail. On record 24's top the reroute after
 # a DRT-1231 retry stayed at 304 violations from pass 4 to pass 64, while

@@ -225,6 +225,14 @@ lassign [detours::reroute $block $route_rounds [dict values $touched]] count bef
 puts [format "repair: %d rerouted nets detoured, their guides %.0f to %.0f um, %d still detoured" \
   $count $before $after $left]
 
+# Give the nets still detoured guides over their pins' whole box, so that
+# the detailed router finds the room that the global route does not count
+set boxed 0
+foreach net [detours::find $block [dict values $touched]] {
+  incr boxed [detours::box_guides $block $net $min_routing_layer $max_routing_layer]
+}
+puts "repair: $boxed detoured nets given guides over their pins' box"
+
 # The rerouted nets' guides, moved around the macros as in the route
 # preparation stage
 source $project_dir/flow/lib/guides.tcl
