@@ -218,20 +218,20 @@ global_connect
 # (GRT-0273) for over 20 minutes.
 global_route -end_incremental -congestion_report_file $build_dir/logs/5_2_repair_congestion.rpt \
   -congestion_iterations $route_rounds -allow_congestion
-# Route the rerouted nets that came out detoured once more. The new nets
-# are routed after every other, around the overflow that the slice's
-# global route keeps.
+# Route the rerouted nets that came out detoured once more, without the
+# layers' reserves. They are routed after every other net, around the
+# overflow that the slice's global route keeps, and routed again with the
+# reserves they keep their detours: net4477 on R1c's repaired slice kept
+# 301 of its 306 um of guides for a pin span of 65 um, and without the
+# reserves took 188 um (record 33). Guides over a detoured net's whole pin
+# box instead stalled the detailed route's fourth pass on that one net for
+# over 15 minutes.
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer 0
+}
 lassign [detours::reroute $block $route_rounds [dict values $touched]] count before after left
 puts [format "repair: %d rerouted nets detoured, their guides %.0f to %.0f um, %d still detoured" \
   $count $before $after $left]
-
-# Give the nets still detoured guides over their pins' whole box, so that
-# the detailed router finds the room that the global route does not count
-set boxed 0
-foreach net [detours::find $block [dict values $touched]] {
-  incr boxed [detours::box_guides $block $net $min_routing_layer $max_routing_layer]
-}
-puts "repair: $boxed detoured nets given guides over their pins' box"
 
 # The rerouted nets' guides, moved around the macros as in the route
 # preparation stage
