@@ -59,7 +59,7 @@ proc detours::find {block {nets {}} {ratio 1.5} {extra 20.0}} {
 
 # Route the detoured nets globally once more, after the negotiation has
 # ended. A net routed while the rounds still had overflow keeps its detour
-# after the overflow clears: on R1c's repaired slice (record 33) net4477's
+# after the overflow clears: on R1c's repaired slice (record 34) net4477's
 # guides ran 306 um for a pin span of 65 um, round the logic by the
 # macros' top edge and the slice's north edge, and its far loads read 492
 # ps of slew; routed again alone it took 104 um. The incremental route

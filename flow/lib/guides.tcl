@@ -171,7 +171,7 @@ proc guides::detour_macro_crossings {block} {
         lappend left "[$net getName] $lname: [lindex $plan 1]"
         continue
       }
-      lappend keep $g
+      lappend keep $g {*}[lindex $plan 2]
       lappend add {*}[lindex $plan 1]
       set changed 1
     }
@@ -258,15 +258,37 @@ proc guides::plan_detour {lname x0 y0 x1 y1 xs ys room_name closed_name guides s
       set kmax $a
     }
   }
+  # A run that ends in a gcell that only touches a macro's box, where the
+  # net goes on in the next gcell, ends there for the plan. net591 on the
+  # fresh run's global route (record 34) crossed the valid macro on M4 from
+  # the channel to the gcell over the pin edge, went on east from the next
+  # one, and was left as ending inside the macro; its route then shorted
+  # with the macro's obstruction and supply pins.
+  set along_cells [expr {$horizontal ? $nx : $ny}]
+  set next_guides {}
+  if {$kmax >= $a1 && $a1 + 1 < $along_cells && !$closed([cell $horizontal [expr {$a1 + 1}] $c0])} {
+    set a1 [expr {$a1 + 1}]
+  }
+  if {$kmin <= $a0 && $a0 > 0 && !$closed([cell $horizontal [expr {$a0 - 1}] $c0])} {
+    set a0 [expr {$a0 - 1}]
+  }
   if {$kmin <= $a0 || $kmax >= $a1} {
     return {no "run ends inside a macro"}
   }
-  # another guide of the net in that stretch would lose its join
+  # another guide of the net in that stretch would lose its join; one on
+  # the run's own layer and row within the run's gcells goes with the run
   set cut [box_guide x x $horizontal $kmin $kmax $c0 $c0 $xs $ys]
   lassign [lrange $cut 2 5] cx0 cy0 cx1 cy1
+  set whole [box_guide x x $horizontal $a0 $a1 $c0 $c0 $xs $ys]
+  lassign [lrange $whole 2 5] wx0 wy0 wx1 wy1
+  set drop {}
   foreach guide $guides {
     lassign $guide ln vn gx0 gy0 gx1 gy1 cg g
     if {$g ne $self && $gx0 < $cx1 && $gx1 > $cx0 && $gy0 < $cy1 && $gy1 > $cy0} {
+      if {$ln eq $lname && $vn eq $lname && $gx0 >= $wx0 && $gx1 <= $wx1 && $gy0 >= $wy0 && $gy1 <= $wy1} {
+        lappend drop $g
+        continue
+      }
       return [list no "another guide of the net ($ln) in the stretch over the macro"]
     }
   }
@@ -377,7 +399,7 @@ proc guides::plan_detour {lname x0 y0 x1 y1 xs ys room_name closed_name guides s
       lappend out [box_guide $ln $vn $horizontal $a $a $cc $cc $xs $ys]
     }
   }
-  return [list ok $out]
+  return [list ok $out $drop]
 }
 
 # A guide over gcells a0..a1 along and c0..c1 across, as

@@ -36,6 +36,7 @@ source $project_dir/flow/lib/edge_strips.tcl
 
 load_stage 5_1_grt
 set block [ord::get_db_block]
+puts "prep: M5 runs of [guides::shift_pin_edge_runs $block] nets moved off the macros' pin edges"
 lassign [guides::detour_macro_crossings $block] moved runs_left
 puts "prep: guides of $moved nets moved around macros, $runs_left crossing runs left"
 set strips [edge_strips::block_macro_strips $block M4]
@@ -45,6 +46,5 @@ foreach s $strips {
     [expr {double($x0) / [$block getDbUnitsPerMicron]}] [expr {double($x1) / [$block getDbUnitsPerMicron]}]]
 }
 puts "prep: [llength $strips] edge strip blockages on M4"
-puts "prep: M5 runs of [guides::shift_pin_edge_runs $block] nets moved off the macros' pin edges"
 
 save_stage 5_1_prep

@@ -223,7 +223,7 @@ global_route -end_incremental -congestion_report_file $build_dir/logs/5_2_repair
 # overflow that the slice's global route keeps, and routed again with the
 # reserves they keep their detours: net4477 on R1c's repaired slice kept
 # 301 of its 306 um of guides for a pin span of 65 um, and without the
-# reserves took 188 um (record 33). Guides over a detoured net's whole pin
+# reserves took 188 um (record 34). Guides over a detoured net's whole pin
 # box instead stalled the detailed route's fourth pass on that one net for
 # over 15 minutes.
 foreach {layer adjustment} $route_layer_adjustments {
@@ -233,14 +233,15 @@ lassign [detours::reroute $block $route_rounds [dict values $touched]] count bef
 puts [format "repair: %d rerouted nets detoured, their guides %.0f to %.0f um, %d still detoured" \
   $count $before $after $left]
 
-# The rerouted nets' guides, moved around the macros as in the route
-# preparation stage
+# The rerouted nets' M5 runs that end beside a macro's pin edge, moved one
+# column out (guides::shift_pin_edge_runs says why), then their guides
+# moved around the macros as in the route preparation stage. The shift
+# comes first, since a run across a macro to its pin edge column is moved
+# only once its M5 run has left that column.
 source $project_dir/flow/lib/guides.tcl
+guides::shift_pin_edge_runs $block [dict values $touched]
 lassign [guides::detour_macro_crossings $block] moved runs_left
 puts "repair: guides of $moved nets moved around macros, $runs_left crossing runs left"
-# The rerouted nets' M5 runs that end beside a macro's pin edge, moved one
-# column out (guides::shift_pin_edge_runs says why)
-guides::shift_pin_edge_runs $block [dict values $touched]
 
 # Route the touched nets in detail. On the unclean route of 76835f2 the
 # reroute's passes 0 to 9 fell from 921 to 232 violations, pass 10 rose to
