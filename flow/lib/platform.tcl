@@ -74,6 +74,21 @@ proc set_platform_dont_use {} {
   set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4_ASAP7* */ICG* */SDF*}]
 }
 
+# Repair slew, load and fanout with buffers up to BUFx6f. Given the whole
+# range on the slice's first global route, repair_design made 540 of its
+# 852 repeaters BUFx10 or larger (151 of 191 um2), and their loads then
+# mostly saw 30 to 90 ps of slew against the limit of 320. Barred from
+# them, it met the same slew and load limits with 847 buffers in 115 um2,
+# and the setup repair after it ended as before (record 33). Timing repair
+# can still size any of them up.
+proc repair_design_small_buffers {args} {
+  set large [get_lib_cells {*/BUFx8_ASAP7* */BUFx10_ASAP7* */BUFx12_ASAP7* */BUFx12f_ASAP7* */BUFx16f_ASAP7*
+    */BUFx24_ASAP7*}]
+  set_dont_use $large
+  repair_design {*}$args
+  unset_dont_use $large
+}
+
 # Take the kit's layer and via resistances, then route the clock
 # estimate on M5 (19 ohm/um) in place of the kit's mean 51 ohm/um.
 proc set_platform_rc {} {

@@ -67,7 +67,7 @@ report_corners "global route"
 # 670 touched nets made the repair stage's first pass 28,801 violations,
 # as many as a fresh route (record 25). The margins leave room for the
 # detailed route's detours.
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_design_small_buffers -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 report_corners "after repair_design"
 repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
@@ -96,7 +96,7 @@ report_corners "after repair"
 # at up to 425 ps. The detailed route kept nearly all of them, and the
 # repair stage's reroute of them undid the route. Faster slews shorten
 # some hold paths, so hold is repaired again with them.
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_design_small_buffers -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -hold -hold_margin $route_hold_margin
 
 # Hold for the shift mode's inputs. The input registers stand by their
