@@ -255,3 +255,216 @@ proc scan_write_report {report file} {
   }
   close $out
 }
+
+# Scan pin fed from a net, through buffers; returns the iterm or NULL
+proc scan_next_si {net stop_inst} {
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$inst eq $stop_inst} {
+        return $iterm
+      }
+      if {[scan_is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# Members of a chain in order, from its scan-in port to its scan-out buffer
+proc scan_chain_members {chain scan_in_base} {
+  set block [ord::get_db_block]
+  set stop [$block findInst "scan_out_buffer_$chain"]
+  set net [[scan_find_bterm "${scan_in_base}\[$chain\]"] getNet]
+  set members {}
+  while {1} {
+    set iterm [scan_next_si $net $stop]
+    if {$iterm eq "NULL"} {
+      error "scan: chain $chain is broken after [llength $members] flops"
+    }
+    if {[$iterm getInst] eq $stop} {
+      return $members
+    }
+    lappend members [$iterm getInst]
+    set net [[[$iterm getInst] findITerm QN] getNet]
+  }
+}
+
+# Clock gate above a flop, through the tree's buffers; empty if ungated
+proc scan_clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Order a chain's flops gate by gate. The gates' branches follow their
+# flops' mean place in the old order, with the first and the last flop's
+# branches at the ends, and each branch is walked from the flop nearest the
+# one before, always to its nearest flop left.
+proc scan_gate_order {members} {
+  set count [llength $members]
+  set first [lindex $members 0]
+  set last [lindex $members end]
+  set groups [dict create]
+  set index 0
+  foreach inst $members {
+    dict lappend groups [scan_clock_gate $inst] [list $index $inst]
+    incr index
+  }
+
+  # A branch that holds both ends is split, its earlier half first
+  set ends_gate [scan_clock_gate $first]
+  if {$ends_gate eq [scan_clock_gate $last]} {
+    set items [dict get $groups $ends_gate]
+    dict unset groups $ends_gate
+    foreach item $items {
+      set half [expr {[lindex $item 0] < $count / 2 ? "early" : "late"}]
+      dict lappend groups "$ends_gate $half" $item
+    }
+  }
+  set keyed {}
+  dict for {gate items} $groups {
+    set sum 0
+    foreach item $items {
+      incr sum [lindex $item 0]
+    }
+    set mean [expr {double($sum) / [llength $items]}]
+    set insts [lmap item $items {lindex $item 1}]
+    if {$first in $insts} {
+      set mean -1
+    } elseif {$last in $insts} {
+      set mean $count
+    }
+    lappend keyed [list $mean $insts]
+  }
+  set ordered {}
+  lassign [$first getLocation] x y
+  foreach group [lsort -real -index 0 $keyed] {
+    set left [lindex $group 1]
+    if {$first in $left} {
+      set left [lsearch -all -inline -not -exact $left $first]
+      lappend ordered $first
+    }
+    set tail ""
+    if {$last in $left} {
+      set left [lsearch -all -inline -not -exact $left $last]
+      set tail $last
+    }
+    while {[llength $left] > 0} {
+      set best 0
+      set best_distance 1e18
+      set k 0
+      foreach inst $left {
+        lassign [$inst getLocation] u v
+        set distance [expr {abs($u - $x) + abs($v - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $k
+        }
+        incr k
+      }
+      set inst [lindex $left $best]
+      lappend ordered $inst
+      lassign [$inst getLocation] x y
+      set left [lreplace $left $best $best]
+    }
+    if {$tail ne ""} {
+      lappend ordered $tail
+    }
+  }
+  return [list $ordered [expr {[llength $keyed] - 1}]]
+}
+
+# Restitch each chain so that the flops behind one clock gate follow each
+# other. Stitched by location, a chain crossed between gates' branches 355
+# times a chain on average, the capture flop up to 51 ps later than the
+# launch flop at FF, and about 940 hold buffers went in front of scan
+# inputs at the clock tree stage; restitched, 115 (record 33). A chain keeps
+# its flops, its first and its last flop. Buffers left without loads are
+# removed. Returns the chains' report rows.
+proc scan_restitch_by_gate {chains scan_in_base} {
+  set block [ord::get_db_block]
+  set report {}
+  set hops 0
+  foreach row $chains {
+    lassign $row chain root
+    set members [scan_chain_members $chain $scan_in_base]
+    set count [llength $members]
+    set first [lindex $members 0]
+    set last [lindex $members end]
+
+    lassign [scan_gate_order $members] ordered chain_hops
+    incr hops $chain_hops
+
+    # Thread SI again through the new order
+    set previous [[$first findITerm SI] getNet]
+    foreach inst $ordered {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set out [[$block findInst "scan_out_buffer_$chain"] findITerm A]
+    $out disconnect
+    $out connect $previous
+    lappend report [list $chain $root $count [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
+  }
+
+  # Remove buffers that fed only scan inputs
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        incr removed
+        set found 1
+      }
+    }
+  }
+  puts "scan: chains restitched by clock gate, $hops hops between gates, $removed buffers without loads removed"
+  return $report
+}

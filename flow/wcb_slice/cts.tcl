@@ -109,39 +109,58 @@ proc net_driver {net} {
   return NULL
 }
 
-# Hang each register file on the tree beside its nearest leaf: its clock
-# pins (25 fF each) get a buffer of their own, fed from the net that feeds
-# that leaf's buffer, so that they are clocked at the flops' level without
-# loading the leaf.
-foreach inst [lsort -unique [lmap pin $macro_clock_pins {lindex $pin 0}]] {
-  set pin_box [[$inst findITerm wclk] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaves {
-    set driver [net_driver $leaf]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $driver
-    }
+# Hang the register files ahead of the flops
+#
+# The register files need 50 ps of hold at every corner, since their one
+# view is typical. Hung beside a leaf, at the flops' level, they were
+# clocked about 45 ps after their write registers at FF, and 634 hold
+# buffers went in front of their inputs (record 33). They now hang from the
+# net below the clock pin that feeds the clock gates, through a trunk buffer
+# above the row and a buffer of their own each (25 fF a pin), about 55 ps
+# earlier. Their inputs keep over 450 ps of setup slack at SS.
+set net NULL
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    break
   }
-  set feed [[[$best getInst] findITerm A] getNet]
+}
+set feed ""
+while {$feed eq "" && $net ne "NULL" && [net_driver $net] ne "NULL"} {
+  set upper [[[[net_driver $net] getInst] findITerm A] getNet]
+  if {$upper ne "NULL" && [$upper getName] eq $clock_port} {
+    set feed $net
+  }
+  set net $upper
+}
+if {$feed eq ""} {
+  error "cts: no net below $clock_port feeds the clock gates"
+}
+set macros_hung [lsort -unique [lmap pin $macro_clock_pins {lindex $pin 0}]]
+set sum_x 0.0
+set row_top 0
+set loads {}
+foreach inst $macros_hung {
+  set pin_box [[$inst findITerm wclk] getBBox]
+  set sum_x [expr {$sum_x + ([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
   foreach term $macro_clock_terms {
     [$inst findITerm $term] connect $feed
+    lappend loads [sta::find_pin "[$inst getName]/$term"]
   }
+}
+set trunk_x [expr {$sum_x / [llength $macros_hung] / $dbu}]
+set trunk_y [expr {double($row_top) / $dbu + $macro_halo}]
+insert_buffer -buffer_cell $cts_root_buffer -load_pins $loads -buffer_name clkbuf_macro_trunk \
+  -net_name clknet_macro_trunk -location [list $trunk_x $trunk_y]
+foreach inst $macros_hung {
   set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]
   set loads [lmap term $macro_clock_terms {sta::find_pin "[$inst getName]/$term"}]
   insert_buffer -buffer_cell $cts_root_buffer -load_pins $loads \
     -buffer_name clkbuf_macro_$name -net_name clknet_macro_$name
-  puts [format "cts: %s hung beside leaf %s (%.1f um away), fed from %s" [$inst getName] \
-    [[$best getNet] getName] [expr {$best_distance / double($dbu)}] [$feed getName]]
 }
+puts [format "cts: %d register files hung from %s through a trunk buffer at %.1f, %.1f um" \
+  [llength $macros_hung] [$feed getName] $trunk_x $trunk_y]
 
 # Find every leaf of the tree, gated branches too: nets below core_clk
 # through buffers and clock gates that drive flops
@@ -443,6 +462,16 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "cts: $delayed delay buffers ahead of early port leaves"
 report_port_latency "port latency after"
+
+# Restitch the chains by clock gate
+source $project_dir/flow/scan.tcl
+set chain_rows {}
+dict for {root numbers} $scan_domains {
+  foreach number $numbers {
+    lappend chain_rows [list $number $root]
+  }
+}
+scan_write_report [scan_restitch_by_gate $chain_rows scan_in] $build_dir/scan_chains.txt
 
 # Time with the built tree: propagated clocks and the port budgets taken
 # from the mean arrival at the registers
