@@ -553,6 +553,12 @@ The core clock tree drives the centre's registers and the clock pin of each
 slice, which sits at mid-height on the slice's inner edge. Each slice's tree
 starts at that pin. In ``shift`` every clock runs at 10 ns.
 
+In a slice the register files are clocked ahead of the flops. Their one view
+asks for 50 ps of hold at every corner, so their clock pins hang from the
+tree's first level below the pin, the net that feeds the clock gates, and
+not beside a leaf. At FF their clock arrives about 55 ps earlier than at the
+flops' level, and their inputs keep over 450 ps of setup slack at SS.
+
 Resets
 ~~~~~~
 
@@ -616,7 +622,10 @@ Scan and clock gating
 All flops except the synchronizers' are scan flops. Chains stay within one
 level and one clock domain, hold about 1,500 flops or fewer each, and do not
 end on a synchronizer's first stage. The flow stitches the chains by location after
-placement. Each slice's chains are wired to pins of the top, which has 29
+placement. Once the clock tree is built, it orders each chain by clock gate,
+so that a chain passes from one gate's branch to another's only a few times:
+neighbours behind different gates were clocked up to 51 ps apart at FF, and
+their scan inputs needed hold buffers. Each slice's chains are wired to pins of the top, which has 29
 chains in all.
 
 =================  ====================  ========================================
@@ -690,7 +699,9 @@ Applications and Interdisciplinary Connections):
    (36 nm pitch) and M5 (48 nm pitch) give 48.6 tracks per um, so 175 nets need
    about 3.6 um before straps, and 206 about 4.2 um.
 5. Add room at the pins for about five hold buffers per macro input, which the
-   macros' 50 ps hold time needs at every corner.
+   macros' 50 ps hold time needs at every corner when they are clocked at the
+   flops' level. Clocked ahead of the flops (see `Clocks`_), their inputs need
+   none, and the room stays.
 
 The planned tracks of each channel are compared with its routed overflow in
 the run records.

@@ -119,6 +119,10 @@ slice  396402c  repair, slew sizing (R1c)    +29.4     0          +0.3 (FF)   --
 top    8d774c6  repair on R1's views (T1)    +1.8      0          -2.7 (FF)   --        0       15 slew pins at SS    32_edge_strips
 top    e8848a4  hold swaps on T1             +1.8      0          +0.6 (FF)   --        0       2 cells slower        32_edge_strips
 slice  273a4fd  ECO route on B2 (E1)         -91.2     -11,697.0  -2.9 (FF)   --        7       none on ECO nets      32_edge_strips
+slice  7be2cc9  global route (S)             +11.2     0          +3.3 (FF)   261       --      55.0% utilization     33_cell_area
+slice  --       global route, macros (T1)    +10.4     0          +7.0 (FF)   150       --      54.9% utilization     33_cell_area
+slice  --       global route, buffers (T4)   +10.2     0          +2.3 (FF)   132       --      53.9% utilization     33_cell_area
+slice  --       global route, chains (T6)    +10.1     0          +9.6 (FF)   118       --      53.2% utilization     33_cell_area
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their
