@@ -452,3 +452,57 @@ each case's status as in the ECO review.
      - still open
      - Place the ECO's cells beside their nets, or move the room.
      - The ECO stage's timing on its routed database.
+
+Register files ahead of the flops
+---------------------------------
+
+Clocking the slice's register files from the tree's first level, and
+ordering each scan chain by clock gate once the tree is built, change the
+clock and scan plan of the specification. The cases that the change raises
+are listed here from the requirements, the specification's Clocks and Scan
+sections and the global routes of run record *Slice: where the routed cell
+area comes from*, with each case's status as in the ECO review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 28 12 24 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Status
+     - Fix as built, or what remains
+     - Test or run
+   * - C1
+     - serious
+     - The register files' clock pins hang from one trunk buffer above the
+       macro row, and sign-off's clock slew limit at TT is 60 ps. The
+       estimate at SS rose from 62 to 72 ps; no routed figure exists.
+     - still open
+     - The slice's next routed run gives the figure; the trunk can be split
+       per macro pair if it is over.
+     - Sign-off's clocks check on that run.
+   * - C2
+     - moderate
+     - Clocked about 55 ps earlier, the register files' write paths lose
+       that much setup; the inputs kept at least 451 ps at SS at global
+       route, and read data leaves the macros earlier.
+     - already handled
+     - The global route stage's timing shows the margin.
+     - Record *Slice: where the routed cell area comes from*, run T6.
+   * - C3
+     - serious
+     - The chains are restitched after the tree, so the chain report, the
+       scan shift run and the ECO's chain insertion read a new order. The
+       shift simulation has not been run on it.
+     - still open
+     - The tree stage rewrites the chain report that the scan check reads.
+     - ``make check-scan-wcb_slice`` on the next routed run.
+   * - C4
+     - moderate
+     - T6's global route ends with 38 pins over the slew limit on 10 nets,
+       against 6 on 2 before; two are flop outputs that now also feed a
+       restitched scan input.
+     - still open
+     - The repair stage sizes slew drivers on extracted wires.
+     - The electrical check on the next routed run.
