@@ -122,6 +122,49 @@ def sibling_for(library, cell, pin, constant, connected):
     return None
 
 
+def single_input(library, cell, pins, pin, constant):
+    """The input net whose value, or its inverse, the cell gives out with
+    the pin held at the constant: (net, inverted), or None"""
+    function = library.functions[cell].get("Y")
+    if function is None:
+        return None
+    inputs = [name for name in pins if name not in library.functions[cell]]
+    nets = sorted({pins[name] for name in inputs if name != pin})
+    for net in nets:
+        for inverted in (False, True):
+            same = True
+            for values in itertools.product([False, True], repeat=len(nets)):
+                by_net = dict(zip(nets, values))
+                assignment = {name: by_net[pins[name]] for name in inputs if name != pin}
+                assignment[pin] = constant == "1"
+                if evaluate(function, assignment) != (by_net[net] != inverted):
+                    same = False
+                    break
+            if same:
+                return net, inverted
+    return None
+
+
+def existing_net(design, net, inverted):
+    """A base net that carries the net's value, or its inverse: the net
+    itself, the input of the inverter that drives it, or the output of an
+    inverter that it drives"""
+    if not inverted:
+        return net
+    driver = design.driver.get(net)
+    if driver is not None and driver[0] != "=":
+        cell, pins = design.insts[driver[0]]
+        if library.functions.get(cell, {}).get("Y") == "!A":
+            return pins["A"]
+    for inst, pin, _ in sorted(design.loads.get(net, [])):
+        if inst == "=":
+            continue
+        cell, pins = design.insts[inst]
+        if pin == "A" and library.functions.get(cell, {}).get("Y") == "!A" and "Y" in pins:
+            return pins["Y"]
+    return None
+
+
 def equivalent(base, eco, library, work, label):
     """Combinational equivalence of two netlists cut at their registers,
     by ABC on BLIF that Yosys writes from the cut netlists"""
@@ -243,6 +286,20 @@ def apply_edits(design, edits, constants):
             constant = "01"[(register_constant == "1") != inverted]
             cell, pins = design.insts[inst]
             target = inst
+
+            # A copy that would only pass on one of its inputs, or its
+            # inverse, is left out when the base already has a net with
+            # that value: its loads move there. The copy would stand in the
+            # ECO room, far from both its driver and its loads.
+            if moved is not None:
+                literal = single_input(library, cell, pins, pin, constant)
+                reused = existing_net(design, *literal) if literal is not None else None
+                if reused is not None:
+                    print(f"find_patch: {inst}: its {len(moved)} loads beyond the patched logic go to "
+                          f"{reused}, which carries {'~' if literal[1] else ''}{literal[0]}")
+                    for load, load_pin in moved:
+                        changes.append((load, load_pin, design.insts[load][1][load_pin], reused))
+                    continue
             if moved is not None:
                 target = f"eco_copy_{copies}"
                 net = f"eco_copy_{copies}_net"

@@ -125,8 +125,9 @@ foreach item $eco_edits {
 }
 puts "eco: [llength $new_insts] cells added, [llength $eco_edits] pins moved"
 
-# Place each new cell on a run of fillers in the room, nearest its middle,
-# and take those fillers out. Only fillers give way, so no other cell moves.
+# Place each new cell on a run of fillers in the room, nearest the middle
+# of the cells that it connects to, and take those fillers out. Only
+# fillers give way, so no other cell moves.
 proc room_rows {} {
   global block room_left room_bottom room_right room_top
   set rows {}
@@ -170,10 +171,34 @@ proc filler_runs {row} {
   return $runs
 }
 
-set room_x [expr {($room_left + $room_right) / 2}]
-set room_y [expr {($room_bottom + $room_top) / 2}]
+proc pin_target {inst} {
+  global room_left room_bottom room_right room_top
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set box [[$other getInst] getBBox]
+      if {[$other getInst] ne $inst && [[$other getInst] getPlacementStatus] ne "NONE"} {
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    return [list [expr {($room_left + $room_right) / 2}] [expr {($room_bottom + $room_top) / 2}]]
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  return [list [expr {min(max($x, $room_left), $room_right)}] [expr {min(max($y, $room_bottom), $room_top)}]]
+}
+
 set removed_fillers 0
 foreach inst $new_insts {
+  lassign [pin_target $inst] room_x room_y
   set width [[$inst getMaster] getWidth]
   set best {}
   set best_distance 1e18
@@ -185,7 +210,7 @@ foreach inst $new_insts {
         continue
       }
 
-      # fewest fillers from the run's end nearest the room's middle
+      # the run's end nearest the cell's target
       set from_left [expr {abs($run_left + $width / 2 - $room_x)}]
       set from_right [expr {abs($run_right - $width / 2 - $room_x)}]
       set y [[$row getBBox] yMin]
