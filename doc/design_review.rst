@@ -449,6 +449,11 @@ each case's status as in the ECO review.
      - The ECO room above the middle macro lies about 67 um from the median
        of the snoop-pending bits' loads that the ECO reconnects. This
        predates the change.
-     - still open
-     - Place the ECO's cells beside their nets, or move the room.
-     - The ECO stage's timing on its routed database.
+     - fixed
+     - The four gates that the edit copied into the room only inverted a
+       signal that the base already carries beside their loads' old
+       drivers, so their loads move onto those nets and no cell is added.
+       A cell that the edit still adds goes to the room's end nearest its
+       nets. The route stage straightens the guides of detoured ECO nets.
+     - Run record 33: run B on R1c's slice, setup +29.4 ps at SS against
+       -91.2 ps with the copies in the room (E1, record 32).

@@ -275,8 +275,9 @@ behaviour                         a snoop-matched line refuses merges from the c
                                   so every store to the line accepted two or more cycles after the
                                   snoop opens a new line (the interface page's Snoops section)
 slice                             the merge-allowed term of each entry, formed from the snoop-pending
-                                  bit alone, as ``eco_*`` cells in the room beside the macros, with
-                                  at most 400 cells added, moved or resized
+                                  bit alone by moving 32 pins onto nets of the base; any cell added is
+                                  an ``eco_*`` cell in the room beside the macros, with at most 400
+                                  cells added, moved or resized
 slice views                       its own netlist, SPEF, GDS and models, with the match path timed
                                   again
 top                               the base's netlist, placement and routing, with the ECO slice's

@@ -444,11 +444,16 @@ hold and repair buffers, not by a fresh synthesis.
 
 The ECO is applied as a script on the routed base slice. The clock tree,
 macros, pins and the top stay as they are, and at most 400 cells per slice are
-added, moved or resized, hold and repair buffers included. The cells are placed
-beside the macros, in room that the base floorplan reserves for them (see
-`Slice floorplan`_). The match path, from the input register through the match
-array and merge enable to the match register, is timed again in the ECO
-revision's sign-off.
+added, moved or resized, hold and repair buffers included. Where a gate of the
+base also feeds the close terms, the merge-allowed loads need a gate of their
+own, and that gate only passes on one signal or its inverse. The edit then
+moves those loads onto a net of the base that already carries that value, next
+to their old driver, so on R1c's slice (run record 33, run B) the ECO adds no
+cell and moves 32 pins. A cell that the ECO does add is placed beside the
+macros, in room that the base floorplan reserves for it (see `Slice
+floorplan`_), at the end of the room nearest the cells it connects to. The
+match path, from the input register through the match array and merge enable
+to the match register, is timed again in the ECO revision's sign-off.
 
 The snoop controller returns ``snp_ack`` once all eight slices have pulsed
 ``sn_done`` and all beats granted before the last ``sn_done`` have completed

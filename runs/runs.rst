@@ -119,6 +119,8 @@ slice  396402c  repair, slew sizing (R1c)    +29.4     0          +0.3 (FF)   --
 top    8d774c6  repair on R1's views (T1)    +1.8      0          -2.7 (FF)   --        0       15 slew pins at SS    32_edge_strips
 top    e8848a4  hold swaps on T1             +1.8      0          +0.6 (FF)   --        0       2 cells slower        32_edge_strips
 slice  273a4fd  ECO route on B2 (E1)         -91.2     -11,697.0  -2.9 (FF)   --        7       none on ECO nets      32_edge_strips
+slice  74aa7d1  ECO, nets reused (A)         -26.7     -1,848.5   +0.7 (FF)   --        0       0 cells added         33_eco_reused_nets
+slice  eb49e6d  ECO, straight guides (B)     +29.4     0          +0.5 (FF)   --        2       none on ECO nets      33_eco_reused_nets
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their

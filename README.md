@@ -90,14 +90,17 @@ Open, each listed in `signoff/pending`:
 - The top's lvs needs the machine to itself: every run so far was killed
   for memory at 26 to 35 GB beside a detailed route (record 18). Its drc,
   lvs and levels check have no verdict on the new grid.
-- The ECO stage (record 19) finds the edit from the two netlists, places
-  4 cells in the ECO room and passes sign-off's frozen and equivalence
-  checks on the base of c8a6f9b. Its route stage now reroutes only the
-  ECO's nets, by the repair stage's method: on run B2's slice as a
-  stand-in base it routed the 46 nets with 7 violations left, none on an
-  ECO net, but setup fell to -91.2 ps at SS, since the new cells stand in
-  the ECO room up to 90 um from their drivers (record 32, E1). No
-  signed-off base exists yet to start it from. `make handoff` writes the base revision's views
+- The ECO stage (record 19) finds the edit from the two netlists and
+  passes sign-off's frozen and equivalence checks. Where a gate would only
+  pass on one signal or its inverse, the edit now moves its loads onto a
+  net of the base that carries that value, so on R1c's slice it adds no
+  cell and moves 32 pins, and the route stage straightens the guides of
+  ECO nets that the global route detours. On R1c's slice (record 33, run
+  B) the ECO routed its 42 nets with none of the 2 violations left on an
+  ECO net, setup +29.4 ps at SS and hold +0.5 ps at FF, both the base's
+  own paths; the 2 violations are on base nets that the router moved.
+  E1 on B2's slice had four cells in the ECO room and -91.2 ps (record
+  32). No signed-off base exists yet to start it from. `make handoff` writes the base revision's views
   from the best routed databases (record 21), which are not signed off,
   and stops for the ECO revision.
 
