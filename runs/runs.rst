@@ -123,6 +123,8 @@ slice  7be2cc9  global route (S)             +11.2     0          +3.3 (FF)   26
 slice  --       global route, macros (T1)    +10.4     0          +7.0 (FF)   150       --      54.9% utilization     33_cell_area
 slice  --       global route, buffers (T4)   +10.2     0          +2.3 (FF)   132       --      53.9% utilization     33_cell_area
 slice  --       global route, chains (T6)    +10.1     0          +9.6 (FF)   118       --      53.2% utilization     33_cell_area
+slice  74aa7d1  ECO, nets reused (A)         -26.7     -1,848.5   +0.7 (FF)   --        0       0 cells added         35_eco_reused_nets
+slice  eb49e6d  ECO, straight guides (B)     +29.4     0          +0.5 (FF)   --        2       none on ECO nets      35_eco_reused_nets
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their
