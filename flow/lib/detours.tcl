@@ -101,3 +101,109 @@ proc detours::reroute {block rounds {candidates {}} {report ""} {allow_congestio
   }
   return [list [llength $nets] $before $after [llength [find $block $nets]]]
 }
+
+# Straight guides for a detoured net: from its driver to each load, the L
+# of runs (M2 and M4 across, M3 and M5 up) with the more global route room,
+# and via guides at its pins and corners. Returns 0 and leaves the guides
+# as they are for a net with ports or whose L would cross a macro.
+#
+# Routed against a full core, the global route takes a net round the
+# overflow even where the detailed router finds room: the ECO's _09943_
+# on R1c's slice went from 140 to 56.5 um of wire with such guides (record
+# 35), routed with no violation.
+proc detours::straighten {block net} {
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set die [$block getDieArea]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set cell_x [concat $xs [$die xMax]]
+  set cell_y [concat $ys [$die yMax]]
+  set macros [guides::macro_boxes $block]
+  set dbu [$tech getDbUnitsPerMicron]
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+
+  # the driver's and loads' gcells
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set cell [list [guides::cell_of $xs [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [guides::cell_of $ys [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {[$iterm isOutputSignal]} {
+      set driver $cell
+    } else {
+      lappend loads $cell
+    }
+  }
+  if {[llength $driver] == 0} {
+    return 0
+  }
+
+  # an L to each load, the leg with more room first
+  lassign $driver di dj
+  set guides {}
+  set nodes [list $driver]
+  foreach load $loads {
+    lassign $load li lj
+    set across_first [expr {[run_room $grid $tech 1 $di $li $dj] + [run_room $grid $tech 0 $dj $lj $li]}]
+    set up_first [expr {[run_room $grid $tech 0 $dj $lj $di] + [run_room $grid $tech 1 $di $li $lj]}]
+    if {$across_first >= $up_first} {
+      set corner [list $li $dj]
+      set across [list $di $dj $li $dj]
+      set up [list $li $dj $li $lj]
+    } else {
+      set corner [list $di $lj]
+      set up [list $di $dj $di $lj]
+      set across [list $di $lj $li $lj]
+    }
+    foreach run [list $across $up] {
+      if {[llength [guides::crossed_macros [cell_box $cell_x $cell_y {*}$run] $macros $dbu]] > 0} {
+        return 0
+      }
+    }
+    foreach name {M2 M4} {
+      lappend guides [list $name $name {*}[cell_box $cell_x $cell_y {*}$across]]
+    }
+    foreach name {M3 M5} {
+      lappend guides [list $name $name {*}[cell_box $cell_x $cell_y {*}$up]]
+    }
+    lappend nodes $corner $load
+  }
+  foreach node [lsort -unique $nodes] {
+    lassign $node i j
+    foreach {name via} {M1 M2 M2 M3 M3 M4 M4 M5} {
+      lappend guides [list $name $via {*}[cell_box $cell_x $cell_y $i $j $i $j]]
+    }
+  }
+
+  $net clearGuides
+  foreach guide [lsort -unique $guides] {
+    lassign $guide name via x0 y0 x1 y1
+    odb::dbGuide_create $net [$tech findLayer $name] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  return 1
+}
+
+# Global route room along a run of gcells on a direction's two layers
+proc detours::run_room {grid tech horizontal a0 a1 c} {
+  set layers [expr {$horizontal ? {M2 M4} : {M3 M5}}]
+  set room 0
+  for {set a [expr {min($a0, $a1)}]} {$a <= max($a0, $a1)} {incr a} {
+    foreach name $layers {
+      set layer [$tech findLayer $name]
+      set i [expr {$horizontal ? $a : $c}]
+      set j [expr {$horizontal ? $c : $a}]
+      set room [expr {$room + [$grid getCapacity $layer $i $j] - [$grid getUsage $layer $i $j]}]
+    }
+  }
+  return $room
+}
+
+# The box of gcells i0..i1 by j0..j1
+proc detours::cell_box {cell_x cell_y i0 j0 i1 j1} {
+  return [list [lindex $cell_x [expr {min($i0, $i1)}]] [lindex $cell_y [expr {min($j0, $j1)}]] \
+    [lindex $cell_x [expr {max($i0, $i1) + 1}]] [lindex $cell_y [expr {max($j0, $j1) + 1}]]]
+}

@@ -70,6 +70,7 @@ report_corners "routed"
 # are sized below, but a net whose route runs far round its pins keeps its
 # slew whatever drives it, so such nets are routed again.
 source $project_dir/flow/lib/detours.tcl
+source $project_dir/flow/lib/guides.tcl
 set slew_nets {}
 foreach name [slew_pins] {
   set iterm [$block findITerm $name]
@@ -224,8 +225,8 @@ global_route -end_incremental -congestion_report_file $build_dir/logs/5_2_repair
 # reserves they keep their detours: net4477 on R1c's repaired slice kept
 # 301 of its 306 um of guides for a pin span of 65 um, and without the
 # reserves took 188 um (record 34). Guides over a detoured net's whole pin
-# box instead stalled the detailed route's fourth pass on that one net for
-# over 15 minutes.
+# box stalled the detailed route's fourth pass on that one net for over 15
+# minutes; straight guides to each load serve instead.
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer 0
 }
@@ -233,12 +234,24 @@ lassign [detours::reroute $block $route_rounds [dict values $touched]] count bef
 puts [format "repair: %d rerouted nets detoured, their guides %.0f to %.0f um, %d still detoured" \
   $count $before $after $left]
 
+# Give the nets still detoured straight guides, since the detailed router
+# finds room there that the global route does not count
+set straightened 0
+set crossing 0
+foreach net [detours::find $block [dict values $touched]] {
+  if {[detours::straighten $block $net]} {
+    incr straightened
+  } else {
+    incr crossing
+  }
+}
+puts "repair: $straightened detoured nets given straight guides, $crossing left as routed"
+
 # The rerouted nets' M5 runs that end beside a macro's pin edge, moved one
 # column out (guides::shift_pin_edge_runs says why), then their guides
 # moved around the macros as in the route preparation stage. The shift
 # comes first, since a run across a macro to its pin edge column is moved
 # only once its M5 run has left that column.
-source $project_dir/flow/lib/guides.tcl
 guides::shift_pin_edge_runs $block [dict values $touched]
 lassign [guides::detour_macro_crossings $block] moved runs_left
 puts "repair: guides of $moved nets moved around macros, $runs_left crossing runs left"
