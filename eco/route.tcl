@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. flow lib platform.tcl]
 source [file join [file dirname [info script]] .. flow wcb_slice setup.tcl]
 source $project_dir/flow/lib/guides.tcl
+source $project_dir/flow/lib/detours.tcl
 source $project_dir/flow/lib/edge_strips.tcl
 
 suppress_message STA 1111
@@ -117,98 +118,18 @@ puts "eco route: [llength $route_nets] nets to route, [expr {[llength $route_net
 # away got guides over three times the gcells of its star (_09943_ on
 # R1c's slice, 140 um of wire). The wire that the load left ran straight
 # along the same row, so its tracks are free for the detailed router. Such
-# a net gets, from its driver to each load, the L of runs (M2 and M4
-# across, M3 and M5 up) with the more global route room, and via guides at
-# its pins and corners. A net whose L would cross a macro keeps its guides.
+# a net gets straight guides from its driver to each load
+# (detours::straighten); a net whose guides would cross a macro keeps its own.
 set detour_ratio 2.0
 set grid [$block getGCellGrid]
-set tech [ord::get_db_tech]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
-set die [$block getDieArea]
-set cell_x [concat $grid_x [$die xMax]]
-set cell_y [concat $grid_y [$die yMax]]
-set macro_boxes [guides::macro_boxes $block]
-set dbu [$tech getDbUnitsPerMicron]
 
 proc pin_cell {iterm} {
   global grid_x grid_y
   set box [$iterm getBBox]
   return [list [guides::cell_of $grid_x [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [guides::cell_of $grid_y [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc run_room {horizontal a0 a1 c} {
-  global grid tech
-  set layers [expr {$horizontal ? {M2 M4} : {M3 M5}}]
-  set room 0
-  for {set a [expr {min($a0, $a1)}]} {$a <= max($a0, $a1)} {incr a} {
-    foreach name $layers {
-      set layer [$tech findLayer $name]
-      set i [expr {$horizontal ? $a : $c}]
-      set j [expr {$horizontal ? $c : $a}]
-      set room [expr {$room + [$grid getCapacity $layer $i $j] - [$grid getUsage $layer $i $j]}]
-    }
-  }
-  return $room
-}
-
-proc cell_box {i0 j0 i1 j1} {
-  global cell_x cell_y
-  return [list [lindex $cell_x [expr {min($i0, $i1)}]] [lindex $cell_y [expr {min($j0, $j1)}]] \
-    [lindex $cell_x [expr {max($i0, $i1) + 1}]] [lindex $cell_y [expr {max($j0, $j1) + 1}]]]
-}
-
-proc straight_guides {net} {
-  global macro_boxes dbu
-  set driver {}
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [pin_cell $iterm]
-    } else {
-      lappend loads [pin_cell $iterm]
-    }
-  }
-  if {[llength $driver] == 0 || [llength [$net getBTerms]] > 0} {
-    return {}
-  }
-  lassign $driver di dj
-  set guides {}
-  set nodes [list $driver]
-  foreach load $loads {
-    lassign $load li lj
-    set across_first [expr {[run_room 1 $di $li $dj] + [run_room 0 $dj $lj $li]}]
-    set up_first [expr {[run_room 0 $dj $lj $di] + [run_room 1 $di $li $lj]}]
-    if {$across_first >= $up_first} {
-      set corner [list $li $dj]
-      set across [list $di $dj $li $dj]
-      set up [list $li $dj $li $lj]
-    } else {
-      set corner [list $di $lj]
-      set up [list $di $dj $di $lj]
-      set across [list $di $lj $li $lj]
-    }
-    foreach run [list $across $up] {
-      if {[llength [guides::crossed_macros [cell_box {*}$run] $macro_boxes $dbu]] > 0} {
-        return {}
-      }
-    }
-    foreach name {M2 M4} {
-      lappend guides [list $name $name {*}[cell_box {*}$across]]
-    }
-    foreach name {M3 M5} {
-      lappend guides [list $name $name {*}[cell_box {*}$up]]
-    }
-    lappend nodes $corner $load
-  }
-  foreach node [lsort -unique $nodes] {
-    lassign $node i j
-    foreach {name via} {M1 M2 M2 M3 M3 M4 M4 M5} {
-      lappend guides [list $name $via {*}[cell_box $i $j $i $j]]
-    }
-  }
-  return [lsort -unique $guides]
 }
 
 proc guide_cells {net} {
@@ -251,15 +172,9 @@ foreach net $route_nets {
   if {$cells <= $detour_ratio * $star} {
     continue
   }
-  set guides [straight_guides $net]
-  if {[llength $guides] == 0} {
+  if {![detours::straighten $block $net]} {
     puts "eco route: [$net getName] detoured ($cells gcells, star $star), its straight guides cross a macro"
     continue
-  }
-  $net clearGuides
-  foreach guide $guides {
-    lassign $guide name via x0 y0 x1 y1
-    odb::dbGuide_create $net [$tech findLayer $name] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
   }
   puts "eco route: [$net getName] straightened, its guides covered $cells gcells against a star of $star"
   incr straightened

@@ -57,6 +57,18 @@ proc detours::find {block {nets {}} {ratio 1.5} {extra 20.0}} {
   return $found
 }
 
+# The nets with pins over the slew limit, as {name net}
+proc detours::slew_nets {block} {
+  set nets {}
+  foreach name [slew_pins] {
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
 # Route the detoured nets globally once more, after the negotiation has
 # ended. A net routed while the rounds still had overflow keeps its detour
 # after the overflow clears: on R1c's repaired slice (record 34) net4477's

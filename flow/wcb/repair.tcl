@@ -60,13 +60,7 @@ report_corners "routed"
 # Find the slew misses on detoured nets before any repair, since a net
 # whose route runs far round its pins keeps its slew whatever drives it
 source $project_dir/flow/lib/detours.tcl
-set slew_nets {}
-foreach name [slew_pins] {
-  set iterm [$block findITerm $name]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    dict set slew_nets [[$iterm getNet] getName] [$iterm getNet]
-  }
-}
+set slew_nets [detours::slew_nets $block]
 set slew_detours [detours::find $block [dict values $slew_nets]]
 puts "repair: [dict size $slew_nets] nets with slew misses, [llength $slew_detours] of them detoured"
 

@@ -71,13 +71,7 @@ report_corners "routed"
 # slew whatever drives it, so such nets are routed again.
 source $project_dir/flow/lib/detours.tcl
 source $project_dir/flow/lib/guides.tcl
-set slew_nets {}
-foreach name [slew_pins] {
-  set iterm [$block findITerm $name]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    dict set slew_nets [[$iterm getNet] getName] [$iterm getNet]
-  }
-}
+set slew_nets [detours::slew_nets $block]
 set slew_detours [detours::find $block [dict values $slew_nets]]
 puts "repair: [dict size $slew_nets] nets with slew misses, [llength $slew_detours] of them detoured"
 
