@@ -123,6 +123,14 @@ slice  7be2cc9  global route (S)             +11.2     0          +3.3 (FF)   26
 slice  --       global route, macros (T1)    +10.4     0          +7.0 (FF)   150       --      54.9% utilization     33_cell_area
 slice  --       global route, buffers (T4)   +10.2     0          +2.3 (FF)   132       --      53.9% utilization     33_cell_area
 slice  --       global route, chains (T6)    +10.1     0          +9.6 (FF)   118       --      53.2% utilization     33_cell_area
+slice  74eab23  detailed route (S), extr.    +6.5      0          +3.1 (FF)   261       3       net591 over a macro   34_committed_flow_detours
+slice  7be2cc9  repair, box guides (R1d)     --        --         --          --        62      stalled, stopped      34_committed_flow_detours
+slice  3a52c4f  detailed route (S2), extr.   +10.5     0          +1.5 (FF)   261       1       5 slew nets           34_committed_flow_detours
+slice  3036ee8  repair (S2)                  +11.3     0          +1.8 (FF)   --        2       6 straight guides     34_committed_flow_detours
+slice  880ce83  resume and finish (S2)       +11.3     0          +1.7 (FF)   --        1       55.0% utilization     34_committed_flow_detours
+top    7be2cc9  global route (T3)            -31.6     -63.8      -7.0 (FF)   0         --      198 detours rerouted  34_committed_flow_detours
+top    7be2cc9  detailed route (T3), extr.   -29.6     -196.9     -10.0 (FF)  --        0       6 slew nets           34_committed_flow_detours
+top    7be2cc9  repair and finish (T3)       +6.9      0          +5.0 (FF)   --        433     no slew pin at SS     34_committed_flow_detours
 slice  74aa7d1  ECO, nets reused (A)         -26.7     -1,848.5   +0.7 (FF)   --        0       0 cells added         35_eco_reused_nets
 slice  eb49e6d  ECO, straight guides (B)     +29.4     0          +0.5 (FF)   --        2       none on ECO nets      35_eco_reused_nets
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================

@@ -20,29 +20,27 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless said
 otherwise, each with the run that made it (records in `runs/`, listed in
 `runs/runs.rst`). The register file has a typical view only, so paths
 through it are estimates. No single `make signoff` run yet covers the
-committed flow. The slice's figures come from run R1c of record 32: E3's
-global route (record 29), the route preparation stage with the macros'
-edge strips blocked on M4 (8d774c6) and the route stage (R1), then the
-repair stage three times on its own output, as the flow of 8d774c6,
-5f80363 and 396402c had it (R1, R1b, R1c), the finish stage, and
-`signoff run signoff/wcb_slice.toml` on the result. The top's come from
-its repair stage on R1's slice views (T1, record 32), on the route of
-record 31's rebuild; older rows name their own runs.
+committed flow. The slice's figures come from run S2 of record 34, the
+committed slice flow of 880ce83 from synthesis (its stages to global route
+built by run S at 74eab23 from the same inputs), and from `signoff run
+signoff/wcb_slice.toml` on its result. The top's come from run T3 of
+record 34, the top from synthesis on R1c's slice views at 7be2cc9; older
+rows name their own runs.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) | slice, routed with no violation, repaired and extracted (R1c): +29.4 ps setup at SS (u_ctrl.short_q[2] to u_ctrl.holdoff_q[1]), +0.28 ps hold at FF; every slack item of sign-off passes in both modes at every corner; top on R1's slice views after its repair stage and the hold swaps (T1): +1.8 ps setup at SS, +0.6 ps hold at FF at its finish stage, not yet timed by sign-off | 32, R1c; 32, T1 |
+| Core clock | 937.5 MHz (1.0667 ns) | slice, the committed flow routed, repaired and extracted (S2): +11.3 ps setup at SS, +1.7 ps hold at FF at its finish stage; top on R1c's slice views after its repair stage (T3): +6.9 ps setup at SS, +5.0 ps hold at FF at its finish stage, not timed by sign-off | 34, S2; 34, T3 |
 | Throughput | 1 beat per cycle in and out | 1.0000 in, 1.0000 out over the steady window | bench run test=workload |
 | Store latency | at most 7 cycles | 6 cycles (four-state run, 512 stores) | `make check-four-state`, ccf5a02 |
 | Cells per slice | about 25,000 | 25,366 at `ENTRIES` 32 | 09, 68ac9b1 |
 | Top cells | 14,000 planned | 26,427 synthesized, 2,022 of them drain joins (planned size corrected) | 10, 4b97636 |
-| Utilization per slice | 52% | 55.2% at global route (E3, the global route that runs R1 to R1c take), 55% at R1's finish stage: missed, since repair and hold cells add about 20% to the cell area against the 11.5% planned | 29, E3; 32, R1 |
+| Utilization per slice | 52% | 55.0% at S2's finish stage: missed; the changes of record 33 (smaller repeaters, register files clocked ahead of the flops, chains by clock gate) give 53.2% at global route against 55.0%, merged but not yet routed | 34, S2; 33, T6 |
 | Slice outline | at most 9,800 um2 (89.4 x 108.5 um) | 89.42 x 108.54 um, 9,706 um2 | floorplan, c8a6f9b |
 | Top outline | at most 94,500 um2 (830.3 x 112.9 um) | 830.30 x 112.86 um, 93,708 um2 | 13, a79798e |
 | Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | 13, a79798e |
 | Channels between slices | at most 10 um | 5.18 um | 10 |
 | Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 1 APB chain of 109, with the slices' 24 chains on the top's pins; shifted through at both levels | `make checks`, a79798e |
-| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 with no violation (R1c): the macros' edge strips blocked on M4, 17 violations after 20 passes and 2 after the resume round, all on net812 (R1); the repair stage with net812's M5 run moved off the valid macro's pin edge, 0 (R1b, R1c); top routed on M2-M7: none after its repair stage's reroute of 382 nets on R1's views (T1), none after 8 passes on B's first repair views | 32, R1 to R1c; 32, T1; 31 |
+| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 (S2): 5 violations after 20 passes and 1 after the resume round, 2 after the repair stage's reroute and 1 after the new resume stage, the same M3 spacing fault of _17411_ to VDD each time; top routed on M2-M7 with none after 15 passes (T3), then 433 after its repair stage's reroute of 154 nets, in the south margin | 34, S2; 34, T3 |
 | SLVT share | at most 32% | slice 0.9% (278 of 29,940 cells, s10i's final database); top 0.1% | `make check-targets-wcb_slice`, 29; a79798e |
 | IR drop | 1% per level | slice, single-cut grid, routed: 0.421% VDD, 0.375% VSS (R1c); top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 32, R1c; 24, 4feec39 |
 | Mutants | 85% and 70% caught | top 28 of 30, 18 of 20; slice 27 of 30, 17 of 20 (ECO revision: top 27 and 17, slice 28 and 17) | CI; 17 |
@@ -57,13 +55,14 @@ and the ECO revision as patches whose bench passes at both levels and fails
 on the base RTL; the testbench with its reference model, with mutants and
 coverage passing at both levels in CI; synthesis, constraints by mode and
 level, floorplan, power grid, scan, placement and clock tree of both
-levels; the slice's detailed route, with no violation after the repair
-stage run again on its own output (record 32, runs R1b and R1c; one pass
-of the committed stages from the global route has not been run): its last
-faults were M4-M5 vias in the 0.1 um strips between a register file
-macro's outline and its M4 obstruction, now blocked, and net812's M5 run
-in the gcell column of the valid macro's pin edge, which the repair stage
-now moves out; the top's global and
+levels; the slice's slew and load at every corner and mode, met on the
+committed flow's routed slice (S2, record 34) now that the repair stage
+routes its detoured nets again and gives those still detoured straight
+guides; the slice's macro crossings, which the route preparation stage now
+moves round the macros also where a run reaches a pin edge gcell (net591);
+the slice's detailed route to one violation on the committed flow, and
+with none after the repair stage run again on its own output (record 32,
+R1b and R1c); the top's global and
 detailed route (no violations, four times); the
 floorplan check, which now measures the ECO room at every stage, and the own
 checks for scan shift, four-state reset and store latency, targets and flat
@@ -73,36 +72,34 @@ reproducible: the slice's stage gave the same database at 2 and 4 threads
 
 Open, each listed in `signoff/pending`:
 
-- The slice's slew is over 320 ps on 4 pins of one net at every corner
-  (net4477, 492.2 ps at SS), a BUFx3 that the repair stage's slew pass
-  put in while its net had no wires, now a BUFx24 over 285 um of routed
-  wire; the sizing of slew drivers on the extracted wires cleared the
-  other 11 pins (R1c). Utilization is 55% against 52%.
+- The slice's route keeps one fault on the committed flow (S2, record
+  34): an M3 spacing of 15 nm between _17411_ and VDD at (36.5, 64.8) um,
+  by the B pin of _38977_, which the route's resume round, the repair
+  stage's reroute and the new resume stage each left in place. Every other
+  check of S2's whole sign-off run passes or waits on this fault and the
+  record row (table above).
+- Utilization is 55.0% on S2 against 52%. The changes of record 33 take
+  it to 53.2% at global route and are merged, but have not yet been routed.
 - runs/signoff.csv holds the slice's figures of cbb8cc7, so sign-off's
-  record check fails on R1c's better setup, hold, wire length and cell
-  area; the row is rewritten with `--record` once the slice passes.
-- The top's repair stage on R1's slice views rerouted 382 nets with no
-  violation and, with the new hold swaps, reads +1.8 ps setup at SS and
-  +0.6 ps hold at FF (T1), but 15 pins are over the slew limit at SS, the
-  far ends of nets across slice S3 whose global guides run along the
-  south margin on M2 and M4 (121 nets reach over 20 um beyond their
-  pins). The top has not been signed off on the new slice.
+  record check fails on S2's figures; the row is rewritten with `--record`
+  once the slice passes.
+- The top from synthesis on R1c's slice views (T3) routed with no
+  violation and no slew miss at its finish stage, but its repair stage's
+  reroute of 154 nets stalled at 433 violations in the south margin, where
+  new repair buffers' nets cross the join nets. The top has not been
+  rebuilt on S2's views nor signed off on the new slice.
 - The top's lvs needs the machine to itself: every run so far was killed
   for memory at 26 to 35 GB beside a detailed route (record 18). Its drc,
   lvs and levels check have no verdict on the new grid.
-- The ECO stage (record 19) finds the edit from the two netlists and
-  passes sign-off's frozen and equivalence checks. Where a gate would only
-  pass on one signal or its inverse, the edit now moves its loads onto a
-  net of the base that carries that value, so on R1c's slice it adds no
-  cell and moves 32 pins, and the route stage straightens the guides of
-  ECO nets that the global route detours. On R1c's slice (record 35, run
-  B) the ECO routed its 42 nets with none of the 2 violations left on an
-  ECO net, setup +29.4 ps at SS and hold +0.5 ps at FF, both the base's
-  own paths; the 2 violations are on base nets that the router moved.
-  E1 on B2's slice had four cells in the ECO room and -91.2 ps (record
-  32). No signed-off base exists yet to start it from. `make handoff` writes the base revision's views
-  from the best routed databases (record 21), which are not signed off,
-  and stops for the ECO revision.
+- The ECO stage now adds no cell: where a gate that it would copy only
+  passes on one signal or its inverse, it moves the loads onto a net of the
+  base that carries that value, and ECO nets that the global route detours
+  get straight guides. On R1c's slice (record 35, run B) it routed its 42
+  nets with none of the 2 violations left on an ECO net, setup +29.4 ps at
+  SS and hold +0.5 ps at FF, both the base's own paths. No signed-off base
+  exists yet to start it from. `make handoff` writes the base revision's
+  views from the best routed databases (record 21), which are not signed
+  off, and stops for the ECO revision.
 
 `runs/signoff.csv` holds the slice's main figures as the sign-off command
 wrote them (`signoff run signoff/wcb_slice.toml --record`, commit cbb8cc7);
