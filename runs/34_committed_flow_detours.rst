@@ -219,11 +219,45 @@ the base, so it adds no cell, and ECO nets that the global route detours
 get straight guides. The same straightening now serves the slice's repair
 stage (``detours::straighten``).
 
+Sign-off of S2
+--------------
+
+``signoff run signoff/wcb_slice.toml -j 6`` (signoff 1.6d, 15 min, in the
+worktree of 880ce83, which has no copy of the locked limits beside it, so
+lock was not applicable there; CI runs lock) on S2's final database:
+
+===========  =======  ==================================================
+Check        Verdict  Figure
+===========  =======  ==================================================
+routing      FAIL     1 M3 spacing fault, VDD and _17411_ at (36.532,
+                      64.800) um; the other 5 items pass
+electrical   FAIL     every slew and load item passes at each corner
+                      and mode (worst slew _27497_/A2 306.3 ps at SS);
+                      failed only on R1c's pending row, now removed
+slack        PASS     setup +11.3 ps (SS, u_drain.candidate_q[0] to
+                      dr_req), hold +1.65 ps (FF, write_mask[6] to
+                      data_macro[0]), both modes
+clocks       PASS     port skew 42.4 ps (SS), 0 of 775 port registers
+                      over
+ir           PASS     VDD 0.421% at data_macro[3], VSS 0.321%
+power        PASS     44.68 mW (TT, workload)
+record       OPEN     cell area 4,055.9 um2, setup, hold and wire length
+                      370,980 um outside 2% of the row of cbb8cc7
+===========  =======  ==================================================
+
+The other checks run passed (lvs, drc, equiv, gatesim, mutants, bench,
+coverage, rtl, corners, parasitics, macros, sdc, constrained, exceptions,
+crossings, placement, grid, size, structure, design, goals); lock, frozen,
+antenna, rebuilt, levels and faults were not applicable. Verdict SIGNOFF
+FAIL, on routing and electrical's pending row. With the pending rows as
+now committed (the electrical row removed, a routing row added), a run of
+routing, electrical and record alone on the same database (4 min) read
+electrical PASS and routing and record OPEN.
+
 Not run
 -------
 
-The slice of S2 is not signed off while its one route fault stands; the
-sign-off run on it is reported below. The changes of record 33 (smaller
+The slice of S2 is not signed off while its one route fault stands. The changes of record 33 (smaller
 repeaters, register files ahead of the flops, chains by clock gate) are
 merged but have run only to global route: no route, repair, sign-off,
 scan shift run or ECO run has been made with them, and the next slice run

@@ -128,6 +128,7 @@ slice  7be2cc9  repair, box guides (R1d)     --        --         --          --
 slice  3a52c4f  detailed route (S2), extr.   +10.5     0          +1.5 (FF)   261       1       5 slew nets           34_committed_flow_detours
 slice  3036ee8  repair (S2)                  +11.3     0          +1.8 (FF)   --        2       6 straight guides     34_committed_flow_detours
 slice  880ce83  resume and finish (S2)       +11.3     0          +1.7 (FF)   --        1       55.0% utilization     34_committed_flow_detours
+slice  880ce83  sign-off run (S2)            +11.3     0          +1.7 (FF)   --        1       25 checks pass        34_committed_flow_detours
 top    7be2cc9  global route (T3)            -31.6     -63.8      -7.0 (FF)   0         --      198 detours rerouted  34_committed_flow_detours
 top    7be2cc9  detailed route (T3), extr.   -29.6     -196.9     -10.0 (FF)  --        0       6 slew nets           34_committed_flow_detours
 top    7be2cc9  repair and finish (T3)       +6.9      0          +5.0 (FF)   --        433     no slew pin at SS     34_committed_flow_detours

@@ -29,7 +29,7 @@ rows name their own runs.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) | slice, the committed flow routed, repaired and extracted (S2): +11.3 ps setup at SS, +1.7 ps hold at FF at its finish stage; top on R1c's slice views after its repair stage (T3): +6.9 ps setup at SS, +5.0 ps hold at FF at its finish stage, not timed by sign-off | 34, S2; 34, T3 |
+| Core clock | 937.5 MHz (1.0667 ns) | slice, the committed flow routed, repaired and extracted (S2): sign-off's slack passes all 36 items, +11.3 ps setup at SS (u_drain.candidate_q[0] to dr_req), +1.65 ps hold at FF (write_mask[6] to data_macro[0]); top on R1c's slice views after its repair stage (T3): +6.9 ps setup at SS, +5.0 ps hold at FF at its finish stage, not timed by sign-off | 34, S2; 34, T3 |
 | Throughput | 1 beat per cycle in and out | 1.0000 in, 1.0000 out over the steady window | bench run test=workload |
 | Store latency | at most 7 cycles | 6 cycles (four-state run, 512 stores) | `make check-four-state`, ccf5a02 |
 | Cells per slice | about 25,000 | 25,366 at `ENTRIES` 32 | 09, 68ac9b1 |
@@ -40,12 +40,12 @@ rows name their own runs.
 | Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | 13, a79798e |
 | Channels between slices | at most 10 um | 5.18 um | 10 |
 | Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 1 APB chain of 109, with the slices' 24 chains on the top's pins; shifted through at both levels | `make checks`, a79798e |
-| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 (S2): 5 violations after 20 passes and 1 after the resume round, 2 after the repair stage's reroute and 1 after the new resume stage, the same M3 spacing fault of _17411_ to VDD each time; top routed on M2-M7 with none after 15 passes (T3), then 433 after its repair stage's reroute of 154 nets, in the south margin | 34, S2; 34, T3 |
+| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 (S2): 5 violations after 20 passes and 1 after the resume round, 2 after the repair stage's reroute and 1 after the new resume stage, the route's one fault (an M3 spacing of _17411_ to VDD) each time left in place; top routed on M2-M7 with none after 15 passes (T3), then 433 after its repair stage's reroute of 154 nets, in the south margin | 34, S2; 34, T3 |
 | SLVT share | at most 32% | slice 0.9% (278 of 29,940 cells, s10i's final database); top 0.1% | `make check-targets-wcb_slice`, 29; a79798e |
-| IR drop | 1% per level | slice, single-cut grid, routed: 0.421% VDD, 0.375% VSS (R1c); top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 32, R1c; 24, 4feec39 |
+| IR drop | 1% per level | slice, routed (S2): 0.421% VDD at data_macro[3], 0.321% VSS; top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 34, S2; 24, 4feec39 |
 | Mutants | 85% and 70% caught | top 28 of 30, 18 of 20; slice 27 of 30, 17 of 20 (ECO revision: top 27 and 17, slice 28 and 17) | CI; 17 |
 | Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100% | CI |
-| Sign-off | SIGNOFF PASS at every level | slice, a whole run on R1c: 25 checks pass (lvs, drc, slack, clocks with port skew 35.8 ps, ir, power 44.69 mW, equiv, rtl, gatesim, mutants among them), routing passes every item and failed only on its pending row, now removed; electrical open (4 slew pins on one net), record failed against the row of cbb8cc7 (now a pending row); SIGNOFF FAIL; top not signed off on the new slice; top SIGNOFF FAIL at a79798e | 32, R1c; 13, a79798e |
+| Sign-off | SIGNOFF PASS at every level | slice, a whole run on S2 (signoff 1.6d, 15 min): 25 checks pass (lvs, drc, slack, clocks with port skew 42.4 ps at SS, ir, power 44.68 mW, electrical's every slew and load item at each corner and mode, equiv, gatesim, mutants among them); routing fails on one M3 spacing fault (VDD to _17411_), electrical only on its pending row of R1c (now removed), record open; SIGNOFF FAIL; with the committed pending rows, routing, electrical and record alone read OPEN, PASS and OPEN (4 min); top not signed off on the new slice; top SIGNOFF FAIL at a79798e | 34, S2; 13, a79798e |
 
 ## What is closed and what is open
 
