@@ -25,7 +25,9 @@ committed slice flow of 880ce83 from synthesis (its stages to global route
 built by run S at 74eab23 from the same inputs), and from `signoff run
 signoff/wcb_slice.toml` on its result. The top's come from run T3 of
 record 34, the top from synthesis on R1c's slice views at 7be2cc9; older
-rows name their own runs.
+rows name their own runs. The flow on main also holds the slice changes of
+record 33, which have run only to global route, so a build of main's head
+gives another slice than S2.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -45,7 +47,7 @@ rows name their own runs.
 | IR drop | 1% per level | slice, routed (S2): 0.421% VDD at data_macro[3], 0.321% VSS; top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 34, S2; 24, 4feec39 |
 | Mutants | 85% and 70% caught | top 28 of 30, 18 of 20; slice 27 of 30, 17 of 20 (ECO revision: top 27 and 17, slice 28 and 17) | CI; 17 |
 | Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100% | CI |
-| Sign-off | SIGNOFF PASS at every level | slice, a whole run on S2 (signoff 1.6d, 15 min): 25 checks pass (lvs, drc, slack, clocks with port skew 42.4 ps at SS, ir, power 44.68 mW, electrical's every slew and load item at each corner and mode, equiv, gatesim, mutants among them); routing fails on one M3 spacing fault (VDD to _17411_), electrical only on its pending row of R1c (now removed), record open; SIGNOFF FAIL; with the committed pending rows, routing, electrical and record alone read OPEN, PASS and OPEN (4 min); top not signed off on the new slice; top SIGNOFF FAIL at a79798e | 34, S2; 13, a79798e |
+| Sign-off | SIGNOFF PASS at every level | slice, a whole run on S2 (signoff 1.6d, 15 min): 25 checks pass (lvs, drc, slack, clocks with port skew 42.4 ps at SS, ir, power 44.68 mW, equiv, gatesim, mutants among them), with every slew and load item of electrical met at each corner and mode; routing fails on one M3 spacing fault (VDD to _17411_), electrical only on its pending row of R1c (now removed), record open; SIGNOFF FAIL; with the committed pending rows, routing, electrical and record alone read OPEN, PASS and OPEN (4 min); top not signed off on the new slice; top SIGNOFF FAIL at a79798e | 34, S2; 13, a79798e |
 
 ## What is closed and what is open
 
