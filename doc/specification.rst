@@ -181,7 +181,9 @@ Closing
 Cause                   Condition                                                    Lines closed
 ======================  ===========================================================  ===========================
 marker                  a marker in the slot with the stream's ``mk_close`` bit set  every open line of that
-                                                                                     stream
+                                                                                     stream, the slot's own
+                                                                                     store's only with
+                                                                                     ``st_waited``
 release                 a release store allocates                                    its own line, at once
 capacity, watermark     free entries, less stores in flight in the slice, are at     the oldest open line
                         or below ``WATERMARK``
@@ -287,16 +289,20 @@ Field              Bits   Meaning
 ``st_stream``      1      0 scalar, 1 vector
 ``st_epoch``       3      epoch slot of the store's stream, stamped by the router
 ``st_release``     1      release store
+``st_waited``      1      the store waited one cycle for its side bus
 ``mk_valid``       1      ordering marker
 ``mk_close``       2      per stream, close every open line of that stream
 ``sn_valid``       1      snoop lookup
 ``sn_line``        42     snooped line address
 =================  =====  ===============================================================
 
-A slice applies the slot's parts in the order store, marker, snoop, all in the
-match stage. A marker or snoop travels behind all stores accepted at or before
-its edge, and may share the slot of the last such store. A store that waits
-for its side bus holds back the marker or snoop behind it.
+A marker or snoop travels behind all stores accepted at or before its edge.
+The router puts it in the slots two edges after its acceptance, on both sides.
+A store accepted at the same edge is in the slot before, or in the same slot if
+it waited for its side bus (``st_waited``). Any other store in that slot was
+accepted at the next edge. A slice applies the slot's parts in the order store,
+marker, snoop, all in the match stage, and applies the marker and snoop to the
+slot's own store only when ``st_waited`` is set.
 
 Ordering
 --------
@@ -398,7 +404,8 @@ The block takes one snoop at a time. The snoop rides in the slots of both side
 buses, behind all stores accepted at or before its edge. In the match
 stage, after the slot's store and marker, only the slice whose index equals the
 hash of ``sn_line`` looks it up. It marks as snoop-pending each valid line
-with that address: open, closed, or in the drain buffer and not yet sent. The
+with that address: open, closed, or in the drain buffer and not yet sent. A
+line that the slot's own store opens is marked only with ``st_waited``. The
 other slices answer at once, so a line with the same tag in another slice is
 not drained (design review R10). A slice pulses ``sn_done`` once all lines
 marked by the lookup have left it (both beats), or right after the lookup if
@@ -421,8 +428,7 @@ In the ECO revision a snoop-pending line refuses merges from the cycle of the
 match, and a store that hits it opens a new line, which the snoop does not
 mark. The lookup sets the snoop-pending bits at the edge that ends its match
 cycle, so the store of the next slot already sees them, while the store of the
-lookup's own slot, which the slot's order puts ahead of the snoop, still
-merges. The merge-allowed term is therefore formed from the snoop-pending bit
+lookup's own slot, accepted at the snoop's edge or the next, still merges. The merge-allowed term is therefore formed from the snoop-pending bit
 alone. The line stays open until drain select picks it or the 8-cycle count
 closes it, as in the base. Since a snoop-pending line is a drain candidate
 while it is open, that close only takes it out of the open lines that capacity
@@ -509,6 +515,7 @@ Port                        Dir    Meaning
 ``st_stream``               in     0 scalar, 1 vector
 ``st_epoch[2:0]``           in     epoch slot
 ``st_release``              in     release store: own line, closed at once
+``st_waited``               in     the store waited for its side bus, so it is ahead of the slot's marker and snoop
 ``mk_valid``                in     marker, applied after the slot's store
 ``mk_close[1:0]``           in     per stream, close its open lines
 ``sn_valid``                in     snoop lookup, applied after store and marker
@@ -915,8 +922,9 @@ follows the decision given for each:
 * An open snooped line picked for drain in the cycle in which a store merges
   into it loses that store (base revision). The slice reads an open picked
   line two cycles later, after the merge has been written.
-* A snoop in the same slot as the store that opens its line must find that
-  line, so a slot's store, marker and snoop are applied in that order.
+* A snoop in the same slot as a store accepted at its edge, which waited for
+  its side bus, must find the line that the store opens, so a slot's store,
+  marker and snoop are applied in that order.
 * ``fnc_done`` of a request may not overtake an older request on the same
   stream, so a boundary completes only after the one before it.
 * A fence over both streams between acquire R and release R, or an acquire

@@ -11,7 +11,7 @@ diff -ruN a/rtl/wcb_slice_lines.v b/rtl/wcb_slice_lines.v
 +      // A snoop-pending line refuses merges from the edge of its lookup. The
 +      // lookup sets pending_q at the edge that ends its match cycle, so the
 +      // store in the next slot already sees the mark, while the store in the
-+      // lookup's own slot, which is ahead of the snoop, still merges.
++      // lookup's own slot, accepted at the snoop's edge or the next, merges.
 +      assign merge_allowed[i] = ~pending_q[i];
  
        assign hit[i] = valid_q[i] & open_q[i] & tag_equal & key_equal & ~release_q[i] & merge_allowed[i];

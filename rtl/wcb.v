@@ -161,6 +161,7 @@ module wcb (
   wire         west_st_stream;
   wire [2:0]   west_st_epoch;
   wire         west_st_release;
+  wire         west_st_waited;
   wire         west_mk_valid;
   wire [1:0]   west_mk_close;
   wire         west_sn_valid;
@@ -173,6 +174,7 @@ module wcb (
   wire         east_st_stream;
   wire [2:0]   east_st_epoch;
   wire         east_st_release;
+  wire         east_st_waited;
   wire         east_mk_valid;
   wire [1:0]   east_mk_close;
   wire         east_sn_valid;
@@ -281,6 +283,7 @@ module wcb (
     .west_st_stream      (west_st_stream),
     .west_st_epoch       (west_st_epoch),
     .west_st_release     (west_st_release),
+    .west_st_waited      (west_st_waited),
     .west_mk_valid       (west_mk_valid),
     .west_mk_close       (west_mk_close),
     .west_sn_valid       (west_sn_valid),
@@ -293,6 +296,7 @@ module wcb (
     .east_st_stream      (east_st_stream),
     .east_st_epoch       (east_st_epoch),
     .east_st_release     (east_st_release),
+    .east_st_waited      (east_st_waited),
     .east_mk_valid       (east_mk_valid),
     .east_mk_close       (east_mk_close),
     .east_sn_valid       (east_sn_valid),
@@ -383,6 +387,7 @@ module wcb (
     .st_stream     (west_st_stream),
     .st_epoch      (west_st_epoch),
     .st_release    (west_st_release),
+    .st_waited     (west_st_waited),
     .mk_valid      (west_mk_valid),
     .mk_close      (west_mk_close),
     .sn_valid      (west_sn_valid),
@@ -425,6 +430,7 @@ module wcb (
     .st_stream     (west_st_stream),
     .st_epoch      (west_st_epoch),
     .st_release    (west_st_release),
+    .st_waited     (west_st_waited),
     .mk_valid      (west_mk_valid),
     .mk_close      (west_mk_close),
     .sn_valid      (west_sn_valid),
@@ -467,6 +473,7 @@ module wcb (
     .st_stream     (west_st_stream),
     .st_epoch      (west_st_epoch),
     .st_release    (west_st_release),
+    .st_waited     (west_st_waited),
     .mk_valid      (west_mk_valid),
     .mk_close      (west_mk_close),
     .sn_valid      (west_sn_valid),
@@ -509,6 +516,7 @@ module wcb (
     .st_stream     (west_st_stream),
     .st_epoch      (west_st_epoch),
     .st_release    (west_st_release),
+    .st_waited     (west_st_waited),
     .mk_valid      (west_mk_valid),
     .mk_close      (west_mk_close),
     .sn_valid      (west_sn_valid),
@@ -551,6 +559,7 @@ module wcb (
     .st_stream     (east_st_stream),
     .st_epoch      (east_st_epoch),
     .st_release    (east_st_release),
+    .st_waited     (east_st_waited),
     .mk_valid      (east_mk_valid),
     .mk_close      (east_mk_close),
     .sn_valid      (east_sn_valid),
@@ -593,6 +602,7 @@ module wcb (
     .st_stream     (east_st_stream),
     .st_epoch      (east_st_epoch),
     .st_release    (east_st_release),
+    .st_waited     (east_st_waited),
     .mk_valid      (east_mk_valid),
     .mk_close      (east_mk_close),
     .sn_valid      (east_sn_valid),
@@ -635,6 +645,7 @@ module wcb (
     .st_stream     (east_st_stream),
     .st_epoch      (east_st_epoch),
     .st_release    (east_st_release),
+    .st_waited     (east_st_waited),
     .mk_valid      (east_mk_valid),
     .mk_close      (east_mk_close),
     .sn_valid      (east_sn_valid),
@@ -677,6 +688,7 @@ module wcb (
     .st_stream     (east_st_stream),
     .st_epoch      (east_st_epoch),
     .st_release    (east_st_release),
+    .st_waited     (east_st_waited),
     .mk_valid      (east_mk_valid),
     .mk_close      (east_mk_close),
     .sn_valid      (east_sn_valid),

@@ -55,6 +55,7 @@ module wcb_router (
   output         west_st_stream,
   output [2:0]   west_st_epoch,
   output         west_st_release,
+  output         west_st_waited,
   output         west_mk_valid,
   output [1:0]   west_mk_close,
   output         west_sn_valid,
@@ -67,6 +68,7 @@ module wcb_router (
   output         east_st_stream,
   output [2:0]   east_st_epoch,
   output         east_st_release,
+  output         east_st_waited,
   output         east_mk_valid,
   output [1:0]   east_mk_close,
   output         east_sn_valid,
@@ -256,8 +258,9 @@ module wcb_router (
 
   // stage markers and snoops
   // Both go into the slots two edges after their acceptance, on both sides. A store accepted
-  // at or before their edge launches by then, in an earlier slot or ahead of them in the same
-  // one, and a later store in the same slot only gets its line closed or snooped early.
+  // at their edge launches by then, in the slot before or, if it waited for its side bus, in
+  // theirs. Any other store in their slot was accepted at the next edge, so st_waited tells
+  // the slice whether the marker and snoop apply to the slot's store.
   wire       close_scalar = release_scalar | (request_valid & request_stream[0]);
   wire       close_vector = release_vector | (request_valid & request_stream[1]);
   reg        marker_stage_valid;
@@ -316,6 +319,7 @@ module wcb_router (
     .store_stream  (west_vector),
     .store_epoch   (west_vector ? vector_epoch : scalar_epoch),
     .store_release (west_vector ? vector_release : scalar_release),
+    .store_waited  (west_vector ? !vector_new : !scalar_new),
     .marker_valid  (marker_stage_valid),
     .marker_close  (marker_stage_close),
     .snoop_valid   (snoop_stage_valid),
@@ -328,6 +332,7 @@ module wcb_router (
     .st_stream     (west_st_stream),
     .st_epoch      (west_st_epoch),
     .st_release    (west_st_release),
+    .st_waited     (west_st_waited),
     .mk_valid      (west_mk_valid),
     .mk_close      (west_mk_close),
     .sn_valid      (west_sn_valid),
@@ -347,6 +352,7 @@ module wcb_router (
     .store_stream  (east_vector),
     .store_epoch   (east_vector ? vector_epoch : scalar_epoch),
     .store_release (east_vector ? vector_release : scalar_release),
+    .store_waited  (east_vector ? !vector_new : !scalar_new),
     .marker_valid  (marker_stage_valid),
     .marker_close  (marker_stage_close),
     .snoop_valid   (snoop_stage_valid),
@@ -359,6 +365,7 @@ module wcb_router (
     .st_stream     (east_st_stream),
     .st_epoch      (east_st_epoch),
     .st_release    (east_st_release),
+    .st_waited     (east_st_waited),
     .mk_valid      (east_mk_valid),
     .mk_close      (east_mk_close),
     .sn_valid      (east_sn_valid),

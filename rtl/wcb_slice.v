@@ -11,6 +11,7 @@ module wcb_slice #(parameter ENTRIES = 32) (
   input          st_stream,
   input  [2:0]   st_epoch,
   input          st_release,
+  input          st_waited,
   input          mk_valid,
   input  [1:0]   mk_close,
   input          sn_valid,
@@ -92,6 +93,7 @@ module wcb_slice #(parameter ENTRIES = 32) (
   reg         in_stream;
   reg [2:0]   in_epoch;
   reg         in_release;
+  reg         in_waited;
 
   wcb_clkgate u_in_gate (
     .clk         (core_clk),
@@ -108,6 +110,7 @@ module wcb_slice #(parameter ENTRIES = 32) (
     in_stream <= st_stream;
     in_epoch <= st_epoch;
     in_release <= st_release;
+    in_waited <= st_waited;
   end
 
   // input register, snoop
@@ -187,6 +190,7 @@ module wcb_slice #(parameter ENTRIES = 32) (
     .store_stream    (in_stream),
     .store_epoch     (in_epoch),
     .store_release   (in_release),
+    .store_waited    (in_waited),
     .marker_valid    (marker_valid_q),
     .marker_close    (marker_close_q),
     .snoop_lookup    (snoop_lookup),

@@ -7,6 +7,7 @@ module wcb_slice_lines #(parameter ENTRIES = 32) (
   input                      store_stream,
   input  [2:0]               store_epoch,
   input                      store_release,
+  input                      store_waited,
   input                      marker_valid,
   input  [1:0]               marker_close,
   input                      snoop_lookup,
@@ -126,9 +127,10 @@ module wcb_slice_lines #(parameter ENTRIES = 32) (
 
   assign entry = merge ? hit_index : next_index_q;
 
-  // A store and a snoop in one slot: the snoop is applied after the store, so
-  // a line that the store opens is marked pending at once.
-  assign store_snooped = snoop_lookup & (store_tag == snoop_tag);
+  // A snoop in the slot of a store that waited for its side bus is applied
+  // after the store, so a line that the store opens is marked pending at once.
+  // Any other store in the snoop's slot was accepted after it.
+  assign store_snooped = snoop_lookup & store_waited & (store_tag == snoop_tag);
 
   // close causes
   generate
@@ -142,8 +144,10 @@ module wcb_slice_lines #(parameter ENTRIES = 32) (
   // Line state changes at the match edge. The store of the next cycle sees a
   // line that this store opened and merges into it, and sees a line closed at
   // this edge (drain pick, marker, capacity) as closed and opens a new one. A
-  // marker in the store's own slot closes the store's line too. A line stays
-  // valid, and visible to snoops, until its second beat has left the slice.
+  // marker in the store's own slot closes the store's line too if the store
+  // waited for its side bus, the one case in which it is ahead of the marker.
+  // A line stays valid, and visible to snoops, until its second beat has left
+  // the slice.
   generate
     for (i = 0; i < ENTRIES; i = i + 1) begin : state
       wire take;
@@ -165,7 +169,7 @@ module wcb_slice_lines #(parameter ENTRIES = 32) (
           chosen_q[i] <= 1'b0;
         end else if (take) begin
           valid_q[i] <= 1'b1;
-          open_q[i] <= ~store_release & ~(marker_valid & (store_stream ? marker_close[1] : marker_close[0]));
+          open_q[i] <= ~store_release & ~(marker_valid & store_waited & (store_stream ? marker_close[1] : marker_close[0]));
           pending_q[i] <= store_snooped;
           ticked_q[i] <= 1'b0;
           chosen_q[i] <= 1'b0;

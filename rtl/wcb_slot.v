@@ -12,6 +12,7 @@ module wcb_slot (
   input              store_stream,
   input  [2:0]       store_epoch,
   input              store_release,
+  input              store_waited,
   input              marker_valid,
   input  [1:0]       marker_close,
   input              snoop_valid,
@@ -24,6 +25,7 @@ module wcb_slot (
   output reg         st_stream,
   output reg [2:0]   st_epoch,
   output reg         st_release,
+  output reg         st_waited,
   output reg         mk_valid,
   output reg [1:0]   mk_close,
   output reg         sn_valid,
@@ -48,6 +50,7 @@ module wcb_slot (
     st_stream <= store_stream;
     st_epoch <= store_epoch;
     st_release <= store_release;
+    st_waited <= store_waited;
   end
 
   // decode the slice select

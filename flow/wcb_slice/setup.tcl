@@ -160,7 +160,7 @@ set pins_south {
 }
 set pins_north {
   slice_id watermark timeout rel_scalar rel_vector
-  st_data st_mask st_valid st_beat st_stream st_epoch st_release
+  st_data st_mask st_valid st_beat st_stream st_epoch st_release st_waited
   st_tag mk_valid mk_close sn_valid sn_line
 }
 set pin_margin 1.08
