@@ -197,9 +197,15 @@ because a line is allocated at most every cycle and a capacity close is needed
 only about once per line drained. For stream s,
 ``free_s = ENTRIES - used_s - max(RESERVE, used_other)``, where ``used`` counts
 the entries that a stream owns, closed lines that wait for the drain
-included, and its stores in flight inside the slice. ``DRAIN_AHEAD`` is 4: a
-line is closed while four entries are still free above the ready level, so
-that it drains in the ten or so cycles before ``ready`` would have to fall.
+included, and its stores in flight inside the slice. ``DRAIN_AHEAD`` is 14, so
+a stream closes its oldest open line when ``free_s`` falls below 18. The margin
+covers bursts of new lines into one slice. A slice drains at most one line every
+four cycles, a closed line frees its entry about ten cycles after its close, and
+random line addresses can send several new lines to one slice in that time.
+Full-line stores to random lines need the 14 entries to keep ``ready`` high.
+The margin is taken from merging. With one stream in use a slice keeps at most
+10 of its lines open, and with both streams in use the watermark rule closes
+lines ahead of the stream rule only for ``WATERMARK`` at 18 or more.
 Without it the sustained workload carried 0.44 beats per cycle.
 The second rule is needed because the watermark alone can stop a port for good.
 With ``WATERMARK`` at 1 and ``TIMEOUT`` at 0, one stream's open lines can leave

@@ -23,7 +23,7 @@ module wcb_slice_ctrl #(parameter ENTRIES = 32) (
   localparam RESERVE = 4;
   localparam CREDIT_LEVEL = 4;
   localparam [7:0] RESERVE_COUNT = RESERVE;
-  localparam DRAIN_AHEAD = 4;
+  localparam DRAIN_AHEAD = 14;
   localparam integer CLOSE_LEVEL = ENTRIES - CREDIT_LEVEL - DRAIN_AHEAD;
 
   // Entries owned per stream. An allocation is counted a cycle late, to keep
@@ -53,11 +53,12 @@ module wcb_slice_ctrl #(parameter ENTRIES = 32) (
 
   // Entries are counted as the centre's credits count them, closed lines that
   // wait for the drain included. A stream closes its oldest open line once its
-  // free entries fall within DRAIN_AHEAD of the ready level, so that a line is
-  // on its way out before the port's ready has to fall: the close-to-credit
-  // loop through drain select, the macro read, the grant and the return takes
-  // about ten cycles. The store in the input register and the line opened at
-  // the last edge, which the counts do not hold yet, count as used.
+  // free entries fall within DRAIN_AHEAD of the ready level. The margin covers
+  // bursts of new lines into one slice, which drains at most one line every
+  // four cycles, about ten cycles after the close. Random line addresses need
+  // 14 entries to keep ready high. The store in the input register and the
+  // line opened at the last edge, which the counts do not hold yet, count as
+  // used.
   wire [7:0] claim_scalar;
   wire [7:0] claim_vector;
   wire [7:0] reserve_scalar;
