@@ -511,3 +511,48 @@ area comes from*, with each case's status as in the ECO review.
      - still open
      - The repair stage sizes slew drivers on extracted wires.
      - The electrical check on the next routed run.
+
+Faults at the ports after the freeze
+------------------------------------
+
+Two faults of the frozen RTL were seen at the block's ports in both
+revisions. Each needed an RTL change after the freeze, listed here with
+its test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 28 12 24 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Status
+     - Fix as built, or what remains
+     - Test or run
+   * - P1
+     - moderate
+     - A fence, acquire or release is accepted at edge E and a store of its
+       stream to a new line at E+1. The router puts the boundary's marker in
+       the slot of edge E+2, which also carries the E+1 store, and the slice
+       closed the store's new line with the marker. The line went to L2 with
+       no cause of its own, and a later store to it opened a second line. A
+       snoop in that slot marked the later store's new line pending in the
+       same way.
+     - fixed
+     - The slot carries ``st_waited``, set for a store that waited one cycle
+       for its side bus, the one store of a marker's or snoop's slot that is
+       ahead of it. The slice applies the marker and snoop to the slot's own
+       store only with that bit, in both revisions.
+     - The bench's boundary and snoop cases of the store one cycle after.
+   * - P2
+     - moderate
+     - Full-line vector stores to random line addresses, with L2 always
+       ready, ran at 0.96 beats per cycle. With the stream capacity rule at
+       ``free_s`` below 8, a burst of new lines into one slice took its free
+       entries below ``CREDIT_LEVEL`` before its closed lines drained, and
+       ``vst_ready`` fell for every slice.
+     - fixed
+     - ``DRAIN_AHEAD`` is 14, so the rule closes at ``free_s`` below 18. A
+       slice so keeps fewer lines open for merging (specification, Closing).
+     - The workload run's random-line phase. The margin sweep of
+       ``tests/margin_sweep``.
