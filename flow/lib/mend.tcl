@@ -1,0 +1,114 @@
+# Route fault mending by cell moves
+
+namespace eval mend {}
+
+# Read a detailed route report into a list of faults, each a dict of kind,
+# nets, layer and centre (dbu). A line of any other form stops the stage,
+# since a report cut short must not read as fewer faults.
+proc mend::faults {path dbu} {
+  set faults {}
+  set kind ""
+  set in [open $path]
+  set number 0
+  while {[gets $in line] >= 0} {
+    incr number
+    set text [string trim $line]
+    if {$text eq ""} {
+      continue
+    }
+    if {[regexp {^violation type:\s*(.*)$} $text -> name]} {
+      if {$kind ne ""} {
+        error "mend: $path line $number: fault without a box"
+      }
+      set kind $name
+      set nets {}
+    } elseif {$kind eq ""} {
+      error "mend: $path line $number: text outside a fault"
+    } elseif {[regexp {^srcs:\s*(.*)$} $text -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> net]} {
+          lappend nets [string map {\\ {}} $net]
+        }
+      }
+    } elseif {[regexp {^comment:} $text]} {
+      continue
+    } elseif {[regexp {^bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)$} \
+        $text -> x0 y0 x1 y1 layer]} {
+      lappend faults [dict create kind $kind nets $nets layer $layer \
+        x [expr {round(($x0 + $x1) / 2.0 * $dbu)}] y [expr {round(($y0 + $y1) / 2.0 * $dbu)}]]
+      set kind ""
+    } else {
+      error "mend: $path line $number: cannot read '[string range $text 0 60]'"
+    }
+  }
+  close $in
+  if {$kind ne ""} {
+    error "mend: $path ends inside a fault"
+  }
+  return $faults
+}
+
+# The movable cell with a pin on one of the fault's signal nets nearest to
+# the fault, within reach (dbu), or an empty string
+proc mend::cell_at {block fault reach} {
+  set best ""
+  set best_distance $reach
+  foreach name [dict get $fault nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set dx [expr {max(0, max([$box xMin] - [dict get $fault x], [dict get $fault x] - [$box xMax]))}]
+      set dy [expr {max(0, max([$box yMin] - [dict get $fault y], [dict get $fault y] - [$box yMax]))}]
+      set distance [expr {hypot($dx, $dy)}]
+      if {$distance <= $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Move each cell by the given sites away from its fault, then legalize
+# with every other cell locked, so that only the moved cells change place.
+# Returns the cells that moved with their old and new places (um).
+proc mend::shift {block moves sites} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set locked {}
+  set movers [dict keys $moves]
+  foreach inst [$block getInsts] {
+    if {$inst ni $movers && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set before {}
+  foreach inst $movers {
+    lassign [$inst getLocation] x y
+    dict set before $inst [list $x $y]
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set step [expr {[dict get $moves $inst] < $centre ? $sites : -$sites}]
+    $inst setLocation [expr {$x + $step * $site_width}] $y
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moved {}
+  foreach inst $movers {
+    lassign [dict get $before $inst] x0 y0
+    lassign [$inst getLocation] x1 y1
+    lappend moved [list [$inst getName] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+      [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+  }
+  return $moved
+}
