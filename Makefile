@@ -17,7 +17,7 @@ BLACKBOXES_wcb := wcb_slice
 
 # OpenROAD stages of each level in order, as script:database
 STAGES_wcb_slice := floorplan:2_1_floorplan pdn:2_2_pdn place:3_2_place cts:4_cts grt:5_1_grt prep:5_1_prep route:5_route repair:5_2_repair resume:5_3_resume finish:6_final
-STAGES_wcb := floorplan:2_1_floorplan pdn:2_2_pdn place:3_2_place cts:4_cts grt:5_1_grt route:5_route repair:5_2_repair finish:6_final
+STAGES_wcb := floorplan:2_1_floorplan pdn:2_2_pdn place:3_2_place cts:4_cts grt:5_1_grt route:5_route repair:5_2_repair resume:5_3_resume finish:6_final
 
 # database that the early sign-off reads: placed where CI places the level
 EARLY_wcb_slice := build/wcb_slice/3_2_place.odb

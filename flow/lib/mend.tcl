@@ -112,3 +112,86 @@ proc mend::shift {block moves sites} {
   }
   return $moved
 }
+
+# One detailed route round on a routed database, which keeps its wires and
+# reroutes the windows that hold a violation. A pin that loses its access
+# point stops the router (DRT-1231): its net's wires are then taken off and
+# the round is run again, at most five times. Returns the violations left.
+proc mend::route_round {block report iterations} {
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      return [detailed_route_num_drvs]
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt == 5 || [llength $pins] == 0} {
+      error "resume: detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set net [[$block findITerm $pin] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "resume: attempt $attempt stopped at $pin, net [$net getName] rerouted too"
+    }
+  }
+}
+
+# Route the repaired database again, then move the cells at the faults
+# that the round leaves. On S2 of record 34 one M3 spacing fault of _17411_
+# to a VDD strap by _38977_/B stayed through the route's resume round, the
+# repair's reroute and a resume round, each of which reroutes the window
+# but keeps every pin where it is. The nearest cell with a pin on a fault's
+# net moves two sites away from it, then four, and its nets are routed
+# again.
+proc mend::resume {block repair_report report iterations} {
+  set in [open $repair_report]
+  set left [regexp -all {violation type:} [read $in]]
+  close $in
+  puts "resume: the repair stage left $left violations"
+  if {$left == 0} {
+    file copy -force $repair_report $report
+    return 0
+  }
+  set left [route_round $block $report $iterations]
+  puts "resume: $left violations left"
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach sites {2 4} {
+    if {$left == 0} {
+      break
+    }
+    set moves {}
+    foreach fault [faults $report $dbu] {
+      set inst [cell_at $block $fault [expr {1.0 * $dbu}]]
+      if {$inst eq ""} {
+        puts [format "resume: no movable cell within 1 um of the %s fault at (%.3f, %.3f) um" \
+          [dict get $fault kind] [expr {double([dict get $fault x]) / $dbu}] [expr {double([dict get $fault y]) / $dbu}]]
+        continue
+      }
+      dict set moves $inst [dict get $fault x]
+    }
+    if {[dict size $moves] == 0} {
+      break
+    }
+    set nets {}
+    foreach moved [shift $block $moves $sites] {
+      puts [format "resume: moved %s from (%.3f, %.3f) to (%.3f, %.3f) um" {*}$moved]
+      foreach iterm [[$block findInst [lindex $moved 0]] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend nets $net
+        }
+      }
+    }
+    foreach net [lsort -unique $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set left [route_round $block $report $iterations]
+    puts "resume: $left violations left after moving cells by $sites sites"
+  }
+  return $left
+}

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] setup.tcl]
 suppress_message STA 1111
 suppress_message STA 1140
 
-load_stage 5_2_repair
+load_stage 5_3_resume
 
 # Fill every gap in the rows with fillers of each threshold, which the
 # filler placer matches to the cells beside the gap. Decap cells are left
