@@ -55,7 +55,7 @@ module wcb_slice_ctrl #(parameter ENTRIES = 32) (
   // wait for the drain included. A stream closes its oldest open line once its
   // free entries fall within DRAIN_AHEAD of the ready level. The margin covers
   // bursts of new lines into one slice, which drains at most one line every
-  // four cycles, about ten cycles after the close. Random line addresses need
+  // five cycles, about ten cycles after the close. Random line addresses need
   // 14 entries to keep ready high. The store in the input register and the
   // line opened at the last edge, which the counts do not hold yet, count as
   // used.
