@@ -206,11 +206,12 @@ Scan
 ----
 
 The block has 29 scan chains on ``scan_in[28:0]`` and ``scan_out[28:0]``, with
-``scan_en`` for shift and ``scan_mode`` for test control of resets and clock
-gates. Each chain stays in one clock domain, so shift ``core_clk`` and
-``apb_pclk`` together. The synchronizers' flops are not on any chain. The
-lengths come from the flow's chain lists, ``build/wcb_slice/scan_chains.txt``
-and ``build/wcb/scan_chains.txt``:
+``scan_en`` for scan shift and the clock gates' test enable, and ``scan_mode``
+for reset control in test (it bypasses the reset synchronizers). Each chain
+stays in one clock domain, so shift ``core_clk`` and ``apb_pclk`` together.
+The synchronizers' flops are not on any chain. The lengths come from the
+flow's chain lists, ``build/wcb_slice/scan_chains.txt`` and
+``build/wcb/scan_chains.txt``:
 
 =========  ===============================  ==============  ===========
 Chains     Flops                            Clock           Length

@@ -112,8 +112,8 @@ Port                    Dir    Meaning
 ``apb_prdata[31:0]``    out    read data
 ``apb_pready``          out    access complete
 ``apb_pslverr``         out    access error
-``scan_en``             in     scan shift enable
-``scan_mode``           in     scan test mode (reset and clock-gate control)
+``scan_en``             in     scan shift, and the clock gates' test enable
+``scan_mode``           in     reset control in test (bypasses the reset synchronizers)
 ``scan_in[28:0]``       in     scan chain inputs
 ``scan_out[28:0]``      out    scan chain outputs
 ======================  =====  ===========================================================

@@ -655,9 +655,9 @@ Chains             Level, domain         Flops
 =================  ====================  ========================================
 
 The top's ``scan_in[28:0]`` and ``scan_out[28:0]`` carry the chains, with
-``scan_en`` for shift and ``scan_mode`` for reset and clock-gate control.
-Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``wcb_clkgate``, with their test
-enable driven from ``scan_en``.
+``scan_en`` for scan shift and the clock gates' test enable, and ``scan_mode``
+for reset control in test (it bypasses the reset synchronizers). Clock gates
+are ``ICGx1_ASAP7_75t_R`` behind ``wcb_clkgate``.
 
 Floorplan
 ---------
