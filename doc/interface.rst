@@ -245,7 +245,8 @@ the block are accepted at one edge, or a store is accepted while the other
 port's store waits for that side, the port that lost the side bus holds
 ``ready`` low for the next cycle.
 
-With L2 always ready and a stream of full-line vector stores, the block
+With L2 always ready and a stream of full-line vector stores to lines spread
+over the slices, as consecutive or random line addresses are, the block
 accepts and writes one beat per cycle.
 
 L2 port rules

@@ -199,9 +199,9 @@ only about once per line drained. For stream s,
 the entries that a stream owns, closed lines that wait for the drain
 included, and its stores in flight inside the slice. ``DRAIN_AHEAD`` is 14, so
 a stream closes its oldest open line when ``free_s`` falls below 18. The margin
-covers bursts of new lines into one slice. A slice drains at most one line every
-four cycles, a closed line frees its entry about ten cycles after its close, and
-random line addresses can send several new lines to one slice in that time.
+covers bursts of new lines into one slice. A slice drains at the rate given in
+`Drain to L2`_, a closed line frees its entry about ten cycles after its close,
+and random line addresses can send several new lines to one slice in that time.
 Full-line stores to random lines need the 14 entries to keep ``ready`` high.
 The margin is taken from merging. With one stream in use a slice keeps at most
 10 of its lines open, and with both streams in use the watermark rule closes
@@ -478,13 +478,16 @@ Drain to L2
 -----------
 
 The drain arbiter in ``wcb_drain`` grants whole lines, round-robin over the
-slices that raise ``dr_req``, and keeps the L2 port at one beat per cycle. A
-grant is a pulse from a register at the centre. It reaches the slice's input
-register one cycle later, the slice drives beat 0 from its output register in
-the next cycle and beat 1 in the cycle after, and each beat reaches the
-centre's input register one cycle after it is driven. Beat 0 thus arrives 3
-cycles after the grant, beat 1 4 cycles after it. The arbiter grants at most
-one line every two cycles, so at most one beat arrives per cycle.
+slices that raise ``dr_req``. A grant is a pulse from a register at the
+centre. It reaches the slice's input register one cycle later, the slice
+drives beat 0 from its output register in the next cycle and beat 1 in the
+cycle after, and each beat reaches the centre's input register one cycle after
+it is driven. Beat 0 thus arrives 3 cycles after the grant, beat 1 4 cycles
+after it. The arbiter grants at most one line every two cycles, so at most one
+beat arrives per cycle. A slice raises ``dr_req`` for its next line as beat 1
+of the last one leaves its output register, and can be granted in the cycle
+after. One slice sends at most one line every 5 cycles, so the port keeps one
+beat per cycle only while lines wait in at least 3 slices.
 
 Each side has one OR-bus. A slice drives zeros on all ``dr_`` outputs unless
 it is sending a beat, and the bus is ORed with each slice's outputs in the
@@ -493,7 +496,7 @@ and the skid buffer sit at the centre by the south pins. The arbiter grants a
 line only when a write id is free and the skid buffer can hold all beats
 granted and not yet written, the new line's two included. The skid buffer
 holds at least as many beats as the grant-to-output loop takes cycles, so that
-the port keeps one beat per cycle with ``l2w_ready`` high.
+with ``l2w_ready`` high it never holds back a grant every two cycles.
 
 Each line takes an ``l2w_id`` from a pool of 64 at its grant. A table per id
 holds valid, stream, epoch and release for the tracker. An ``l2b`` acknowledge
