@@ -199,7 +199,10 @@ must not be sent after acquire ``R`` on a stream that the acquire holds, nor
 after a fence on the release's stream that also covers a stream the acquire
 holds and was accepted after the acquire. At most seven
 ordering requests and releases can be outstanding per stream; ``fnc_ready``
-and the stream's store port's ``ready`` may fall from four outstanding on.
+and the stream's store port's ``ready`` may fall from four outstanding on. A
+request or release is outstanding on a stream until it is complete and every
+line of that stream accepted before it has been acknowledged, and a ``ready``
+that fell for it returns within 10 cycles of the last of those acknowledges.
 
 Snoops
 ~~~~~~
