@@ -294,8 +294,10 @@ Offset   Name              Kind  Reset        Meaning
 0x000    ``ID``            RO    0x5743_4201  block identity and version
 0x004    ``WATERMARK``     RW    4            bits 5:0, capacity watermark in entries
 0x008    ``TIMEOUT``       RW    1024         bits 15:0, line timeout in ``core_clk`` cycles
-0x00C    ``STATUS``        RO    0            bit 0: settings transfer pending;
-                                              bit 1: core running on fetched settings
+0x00C    ``STATUS``        RO    0            bit 0: set from a write of ``WATERMARK`` or
+                                              ``TIMEOUT`` (or the core's fetch) until the
+                                              core's report shows the set taken; bit 1:
+                                              core running on fetched settings, reported
 0x010    ``DROPPED_ACKS``  RO    0            bits 15:0, dropped acknowledges (saturating)
 =======  ================  ====  ===========  ==================================================
 
@@ -305,8 +307,8 @@ registers and are sent to the core as one complete set of settings. The core
 uses a new set within 12 ``apb_pclk`` cycles of the write. Reads of
 ``WATERMARK`` and ``TIMEOUT`` return the settings that the core is running on,
 as last reported to the APB domain; a report reaches the APB domain within 12
-``apb_pclk`` cycles of the core taking a set. ``STATUS`` and ``DROPPED_ACKS``
-are reported the same way.
+``apb_pclk`` cycles of the core taking a set. ``STATUS`` bit 1 and
+``DROPPED_ACKS`` are reported the same way.
 
 Resets
 ------
