@@ -301,8 +301,9 @@ Offset   Name              Kind  Reset        Meaning
 0x010    ``DROPPED_ACKS``  RO    0            bits 15:0, dropped acknowledges (saturating)
 =======  ================  ====  ===========  ==================================================
 
-A write to ``WATERMARK`` is held to the range 1 to ``ENTRIES`` (32): zero
-becomes 1 and larger values become ``ENTRIES``. Writes go to the APB domain's
+Bits 31:6 of a write to ``WATERMARK`` are ignored, and bits 5:0 are held to
+the range 1 to ``ENTRIES`` (32): zero becomes 1 and larger values become
+``ENTRIES`` (0x40 is taken as 1, 0x7F as 32). Writes go to the APB domain's
 registers and are sent to the core as one complete set of settings. The core
 uses a new set within 12 ``apb_pclk`` cycles of the write. Reads of
 ``WATERMARK`` and ``TIMEOUT`` return the settings that the core is running on,
