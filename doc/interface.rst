@@ -283,10 +283,12 @@ Registers
 ---------
 
 The registers sit on the APB port. Every access completes in its first access
-cycle (``apb_pready`` high), outside the APB reset. An access to an address not
-listed below, or a write to a read-only register, completes with
-``apb_pslverr`` high, reads zero and changes nothing. ``apb_pstrb`` selects the
-bytes of a write. ``apb_pprot`` is ignored.
+cycle (``apb_pready`` high), outside the APB reset. An access under way when
+``apb_presetn`` is asserted waits with ``apb_pready`` low and completes at most
+three ``apb_pclk`` cycles after the pin rises, and a write then takes effect.
+An access to an address not listed below, or a write to a read-only register,
+completes with ``apb_pslverr`` high, reads zero and changes nothing.
+``apb_pstrb`` selects the bytes of a write. ``apb_pprot`` is ignored.
 
 =======  ================  ====  ===========  ==================================================
 Offset   Name              Kind  Reset        Meaning
