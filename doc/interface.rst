@@ -311,7 +311,10 @@ uses a new set within 12 ``apb_pclk`` cycles of the write. Reads of
 ``WATERMARK`` and ``TIMEOUT`` return the settings that the core is running on,
 as last reported to the APB domain; a report reaches the APB domain within 12
 ``apb_pclk`` cycles of the core taking a set. ``STATUS`` bit 1 and
-``DROPPED_ACKS`` are reported the same way.
+``DROPPED_ACKS`` are reported the same way. A change of ``STATUS`` bit 1 or
+``DROPPED_ACKS`` reaches the APB domain within 12 ``apb_pclk`` cycles. No
+report is sent while ``core_rst_n`` is asserted, and the first one after it
+reaches the APB domain within 12 ``apb_pclk`` cycles of the pin rising.
 
 Resets
 ------
