@@ -16,11 +16,14 @@ APB port is synchronous to ``apb_pclk`` (10 ns), which is asynchronous to
 ``core_clk``. A transfer on a valid/ready port takes place at the rising edge
 at which ``valid`` and ``ready`` are both high. That edge is the transfer's
 acceptance edge. Ports named ``*_valid`` without a ``*_ready`` are pulses that
-the receiver must always take.
+the receiver must always take. Delays are counted in cycles of the port's
+clock, from an edge to the first edge at which the output in question is
+sampled high.
 
 A line is 64 aligned bytes, named by ``addr[47:6]``. A beat is 32 bytes. Byte
 ``b`` of a beat is carried on ``data[8*b+7:8*b]`` and is written only where
-``mask[b]`` is set. Addresses are byte addresses throughout.
+``mask[b]`` is set. Addresses are byte addresses throughout. A line reaches
+``l2w`` when its beat 0 is first offered (``l2w_valid`` high).
 
 Streams
 -------
