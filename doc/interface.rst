@@ -99,6 +99,9 @@ Port                    Dir    Meaning
 ``snp_ack_id[3:0]``     out    its ``snp_id``
 ======================  =====  ===========================================================
 
+Once ``l2w_valid`` is high it stays high, and the beat's fields stay unchanged,
+until ``l2w_ready`` takes the beat (or ``core_rst_n`` is asserted).
+
 APB, clocks, resets and scan (west end and north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
