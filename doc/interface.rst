@@ -187,16 +187,20 @@ Acquire
    An acquire with id ``R`` on streams ``M`` holds every line with a store of
    a stream in ``M`` accepted after the acquire until release ``R`` is
    complete. It then returns ``fnc_done``. The release may be accepted before
-   or after the acquire. If it has already completed, the acquire completes
-   at once.
+   or after the acquire. If it has already completed, the acquire returns
+   ``fnc_done`` 11 cycles after its acceptance edge, or later while a request
+   or release ahead of it on its streams is not satisfied or earlier
+   completions wait for the ``fnc_done`` port.
 
 Holds add up: a line is held while any request ahead of it in its stream is
 not satisfied. ``fnc_done`` pulses are returned one per cycle, in completion
 order. Requests on different streams complete in any order, and requests on
 one stream complete in the order in which they were accepted.
 
-A fence with ``fnc_stream = 00`` acts on no stream and completes at once. An
-acquire with ``fnc_stream = 00`` is taken as an acquire on the scalar stream.
+A fence with ``fnc_stream = 00`` acts on no stream and returns ``fnc_done`` 3
+cycles after its acceptance edge, or later while earlier completions wait for
+the ``fnc_done`` port. An acquire with ``fnc_stream = 00`` is taken as an
+acquire on the scalar stream.
 
 The cluster must not reuse a release id ``R`` for a second release or acquire
 until the acquire with id ``R`` has returned ``fnc_done``. It must not make

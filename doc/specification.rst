@@ -369,7 +369,7 @@ release's line is the first line of the epoch that the release opens, flagged
 by ``dr_release``. The tracker keeps a completion bit for each of the 16
 release ids. It is set when the release's line is acknowledged and cleared when
 the acquire with that id returns ``fnc_done``, so an acquire whose release has
-already completed completes at once.
+already completed completes as soon as its boundary has passed.
 
 Holds that wait on each other
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
