@@ -220,13 +220,15 @@ Snoops
 A snoop for line ``A`` covers every store to ``A`` accepted before the snoop
 or at its edge. ``snp_ack`` is returned once every such store has been written
 to L2 by a completed ``l2w`` transfer. A store to ``A`` accepted after the
-snoop is not covered, and may stay in the block after ``snp_ack``. The block
+snoop is not covered, and may stay in the block after ``snp_ack``. A snoop
+that matches no line returns ``snp_ack`` 9 cycles after its acceptance edge,
+or later while lines whose drain has begun wait for ``l2w_ready``. The block
 takes one snoop at a time: ``snp_ready`` stays low from an accepted snoop until
 after its acknowledge.
 
-A line that a snoop matches is written ahead of other closed lines, but an
-ordering hold still applies to it: holds outrank snoops. The two revisions
-differ in the stores that a snooped line may still take:
+A line that a snoop matches is written ahead of the other closed lines of its
+slice, but an ordering hold still applies to it: holds outrank snoops. The two
+revisions differ in the stores that a snooped line may still take:
 
 ==========  ==================================================================
 Revision    A line that holds a store covered by the snoop also takes

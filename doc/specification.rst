@@ -412,10 +412,10 @@ stage, after the slot's store and marker, only the slice whose index equals the
 hash of ``sn_line`` looks it up. It marks as snoop-pending each valid line
 with that address: open, closed, or in the drain buffer and not yet sent. A
 line that the slot's own store opens is marked only with ``st_waited``. The
-other slices answer at once, so a line with the same tag in another slice is
-not drained (design review R10). A slice pulses ``sn_done`` once all lines
-marked by the lookup have left it (both beats), or right after the lookup if
-none matched.
+other slices answer as a slice in which nothing matched, so a line with the
+same tag in another slice is not drained (design review R10). A slice pulses
+``sn_done`` once all lines marked by the lookup have left it (both beats), or
+one cycle after the lookup if none matched.
 
 Snoop-pending lines are picked for the drain ahead of other candidates, but
 only once released: ordering holds outrank snoops. A held snoop-pending line
