@@ -233,8 +233,8 @@ revisions differ in the stores that a snooped line may still take:
 ==========  ==================================================================
 Revision    A line that holds a store covered by the snoop also takes
 ==========  ==================================================================
-base        further stores while it is open, for at most 8 cycles after the
-            snoop's lookup, and then it closes
+base        stores accepted up to 9 cycles after the snoop's acceptance edge
+            while it is open, and then it closes
 ECO         stores accepted up to the edge after the snoop's acceptance edge,
             and no later store
 ==========  ==================================================================
