@@ -280,8 +280,8 @@ Capacity closing
    In each slice, the oldest open line is closed whenever the free entries
    that no store in flight has claimed fall to ``WATERMARK`` or below. The
    oldest open line of a stream is also closed whenever that stream's free
-   entries in the slice come within 4 of what its port needs to keep
-   ``ready`` high, so that a line is draining before ``ready`` has to fall.
+   entries in the slice fall below 18, so that lines are draining before
+   ``ready`` has to fall.
    This second rule keeps the ports from stalling for good at a low watermark
    with no timeout, and keeps the sustained workload at one beat per cycle.
    Capacity closes in one slice are at least three cycles apart.
