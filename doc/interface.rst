@@ -287,9 +287,13 @@ Capacity closing
    Capacity closes in one slice are at least three cycles apart.
 
 Timeout
-   With ``TIMEOUT`` set to ``T`` above zero, a line that is still open closes
-   between ``T`` and ``2T + 4`` cycles after it was opened. With ``T = 0``
-   lines close by timeout never.
+   With ``TIMEOUT`` set to ``T`` above zero, beat 0 of a line that no other
+   cause closes is offered between ``T + 12`` and ``2T + 11`` cycles after the
+   acceptance edge of the store that opened it, with ``l2w_ready`` high and no
+   hold or other line ahead of it. A line that is open when a nonzero
+   ``TIMEOUT`` takes effect is offered at most ``2T + 11`` cycles after that
+   edge, ``T`` being the new value. If ``TIMEOUT`` was 0 until then, the line
+   counts from that edge. With ``T = 0`` lines close by timeout never.
 
 Registers
 ---------

@@ -214,8 +214,9 @@ above the watermark, and nothing would close them.
 
 With ``TIMEOUT`` set to T above zero, a prescaler ticks every T cycles. An
 open line counts ticks in its 2-bit field and closes at the second, between T
-and 2T cycles after it was opened. The interface's bound of 2T + 4 adds the
-pipeline. A ``TIMEOUT`` of 0 stops the prescaler.
+and 2T cycles after it was opened. The interface's bounds, counted at the
+ports, add the store pipeline and the drain. A ``TIMEOUT`` of 0 stops the
+prescaler.
 
 Drain select
 ~~~~~~~~~~~~
