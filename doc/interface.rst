@@ -16,11 +16,14 @@ APB port is synchronous to ``apb_pclk`` (10 ns), which is asynchronous to
 ``core_clk``. A transfer on a valid/ready port takes place at the rising edge
 at which ``valid`` and ``ready`` are both high. That edge is the transfer's
 acceptance edge. Ports named ``*_valid`` without a ``*_ready`` are pulses that
-the receiver must always take.
+the receiver must always take. Delays are counted in cycles of the port's
+clock, from an edge to the first edge at which the output in question is
+sampled high.
 
 A line is 64 aligned bytes, named by ``addr[47:6]``. A beat is 32 bytes. Byte
 ``b`` of a beat is carried on ``data[8*b+7:8*b]`` and is written only where
-``mask[b]`` is set. Addresses are byte addresses throughout.
+``mask[b]`` is set. Addresses are byte addresses throughout. A line reaches
+``l2w`` when its beat 0 is first offered (``l2w_valid`` high).
 
 Streams
 -------
@@ -96,6 +99,9 @@ Port                    Dir    Meaning
 ``snp_ack_id[3:0]``     out    its ``snp_id``
 ======================  =====  ===========================================================
 
+Once ``l2w_valid`` is high it stays high, and the beat's fields stay unchanged,
+until ``l2w_ready`` takes the beat (or ``core_rst_n`` is asserted).
+
 APB, clocks, resets and scan (west end and north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -112,8 +118,8 @@ Port                    Dir    Meaning
 ``apb_prdata[31:0]``    out    read data
 ``apb_pready``          out    access complete
 ``apb_pslverr``         out    access error
-``scan_en``             in     scan shift enable
-``scan_mode``           in     scan test mode (reset and clock-gate control)
+``scan_en``             in     scan shift, and the clock gates' test enable
+``scan_mode``           in     reset control in test (bypasses the reset synchronizers)
 ``scan_in[28:0]``       in     scan chain inputs
 ``scan_out[28:0]``      out    scan chain outputs
 ======================  =====  ===========================================================
@@ -181,16 +187,20 @@ Acquire
    An acquire with id ``R`` on streams ``M`` holds every line with a store of
    a stream in ``M`` accepted after the acquire until release ``R`` is
    complete. It then returns ``fnc_done``. The release may be accepted before
-   or after the acquire. If it has already completed, the acquire completes
-   at once.
+   or after the acquire. If it has already completed, the acquire returns
+   ``fnc_done`` 11 cycles after its acceptance edge, or later while a request
+   or release ahead of it on its streams is not satisfied or earlier
+   completions wait for the ``fnc_done`` port.
 
 Holds add up: a line is held while any request ahead of it in its stream is
 not satisfied. ``fnc_done`` pulses are returned one per cycle, in completion
 order. Requests on different streams complete in any order, and requests on
 one stream complete in the order in which they were accepted.
 
-A fence with ``fnc_stream = 00`` acts on no stream and completes at once. An
-acquire with ``fnc_stream = 00`` is taken as an acquire on the scalar stream.
+A fence with ``fnc_stream = 00`` acts on no stream and returns ``fnc_done`` 3
+cycles after its acceptance edge, or later while earlier completions wait for
+the ``fnc_done`` port. An acquire with ``fnc_stream = 00`` is taken as an
+acquire on the scalar stream.
 
 The cluster must not reuse a release id ``R`` for a second release or acquire
 until the acquire with id ``R`` has returned ``fnc_done``. It must not make
@@ -199,7 +209,10 @@ must not be sent after acquire ``R`` on a stream that the acquire holds, nor
 after a fence on the release's stream that also covers a stream the acquire
 holds and was accepted after the acquire. At most seven
 ordering requests and releases can be outstanding per stream; ``fnc_ready``
-and the stream's store port's ``ready`` may fall from four outstanding on.
+and the stream's store port's ``ready`` may fall from four outstanding on. A
+request or release is outstanding on a stream until it is complete and every
+line of that stream accepted before it has been acknowledged, and a ``ready``
+that fell for it returns within 10 cycles of the last of those acknowledges.
 
 Snoops
 ~~~~~~
@@ -207,19 +220,21 @@ Snoops
 A snoop for line ``A`` covers every store to ``A`` accepted before the snoop
 or at its edge. ``snp_ack`` is returned once every such store has been written
 to L2 by a completed ``l2w`` transfer. A store to ``A`` accepted after the
-snoop is not covered, and may stay in the block after ``snp_ack``. The block
+snoop is not covered, and may stay in the block after ``snp_ack``. A snoop
+that matches no line returns ``snp_ack`` 9 cycles after its acceptance edge,
+or later while lines whose drain has begun wait for ``l2w_ready``. The block
 takes one snoop at a time: ``snp_ready`` stays low from an accepted snoop until
 after its acknowledge.
 
-A line that a snoop matches is written ahead of other closed lines, but an
-ordering hold still applies to it: holds outrank snoops. The two revisions
-differ in the stores that a snooped line may still take:
+A line that a snoop matches is written ahead of the other closed lines of its
+slice, but an ordering hold still applies to it: holds outrank snoops. The two
+revisions differ in the stores that a snooped line may still take:
 
 ==========  ==================================================================
 Revision    A line that holds a store covered by the snoop also takes
 ==========  ==================================================================
-base        further stores while it is open, for at most 8 cycles after the
-            snoop's lookup, and then it closes
+base        stores accepted up to 9 cycles after the snoop's acceptance edge
+            while it is open, and then it closes
 ECO         stores accepted up to the edge after the snoop's acceptance edge,
             and no later store
 ==========  ==================================================================
@@ -245,7 +260,8 @@ the block are accepted at one edge, or a store is accepted while the other
 port's store waits for that side, the port that lost the side bus holds
 ``ready`` low for the next cycle.
 
-With L2 always ready and a stream of full-line vector stores, the block
+With L2 always ready and a stream of full-line vector stores to lines spread
+over the slices, as consecutive or random line addresses are, the block
 accepts and writes one beat per cycle.
 
 L2 port rules
@@ -264,25 +280,31 @@ Capacity closing
    In each slice, the oldest open line is closed whenever the free entries
    that no store in flight has claimed fall to ``WATERMARK`` or below. The
    oldest open line of a stream is also closed whenever that stream's free
-   entries in the slice come within 4 of what its port needs to keep
-   ``ready`` high, so that a line is draining before ``ready`` has to fall.
+   entries in the slice fall below 18, so that lines are draining before
+   ``ready`` has to fall.
    This second rule keeps the ports from stalling for good at a low watermark
    with no timeout, and keeps the sustained workload at one beat per cycle.
    Capacity closes in one slice are at least three cycles apart.
 
 Timeout
-   With ``TIMEOUT`` set to ``T`` above zero, a line that is still open closes
-   between ``T`` and ``2T + 4`` cycles after it was opened. With ``T = 0``
-   lines close by timeout never.
+   With ``TIMEOUT`` set to ``T`` above zero, beat 0 of a line that no other
+   cause closes is offered between ``T + 12`` and ``2T + 11`` cycles after the
+   acceptance edge of the store that opened it, with ``l2w_ready`` high and no
+   hold or other line ahead of it. A line that is open when a nonzero
+   ``TIMEOUT`` takes effect is offered at most ``2T + 11`` cycles after that
+   edge, ``T`` being the new value. If ``TIMEOUT`` was 0 until then, the line
+   counts from that edge. With ``T = 0`` lines close by timeout never.
 
 Registers
 ---------
 
 The registers sit on the APB port. Every access completes in its first access
-cycle (``apb_pready`` high), outside the APB reset. An access to an address not
-listed below, or a write to a read-only register, completes with
-``apb_pslverr`` high, reads zero and changes nothing. ``apb_pstrb`` selects the
-bytes of a write. ``apb_pprot`` is ignored.
+cycle (``apb_pready`` high), outside the APB reset. An access under way when
+``apb_presetn`` is asserted waits with ``apb_pready`` low and completes at most
+three ``apb_pclk`` cycles after the pin rises, and a write then takes effect.
+An access to an address not listed below, or a write to a read-only register,
+completes with ``apb_pslverr`` high, reads zero and changes nothing.
+``apb_pstrb`` selects the bytes of a write. ``apb_pprot`` is ignored.
 
 =======  ================  ====  ===========  ==================================================
 Offset   Name              Kind  Reset        Meaning
@@ -290,19 +312,25 @@ Offset   Name              Kind  Reset        Meaning
 0x000    ``ID``            RO    0x5743_4201  block identity and version
 0x004    ``WATERMARK``     RW    4            bits 5:0, capacity watermark in entries
 0x008    ``TIMEOUT``       RW    1024         bits 15:0, line timeout in ``core_clk`` cycles
-0x00C    ``STATUS``        RO    0            bit 0: settings transfer pending;
-                                              bit 1: core running on fetched settings
+0x00C    ``STATUS``        RO    0            bit 0: set from a write of ``WATERMARK`` or
+                                              ``TIMEOUT`` (or the core's fetch) until the
+                                              core's report shows the set taken; bit 1:
+                                              core running on fetched settings, reported
 0x010    ``DROPPED_ACKS``  RO    0            bits 15:0, dropped acknowledges (saturating)
 =======  ================  ====  ===========  ==================================================
 
-A write to ``WATERMARK`` is held to the range 1 to ``ENTRIES`` (32): zero
-becomes 1 and larger values become ``ENTRIES``. Writes go to the APB domain's
+Bits 31:6 of a write to ``WATERMARK`` are ignored, and bits 5:0 are held to
+the range 1 to ``ENTRIES`` (32): zero becomes 1 and larger values become
+``ENTRIES`` (0x40 is taken as 1, 0x7F as 32). Writes go to the APB domain's
 registers and are sent to the core as one complete set of settings. The core
 uses a new set within 12 ``apb_pclk`` cycles of the write. Reads of
 ``WATERMARK`` and ``TIMEOUT`` return the settings that the core is running on,
 as last reported to the APB domain; a report reaches the APB domain within 12
-``apb_pclk`` cycles of the core taking a set. ``STATUS`` and ``DROPPED_ACKS``
-are reported the same way.
+``apb_pclk`` cycles of the core taking a set. ``STATUS`` bit 1 and
+``DROPPED_ACKS`` are reported the same way. A change of ``STATUS`` bit 1 or
+``DROPPED_ACKS`` reaches the APB domain within 12 ``apb_pclk`` cycles. No
+report is sent while ``core_rst_n`` is asserted, and the first one after it
+reaches the APB domain within 12 ``apb_pclk`` cycles of the pin rising.
 
 Resets
 ------

@@ -199,9 +199,9 @@ only about once per line drained. For stream s,
 the entries that a stream owns, closed lines that wait for the drain
 included, and its stores in flight inside the slice. ``DRAIN_AHEAD`` is 14, so
 a stream closes its oldest open line when ``free_s`` falls below 18. The margin
-covers bursts of new lines into one slice. A slice drains at most one line every
-four cycles, a closed line frees its entry about ten cycles after its close, and
-random line addresses can send several new lines to one slice in that time.
+covers bursts of new lines into one slice. A slice drains at the rate given in
+`Drain to L2`_, a closed line frees its entry about ten cycles after its close,
+and random line addresses can send several new lines to one slice in that time.
 Full-line stores to random lines need the 14 entries to keep ``ready`` high.
 The margin is taken from merging. With one stream in use a slice keeps at most
 10 of its lines open, and with both streams in use the watermark rule closes
@@ -214,8 +214,9 @@ above the watermark, and nothing would close them.
 
 With ``TIMEOUT`` set to T above zero, a prescaler ticks every T cycles. An
 open line counts ticks in its 2-bit field and closes at the second, between T
-and 2T cycles after it was opened. The interface's bound of 2T + 4 adds the
-pipeline. A ``TIMEOUT`` of 0 stops the prescaler.
+and 2T cycles after it was opened. The interface's bounds, counted at the
+ports, add the store pipeline and the drain. A ``TIMEOUT`` of 0 stops the
+prescaler.
 
 Drain select
 ~~~~~~~~~~~~
@@ -369,7 +370,7 @@ release's line is the first line of the epoch that the release opens, flagged
 by ``dr_release``. The tracker keeps a completion bit for each of the 16
 release ids. It is set when the release's line is acknowledged and cleared when
 the acquire with that id returns ``fnc_done``, so an acquire whose release has
-already completed completes at once.
+already completed completes as soon as its boundary has passed.
 
 Holds that wait on each other
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -412,10 +413,10 @@ stage, after the slot's store and marker, only the slice whose index equals the
 hash of ``sn_line`` looks it up. It marks as snoop-pending each valid line
 with that address: open, closed, or in the drain buffer and not yet sent. A
 line that the slot's own store opens is marked only with ``st_waited``. The
-other slices answer at once, so a line with the same tag in another slice is
-not drained (design review R10). A slice pulses ``sn_done`` once all lines
-marked by the lookup have left it (both beats), or right after the lookup if
-none matched.
+other slices answer as a slice in which nothing matched, so a line with the
+same tag in another slice is not drained (design review R10). A slice pulses
+``sn_done`` once all lines marked by the lookup have left it (both beats), or
+one cycle after the lookup if none matched.
 
 Snoop-pending lines are picked for the drain ahead of other candidates, but
 only once released: ordering holds outrank snoops. A held snoop-pending line
@@ -478,13 +479,16 @@ Drain to L2
 -----------
 
 The drain arbiter in ``wcb_drain`` grants whole lines, round-robin over the
-slices that raise ``dr_req``, and keeps the L2 port at one beat per cycle. A
-grant is a pulse from a register at the centre. It reaches the slice's input
-register one cycle later, the slice drives beat 0 from its output register in
-the next cycle and beat 1 in the cycle after, and each beat reaches the
-centre's input register one cycle after it is driven. Beat 0 thus arrives 3
-cycles after the grant, beat 1 4 cycles after it. The arbiter grants at most
-one line every two cycles, so at most one beat arrives per cycle.
+slices that raise ``dr_req``. A grant is a pulse from a register at the
+centre. It reaches the slice's input register one cycle later, the slice
+drives beat 0 from its output register in the next cycle and beat 1 in the
+cycle after, and each beat reaches the centre's input register one cycle after
+it is driven. Beat 0 thus arrives 3 cycles after the grant, beat 1 4 cycles
+after it. The arbiter grants at most one line every two cycles, so at most one
+beat arrives per cycle. A slice raises ``dr_req`` for its next line as beat 1
+of the last one leaves its output register, and can be granted in the cycle
+after. One slice sends at most one line every 5 cycles, so the port keeps one
+beat per cycle only while lines wait in at least 3 slices.
 
 Each side has one OR-bus. A slice drives zeros on all ``dr_`` outputs unless
 it is sending a beat, and the bus is ORed with each slice's outputs in the
@@ -493,7 +497,7 @@ and the skid buffer sit at the centre by the south pins. The arbiter grants a
 line only when a write id is free and the skid buffer can hold all beats
 granted and not yet written, the new line's two included. The skid buffer
 holds at least as many beats as the grant-to-output loop takes cycles, so that
-the port keeps one beat per cycle with ``l2w_ready`` high.
+with ``l2w_ready`` high it never holds back a grant every two cycles.
 
 Each line takes an ``l2w_id`` from a pool of 64 at its grant. A table per id
 holds valid, stream, epoch and release for the tracker. An ``l2b`` acknowledge
@@ -655,9 +659,9 @@ Chains             Level, domain         Flops
 =================  ====================  ========================================
 
 The top's ``scan_in[28:0]`` and ``scan_out[28:0]`` carry the chains, with
-``scan_en`` for shift and ``scan_mode`` for reset and clock-gate control.
-Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``wcb_clkgate``, with their test
-enable driven from ``scan_en``.
+``scan_en`` for scan shift and the clock gates' test enable, and ``scan_mode``
+for reset control in test (it bypasses the reset synchronizers). Clock gates
+are ``ICGx1_ASAP7_75t_R`` behind ``wcb_clkgate``.
 
 Floorplan
 ---------
