@@ -247,15 +247,17 @@ end;
 ruleset st : 0..8; mk : 0..2; sn : 0..NADDR; cl : 0..ENTRIES; gr : boolean do
   rule "cycle"
     -- top: credits, one snoop at a time, release after its marker, bounded grant wait
-    (st = 0 | FreeSoon() - (input.store ? 1 : 0) >= 1)
-    & (st <= 4 | RELEASES = 1)
-    & (st <= 4 | lastmk = ((st - 1) / 2) % 2 + 1)
-    & (sn = 0 | (!snoop & !input.snoop))
-    & (cl = 0 | line[cl - 1].valid)
-    & (cl = 0 | line[cl - 1].open)
+    -- The guard runs for every instance of the ruleset in every state, so the
+    -- cheap terms come first and the credit count last.
+    (st <= 4 | RELEASES = 1)
     & (!gr | drain = D_WAIT)
     & (drain != D_WAIT | waited < GRANT_WAIT | gr)
     & (!quiesce | (st = 0 & mk = 0 & sn = 0 & cl = 0))
+    & (sn = 0 | (!snoop & !input.snoop))
+    & (cl = 0 | line[cl - 1].valid)
+    & (cl = 0 | line[cl - 1].open)
+    & (st <= 4 | lastmk = ((st - 1) / 2) % 2 + 1)
+    & (st = 0 | FreeSoon() - (input.store ? 1 : 0) >= 1)
   ==>
   var
     hit, pick, k : Count;
