@@ -40,7 +40,7 @@
 --   NO_HIT_MASK      drain select ignores the store matched in the same cycle,
 --                    which is the plan's write-in-flight mask as written
 --   NO_SLOT_BYPASS   lookup does not see the line that its own slot's store opened
---   ECO_NO_INFLIGHT  ECO without the compare against stores matched during the lag
+--   ECO_NO_INFLIGHT  ECO without refusing the marked lines' merges during the lag
 --   CHECK_BOUND      count the cycles from lookup to sn_done up to BOUND; else
 --                    the count stops at WINDOW, which is all the base needs
 
@@ -139,7 +139,10 @@ function MergeAllowed(i : Entry): boolean;
 begin
   if ECO = 1 & ECO_NO_REFUSAL = 0 then
     if line[i].pending then return false; end;
-    if ECO_NO_INFLIGHT = 0 & snoop & lag > 0 & line[i].tag = snpaddr then return false; end;
+    -- During the lag only the lines that the lookup marked refuse merges. A line
+    -- that its own slot opened for a later store keeps them, or a younger line of
+    -- that address opens beside it and can drain first.
+    if ECO_NO_INFLIGHT = 0 & snoop & lag > 0 & marks[i] then return false; end;
     return true;
   end;
   if NO_WINDOW = 0 & line[i].pending & since >= WINDOW then return false; end;
