@@ -68,6 +68,8 @@ pipeline-base:
 	$(call run,pipe_base_no_window,$(PIPELINE),ECO=0 NO_WINDOW=1 CHECK_BOUND=1,not.drained.within.the.bound)
 	$(call run,pipe_base_no_hit_mask,$(PIPELINE),ECO=0 NO_HIT_MASK=1,store.lost)
 	$(call run,pipe_base_no_slot_bypass,$(PIPELINE),ECO=0 NO_SLOT_BYPASS=1,snoop.answered.before)
+	$(call run,pipe_base_marker_ignores_waited,$(PIPELINE),ECO=0 MARKER_IGNORES_WAITED=1,marker.closed.a.line.of.a.later.epoch)
+	$(call run,pipe_base_snoop_ignores_waited,$(PIPELINE),ECO=0 SNOOP_IGNORES_WAITED=1,snoop.marked.a.line.that.holds.only)
 
 # pipeline model, ECO revision
 pipeline-eco:
@@ -78,6 +80,8 @@ pipeline-eco:
 	$(call run,pipe_eco_bound,$(PIPELINE),ECO=1 CHECK_BOUND=1,pass)
 	$(call run,pipe_eco_lag_no_inflight,$(PIPELINE),ECO=1 SNOOP_LAG=1 ECO_NO_INFLIGHT=1,ECO:.a.store.younger)
 	$(call run,pipe_eco_no_refusal,$(PIPELINE),ECO=1 ECO_NO_REFUSAL=1,ECO:.a.store.younger)
+	$(call run,pipe_eco_marker_ignores_waited,$(PIPELINE),ECO=1 MARKER_IGNORES_WAITED=1,marker.closed.a.line.of.a.later.epoch)
+	$(call run,pipe_eco_snoop_ignores_waited,$(PIPELINE),ECO=1 SNOOP_IGNORES_WAITED=1,snoop.marked.a.line.that.holds.only)
 
 clean:
 	rm -rf $(BUILD)

@@ -10,7 +10,11 @@
 -- The top is the environment. It offers one slot per cycle (store, marker,
 -- snoop), stamps epochs, keeps one snoop in flight, sends a store only when an
 -- entry will be free for it at its match, and grants a waiting line within
--- GRANT_WAIT cycles. A release marker takes the slot before its release store.
+-- GRANT_WAIT cycles. A store in the slot of a marker or snoop either waited for
+-- its side bus, and is ahead of them, or was accepted at the next edge. The
+-- later store has the new epoch, and the line that it opens is neither closed
+-- by the marker nor marked by the snoop. A release marker takes the slot before
+-- its release store.
 -- Timeouts and capacity close any open line at any cycle. The top may stop
 -- sending at any time, after which every open line times out and the slice
 -- must empty within QBOUND cycles (the deadlock check). Ordering holds are
@@ -39,8 +43,13 @@
 --   NO_WINDOW        base without the merge window (fails the drain bound)
 --   NO_HIT_MASK      drain select ignores the store matched in the same cycle,
 --                    which is the plan's write-in-flight mask as written
---   NO_SLOT_BYPASS   lookup does not see the line that its own slot's store opened
+--   NO_SLOT_BYPASS   lookup does not see the line that its own slot's waited
+--                    store opened
 --   ECO_NO_INFLIGHT  ECO without refusing the marked lines' merges during the lag
+--   MARKER_IGNORES_WAITED  marker closes the line of its slot's store even if the
+--                    store did not wait (the slot order before st_waited)
+--   SNOOP_IGNORES_WAITED   lookup marks the line of its slot's store even if the
+--                    store did not wait
 --   CHECK_BOUND      count the cycles from lookup to sn_done up to BOUND; else
 --                    the count stops at WINDOW, which is all the base needs
 
@@ -53,6 +62,8 @@ const
   ECO_NO_INFLIGHT : 0;
   ECO_CLOSE       : 0;
   ECO_NO_REFUSAL  : 0;
+  MARKER_IGNORES_WAITED : 0;
+  SNOOP_IGNORES_WAITED  : 0;
   CHECK_BOUND     : 0;
   RELEASES        : 0;
 
@@ -76,6 +87,7 @@ type
     addr    : Addr;
     epoch   : 0..1;
     release : boolean;
+    waited  : boolean;
     marker  : 0..2;
     snoop   : boolean;
     snpaddr : Addr;
@@ -169,6 +181,12 @@ begin
   return hit;
 end;
 
+-- line opened by the slot's own store
+function Opened(i : Entry; hit : Count; nmatch : Stage): boolean;
+begin
+  return nmatch.valid & nmatch.entry = i & hit = ENTRIES;
+end;
+
 function Candidate(i : Entry; hit : Count): boolean;
 begin
   alias l : line[i] do
@@ -220,6 +238,7 @@ startstate
 begin
   undefine input;
   input.store := false;
+  input.waited := false;
   input.marker := 0;
   input.snoop := false;
   undefine line;
@@ -247,12 +266,15 @@ end;
 -- mk: marker on no stream, the scalar or the vector stream
 -- sn: 0 no snoop, else snoop of address sn-1
 -- cl: 0 no close, else timeout or capacity closes entry cl-1
-ruleset st : 0..8; mk : 0..2; sn : 0..NADDR; cl : 0..ENTRIES; gr : boolean do
+-- wt: the store waited for its side bus, offered only where the slot's marker
+--     or snoop can act on the store
+ruleset st : 0..8; mk : 0..2; sn : 0..NADDR; cl : 0..ENTRIES; gr : boolean; wt : boolean do
   rule "cycle"
     -- top: credits, one snoop at a time, release after its marker, bounded grant wait
     -- The guard runs for every instance of the ruleset in every state, so the
     -- cheap terms come first and the credit count last.
     (st <= 4 | RELEASES = 1)
+    & (!wt | (st != 0 & (mk = ((st - 1) / 2) % 2 + 1 | sn = (st - 1) % 2 + 1)))
     & (!gr | drain = D_WAIT)
     & (drain != D_WAIT | waited < GRANT_WAIT | gr)
     & (!quiesce | (st = 0 & mk = 0 & sn = 0 & cl = 0))
@@ -317,10 +339,15 @@ ruleset st : 0..8; mk : 0..2; sn : 0..NADDR; cl : 0..ENTRIES; gr : boolean do
     end;
 
     -- marker after the store
+    -- epoch[] already holds the epoch that the marker opens.
     if input.marker != 0 then
       for i : Entry do
         if line[i].valid then
-          if line[i].stream = input.marker - 1 then line[i].open := false; end;
+          if line[i].stream = input.marker - 1 & line[i].open
+             & (input.waited | MARKER_IGNORES_WAITED = 1 | !Opened(i, hit, nmatch)) then
+            assert line[i].epoch != epoch[input.marker - 1] "marker closed a line of a later epoch than the one it ends";
+            line[i].open := false;
+          end;
         end;
       end;
     end;
@@ -336,8 +363,10 @@ ruleset st : 0..8; mk : 0..2; sn : 0..NADDR; cl : 0..ENTRIES; gr : boolean do
         marks[i] := false;
         if line[i].valid then
           if line[i].tag = input.snpaddr & !(drain = D_BEAT1 & drsel = i) then
-            line[i].covered := true;
-            if !(NO_SLOT_BYPASS = 1 & nmatch.valid & nmatch.entry = i & hit = ENTRIES) then
+            if input.waited | !Opened(i, hit, nmatch) then line[i].covered := true; end;
+            if (input.waited | SNOOP_IGNORES_WAITED = 1 | !Opened(i, hit, nmatch))
+               & !(NO_SLOT_BYPASS = 1 & Opened(i, hit, nmatch)) then
+              assert line[i].covered "snoop marked a line that holds only stores accepted after it";
               marks[i] := true;
             end;
           end;
@@ -454,12 +483,14 @@ ruleset st : 0..8; mk : 0..2; sn : 0..NADDR; cl : 0..ENTRIES; gr : boolean do
     -- next slot from the top, with epochs stamped at the port
     undefine input;
     input.store := st != 0;
+    input.waited := wt;
     if st != 0 then
       s := ((st - 1) / 2) % 2;
       input.stream := s;
       input.addr := (st - 1) % 2;
       input.release := st > 4;
       input.epoch := epoch[s];
+      if mk = s + 1 & !wt then input.epoch := 1 - epoch[s]; end;
     end;
     input.marker := mk;
     if mk != 0 then epoch[mk - 1] := 1 - epoch[mk - 1]; end;
