@@ -938,11 +938,13 @@ follows the decision given for each:
   interface makes this a cluster obligation.
 * If a snoop's pending marks reach the match stage a cycle late, the ECO
   revision must also compare the snooped line with the stores in the match
-  stage. The base revision needs no such compare. The RTL sets the marks at
-  the lookup's own edge, and at that timing the ECO passes without the
-  compare, so it is not built. Without its refusal the ECO fails at once: the
-  store of the slot after the lookup merges into a line that the store of the
-  lookup's own slot opened.
+  stage. The compare must leave out a line that the lookup's own slot opened
+  for a store that did not wait, or a second line of that address opens
+  beside it and can be sent first. The base revision needs no such compare.
+  The RTL sets the marks at the lookup's own edge, and at that timing the ECO
+  passes without the compare, so it is not built. Without its refusal the ECO
+  fails at once: the store of the slot after the lookup merges into a line
+  that a store which waited into the lookup's own slot opened.
 * The pipeline model first closed the marked lines at the lookup in the ECO
   revision, while this specification only refuses their merges. The RTL
   follows the specification, and the model's ECO run now does too: a marked
