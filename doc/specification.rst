@@ -435,9 +435,10 @@ In the ECO revision a snoop-pending line refuses merges from the cycle of the
 match, and a store that hits it opens a new line, which the snoop does not
 mark. The lookup sets the snoop-pending bits at the edge that ends its match
 cycle, so the store of the next slot already sees them, while the store of the
-lookup's own slot, accepted at the snoop's edge or the next, still merges. The merge-allowed term is therefore formed from the snoop-pending bit
-alone. The line stays open until drain select picks it or the 8-cycle count
-closes it, as in the base. Since a snoop-pending line is a drain candidate
+lookup's own slot, accepted at the snoop's edge or the next, still merges. The
+merge-allowed term is therefore formed from the snoop-pending bit alone. The
+line stays open until drain select picks it or the 8-cycle count closes it, as
+in the base. Since a snoop-pending line is a drain candidate
 while it is open, that close only takes it out of the open lines that capacity
 closes choose from.
 
