@@ -229,6 +229,14 @@ module wcb_tb;
   int snoop_count;
   bit idle_noise;
 
+  // handshake log: acceptance edges of each stream's stores per line and of each request id, the store ports'
+  // ready at each edge, and the edge of the last snoop acknowledge
+  longint store_edges[bit [42:0]][$];
+  longint request_edge[16];
+  bit [1:0] store_ready_at[1024];
+  bit snoop_ack_took;
+  longint snoop_acked_at;
+
   // id bookkeeping of the cluster
   int done_seen[16];
   wcb_source source;
@@ -277,6 +285,8 @@ module wcb_tb;
     scalar_accepted_at = 0;
     request_accepted_at = 0;
     snoop_accepted_at = 0;
+    snoop_ack_took = 0;
+    snoop_acked_at = 0;
     idle_noise = 0;
     quiet_until = 0;
     source = new;
@@ -291,6 +301,7 @@ module wcb_tb;
     scalar_took = sst_valid && sst_ready && core_rst_n;
     request_took = fnc_valid && fnc_ready && core_rst_n;
     snoop_took = snp_valid && snp_ready && core_rst_n;
+    snoop_ack_took = snp_ack_valid && core_rst_n;
   end
 
   // agents are reset with the core
@@ -324,8 +335,15 @@ module wcb_tb;
       fnc_valid = 1'b0;
       snp_valid = 1'b0;
     end else begin
+      store_ready_at[(cycle + 1) % 1024] = {vst_ready, sst_ready};
+      if (snoop_ack_took) begin
+        snoop_ack_took = 0;
+        snoop_acked_at = cycle;
+      end
+
       if (vector_took) begin
         vector_took = 0;
+        store_edges[{1'b1, vst_addr[47:6]}].push_back(cycle);
         void'(source.vector_queue.pop_front());
         vector_accepted_at = cycle;
         vector_count++;
@@ -350,6 +368,7 @@ module wcb_tb;
 
       if (scalar_took) begin
         scalar_took = 0;
+        store_edges[{1'b0, sst_addr[47:6]}].push_back(cycle);
         void'(source.scalar_queue.pop_front());
         scalar_accepted_at = cycle;
         scalar_count++;
@@ -374,6 +393,7 @@ module wcb_tb;
 
       if (request_took) begin
         request_took = 0;
+        request_edge[fnc_id] = cycle;
         void'(source.request_queue.pop_front());
         request_accepted_at = cycle;
         request_count++;
@@ -566,6 +586,52 @@ module wcb_tb;
 
   function automatic string hex(line_t line);
     return $sformatf("0x%0h", {line, 6'h0});
+  endfunction
+
+  // acceptance edge of a stream's store to a line, in order from 0, or -1
+  function automatic longint edge_of(bit stream, line_t line, int index = 0);
+    if (!store_edges.exists({stream, line}) || store_edges[{stream, line}].size() <= index)
+      return -1;
+    return store_edges[{stream, line}][index];
+  endfunction
+
+  // A store that lost its side bus leaves its port's ready low at the next edge. Read within 1000 edges.
+  function automatic bit lost_side_bus(bit stream, longint accepted);
+    bit [1:0] ready;
+    ready = store_ready_at[(accepted + 1) % 1024];
+    return !ready[stream];
+  endfunction
+
+  // a line on one side of the strip that no store has used
+  function automatic line_t unused_line(bit side);
+    line_t line;
+    do
+      line = line_in_slice(random_line(), {side, 2'(rnd())});
+    while (store_edges.exists({1'b0, line}) || store_edges.exists({1'b1, line}) || lines_of(line) != 0);
+    return line;
+  endfunction
+
+  // a store of either stream: scalar word 0 to 7 with the low 8 mask bits, or vector beat word[2]
+  function automatic void stream_store(bit stream, line_t line, bit [2:0] word, bit [31:0] mask,
+                                       longint not_before = 0, bit [1:0] ord = 2'b00, bit [3:0] id = 4'h0);
+    if (stream)
+      vector_store(line, word[2], mask, not_before, ord, id);
+    else
+      scalar_store(line, word, mask[7:0], not_before, ord, id);
+  endfunction
+
+  function automatic bit [63:0] line_mask(bit stream, bit [2:0] word, bit [31:0] mask);
+    if (stream)
+      return word[2] ? {mask, 32'h0} : {32'h0, mask};
+    return 64'(mask[7:0]) << (8 * word);
+  endfunction
+
+  function automatic bit [1:0] stream_mask(bit stream);
+    return stream ? 2'b10 : 2'b01;
+  endfunction
+
+  function automatic string stream_name(bit stream);
+    return stream ? "vector" : "scalar";
   endfunction
 
   // APB requester: one process drives the port, the tasks below queue their accesses
