@@ -220,6 +220,285 @@
   int timeout_choice[2] = '{0, 65535};
   int timeout_bound[5] = '{1, 2, 7, 37, 200};
 
+  string edge_kind_name[4] = '{"fence", "acquire", "release", "snoop"};
+
+  function automatic string side_name(bit side);
+    return side ? "east" : "west";
+  endfunction
+
+  function automatic string mask_name(bit full);
+    if (full)
+      return "a full";
+    return "an empty";
+  endfunction
+
+  function automatic string lost_text(bit lost);
+    if (lost)
+      return " after losing its side bus";
+    return "";
+  endfunction
+
+  task automatic fence_when_free(bit [1:0] streams, output int id);
+    id = fence(streams);
+    while (id < 0) begin
+      wait_cycles(1);
+      id = fence(streams);
+    end
+  endtask
+
+  // A release of the other stream that has completed, for an acquire that then returns at once
+  task automatic completed_release(bit stream, output int id, input string what);
+    id = free_release_id();
+    source.release_busy[id] = 1;
+    stream_store(!stream, unused_line(1'(rnd())), 3'(rnd()), 32'h0000_00ff, 0, 2'b01, 4'(id));
+    wait_idle(1000, what);
+  endtask
+
+  // A line that nothing closes stays open for 200 cycles after its store, and a later store merges into it, so
+  // that it reaches L2 once, at a fence of its own stream.
+  task automatic check_stays_open(bit stream, line_t line, bit [2:0] word, bit [31:0] mask, longint accepted,
+                                  string what);
+    bit [2:0] next_word;
+    bit [31:0] next_mask;
+    bit [63:0] expected;
+    int id;
+    while (cycle < accepted + 200)
+      wait_cycles(1);
+    if (lines_of(line) != 0)
+      fail($sformatf("%s: line %s written %0d cycles after its store, with no ordering request, release, capacity or timeout of its own",
+                     what, hex(line), ref_first_beat_of[line] - accepted));
+    next_word = stream ? {~word[2], 2'(rnd())} : word ^ 3'd5;
+    next_mask = stream ? 32'h00ff_ff00 : 32'h0000_003c;
+    expected = line_mask(stream, word, mask) | line_mask(stream, next_word, next_mask);
+    stream_store(stream, line, next_word, next_mask);
+    wait_queues(100, what);
+    fence_when_free(stream_mask(stream), id);
+    wait_done(id, 1000, what);
+    if (lines_of(line) != 1 || first_mask_of(line) != expected)
+      fail($sformatf("%s: line %s written %0d times, the first with mask %h, expected once with both stores (mask %h)",
+                     what, hex(line), lines_of(line), first_mask_of(line), expected));
+  endtask
+
+  // A boundary at edge E (kind 0 fence, 1 acquire, 2 release) and a store of its stream to an unused line at
+  // E + offset. At offset 1 the store shares the slot of the boundary's marker, and its line must stay open.
+  task automatic store_after_boundary(int kind, bit stream, bit side, bit full, bit with_store, int offset,
+                                      bit both = 0);
+    string what;
+    line_t line;
+    line_t ahead;
+    line_t release_line;
+    longint start;
+    longint boundary_edge;
+    longint store_edge;
+    int id;
+    bit [1:0] streams;
+    bit [2:0] word;
+    bit [31:0] mask;
+    streams = both ? 2'b11 : stream_mask(stream);
+    if (kind == 1 && both)
+      streams = stream ? 2'b11 : 2'b00;
+    what = $sformatf("%s (streams %b) at E, %s store at E+%0d to the %s side with %s mask", edge_kind_name[kind],
+                     kind == 2 ? stream_mask(stream) : streams, stream_name(stream), offset, side_name(side),
+                     mask_name(full));
+    if (with_store)
+      what = {what, ", another store of the stream at E"};
+    wait_idle(2000, what);
+    if (kind == 1)
+      completed_release(stream, id, what);
+    line = unused_line(side);
+    word = 3'(rnd());
+    mask = full ? 32'hffff_ffff : 32'h0;
+    start = cycle + 2;
+    case (kind)
+      0: id = fence(streams, start);
+      1: acquire(streams, id, start);
+      default: begin
+        id = free_release_id();
+        source.release_busy[id] = 1;
+        release_line = unused_line(1'(rnd()));
+        stream_store(stream, release_line, 3'(rnd()), 32'h0000_0f0f, start, 2'b01, 4'(id));
+      end
+    endcase
+    if (with_store) begin
+      ahead = unused_line(1'(rnd()));
+      stream_store(stream, ahead, 3'(rnd()), 32'hffff_ffff, start);
+    end
+    stream_store(stream, line, word, mask, start + offset);
+    wait_queues(100, what);
+
+    // check the handshakes
+    boundary_edge = (kind == 2) ? edge_of(stream, release_line) : request_edge[id];
+    store_edge = edge_of(stream, line);
+    if (boundary_edge != start + 1 || store_edge != start + 1 + offset || lost_side_bus(stream, store_edge) ||
+        (with_store && edge_of(stream, ahead) != start + 1))
+      fail($sformatf("%s: not run as planned, %s accepted at %0d and the store at %0d%s (planned %0d and %0d)", what,
+                     edge_kind_name[kind], boundary_edge, store_edge,
+                     lost_text(lost_side_bus(stream, store_edge)), start + 1,
+                     start + 1 + offset));
+
+    // the boundary acts on the stores up to its edge
+    case (kind)
+      0: wait_done(id, 1000, what);
+      1: begin
+        wait_done(id, 200, what);
+        if (with_store)
+          wait_lines(ahead, 1, 300, what);
+      end
+      default: wait_lines(release_line, 1, 300, what);
+    endcase
+    check_stays_open(stream, line, word, mask, store_edge, what);
+    if (kind == 2) begin
+      acquire(stream_mask(!stream), id);
+      wait_done(id, 500, what);
+    end
+    wait_idle(2000, what);
+  endtask
+
+  // Control: a store at the edge of a boundary or snoop (kind 0 to 3) that waits a cycle for its side bus is
+  // still ahead of it. For a release the waiting store is the release itself, behind an open line of its
+  // stream. Scheme 0 offers a store on each port to one side at edge E. In scheme 1 both ports store to that
+  // side at E - 1, so that the store of the port that won then waits at E; if the stream's port lost at E - 1
+  // instead, its store comes at E + 1, after the boundary, and its line must stay open.
+  task automatic waited_store_at_edge(int kind, bit stream, int scheme, inout int waited);
+    string what;
+    line_t line;
+    line_t other;
+    line_t early[2];
+    line_t older;
+    longint start;
+    longint boundary_edge;
+    longint store_edge;
+    int id;
+    int taken;
+    bit side;
+    bit [2:0] word;
+    bit [31:0] mask;
+    side = 1'(rnd());
+    what = $sformatf("%s with a %s store at its edge to the %s side, scheme %0d", edge_kind_name[kind],
+                     stream_name(stream), side_name(side), scheme);
+    wait_idle(2000, what);
+    if (kind == 1)
+      completed_release(stream, id, what);
+    if (kind == 2) begin
+      older = unused_line(1'(rnd()));
+      stream_store(stream, older, 3'(rnd()), 32'h0000_ff00);
+      wait_queues(100, what);
+      id = free_release_id();
+      source.release_busy[id] = 1;
+    end
+    line = unused_line(side);
+    word = 3'(rnd());
+    mask = (kind == 2) ? 32'h00f0_0f00 : 32'hffff_ffff;
+    start = cycle + 3;
+    if (scheme == 1) begin
+      early[0] = unused_line(side);
+      early[1] = unused_line(side);
+      stream_store(1'b0, early[0], 3'(rnd()), 32'h0000_00ff, start - 1);
+      stream_store(1'b1, early[1], 3'(rnd()), 32'hffff_ffff, start - 1);
+    end
+    case (kind)
+      0: id = fence(stream_mask(stream), start);
+      1: acquire(stream_mask(stream), id, start);
+      3: snoop(line, start);
+      default: ;
+    endcase
+    stream_store(stream, line, word, mask, start, kind == 2 ? 2'b01 : 2'b00, 4'(id));
+    if (scheme == 0) begin
+      other = unused_line(side);
+      stream_store(!stream, other, 3'(rnd()), 32'hffff_ffff, start);
+    end
+    wait_queues(100, what);
+
+    // check the handshakes
+    store_edge = edge_of(stream, line);
+    case (kind)
+      2: boundary_edge = store_edge;
+      3: boundary_edge = snoop_accepted_at;
+      default: boundary_edge = request_edge[id];
+    endcase
+    if ((kind == 2 ? store_edge < start + 1 || store_edge > start + 2 : boundary_edge != start + 1) ||
+        (scheme == 0 && (store_edge != start + 1 || edge_of(!stream, other) != start + 1)) ||
+        (scheme == 1 && (edge_of(1'b0, early[0]) != start || edge_of(1'b1, early[1]) != start ||
+                         store_edge < start + 1 || store_edge > start + 2)))
+      fail($sformatf("%s: not run as planned, %s accepted at %0d and the store at %0d (planned %0d)", what,
+                     edge_kind_name[kind], boundary_edge, store_edge, start + 1));
+    if (store_edge == boundary_edge && lost_side_bus(stream, store_edge))
+      waited++;
+
+    // A store at the edge is ahead: its line closes, and the boundary or snoop waits for it. With TIMEOUT 0 a
+    // line left open hangs the fence, so the wait is bounded.
+    if (store_edge == boundary_edge) begin
+      case (kind)
+        0: begin
+          taken = 0;
+          while (source.request_busy[id] && taken < 1000) begin
+            wait_cycles(1);
+            taken++;
+          end
+          if (source.request_busy[id])
+            give_up($sformatf("%s: fence not done within 1000 cycles, with the line of the store at its edge written %0d times",
+                              what, lines_of(line)));
+          if (lines_of(line) != 1)
+            fail($sformatf("%s: line of the store at the fence's edge written %0d times by fnc_done", what,
+                           lines_of(line)));
+        end
+        1: begin
+          wait_done(id, 200, what);
+          wait_lines(line, 1, 300, what);
+        end
+        2: begin
+          wait_lines(older, 1, 300, what);
+          wait_lines(line, 1, 300, what);
+          acquire(stream_mask(!stream), id);
+          wait_done(id, 500, what);
+        end
+        default: begin
+          wait_snoop_done(500, what);
+          if (lines_of(line) != 1)
+            fail($sformatf("%s: snp_ack came with the line of the store at the snoop's edge written %0d times",
+                           what, lines_of(line)));
+        end
+      endcase
+    end else begin
+      case (kind)
+        0, 1: wait_done(id, 1000, what);
+        default: wait_snoop_done(500, what);
+      endcase
+      check_stays_open(stream, line, word, mask, store_edge, what);
+    end
+    drain(what);
+  endtask
+
+  // stores just after a fence, acquire or release (kind 0 to 2), and the controls around them
+  task automatic boundary_cases(int kind);
+    int waited[2];
+    string name;
+    name = edge_kind_name[kind];
+
+    // every stream, side and mask, with and without another store of the stream at the boundary's edge
+    for (int c = 0; c < 16; c++)
+      if (kind != 2 || c[3] == 0)
+        store_after_boundary(kind, c[0], c[1], c[2], c[3], 1, c[1] ^ c[2]);
+    note($sformatf("%s: %s cases with a store one edge later done", test_name, name));
+
+    // two to four edges after it
+    for (int offset = 2; offset <= 4; offset++)
+      for (int stream = 0; stream < 2; stream++)
+        store_after_boundary(kind, stream[0], 1'(rnd()), 1'(rnd()), kind != 2 && chance(50), offset);
+    note($sformatf("%s: %s cases with a store two to four edges later done", test_name, name));
+
+    // a store at its edge that waits for its side bus
+    waited = '{0, 0};
+    for (int round = 0; round < 8; round++)
+      waited_store_at_edge(kind, round[0], round[1], waited[round[0]]);
+    for (int stream = 0; stream < 2; stream++)
+      if (waited[stream] == 0)
+        fail($sformatf("%s: no %s store at the %s's edge waited for its side bus, so that control did not run",
+                       test_name, stream_name(stream[0]), name));
+    note($sformatf("%s: %s cases with a waiting store at its edge done (%0d scalar, %0d vector)", test_name, name, waited[0],
+                   waited[1]));
+  endtask
+
   // fences on each stream and on both
   task automatic test_fences();
     int id;
@@ -272,6 +551,10 @@
     // a fence on no stream completes
     id = fence(2'b00);
     wait_done(id, 2000, "empty fence");
+
+    // stores at and just after a fence's edge, with the timeout off
+    configure(4, 0);
+    boundary_cases(0);
     check_registers("fences");
   endtask
 
@@ -372,6 +655,11 @@
       note($sformatf("acquire: phase %0d, %0d requests", phase, request_count));
     end
     settle_traffic("acquire");
+
+    // stores at and just after an acquire's or a release's edge, with the timeout off
+    configure(4, 0);
+    boundary_cases(1);
+    boundary_cases(2);
     check_registers("acquire");
   endtask
 
