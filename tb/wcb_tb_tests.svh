@@ -246,6 +246,12 @@
     end
   endtask
 
+  // snp_ack, once the driver has logged its edge
+  task automatic wait_snoop_acked(int limit, string what);
+    wait_snoop_done(limit, what);
+    wait_cycles(1);
+  endtask
+
   // A release of the other stream that has completed, for an acquire that then returns at once
   task automatic completed_release(bit stream, output int id, input string what);
     id = free_release_id();
@@ -496,6 +502,71 @@
         fail($sformatf("%s: no %s store at the %s's edge waited for its side bus, so that control did not run",
                        test_name, stream_name(stream[0]), name));
     note($sformatf("%s: %s cases with a waiting store at its edge done (%0d scalar, %0d vector)", test_name, name, waited[0],
+                   waited[1]));
+  endtask
+
+  // A snoop at edge E for a line that the block does not hold, and a store to it at E + offset: the store is
+  // not covered, its line stays open, and snp_ack comes as for a snoop that matches no line.
+  task automatic store_after_snoop(bit stream, bit side, bit full, int offset);
+    string what;
+    line_t line;
+    line_t probe;
+    longint start;
+    longint store_edge;
+    int empty_latency;
+    bit [2:0] word;
+    bit [31:0] mask;
+    what = $sformatf("snoop at E, %s store at E+%0d to the %s side with %s mask", stream_name(stream), offset,
+                     side_name(side), mask_name(full));
+    wait_idle(2000, what);
+    line = unused_line(side);
+
+    // the acknowledge of a snoop in the same slice that matches no line
+    do
+      probe = line_in_slice(random_line(), slice_of(line));
+    while (lines_of(probe) != 0);
+    start = cycle + 2;
+    snoop(probe, start);
+    wait_snoop_acked(300, what);
+    empty_latency = int'(snoop_acked_at - snoop_accepted_at);
+    wait_cycles(4);
+
+    word = 3'(rnd());
+    mask = full ? 32'hffff_ffff : 32'h0;
+    start = cycle + 2;
+    snoop(line, start);
+    stream_store(stream, line, word, mask, start + offset);
+    wait_queues(100, what);
+    store_edge = edge_of(stream, line);
+    if (snoop_accepted_at != start + 1 || store_edge != start + 1 + offset || lost_side_bus(stream, store_edge))
+      fail($sformatf("%s: not run as planned, snoop accepted at %0d and the store at %0d%s (planned %0d and %0d)",
+                     what, snoop_accepted_at, store_edge,
+                     lost_text(lost_side_bus(stream, store_edge)), start + 1,
+                     start + 1 + offset));
+    wait_snoop_acked(300, what);
+    if (snoop_acked_at - snoop_accepted_at != empty_latency)
+      fail($sformatf("%s: snp_ack %0d cycles after the snoop, against %0d for a snoop that matches no line", what,
+                     snoop_acked_at - snoop_accepted_at, empty_latency));
+    check_stays_open(stream, line, word, mask, store_edge, what);
+    wait_idle(2000, what);
+  endtask
+
+  // stores just after a snoop, and the controls around them
+  task automatic snoop_edge_cases();
+    int waited[2];
+    for (int c = 0; c < 8; c++)
+      store_after_snoop(c[0], c[1], c[2], 1);
+    for (int stream = 0; stream < 2; stream++)
+      store_after_snoop(stream[0], 1'(rnd()), 1'(rnd()), 2);
+    note("snoops: stores after a snoop done");
+    waited = '{0, 0};
+    for (int round = 0; round < 8; round++)
+      waited_store_at_edge(3, round[0], round[1], waited[round[0]]);
+    for (int stream = 0; stream < 2; stream++)
+      if (waited[stream] == 0)
+        fail($sformatf("snoops: no %s store at the snoop's edge waited for its side bus, so that control did not run",
+                       stream_name(stream[0])));
+    note($sformatf("snoops: snoop cases with a waiting store at its edge done (%0d scalar, %0d vector)", waited[0],
                    waited[1]));
   endtask
 
@@ -818,6 +889,11 @@
       note($sformatf("snoops: phase %0d, %0d snoops", phase, snoop_count));
     end
     settle_traffic("snoops");
+
+    // stores at and just after a snoop's edge, with the timeout off
+    l2_ready_percent = 100;
+    configure(4, 0);
+    snoop_edge_cases();
     check_registers("snoops");
   endtask
 
