@@ -13,7 +13,7 @@
     real in_rate;
     real out_rate;
     lines = 4000;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 70000;
     l2_ack_min = 2;
     l2_ack_max = 24;
     bring_up();
@@ -48,6 +48,72 @@
       fail($sformatf("workload writes %0.4f beats per cycle, below 0.99", out_rate));
     drain("workload");
     check_registers("workload");
+    random_workload();
+  endtask
+
+  // keep the vector port offered: full lines, each to a new random line address
+  task automatic feed_random_lines();
+    while (source.vector_queue.size() < 8)
+      full_line(random_line());
+  endtask
+
+  // the sustained workload from reset, at the reset settings, with a random line address every two stores
+  task automatic random_workload();
+    int low;
+    int idle;
+    int count_before;
+    longint start;
+    longint window_start;
+    longint in_start;
+    longint out_start;
+    real in_rate;
+    real out_rate;
+    core_reset(4);
+    wait_ports_up("random workload");
+    apb_cycles(26);
+    apb_expect(12'h004, 32'd4, "random workload");
+    apb_expect(12'h008, 32'd1024, "random workload");
+    l2_ack_min = 1;
+    l2_ack_max = 60;
+    count_before = vector_count;
+    feed_random_lines();
+    while (vector_count == count_before)
+      wait_cycles(1);
+    start = cycle;
+    note("workload: random lines flowing");
+
+    // 3,000 cycles of warm-up, then 20,000 measured
+    while (cycle < start + 3000) begin
+      feed_random_lines();
+      wait_cycles(1);
+    end
+    window_start = cycle;
+    in_start = ref_in_beats;
+    out_start = ref_out_beats;
+    low = 0;
+    idle = 0;
+    while (cycle < window_start + 20000) begin
+      feed_random_lines();
+      if (!vst_ready)
+        low++;
+      if (!vst_valid)
+        idle++;
+      wait_cycles(1);
+    end
+    in_rate = real'(ref_in_beats - in_start) / 20000.0;
+    out_rate = real'(ref_out_beats - out_start) / 20000.0;
+    $display("FIGURE random_in_beats_per_cycle %0.4f", in_rate);
+    $display("FIGURE random_out_beats_per_cycle %0.4f", out_rate);
+    note($sformatf("workload: random lines, window 20000 cycles, %0d beats in, %0d beats out, vst_ready low in %0d cycles",
+                   ref_in_beats - in_start, ref_out_beats - out_start, low));
+    if (idle != 0)
+      fail($sformatf("random workload: vst_valid low in %0d cycles of the window, so the port was not kept busy", idle));
+    if (in_rate < 0.99)
+      fail($sformatf("random workload accepts %0.4f beats per cycle, below 0.99", in_rate));
+    if (out_rate < 0.99)
+      fail($sformatf("random workload writes %0.4f beats per cycle, below 0.99", out_rate));
+    drain("random workload");
+    check_registers("random workload");
   endtask
 
   // mixed scalar and vector streams over a small pool, so that lines merge
