@@ -65,7 +65,7 @@ diff -ruN a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
 --- a/tb/wcb_tb_tests.svh
 +++ b/tb/wcb_tb_tests.svh
-@@ -386,6 +386,238 @@
+@@ -811,6 +811,266 @@
      end
    endtask
  
@@ -122,6 +122,7 @@ diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
 +    longint start;
 +    int id;
 +    int scalar_before;
++    int waited[2];
 +    bit [2:0] slice;
 +
 +    // stores from the snoop's edge to four slots after the lookup, both streams
@@ -131,25 +132,52 @@ diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
 +    end
 +    eco_offset(0, 1'b0, 1'b1);
 +
-+    // The pipeline model's counterexample: the store in the lookup's own slot opens the line, and the store of
-+    // the next slot must not merge into it.
-+    for (int round = 0; round < 4; round++) begin
-+      line = random_line();
-+      wait_cycles(10);
-+      start = cycle + 2;
-+      snoop(line, start);
-+      if (round % 2 == 0) begin
-+        vector_store(line, 1'b0, 32'h0000_00ff, start + 1);
-+        vector_store(line, 1'b0, 32'h0000_ff00, start + 2);
-+      end else begin
-+        scalar_store(line, 3'd2, 8'h3c, start + 1);
-+        scalar_store(line, 3'd2, 8'hc3, start + 2);
++    // The pipeline model's counterexample: a store at the snoop's edge that waited for its side bus opens the
++    // line in the lookup's own slot, and the store of the next slot must not merge into it. Scheme 0 offers a
++    // store on each port to one side at the snoop's edge. In scheme 1 both ports store to that side one edge
++    // earlier, so that the port that won then waits at the snoop's edge. A store that comes one edge late
++    // instead is not covered, and the next store merges into its line.
++    waited = '{0, 0};
++    for (int round = 0; round < 8; round++) begin
++      bit stream;
++      bit side;
++      longint first_edge;
++      int expected;
++      string what;
++      stream = round[0];
++      side = 1'(rnd());
++      what = $sformatf("ECO line opened in the lookup's slot, %s store, scheme %0d", stream_name(stream), round[1]);
++      wait_idle(2000, what);
++      line = unused_line(side);
++      start = cycle + 3;
++      if (round[1]) begin
++        stream_store(1'b0, unused_line(side), 3'(rnd()), 32'h0000_00ff, start - 1);
++        stream_store(1'b1, unused_line(side), 3'(rnd()), 32'hffff_ffff, start - 1);
 +      end
-+      wait_snoop_done(500, "ECO line opened in the lookup's slot");
-+      drain("ECO line opened in the lookup's slot");
-+      if (lines_of(line) != 2)
-+        fail($sformatf("ECO line opened in the lookup's slot: written %0d times, expected 2", lines_of(line)));
++      snoop(line, start);
++      stream_store(stream, line, 3'd2, 32'h0000_003c, start);
++      if (!round[1])
++        stream_store(!stream, unused_line(side), 3'(rnd()), 32'hffff_ffff, start);
++      stream_store(stream, line, 3'd2, 32'h0000_00c3, start + 2);
++      wait_queues(100, what);
++      first_edge = edge_of(stream, line);
++      if (snoop_accepted_at != start + 1 || first_edge < start + 1 || first_edge > start + 2 ||
++          edge_of(stream, line, 1) != start + 3)
++        fail($sformatf("%s: not run as planned, snoop accepted at %0d and the stores at %0d and %0d (planned %0d)",
++                       what, snoop_accepted_at, first_edge, edge_of(stream, line, 1), start + 1));
++      if (first_edge == snoop_accepted_at && lost_side_bus(stream, first_edge))
++        waited[stream]++;
++      expected = (first_edge == snoop_accepted_at) ? 2 : 1;
++      wait_snoop_done(500, what);
++      drain(what);
++      if (lines_of(line) != expected)
++        fail($sformatf("%s: first store %0d edges after the snoop, line written %0d times, expected %0d", what,
++                       first_edge - snoop_accepted_at, lines_of(line), expected));
 +    end
++    for (int stream = 0; stream < 2; stream++)
++      if (waited[stream] == 0)
++        fail($sformatf("ECO line opened in the lookup's slot: no %s store at the snoop's edge waited for its side bus",
++                       stream_name(stream[0])));
 +    note("snoops: ECO offsets done");
 +
 +    // A line in the drain buffer: three lines fill the skid buffer under l2w_ready low, so the snooped line
@@ -304,7 +332,7 @@ diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
    // snoops to open, held, draining and absent lines
    task automatic test_snoops();
      line_t line;
-@@ -394,6 +626,8 @@
+@@ -819,6 +1079,8 @@
      watchdog_cycles = 60000;
      bring_up();
      configure(4, 0);
