@@ -1393,8 +1393,9 @@
     for (int entry = 0; entry <= deepest; entry++) begin
       what = $sformatf("entry sweep, slice %0d entry %0d", slice, entry);
 
-      // Two lines of one address: the older takes two stores and closes, and the younger opens in the
-      // slot of a snoop. Both are snoop-pending, and the older must still reach L2 first.
+      // Two lines of one address: the older takes two stores and closes, and the younger opens one edge
+      // after a snoop, in the slot of its lookup. Only the older is snoop-pending, capacity closes both,
+      // and the older must still reach L2 first.
       line = line_in_slice(random_line(), slice);
       vector_store(line, 1'b0, 32'h0000_00ff, cycle + 4);
       vector_store(line, 1'b0, 32'h0000_ff00, cycle + 5);
@@ -1403,6 +1404,7 @@
       wait_snoop_done(500, what);
       if (snoop_accepted_at + 1 != vector_accepted_at)
         note($sformatf("%s: snoop not accepted one edge ahead of the last store", what));
+      wait_lines(line, 2, 200, what);
       if (lines_of(line) != 2 || first_mask_of(line) != 64'h0000_ffff)
         fail($sformatf("%s: %0d lines, the first with mask %h, expected two with the first two stores merged",
                        what, lines_of(line), first_mask_of(line)));
