@@ -13,7 +13,7 @@
     real in_rate;
     real out_rate;
     lines = 4000;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 70000;
     l2_ack_min = 2;
     l2_ack_max = 24;
     bring_up();
@@ -48,6 +48,72 @@
       fail($sformatf("workload writes %0.4f beats per cycle, below 0.99", out_rate));
     drain("workload");
     check_registers("workload");
+    random_workload();
+  endtask
+
+  // keep the vector port offered: full lines, each to a new random line address
+  task automatic feed_random_lines();
+    while (source.vector_queue.size() < 8)
+      full_line(random_line());
+  endtask
+
+  // the sustained workload from reset, at the reset settings, with a random line address every two stores
+  task automatic random_workload();
+    int low;
+    int idle;
+    int count_before;
+    longint start;
+    longint window_start;
+    longint in_start;
+    longint out_start;
+    real in_rate;
+    real out_rate;
+    core_reset(4);
+    wait_ports_up("random workload");
+    apb_cycles(26);
+    apb_expect(12'h004, 32'd4, "random workload");
+    apb_expect(12'h008, 32'd1024, "random workload");
+    l2_ack_min = 1;
+    l2_ack_max = 60;
+    count_before = vector_count;
+    feed_random_lines();
+    while (vector_count == count_before)
+      wait_cycles(1);
+    start = cycle;
+    note("workload: random lines flowing");
+
+    // 3,000 cycles of warm-up, then 20,000 measured
+    while (cycle < start + 3000) begin
+      feed_random_lines();
+      wait_cycles(1);
+    end
+    window_start = cycle;
+    in_start = ref_in_beats;
+    out_start = ref_out_beats;
+    low = 0;
+    idle = 0;
+    while (cycle < window_start + 20000) begin
+      feed_random_lines();
+      if (!vst_ready)
+        low++;
+      if (!vst_valid)
+        idle++;
+      wait_cycles(1);
+    end
+    in_rate = real'(ref_in_beats - in_start) / 20000.0;
+    out_rate = real'(ref_out_beats - out_start) / 20000.0;
+    $display("FIGURE random_in_beats_per_cycle %0.4f", in_rate);
+    $display("FIGURE random_out_beats_per_cycle %0.4f", out_rate);
+    note($sformatf("workload: random lines, window 20000 cycles, %0d beats in, %0d beats out, vst_ready low in %0d cycles",
+                   ref_in_beats - in_start, ref_out_beats - out_start, low));
+    if (idle != 0)
+      fail($sformatf("random workload: vst_valid low in %0d cycles of the window, so the port was not kept busy", idle));
+    if (in_rate < 0.99)
+      fail($sformatf("random workload accepts %0.4f beats per cycle, below 0.99", in_rate));
+    if (out_rate < 0.99)
+      fail($sformatf("random workload writes %0.4f beats per cycle, below 0.99", out_rate));
+    drain("random workload");
+    check_registers("random workload");
   endtask
 
   // mixed scalar and vector streams over a small pool, so that lines merge
@@ -220,6 +286,356 @@
   int timeout_choice[2] = '{0, 65535};
   int timeout_bound[5] = '{1, 2, 7, 37, 200};
 
+  string edge_kind_name[4] = '{"fence", "acquire", "release", "snoop"};
+
+  function automatic string side_name(bit side);
+    return side ? "east" : "west";
+  endfunction
+
+  function automatic string mask_name(bit full);
+    if (full)
+      return "a full";
+    return "an empty";
+  endfunction
+
+  function automatic string lost_text(bit lost);
+    if (lost)
+      return " after losing its side bus";
+    return "";
+  endfunction
+
+  task automatic fence_when_free(bit [1:0] streams, output int id);
+    id = fence(streams);
+    while (id < 0) begin
+      wait_cycles(1);
+      id = fence(streams);
+    end
+  endtask
+
+  // snp_ack, once the driver has logged its edge
+  task automatic wait_snoop_acked(int limit, string what);
+    wait_snoop_done(limit, what);
+    wait_cycles(1);
+  endtask
+
+  // A release of the other stream that has completed, for an acquire that then returns at once
+  task automatic completed_release(bit stream, output int id, input string what);
+    id = free_release_id();
+    source.release_busy[id] = 1;
+    stream_store(!stream, unused_line(1'(rnd())), 3'(rnd()), 32'h0000_00ff, 0, 2'b01, 4'(id));
+    wait_idle(1000, what);
+  endtask
+
+  // A line that nothing closes stays open for 200 cycles after its store, and a later store merges into it, so
+  // that it reaches L2 once, at a fence of its own stream.
+  task automatic check_stays_open(bit stream, line_t line, bit [2:0] word, bit [31:0] mask, longint accepted,
+                                  string what);
+    bit [2:0] next_word;
+    bit [31:0] next_mask;
+    bit [63:0] expected;
+    int id;
+    while (cycle < accepted + 200)
+      wait_cycles(1);
+    if (lines_of(line) != 0)
+      fail($sformatf("%s: line %s written %0d cycles after its store, with no ordering request, release, capacity or timeout of its own",
+                     what, hex(line), ref_first_beat_of[line] - accepted));
+    next_word = stream ? {~word[2], 2'(rnd())} : word ^ 3'd5;
+    next_mask = stream ? 32'h00ff_ff00 : 32'h0000_003c;
+    expected = line_mask(stream, word, mask) | line_mask(stream, next_word, next_mask);
+    stream_store(stream, line, next_word, next_mask);
+    wait_queues(100, what);
+    fence_when_free(stream_mask(stream), id);
+    wait_done(id, 1000, what);
+    if (lines_of(line) != 1 || first_mask_of(line) != expected)
+      fail($sformatf("%s: line %s written %0d times, the first with mask %h, expected once with both stores (mask %h)",
+                     what, hex(line), lines_of(line), first_mask_of(line), expected));
+  endtask
+
+  // A boundary at edge E (kind 0 fence, 1 acquire, 2 release) and a store of its stream to an unused line at
+  // E + offset. At offset 1 the store shares the slot of the boundary's marker, and its line must stay open.
+  task automatic store_after_boundary(int kind, bit stream, bit side, bit full, bit with_store, int offset,
+                                      bit both = 0);
+    string what;
+    line_t line;
+    line_t ahead;
+    line_t release_line;
+    longint start;
+    longint boundary_edge;
+    longint store_edge;
+    int id;
+    bit [1:0] streams;
+    bit [2:0] word;
+    bit [31:0] mask;
+    streams = both ? 2'b11 : stream_mask(stream);
+    if (kind == 1 && both)
+      streams = stream ? 2'b11 : 2'b00;
+    what = $sformatf("%s (streams %b) at E, %s store at E+%0d to the %s side with %s mask", edge_kind_name[kind],
+                     kind == 2 ? stream_mask(stream) : streams, stream_name(stream), offset, side_name(side),
+                     mask_name(full));
+    if (with_store)
+      what = {what, ", another store of the stream at E"};
+    wait_idle(2000, what);
+    if (kind == 1)
+      completed_release(stream, id, what);
+    line = unused_line(side);
+    word = 3'(rnd());
+    mask = full ? 32'hffff_ffff : 32'h0;
+    start = cycle + 2;
+    case (kind)
+      0: id = fence(streams, start);
+      1: acquire(streams, id, start);
+      default: begin
+        id = free_release_id();
+        source.release_busy[id] = 1;
+        release_line = unused_line(1'(rnd()));
+        stream_store(stream, release_line, 3'(rnd()), 32'h0000_0f0f, start, 2'b01, 4'(id));
+      end
+    endcase
+    if (with_store) begin
+      ahead = unused_line(1'(rnd()));
+      stream_store(stream, ahead, 3'(rnd()), 32'hffff_ffff, start);
+    end
+    stream_store(stream, line, word, mask, start + offset);
+    wait_queues(100, what);
+
+    // check the handshakes
+    boundary_edge = (kind == 2) ? edge_of(stream, release_line) : request_edge[id];
+    store_edge = edge_of(stream, line);
+    if (boundary_edge != start + 1 || store_edge != start + 1 + offset || lost_side_bus(stream, store_edge) ||
+        (with_store && edge_of(stream, ahead) != start + 1))
+      fail($sformatf("%s: not run as planned, %s accepted at %0d and the store at %0d%s (planned %0d and %0d)", what,
+                     edge_kind_name[kind], boundary_edge, store_edge,
+                     lost_text(lost_side_bus(stream, store_edge)), start + 1,
+                     start + 1 + offset));
+
+    // the boundary acts on the stores up to its edge
+    case (kind)
+      0: wait_done(id, 1000, what);
+      1: begin
+        wait_done(id, 200, what);
+        if (with_store)
+          wait_lines(ahead, 1, 300, what);
+      end
+      default: wait_lines(release_line, 1, 300, what);
+    endcase
+    check_stays_open(stream, line, word, mask, store_edge, what);
+    if (kind == 2) begin
+      acquire(stream_mask(!stream), id);
+      wait_done(id, 500, what);
+    end
+    wait_idle(2000, what);
+  endtask
+
+  // Control: a store at the edge of a boundary or snoop (kind 0 to 3) that waits a cycle for its side bus is
+  // still ahead of it. For a release the waiting store is the release itself, behind an open line of its
+  // stream. Scheme 0 offers a store on each port to one side at edge E. In scheme 1 both ports store to that
+  // side at E - 1, so that the store of the port that won then waits at E; if the stream's port lost at E - 1
+  // instead, its store comes at E + 1, after the boundary, and its line must stay open.
+  task automatic waited_store_at_edge(int kind, bit stream, int scheme, inout int waited);
+    string what;
+    line_t line;
+    line_t other;
+    line_t early[2];
+    line_t older;
+    longint start;
+    longint boundary_edge;
+    longint store_edge;
+    int id;
+    int taken;
+    bit side;
+    bit [2:0] word;
+    bit [31:0] mask;
+    side = 1'(rnd());
+    what = $sformatf("%s with a %s store at its edge to the %s side, scheme %0d", edge_kind_name[kind],
+                     stream_name(stream), side_name(side), scheme);
+    wait_idle(2000, what);
+    if (kind == 1)
+      completed_release(stream, id, what);
+    if (kind == 2) begin
+      older = unused_line(1'(rnd()));
+      stream_store(stream, older, 3'(rnd()), 32'h0000_ff00);
+      wait_queues(100, what);
+      id = free_release_id();
+      source.release_busy[id] = 1;
+    end
+    line = unused_line(side);
+    word = 3'(rnd());
+    mask = (kind == 2) ? 32'h00f0_0f00 : 32'hffff_ffff;
+    start = cycle + 3;
+    if (scheme == 1) begin
+      early[0] = unused_line(side);
+      early[1] = unused_line(side);
+      stream_store(1'b0, early[0], 3'(rnd()), 32'h0000_00ff, start - 1);
+      stream_store(1'b1, early[1], 3'(rnd()), 32'hffff_ffff, start - 1);
+    end
+    case (kind)
+      0: id = fence(stream_mask(stream), start);
+      1: acquire(stream_mask(stream), id, start);
+      3: snoop(line, start);
+      default: ;
+    endcase
+    stream_store(stream, line, word, mask, start, kind == 2 ? 2'b01 : 2'b00, 4'(id));
+    if (scheme == 0) begin
+      other = unused_line(side);
+      stream_store(!stream, other, 3'(rnd()), 32'hffff_ffff, start);
+    end
+    wait_queues(100, what);
+
+    // check the handshakes
+    store_edge = edge_of(stream, line);
+    case (kind)
+      2: boundary_edge = store_edge;
+      3: boundary_edge = snoop_accepted_at;
+      default: boundary_edge = request_edge[id];
+    endcase
+    if ((kind == 2 ? store_edge < start + 1 || store_edge > start + 2 : boundary_edge != start + 1) ||
+        (scheme == 0 && (store_edge != start + 1 || edge_of(!stream, other) != start + 1)) ||
+        (scheme == 1 && (edge_of(1'b0, early[0]) != start || edge_of(1'b1, early[1]) != start ||
+                         store_edge < start + 1 || store_edge > start + 2)))
+      fail($sformatf("%s: not run as planned, %s accepted at %0d and the store at %0d (planned %0d)", what,
+                     edge_kind_name[kind], boundary_edge, store_edge, start + 1));
+    if (store_edge == boundary_edge && lost_side_bus(stream, store_edge))
+      waited++;
+
+    // A store at the edge is ahead: its line closes, and the boundary or snoop waits for it. With TIMEOUT 0 a
+    // line left open hangs the fence, so the wait is bounded.
+    if (store_edge == boundary_edge) begin
+      case (kind)
+        0: begin
+          taken = 0;
+          while (source.request_busy[id] && taken < 1000) begin
+            wait_cycles(1);
+            taken++;
+          end
+          if (source.request_busy[id])
+            give_up($sformatf("%s: fence not done within 1000 cycles, with the line of the store at its edge written %0d times",
+                              what, lines_of(line)));
+          if (lines_of(line) != 1)
+            fail($sformatf("%s: line of the store at the fence's edge written %0d times by fnc_done", what,
+                           lines_of(line)));
+        end
+        1: begin
+          wait_done(id, 200, what);
+          wait_lines(line, 1, 300, what);
+        end
+        2: begin
+          wait_lines(older, 1, 300, what);
+          wait_lines(line, 1, 300, what);
+          acquire(stream_mask(!stream), id);
+          wait_done(id, 500, what);
+        end
+        default: begin
+          wait_snoop_done(500, what);
+          if (lines_of(line) != 1)
+            fail($sformatf("%s: snp_ack came with the line of the store at the snoop's edge written %0d times",
+                           what, lines_of(line)));
+        end
+      endcase
+    end else begin
+      case (kind)
+        0, 1: wait_done(id, 1000, what);
+        default: wait_snoop_done(500, what);
+      endcase
+      check_stays_open(stream, line, word, mask, store_edge, what);
+    end
+    drain(what);
+  endtask
+
+  // stores just after a fence, acquire or release (kind 0 to 2), and the controls around them
+  task automatic boundary_cases(int kind);
+    int waited[2];
+    string name;
+    name = edge_kind_name[kind];
+
+    // every stream, side and mask, with and without another store of the stream at the boundary's edge
+    for (int c = 0; c < 16; c++)
+      if (kind != 2 || c[3] == 0)
+        store_after_boundary(kind, c[0], c[1], c[2], c[3], 1, c[1] ^ c[2]);
+    note($sformatf("%s: %s cases with a store one edge later done", test_name, name));
+
+    // two to four edges after it
+    for (int offset = 2; offset <= 4; offset++)
+      for (int stream = 0; stream < 2; stream++)
+        store_after_boundary(kind, stream[0], 1'(rnd()), 1'(rnd()), kind != 2 && chance(50), offset);
+    note($sformatf("%s: %s cases with a store two to four edges later done", test_name, name));
+
+    // a store at its edge that waits for its side bus
+    waited = '{0, 0};
+    for (int round = 0; round < 8; round++)
+      waited_store_at_edge(kind, round[0], round[1], waited[round[0]]);
+    for (int stream = 0; stream < 2; stream++)
+      if (waited[stream] == 0)
+        fail($sformatf("%s: no %s store at the %s's edge waited for its side bus, so that control did not run",
+                       test_name, stream_name(stream[0]), name));
+    note($sformatf("%s: %s cases with a waiting store at its edge done (%0d scalar, %0d vector)", test_name, name, waited[0],
+                   waited[1]));
+  endtask
+
+  // A snoop at edge E for a line that the block does not hold, and a store to it at E + offset: the store is
+  // not covered, its line stays open, and snp_ack comes as for a snoop that matches no line.
+  task automatic store_after_snoop(bit stream, bit side, bit full, int offset);
+    string what;
+    line_t line;
+    line_t probe;
+    longint start;
+    longint store_edge;
+    int empty_latency;
+    bit [2:0] word;
+    bit [31:0] mask;
+    what = $sformatf("snoop at E, %s store at E+%0d to the %s side with %s mask", stream_name(stream), offset,
+                     side_name(side), mask_name(full));
+    wait_idle(2000, what);
+    line = unused_line(side);
+
+    // the acknowledge of a snoop in the same slice that matches no line
+    do
+      probe = line_in_slice(random_line(), slice_of(line));
+    while (lines_of(probe) != 0);
+    start = cycle + 2;
+    snoop(probe, start);
+    wait_snoop_acked(300, what);
+    empty_latency = int'(snoop_acked_at - snoop_accepted_at);
+    wait_cycles(4);
+
+    word = 3'(rnd());
+    mask = full ? 32'hffff_ffff : 32'h0;
+    start = cycle + 2;
+    snoop(line, start);
+    stream_store(stream, line, word, mask, start + offset);
+    wait_queues(100, what);
+    store_edge = edge_of(stream, line);
+    if (snoop_accepted_at != start + 1 || store_edge != start + 1 + offset || lost_side_bus(stream, store_edge))
+      fail($sformatf("%s: not run as planned, snoop accepted at %0d and the store at %0d%s (planned %0d and %0d)",
+                     what, snoop_accepted_at, store_edge,
+                     lost_text(lost_side_bus(stream, store_edge)), start + 1,
+                     start + 1 + offset));
+    wait_snoop_acked(300, what);
+    if (snoop_acked_at - snoop_accepted_at != empty_latency)
+      fail($sformatf("%s: snp_ack %0d cycles after the snoop, against %0d for a snoop that matches no line", what,
+                     snoop_acked_at - snoop_accepted_at, empty_latency));
+    check_stays_open(stream, line, word, mask, store_edge, what);
+    wait_idle(2000, what);
+  endtask
+
+  // stores just after a snoop, and the controls around them
+  task automatic snoop_edge_cases();
+    int waited[2];
+    for (int c = 0; c < 8; c++)
+      store_after_snoop(c[0], c[1], c[2], 1);
+    for (int stream = 0; stream < 2; stream++)
+      store_after_snoop(stream[0], 1'(rnd()), 1'(rnd()), 2);
+    note("snoops: stores after a snoop done");
+    waited = '{0, 0};
+    for (int round = 0; round < 8; round++)
+      waited_store_at_edge(3, round[0], round[1], waited[round[0]]);
+    for (int stream = 0; stream < 2; stream++)
+      if (waited[stream] == 0)
+        fail($sformatf("snoops: no %s store at the snoop's edge waited for its side bus, so that control did not run",
+                       stream_name(stream[0])));
+    note($sformatf("snoops: snoop cases with a waiting store at its edge done (%0d scalar, %0d vector)", waited[0],
+                   waited[1]));
+  endtask
+
   // fences on each stream and on both
   task automatic test_fences();
     int id;
@@ -272,6 +688,10 @@
     // a fence on no stream completes
     id = fence(2'b00);
     wait_done(id, 2000, "empty fence");
+
+    // stores at and just after a fence's edge, with the timeout off
+    configure(4, 0);
+    boundary_cases(0);
     check_registers("fences");
   endtask
 
@@ -372,6 +792,11 @@
       note($sformatf("acquire: phase %0d, %0d requests", phase, request_count));
     end
     settle_traffic("acquire");
+
+    // stores at and just after an acquire's or a release's edge, with the timeout off
+    configure(4, 0);
+    boundary_cases(1);
+    boundary_cases(2);
     check_registers("acquire");
   endtask
 
@@ -530,6 +955,11 @@
       note($sformatf("snoops: phase %0d, %0d snoops", phase, snoop_count));
     end
     settle_traffic("snoops");
+
+    // stores at and just after a snoop's edge, with the timeout off
+    l2_ready_percent = 100;
+    configure(4, 0);
+    snoop_edge_cases();
     check_registers("snoops");
   endtask
 
@@ -963,8 +1393,9 @@
     for (int entry = 0; entry <= deepest; entry++) begin
       what = $sformatf("entry sweep, slice %0d entry %0d", slice, entry);
 
-      // Two lines of one address: the older takes two stores and closes, and the younger opens in the
-      // slot of a snoop. Both are snoop-pending, and the older must still reach L2 first.
+      // Two lines of one address: the older takes two stores and closes, and the younger opens one edge
+      // after a snoop, in the slot of its lookup. Only the older is snoop-pending, capacity closes both,
+      // and the older must still reach L2 first.
       line = line_in_slice(random_line(), slice);
       vector_store(line, 1'b0, 32'h0000_00ff, cycle + 4);
       vector_store(line, 1'b0, 32'h0000_ff00, cycle + 5);
@@ -973,6 +1404,7 @@
       wait_snoop_done(500, what);
       if (snoop_accepted_at + 1 != vector_accepted_at)
         note($sformatf("%s: snoop not accepted one edge ahead of the last store", what));
+      wait_lines(line, 2, 200, what);
       if (lines_of(line) != 2 || first_mask_of(line) != 64'h0000_ffff)
         fail($sformatf("%s: %0d lines, the first with mask %h, expected two with the first two stores merged",
                        what, lines_of(line), first_mask_of(line)));
