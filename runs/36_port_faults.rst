@@ -1,0 +1,107 @@
+Port faults: slot order and stream capacity margin
+==================================================
+
+Two faults of the frozen RTL were seen at the block's ports in both
+revisions (design review, cases P1 and P2). This record gives their
+causes, the repairs, the tests that fail before and pass after them, and
+the layout runs on the repaired RTL.
+
+A store one edge after a boundary
+---------------------------------
+
+The router puts every marker and snoop into the slots two edges after its
+acceptance, on both sides. A store accepted at the same edge E is in the
+slot of E+1, or in the marker's own slot if it lost its side bus and
+waited a cycle. The marker's slot can also carry a store accepted at E+1.
+The slice applied the slot's store before its marker and closed the new
+line of the slot's store with it, whatever edge the store came from. A
+store of the boundary's stream one edge after a fence, acquire or release
+so had its line closed with no cause of its own, and the next store to the
+line opened a second one. A snoop in that slot marked the later store's
+new line pending in the same way, and ``snp_ack`` waited for its drain.
+
+The slot now carries ``st_waited``, set by the router for a store that
+waited for its side bus (ae068b8). It is the one store of a marker's or
+snoop's slot that is ahead of it, so the slice applies the marker and the
+snoop to the slot's own store only with that bit: the new line's open bit
+and ``store_snooped`` in ``wcb_slice_lines``. Every line that was open
+before the slot was opened by a store accepted at or before E, so the
+marker still closes every open line of its stream. The ECO revision's
+patch changes only the merge-allowed term and carries the repair from the
+base RTL; its comment on the lookup's own slot now says that the slot's
+store was accepted at the snoop's edge or the next, which the interface's
+ECO row lets join the line. The slice has one more input pin (``st_waited``,
+north of ``st_release`` on the east edge) and one more flop.
+
+The bench's new cases (branch s15-tb) on the RTL before and after:
+
+========================================  ====================================  ==========
+Case                                      1a2b3cb                               repaired
+========================================  ====================================  ==========
+store one edge after a fence, acquire     line written 17 to 62 cycles after   pass
+or release (fences and acquire runs)      its store, later store opens a
+                                          second line
+store one and two edges after a snoop     ``snp_ack`` after 19 cycles against  pass
+of an absent line (snoops run)            9, line written 15 cycles after its
+                                          store
+store at the boundary's or snoop's edge   pass                                  pass
+that lost its side bus (controls)
+========================================  ====================================  ==========
+
+The pipeline model offers a store in a marker's or snoop's slot either as
+one that waited or as one that did not, with two new assertions and four
+variants that must fail with the old order (branch s15-murphi). ``make
+model`` passes all 28 variants, the longest in 205 s.
+
+Full-line stores to random lines
+--------------------------------
+
+``vst_ready`` needs ``CREDIT_LEVEL`` (4) credits of the stream in every
+slice. The stream capacity rule closed a stream's oldest open line only
+when its free entries fell below ``CREDIT_LEVEL + DRAIN_AHEAD`` = 8, so
+under full-line stores each slice kept about 20 lines open and sat four
+entries above the ready level. One slice drains at most one line every 5
+cycles, and a closed line frees its entry about ten cycles after its
+close. When random line addresses sent several new lines to one slice in
+that time, its credits fell below 4 and ``vst_ready`` fell for all.
+
+The margin sweep (``tests/margin_sweep/sweep.sh``, 8c6f345) built the bench
+for each ``DRAIN_AHEAD`` and ran two probes on it. The random-line probe
+is the stream of the RTL issue (reset settings, L2 always ready,
+acknowledges 1 to 60 cycles late, 20,000 cycles after 3,000 of warm-up),
+six seeds. The pool probe sends 20,000 stores of 8 bytes to random lines
+of a pool and counts the lines written to L2, which shows what the margin
+takes from merging::
+
+    DRAIN_AHEAD  in, 6 seeds       ready low    L2 lines, pool of 48 / 96 / 160 / 256
+    4            0.9555-0.9613     775-891      480 / 1,267 / 3,298 / 9,430
+    8            0.9880-0.9977     46-240       480 / 2,459 / 5,517 / 14,073
+    10           0.9971-0.9999     3-57         480 / 2,010 / 8,640 / 15,909
+    12           0.9980-1.0000     0-40         512 / 4,126 / 11,785 / 16,690
+    14           0.9998-1.0000     0-4          832 / 6,330 / 14,191 / 17,730
+    16           1.0000            0            1,702 / 12,316 / 16,083 / 18,319
+
+Throughput is a target of the requirements and merging is not, so the
+margin is the smallest that keeps one beat per cycle to four places on
+every seed but for a few cycles: 14, so a stream closes its oldest open
+line when its free entries fall below 18 (ed485fd). It costs merging over
+working sets of about 100 to 250 lines: with one stream in use a slice
+keeps at most 10 lines open where it kept 20. The watermark rule closes
+lines ahead of the stream rule only with ``WATERMARK`` at 18 or more when
+both streams are in use; its reset value of 4 was below the old level of
+8 too. A drain arbiter that served a short slice first was tried in a
+scratch copy: with a margin of 8 it gave 1.0000 on three seeds, but two
+slices fed at the full rate could then keep every grant and starve the
+others' lines, and capped to every other grant it fell to 0.998, so it was
+left out.
+
+The bench's workload run has a second phase with this stream (branch
+s15-tb), held to the goal of its first phase, 0.99:
+
+=========================  ==========  ===========  ================
+Workload phase             1a2b3cb     repaired     vst_ready low
+=========================  ==========  ===========  ================
+consecutive lines          1.0000      1.0000       --
+random lines, in           0.9580      1.0000       840 before, 0 after
+random lines, out          0.9591      1.0000
+=========================  ==========  ===========  ================

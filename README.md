@@ -20,19 +20,23 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless said
 otherwise, each with the run that made it (records in `runs/`, listed in
 `runs/runs.rst`). The register file has a typical view only, so paths
 through it are estimates. No single `make signoff` run yet covers the
-committed flow. The slice's figures come from run S2 of record 34, the
-committed slice flow of 880ce83 from synthesis (its stages to global route
-built by run S at 74eab23 from the same inputs), and from `signoff run
-signoff/wcb_slice.toml` on its result. The top's come from run T3 of
-record 34, the top from synthesis on R1c's slice views at 7be2cc9; older
-rows name their own runs. The flow on main also holds the slice changes of
-record 33, which have run only to global route, so a build of main's head
-gives another slice than S2.
+committed flow.
+
+The RTL changed after its freeze for the two faults of design review cases
+P1 and P2 (record 36): a store one edge after a fence, acquire, release or
+snoop had its new line closed or snooped with it, and full-line stores to
+random lines ran at 0.96 beats per cycle. The bench figures below are from
+the repaired RTL. The layout figures are not: the slice's come from run S2
+of record 34 (the committed slice flow of 880ce83, on the RTL before the
+repair) and from `signoff run signoff/wcb_slice.toml` on its result, and the
+top's from run T3 of record 34 on R1c's slice views (7be2cc9). The repaired
+slice's first layout run, S3 of record 36, had not finished when this was
+written; its figures so far are in the record.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 937.5 MHz (1.0667 ns) | slice, the committed flow routed, repaired and extracted (S2): sign-off's slack passes all 36 items, +11.3 ps setup at SS (u_drain.candidate_q[0] to dr_req), +1.65 ps hold at FF (write_mask[6] to data_macro[0]); top on R1c's slice views after its repair stage (T3): +6.9 ps setup at SS, +5.0 ps hold at FF at its finish stage, not timed by sign-off | 34, S2; 34, T3 |
-| Throughput | 1 beat per cycle in and out | 1.0000 in, 1.0000 out over the steady window | bench run test=workload |
+| Throughput | 1 beat per cycle in and out | consecutive lines 1.0000 in, 1.0000 out over the steady window; random lines 1.0000 in, 1.0000 out over 20,000 cycles (0.9580 and 0.9591 before the repair) | bench run test=workload, its two phases, record 36 |
 | Store latency | at most 7 cycles | 6 cycles (four-state run, 512 stores) | `make check-four-state`, ccf5a02 |
 | Cells per slice | about 25,000 | 25,366 at `ENTRIES` 32 | 09, 68ac9b1 |
 | Top cells | 14,000 planned | 26,427 synthesized, 2,022 of them drain joins (planned size corrected) | 10, 4b97636 |
@@ -113,6 +117,9 @@ Nothing is signed off.
 
 The RTL is frozen at commit 4b97636 (2026-12-24), the drain join chain.
 Later RTL changes need a reason from a report, a review or a failing test.
+Two have been made since, for the faults of design review cases P1 and P2:
+the slot field `st_waited` (ae068b8) and a stream capacity margin of 14
+entries (ed485fd).
 
 ## Test command
 
