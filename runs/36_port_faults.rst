@@ -35,18 +35,16 @@ north of ``st_release`` on the east edge) and one more flop.
 
 The bench's new cases (branch s15-tb) on the RTL before and after:
 
-========================================  ====================================  ==========
-Case                                      1a2b3cb                               repaired
-========================================  ====================================  ==========
-store one edge after a fence, acquire     line written 17 to 62 cycles after   pass
-or release (fences and acquire runs)      its store, later store opens a
-                                          second line
-store one and two edges after a snoop     ``snp_ack`` after 19 cycles against  pass
-of an absent line (snoops run)            9, line written 15 cycles after its
-                                          store
-store at the boundary's or snoop's edge   pass                                  pass
+==========================================  ==========================================  ========
+Case                                        1a2b3cb                                     repaired
+==========================================  ==========================================  ========
+store one edge after a fence, acquire or    line written 17 to 62 cycles after its      pass
+release (fences and acquire runs)           store, a later store opens a second line
+store one and two edges after a snoop of    ``snp_ack`` after 19 cycles against 9,      pass
+an absent line (snoops run)                 line written 15 cycles after its store
+store at the boundary's or snoop's edge     pass                                        pass
 that lost its side bus (controls)
-========================================  ====================================  ==========
+==========================================  ==========================================  ========
 
 The pipeline model offers a store in a marker's or snoop's slot either as
 one that waited or as one that did not, with two new assertions and four
@@ -105,3 +103,81 @@ consecutive lines          1.0000      1.0000       --
 random lines, in           0.9580      1.0000       840 before, 0 after
 random lines, out          0.9591      1.0000
 =========================  ==========  ===========  ================
+
+The ECO bench's case of a line opened in the snoop's own slot put its first
+store one edge after the snoop and expected the snoop to cover it. The
+interface's Snoops section covers only stores accepted at or before the
+snoop's edge, so after the repair that store opens an uncovered line, and
+the case now opens the line with a store at the snoop's edge that lost its
+side bus. ``make bench-eco`` passes at both levels and ``make
+bench-eco-case`` still fails on the one-edge window. The review run's entry
+sweep waited for the line opened one edge after a snoop by ``snp_ack``; it
+now waits up to 200 cycles for both lines of the address.
+
+Coverage and mutants on the repaired RTL and the new bench, two jobs:
+
+=====  ======  ========  ============  ==============
+Level  Lines   Branches  Mutants, all  Mutants, control
+=====  ======  ========  ============  ==============
+top    99.8%   99.7%     26 of 30      17 of 20
+slice  100%    100%      26 of 30      17 of 20
+=====  ======  ========  ============  ==============
+
+The RTL change gave a new draw, and the old bench on the repaired RTL
+caught the same mutants, so the new cases change no count. Its survivors lie
+outside the repaired logic, among them ``write_busy`` terms of the line
+array, a bit of the epoch compare, the drain buffer's ``buffer_stream`` and
+``read_beat_q``, and a slice reset of the capacity counters. They have no
+better test yet. Five mutants of the repair made by hand (the marker never
+closing the waited store or always closing the slot's store, the snoop never
+or always marking it, ``st_waited`` inverted at the router) were each caught
+by the new cases or their controls.
+
+Run S3: the repaired slice from synthesis
+-----------------------------------------
+
+Run S3 (``/var/cache/wcb-build-s15b``, ed485fd, 8 threads) is the committed
+slice flow from synthesis on the repaired RTL: 25,327 cells (S: 25,366),
+one flop more. Its global route stage ended::
+
+    after swap slow: setup WNS -8.5 TNS -29.5, hold WNS 19.5 TNS 0.0 (ps)
+    after swap fast: setup WNS 210.7 TNS 0.0, hold WNS 8.3 TNS 0.0 (ps)
+    global route: utilization 53.1%
+
+with 312 units of overflow on its last route (S: 261). The worst paths run
+from ``in_tag`` through the match compare and the allocation to
+``u_lines.chosen_q`` and ``open_q``, with the store input register's gated
+clock 112 ps later than the line array's. The detailed route converged
+more slowly than S's and left 116 violations after its 20 passes::
+
+    pass      0      1      2     3     4     5     6     7     8    9   10   11   12   13   14   15   16   17   18   19   20
+    S3    25198  13506  15735  6202  3513  2257  1788  1339  1114  911  620  465  348  285  250  191  152  159  129  129  116
+
+Its resume round stopped on a pin without access (``write_mask[2]``'s scan
+input), took that net off and ran again from 201 violations.
+
+Scripted mend of the faults that rerouting keeps
+------------------------------------------------
+
+S2's one fault (record 34) stayed through three reroutes, each of which
+keeps every pin where it is, and S3's hot spot lies in the same logic above
+the middle macro (x 34 to 40 um, y 63 to 69 um). The resume stage of both
+levels now ends with a mend (``flow/lib/mend.tcl``, 41dafc9 and a302e29):
+the nearest cell with a pin on a fault's net moves two sites away from the
+fault, then four, with every other cell locked, and its nets are routed
+again. The top got the slice's resume stage between repair and finish, for
+T3's stall at 433 violations in its south margin. On a copy of S3's routed
+database with its 116 faults, the mend's reading and moves (no route)
+found a cell within 1 um for 74 faults, moved 41 cells by two sites with
+no displacement in legalization, and found no cell for 42 faults. Neither
+stage has yet run a route with the mend.
+
+What was not run
+----------------
+
+S3 had not finished its route stage when this record was written, so the
+repaired RTL has no routed, extracted or signed-off slice, no slice views,
+no top and no ECO revision layout. A top on preliminary slice views, written
+from S3's clock tree stage with estimated wires, was started in
+``/var/cache/wcb-build-s15p`` to run the new top resume stage; it is a
+trial, and its figures are not results of the repaired design.

@@ -134,10 +134,14 @@ top    7be2cc9  detailed route (T3), extr.   -29.6     -196.9     -10.0 (FF)  --
 top    7be2cc9  repair and finish (T3)       +6.9      0          +5.0 (FF)   --        433     no slew pin at SS     34_committed_flow_detours
 slice  74aa7d1  ECO, nets reused (A)         -26.7     -1,848.5   +0.7 (FF)   --        0       0 cells added         35_eco_reused_nets
 slice  eb49e6d  ECO, straight guides (B)     +29.4     0          +0.5 (FF)   --        2       none on ECO nets      35_eco_reused_nets
+slice  ed485fd  global route (S3)            -8.5      -29.5      +8.3 (FF)   312       --      53.1% utilization     36_port_faults
+slice  ed485fd  detailed route (S3)          --        --         --          312       116     resume round running  36_port_faults
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their
 records say which scripts they used. The protocol models and the throughput
 change are recorded in 05_protocol_models and 04_capacity_and_throughput, and
 the ECO revision's RTL, bench and pipeline model in 17_eco_function. The
+repairs of the two port faults, their tests and the stream capacity margin
+sweep are recorded in 36_port_faults. The
 ECO row starts from the c8a6f9b slice, whose routing violations it keeps.

@@ -26,7 +26,7 @@ The RTL changed after its freeze for the two faults of design review cases
 P1 and P2 (record 36): a store one edge after a fence, acquire, release or
 snoop had its new line closed or snooped with it, and full-line stores to
 random lines ran at 0.96 beats per cycle. The bench figures below are from
-the repaired RTL. The layout figures are not: the slice's come from run S2
+the repaired RTL and bench (d7f51db). The layout figures are not: the slice's come from run S2
 of record 34 (the committed slice flow of 880ce83, on the RTL before the
 repair) and from `signoff run signoff/wcb_slice.toml` on its result, and the
 top's from run T3 of record 34 on R1c's slice views (7be2cc9). The repaired
@@ -40,7 +40,7 @@ written; its figures so far are in the record.
 | Store latency | at most 7 cycles | 6 cycles (four-state run, 512 stores) | `make check-four-state`, ccf5a02 |
 | Cells per slice | about 25,000 | 25,366 at `ENTRIES` 32 | 09, 68ac9b1 |
 | Top cells | 14,000 planned | 26,427 synthesized, 2,022 of them drain joins (planned size corrected) | 10, 4b97636 |
-| Utilization per slice | 52% | 55.0% at S2's finish stage: missed; the changes of record 33 (smaller repeaters, register files clocked ahead of the flops, chains by clock gate) give 53.2% at global route against 55.0%, merged but not yet routed | 34, S2; 33, T6 |
+| Utilization per slice | 52% | 55.0% at S2's finish stage: missed; with the changes of record 33 (smaller repeaters, register files clocked ahead of the flops, chains by clock gate) the repaired slice reads 53.1% at global route (S3), not yet at its finish stage | 34, S2; 36, S3 |
 | Slice outline | at most 9,800 um2 (89.4 x 108.5 um) | 89.42 x 108.54 um, 9,706 um2 | floorplan, c8a6f9b |
 | Top outline | at most 94,500 um2 (830.3 x 112.9 um) | 830.30 x 112.86 um, 93,708 um2 | 13, a79798e |
 | Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | 13, a79798e |
@@ -49,63 +49,61 @@ written; its figures so far are in the record.
 | Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 (S2): 5 violations after 20 passes and 1 after the resume round, 2 after the repair stage's reroute and 1 after the new resume stage, the route's one fault (an M3 spacing of _17411_ to VDD) each time left in place; top routed on M2-M7 with none after 15 passes (T3), then 433 after its repair stage's reroute of 154 nets, in the south margin | 34, S2; 34, T3 |
 | SLVT share | at most 32% | slice 0.9% (278 of 29,940 cells, s10i's final database); top 0.1% | `make check-targets-wcb_slice`, 29; a79798e |
 | IR drop | 1% per level | slice, routed (S2): 0.421% VDD at data_macro[3], 0.321% VSS; top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 34, S2; 24, 4feec39 |
-| Mutants | 85% and 70% caught | top 28 of 30, 18 of 20; slice 27 of 30, 17 of 20 (ECO revision: top 27 and 17, slice 28 and 17) | CI; 17 |
-| Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100% | CI |
+| Mutants | 85% and 70% caught | repaired RTL: top 26 of 30, 17 of 20; slice 26 of 30, 17 of 20, a new draw whose survivors (record 36) have no better test yet; the ECO revision's mutants not run since the repair (before it: top 27 and 17, slice 28 and 17) | 36; 17 |
+| Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100%, on the repaired RTL | CI, 36 |
 | Sign-off | SIGNOFF PASS at every level | slice, a whole run on S2 (signoff 1.6d, 15 min): 25 checks pass (lvs, drc, slack, clocks with port skew 42.4 ps at SS, ir, power 44.68 mW, equiv, gatesim, mutants among them), with every slew and load item of electrical met at each corner and mode; routing fails on one M3 spacing fault (VDD to _17411_), electrical only on its pending row of R1c (now removed), record open; SIGNOFF FAIL; with the committed pending rows, routing, electrical and record alone read OPEN, PASS and OPEN (4 min); top not signed off on the new slice; top SIGNOFF FAIL at a79798e | 34, S2; 13, a79798e |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the protocol models
-(`make model`), in both revisions; the RTL of both levels, frozen as below,
-and the ECO revision as patches whose bench passes at both levels and fails
-on the base RTL; the testbench with its reference model, with mutants and
-coverage passing at both levels in CI; synthesis, constraints by mode and
-level, floorplan, power grid, scan, placement and clock tree of both
-levels; the slice's slew and load at every corner and mode, met on the
-committed flow's routed slice (S2, record 34) now that the repair stage
-routes its detoured nets again and gives those still detoured straight
-guides; the slice's macro crossings, which the route preparation stage now
-moves round the macros also where a run reaches a pin edge gcell (net591);
-the slice's detailed route to one violation on the committed flow, and
-with none after the repair stage run again on its own output (record 32,
-R1b and R1c); the top's global and
-detailed route (no violations, four times); the
-floorplan check, which now measures the ECO room at every stage, and the own
-checks for scan shift, four-state reset and store latency, targets and flat
-timing, each seen to fail on its bad-input case. Global route is
-reproducible: the slice's stage gave the same database at 2 and 4 threads
-(record 18).
+(`make model`), in both revisions, with the slot choice of the repaired
+RTL; the RTL of both levels, frozen as below, with the two port faults of
+design review cases P1 and P2 repaired (record 36) and bench cases that fail
+on the RTL before the repair; the ECO revision as patches whose bench passes
+at both levels on the repaired RTL and fails on the base RTL; the testbench
+with its reference model, with coverage and mutants passing at both levels;
+synthesis, constraints by mode and level, floorplan, power grid, scan,
+placement and clock tree of both levels; on the RTL before the repair, the
+slice's slew and load at every corner and mode on the committed flow's
+routed slice (S2, record 34) and its macro crossings; the top's global and
+detailed route (no violations, four times); the floorplan check, which
+measures the ECO room at every stage, and the own checks for scan shift,
+four-state reset and store latency, targets and flat timing, each seen to
+fail on its bad-input case. Global route is reproducible: the slice's stage
+gave the same database at 2 and 4 threads (record 18).
 
 Open, each listed in `signoff/pending`:
 
-- The slice's route keeps one fault on the committed flow (S2, record
-  34): an M3 spacing of 15 nm between _17411_ and VDD at (36.5, 64.8) um,
-  by the B pin of _38977_, which the route's resume round, the repair
-  stage's reroute and the new resume stage each left in place. Every other
-  check of S2's whole sign-off run passes or waits on this fault and the
-  record row (table above).
-- Utilization is 55.0% on S2 against 52%. The changes of record 33 take
-  it to 53.2% at global route and are merged, but have not yet been routed.
+- The repaired RTL has no finished layout. Its first slice run (S3, record
+  36, ed485fd) reached global route at 53.1% utilization with setup -8.5 ps
+  at SS, and its route left 116 violations after 20 passes in the logic
+  above the middle macro, where S2 had kept its one fault; its resume round
+  was still running. Both levels and both revisions need their layout, the
+  ECO and a whole sign-off run again.
+- The resume stages of both levels now end by moving the cells at faults
+  that rerouting keeps, and the top has a resume stage for T3's stall
+  (record 36). Neither has run a route with the move yet.
+- Utilization is 55.0% on S2 against 52%, and 53.1% on S3 at global route.
 - runs/signoff.csv holds the slice's figures of cbb8cc7, so sign-off's
-  record check fails on S2's figures; the row is rewritten with `--record`
+  record check fails on later figures; the row is rewritten with `--record`
   once the slice passes.
-- The top from synthesis on R1c's slice views (T3) routed with no
-  violation and no slew miss at its finish stage, but its repair stage's
+- The top from synthesis on R1c's slice views (T3, record 34) routed with
+  no violation and no slew miss at its finish stage, but its repair stage's
   reroute of 154 nets stalled at 433 violations in the south margin, where
-  new repair buffers' nets cross the join nets. The top has not been
-  rebuilt on S2's views nor signed off on the new slice.
+  new repair buffers' nets cross the join nets. The top is not signed off.
 - The top's lvs needs the machine to itself: every run so far was killed
   for memory at 26 to 35 GB beside a detailed route (record 18). Its drc,
   lvs and levels check have no verdict on the new grid.
-- The ECO stage now adds no cell: where a gate that it would copy only
-  passes on one signal or its inverse, it moves the loads onto a net of the
-  base that carries that value, and ECO nets that the global route detours
-  get straight guides. On R1c's slice (record 35, run B) it routed its 42
-  nets with none of the 2 violations left on an ECO net, setup +29.4 ps at
-  SS and hold +0.5 ps at FF, both the base's own paths. No signed-off base
-  exists yet to start it from. `make handoff` writes the base revision's
-  views from the best routed databases (record 21), which are not signed
-  off, and stops for the ECO revision.
+- The ECO stage adds no cell: where a gate that it would copy only passes
+  on one signal or its inverse, it moves the loads onto a net of the base
+  that carries that value, and ECO nets that the global route detours get
+  straight guides. On R1c's slice (record 35, run B) it routed its 42 nets
+  with none of the 2 violations left on an ECO net, setup +29.4 ps at SS and
+  hold +0.5 ps at FF. No signed-off base exists yet to start it from, and it
+  has not run on the repaired RTL. `make handoff` writes the base
+  revision's views from the best routed databases (record 21), which are
+  not signed off, and stops for the ECO revision.
+- Mutants that survive the new draw (record 36) have no better test yet.
 
 `runs/signoff.csv` holds the slice's main figures as the sign-off command
 wrote them (`signoff run signoff/wcb_slice.toml --record`, commit cbb8cc7);
@@ -143,4 +141,5 @@ failing on the base RTL, and
 `make signoff` rebuilds both levels to GDS and runs `signoff` on each, then
 the own checks (`make checks check-cases`); it takes hours. `make model` runs
 the Murphi models and needs Debian's `rumur` package (`apt-get install
-rumur`).
+rumur`). `tests/margin_sweep/sweep.sh WORK` builds the bench for several
+stream capacity margins in a scratch copy and prints record 36's sweep.
