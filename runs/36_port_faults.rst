@@ -179,5 +179,9 @@ S3 had not finished its route stage when this record was written, so the
 repaired RTL has no routed, extracted or signed-off slice, no slice views,
 no top and no ECO revision layout. A top on preliminary slice views, written
 from S3's clock tree stage with estimated wires, was started in
-``/var/cache/wcb-build-s15p`` to run the new top resume stage; it is a
-trial, and its figures are not results of the repaired design.
+``/var/cache/wcb-build-s15p`` at low priority to run the new top resume
+stage. Its global route stage routed 207 detoured nets again (22,785 to
+19,023 um of guides), and it was stopped in its detailed route's second
+pass (13,408 violations after the first, T3 12,050) to leave the cores to
+S3, so the top resume stage has not run. It was a trial, and its figures
+are not results of the repaired design.
