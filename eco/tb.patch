@@ -341,3 +341,17 @@ diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
  
      // open line
      line = random_line();
+@@ -1476,10 +1738,11 @@
+       fail($sformatf("%s: snoop accepted %0d cycles after the first store, planned 8", what,
+                      snoop_accepted_at - first_edge));
+ 
+-    // check the line count once a fence has written everything
++    // Check the line count once a fence has written everything. The ECO revision refuses the stores after
++    // the snoop's next edge, so they open a second line.
+     wait_snoop_done(500, what);
+     vector_fence(2000, what);
+-    expected = 1;
++    expected = (REVISION == 1) ? 2 : 1;
+     if (lines_of(line) != expected)
+       fail($sformatf("%s: line written %0d times, expected %0d", what, lines_of(line), expected));
+   endtask

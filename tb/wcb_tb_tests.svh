@@ -1439,6 +1439,118 @@
     wait_idle(3000, "entry sweep");
   endtask
 
+  // A vector fence, retried until a request id is free
+  task automatic vector_fence(int limit, string what);
+    int id;
+    id = fence(2'b10);
+    while (id < 0) begin
+      wait_cycles(1);
+      id = fence(2'b10);
+    end
+    wait_done(id, limit, what);
+  endtask
+
+  // A snooped open line takes a store every second cycle from eight cycles before the snoop to six after it.
+  // Each store keeps a write in flight until the next one arrives, so drain select cannot pick the line while
+  // they last, and in the base revision all of them reach L2 in one line.
+  task automatic snooped_line_in_flight(bit [2:0] slice, string what);
+    line_t line;
+    longint first_edge;
+    int expected;
+    line = line_in_slice(random_line(), slice);
+    vector_store(line, 1'b0, 32'h0000_000f);
+    wait_queues(100, what);
+    wait_cycles(10);
+
+    // stores at E - 8, E - 6 and on to E + 6, the snoop at E
+    for (int k = 0; k < 8; k++)
+      vector_store(line, 1'(k), 32'h0000_0010 << k, cycle + 4 + 2 * k);
+    snoop(line, cycle + 12);
+    wait_queues(100, what);
+    first_edge = edge_of(1'b1, line, 1);
+    for (int k = 1; k < 8; k++)
+      if (edge_of(1'b1, line, k + 1) != first_edge + 2 * k)
+        fail($sformatf("%s: store %0d accepted at %0d, planned %0d", what, k, edge_of(1'b1, line, k + 1),
+                       first_edge + 2 * k));
+    if (snoop_accepted_at != first_edge + 8)
+      fail($sformatf("%s: snoop accepted %0d cycles after the first store, planned 8", what,
+                     snoop_accepted_at - first_edge));
+
+    // check the line count once a fence has written everything
+    wait_snoop_done(500, what);
+    vector_fence(2000, what);
+    expected = 1;
+    if (lines_of(line) != expected)
+      fail($sformatf("%s: line written %0d times, expected %0d", what, lines_of(line), expected));
+  endtask
+
+  // scalar lines of one slice, held by an acquire, in the lowest free entries
+  task automatic hold_lines(bit [2:0] slice, int count, string what);
+    for (int i = 0; i < count; i++)
+      scalar_store(line_in_slice(random_line(), slice), 3'(i), 8'hff);
+    wait_queues(100, what);
+    wait_cycles(10);
+  endtask
+
+  // Lines of slice 0 in chosen entries, below scalar lines held by an acquire: a snooped line with writes in
+  // flight in entry 9, and merges in entry 19 in three epochs in a row. Entry 9 is freed below entry 16 on
+  // the way, so that the held lines leave in an age order unlike their entry order.
+  task automatic entry_cases();
+    int release_id;
+    int id;
+    line_t line;
+    line_t probe;
+    string what;
+    release_id = free_release_id();
+    source.release_busy[release_id] = 1;
+    acquire(2'b01, release_id);
+    wait_queues(200, "entry cases");
+
+    // snooped line in entry 9
+    hold_lines(3'd0, 9, "entry cases");
+    snooped_line_in_flight(3'd0, "entry cases, snooped line in entry 9");
+
+    // Entry 9 takes a vector line, held lines fill entries 10 to 16, and the vector line then leaves.
+    what = "entry cases, entry 9 freed below entry 16";
+    line = line_in_slice(random_line(), 3'd0);
+    vector_store(line, 1'b0, 32'hffff_ffff);
+    wait_queues(100, what);
+    hold_lines(3'd0, 7, what);
+    vector_fence(2000, what);
+    wait_lines(line, 1, 500, what);
+
+    // held lines in entries 9, 17 and 18
+    hold_lines(3'd0, 3, what);
+
+    // Two back-to-back stores in entry 19 merge. Three epochs in a row give every value of the epoch's
+    // middle bit.
+    for (int round = 0; round < 3; round++) begin
+      what = $sformatf("entry cases, merge in entry 19, round %0d", round);
+      probe = line_in_slice(random_line(), 3'd0);
+      vector_store(probe, 1'b0, 32'h0000_00ff, cycle + 4);
+      vector_store(probe, 1'b0, 32'h0000_ff00, cycle + 5);
+      wait_queues(100, what);
+      if (edge_of(1'b1, probe, 1) != edge_of(1'b1, probe) + 1)
+        fail($sformatf("%s: stores not accepted on consecutive edges", what));
+      vector_fence(2000, what);
+      if (lines_of(probe) != 1 || first_mask_of(probe) != 64'h0000_ffff)
+        fail($sformatf("%s: %0d lines, the first with mask %h, expected one with mask 0000ffff", what,
+                       lines_of(probe), first_mask_of(probe)));
+    end
+
+    // close the held lines and complete the release, so that they leave oldest first
+    what = "entry cases, held lines leave";
+    id = fence(2'b01);
+    while (id < 0) begin
+      wait_cycles(1);
+      id = fence(2'b01);
+    end
+    vector_store(random_line(), 1'b0, 32'hffff_ffff, 0, 2'b01, 4'(release_id));
+    wait_done(release_id, 3000, what);
+    wait_done(id, 3000, what);
+    wait_idle(3000, what);
+  endtask
+
   // cases of the design review
   task automatic test_review();
     line_t line;
@@ -1662,6 +1774,12 @@
       if (lines_of(line) != 1 || lines_of(other) != 1)
         fail("review: empty stores did not give one line each");
     end
+
+    // snooped lines with writes in flight in every slice, then the entry cases of slice 0
+    for (int k = 0; k < 8; k++)
+      snooped_line_in_flight(3'(k), $sformatf("snooped line in flight, slice %0d", k));
+    entry_cases();
+    note("review: entry cases done");
 
     // The entries of every slice, one slice probed to its 25th entry. At watermark 31 the store in flight
     // is enough to close a line in the cycle after it opens, even in an empty slice.
