@@ -127,11 +127,35 @@ The RTL change gave a new draw, and the old bench on the repaired RTL
 caught the same mutants, so the new cases change no count. Its survivors lie
 outside the repaired logic, among them ``write_busy`` terms of the line
 array, a bit of the epoch compare, the drain buffer's ``buffer_stream`` and
-``read_beat_q``, and a slice reset of the capacity counters. They have no
-better test yet. Five mutants of the repair made by hand (the marker never
-closing the waited store or always closing the slot's store, the snoop never
-or always marking it, ``st_waited`` inverted at the router) were each caught
-by the new cases or their controls.
+``read_beat_q``, and a slice reset of the capacity counters. Two cases added
+to the review run (04270a9) catch four of the survivors, each applied by
+hand to a scratch copy: a snooped open line that takes a store every
+second cycle across its snoop, in every slice and in entry 9 of slice 0,
+must reach L2 as one line (both ``write_busy`` mutants of ``wcb_slice`` and
+the one of ``wcb_slice_lines``), and two stores in entry 19 of slice 0 must
+merge in three epochs in a row (the epoch compare bit). Eight are judged
+equivalent at the block's ports:
+
+* the release store's merge term, since a release store finds no open line
+  of its own epoch;
+* the drain buffer's ``buffer_stream`` on beat 1 (two mutants), since
+  ``wcb_drain`` takes a line's stream from beat 0;
+* the byte-valid read enable (two mutants), which reads the same word of
+  the same entry at READ1 or at both reads;
+* ``buffer_epoch`` loaded in every state, from an entry that stays put from
+  the pick to the second send;
+* a register file written half a cycle early, which is never read in that
+  cycle;
+* the capacity counter's reset, which the two-flop reset path repeats (not
+  in scan mode, where the reset comes from the pin).
+
+Two have no test yet: the capacity close pick's ``beaten`` bit of row 9,
+and the close of a snoop-pending line at expiry in entry 8. Five mutants of
+the repair made by hand (the marker never closing the waited store or
+always closing the slot's store, the snoop never or always marking it,
+``st_waited`` inverted at the router) were each caught by the new cases or
+their controls. With these cases the draw reads top 28 of 30 and 17 of 20,
+slice 27 of 30 and 17 of 20 (fresh-clone CI at 69d9b5a).
 
 Run S3: the repaired slice from synthesis
 -----------------------------------------

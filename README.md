@@ -49,7 +49,7 @@ written; its figures so far are in the record.
 | Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 (S2): 5 violations after 20 passes and 1 after the resume round, 2 after the repair stage's reroute and 1 after the new resume stage, the route's one fault (an M3 spacing of _17411_ to VDD) each time left in place; top routed on M2-M7 with none after 15 passes (T3), then 433 after its repair stage's reroute of 154 nets, in the south margin | 34, S2; 34, T3 |
 | SLVT share | at most 32% | slice 0.9% (278 of 29,940 cells, s10i's final database); top 0.1% | `make check-targets-wcb_slice`, 29; a79798e |
 | IR drop | 1% per level | slice, routed (S2): 0.421% VDD at data_macro[3], 0.321% VSS; top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 34, S2; 24, 4feec39 |
-| Mutants | 85% and 70% caught | repaired RTL: top 26 of 30, 17 of 20; slice 26 of 30, 17 of 20, a new draw whose survivors (record 36) have no better test yet; the ECO revision's mutants not run since the repair (before it: top 27 and 17, slice 28 and 17) | 36; 17 |
+| Mutants | 85% and 70% caught | repaired RTL and bench: top 28 of 30, 17 of 20; slice 27 of 30, 17 of 20; of the new draw's survivors, 8 judged equivalent and 2 without a test yet (record 36); the ECO revision's mutants not run since the repair (before it: top 27 and 17, slice 28 and 17) | CI at 69d9b5a; 36; 17 |
 | Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100%, on the repaired RTL | CI, 36 |
 | Sign-off | SIGNOFF PASS at every level | slice, a whole run on S2 (signoff 1.6d, 15 min): 25 checks pass (lvs, drc, slack, clocks with port skew 42.4 ps at SS, ir, power 44.68 mW, equiv, gatesim, mutants among them), with every slew and load item of electrical met at each corner and mode; routing fails on one M3 spacing fault (VDD to _17411_), electrical only on its pending row of R1c (now removed), record open; SIGNOFF FAIL; with the committed pending rows, routing, electrical and record alone read OPEN, PASS and OPEN (4 min); top not signed off on the new slice; top SIGNOFF FAIL at a79798e | 34, S2; 13, a79798e |
 
@@ -103,7 +103,9 @@ Open, each listed in `signoff/pending`:
   has not run on the repaired RTL. `make handoff` writes the base
   revision's views from the best routed databases (record 21), which are
   not signed off, and stops for the ECO revision.
-- Mutants that survive the new draw (record 36) have no better test yet.
+- Two mutants of the new draw (record 36) have no better test yet: the
+  capacity close pick's `beaten` bit and the close of a snoop-pending line
+  at expiry.
 
 `runs/signoff.csv` holds the slice's main figures as the sign-off command
 wrote them (`signoff run signoff/wcb_slice.toml --record`, commit cbb8cc7);
