@@ -178,7 +178,11 @@ more slowly than S's and left 116 violations after its 20 passes::
     S3    25198  13506  15735  6202  3513  2257  1788  1339  1114  911  620  465  348  285  250  191  152  159  129  129  116
 
 Its resume round stopped on a pin without access (``write_mask[2]``'s scan
-input), took that net off and ran again from 201 violations.
+input), took that net off and ran again from 201 violations, and had
+reached 13 at its pass 10 of 16 when this record was written::
+
+    pass      0    1    2   3   4   5   6   7   8   9  10
+    resume  202  201  201  90  86  70  64  52  52  13  13
 
 Scripted mend of the faults that rerouting keeps
 ------------------------------------------------

@@ -135,7 +135,7 @@ top    7be2cc9  repair and finish (T3)       +6.9      0          +5.0 (FF)   --
 slice  74aa7d1  ECO, nets reused (A)         -26.7     -1,848.5   +0.7 (FF)   --        0       0 cells added         35_eco_reused_nets
 slice  eb49e6d  ECO, straight guides (B)     +29.4     0          +0.5 (FF)   --        2       none on ECO nets      35_eco_reused_nets
 slice  ed485fd  global route (S3)            -8.5      -29.5      +8.3 (FF)   312       --      53.1% utilization     36_port_faults
-slice  ed485fd  detailed route (S3)          --        --         --          312       116     resume round running  36_port_faults
+slice  ed485fd  detailed route (S3)          --        --         --          312       116     13 at resume pass 10  36_port_faults
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their

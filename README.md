@@ -77,8 +77,8 @@ Open, each listed in `signoff/pending`:
 - The repaired RTL has no finished layout. Its first slice run (S3, record
   36, ed485fd) reached global route at 53.1% utilization with setup -8.5 ps
   at SS, and its route left 116 violations after 20 passes in the logic
-  above the middle macro, where S2 had kept its one fault; its resume round
-  was still running. Both levels and both revisions need their layout, the
+  above the middle macro, where S2 had kept its one fault, and its resume
+  round was at 13 after 10 of its 16 passes when this was written. Both levels and both revisions need their layout, the
   ECO and a whole sign-off run again.
 - The resume stages of both levels now end by moving the cells at faults
   that rerouting keeps, and the top has a resume stage for T3's stall
