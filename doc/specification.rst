@@ -147,7 +147,7 @@ stream           1      0 scalar, 1 vector
 epoch            3      epoch slot of its stream at the store's acceptance
 release          1      the line holds a release store
 snoop-pending    1      a snoop lookup matched the line
-ticks            2      timeout ticks since the line was opened
+ticked           1      a timeout tick has passed since the line was opened
 age              row    one row of the ``ENTRIES`` x ``ENTRIES`` age matrix
 ===============  =====  ==========================================================
 
@@ -212,11 +212,11 @@ With ``WATERMARK`` at 1 and ``TIMEOUT`` at 0, one stream's open lines can leave
 fewer than ``CREDIT_LEVEL`` entries for it while the slice as a whole stays
 above the watermark, and nothing would close them.
 
-With ``TIMEOUT`` set to T above zero, a prescaler ticks every T cycles. An
-open line counts ticks in its 2-bit field and closes at the second, between T
-and 2T cycles after it was opened. The interface's bounds, counted at the
-ports, add the store pipeline and the drain. A ``TIMEOUT`` of 0 stops the
-prescaler.
+With ``TIMEOUT`` set to T above zero, a prescaler ticks every T cycles. The
+first tick after a line is opened sets its ticked bit, and the next tick
+closes the line, T + 1 to 2T cycles after the edge at which it was opened.
+The interface's bounds, counted at the ports, add the store pipeline and the
+drain. A ``TIMEOUT`` of 0 stops the prescaler.
 
 Drain select
 ~~~~~~~~~~~~
