@@ -277,11 +277,19 @@ Settings and timeouts
 ~~~~~~~~~~~~~~~~~~~~~
 
 Capacity closing
-   In each slice, the oldest open line is closed whenever the free entries
-   that no store in flight has claimed fall to ``WATERMARK`` or below. The
-   oldest open line of a stream is also closed whenever that stream's free
-   entries in the slice fall below 18, so that lines are draining before
-   ``ready`` has to fall.
+   Each slice counts the entries that each stream uses there. A store is
+   counted for one cycle from the second edge after its acceptance edge (the
+   third if it lost the side bus), and a store that opens a line keeps its
+   entry counted until beat 1 of that line has left the slice. The slice's
+   free entries are its ``ENTRIES`` (32) less the entries that both streams
+   use. A stream's free entries in the slice are the 32 less the entries that
+   the stream uses and less the larger of 4 and the entries that the other
+   stream uses.
+
+   In each slice, the oldest open line is closed whenever the slice's free
+   entries fall to ``WATERMARK`` or below. The oldest open line of a stream
+   is also closed whenever that stream's free entries in the slice fall below
+   18, so that lines are draining before ``ready`` has to fall.
    This second rule keeps the ports from stalling for good at a low watermark
    with no timeout, and keeps the sustained workload at one beat per cycle.
    Capacity closes in one slice are at least three cycles apart.

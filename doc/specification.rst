@@ -29,7 +29,7 @@ Unit                                Level  Function
 ==================================  =====  ==========================================================
 router                              top    port registers, hash, side-bus slots, epoch stamps,
                                            marker and snoop injection
-credit counters                     top    free entries per slice and stream, behind ``vst_ready``
+credit counters                     top    credits per slice and stream, behind ``vst_ready``
                                            and ``sst_ready``
 ordering tracker                    top    epochs, line counts, released epochs, ``fnc_done``
 snoop controller                    top    one snoop at a time, ``snp_ack``
@@ -185,8 +185,7 @@ marker                  a marker in the slot with the stream's ``mk_close`` bit 
                                                                                      store's only with
                                                                                      ``st_waited``
 release                 a release store allocates                                    its own line, at once
-capacity, watermark     free entries, less stores in flight in the slice, are at     the oldest open line
-                        or below ``WATERMARK``
+capacity, watermark     the slice's free entries are at or below ``WATERMARK``       the oldest open line
 capacity, stream        ``free_s < CREDIT_LEVEL + DRAIN_AHEAD`` for stream s         the oldest open line of s
 timeout                 the line's second prescaler tick                             that line
 snoop                   drain select picks an open snoop-pending line                that line
@@ -194,12 +193,12 @@ snoop                   drain select picks an open snoop-pending line           
 
 Capacity closes in one slice are at least three cycles apart, which is enough
 because a line is allocated at most every cycle and a capacity close is needed
-only about once per line drained. For stream s,
-``free_s = ENTRIES - used_s - max(RESERVE, used_other)``, where ``used`` counts
-the entries that a stream owns, closed lines that wait for the drain
-included, and its stores in flight inside the slice. ``DRAIN_AHEAD`` is 14, so
-a stream closes its oldest open line when ``free_s`` falls below 18. The margin
-covers bursts of new lines into one slice. A slice drains at the rate given in
+only about once per line drained. ``free_s`` is the number of free entries
+of stream s in the slice, as the interface page defines them in its section
+*Settings and timeouts*. The slice forms it from its own entry counts in the
+way that the centre forms credits (see `Credits and reserve`_).
+``DRAIN_AHEAD`` is 14, so a stream closes its oldest open line when ``free_s``
+falls below 18. The margin covers bursts of new lines into one slice. A slice drains at the rate given in
 `Drain to L2`_, a closed line frees its entry about ten cycles after its close,
 and random line addresses can send several new lines to one slice in that time.
 Full-line stores to random lines need the 14 entries to keep ``ready`` high.
