@@ -13,8 +13,10 @@
 -- GRANT_WAIT cycles. A store in the slot of a marker or snoop either waited for
 -- its side bus, and is ahead of them, or was accepted at the next edge. The
 -- later store has the new epoch, and the line that it opens is neither closed
--- by the marker nor marked by the snoop. A release marker takes the slot before
--- its release store.
+-- by the marker nor marked by the snoop. In the RTL a release's marker rides in
+-- the slot after its release store, or in the same slot if the store waited.
+-- The model instead offers a release store only in the slot after a marker of
+-- its stream, and stamps it with the epoch that the marker opened.
 -- Timeouts and capacity close any open line at any cycle. The top may stop
 -- sending at any time, after which every open line times out and the slice
 -- must empty within QBOUND cycles (the deadlock check). Ordering holds are
