@@ -228,7 +228,11 @@ after its acknowledge.
 
 A line that a snoop matches is written ahead of the other closed lines of its
 slice, but an ordering hold still applies to it: holds outrank snoops. The two
-revisions differ in the stores that a snooped line may still take:
+revisions differ in the stores that a snooped line may still take. The table
+counts those stores by their acceptance edges, except that a store that lost
+the side bus (see `Flow control`_) counts from the edge after its own, because
+it reaches its slice a cycle late. The sentence after the table counts the
+same way, and which stores a snoop covers does not change.
 
 ==========  ==================================================================
 Revision    A line that holds a store covered by the snoop also takes
