@@ -29,7 +29,7 @@ Unit                                Level  Function
 ==================================  =====  ==========================================================
 router                              top    port registers, hash, side-bus slots, epoch stamps,
                                            marker and snoop injection
-credit counters                     top    free entries per slice and stream, behind ``vst_ready``
+credit counters                     top    credits per slice and stream, behind ``vst_ready``
                                            and ``sst_ready``
 ordering tracker                    top    epochs, line counts, released epochs, ``fnc_done``
 snoop controller                    top    one snoop at a time, ``snp_ack``
@@ -147,7 +147,7 @@ stream           1      0 scalar, 1 vector
 epoch            3      epoch slot of its stream at the store's acceptance
 release          1      the line holds a release store
 snoop-pending    1      a snoop lookup matched the line
-ticks            2      timeout ticks since the line was opened
+ticked           1      a timeout tick has passed since the line was opened
 age              row    one row of the ``ENTRIES`` x ``ENTRIES`` age matrix
 ===============  =====  ==========================================================
 
@@ -185,8 +185,7 @@ marker                  a marker in the slot with the stream's ``mk_close`` bit 
                                                                                      store's only with
                                                                                      ``st_waited``
 release                 a release store allocates                                    its own line, at once
-capacity, watermark     free entries, less stores in flight in the slice, are at     the oldest open line
-                        or below ``WATERMARK``
+capacity, watermark     the slice's free entries are at or below ``WATERMARK``       the oldest open line
 capacity, stream        ``free_s < CREDIT_LEVEL + DRAIN_AHEAD`` for stream s         the oldest open line of s
 timeout                 the line's second prescaler tick                             that line
 snoop                   drain select picks an open snoop-pending line                that line
@@ -194,12 +193,12 @@ snoop                   drain select picks an open snoop-pending line           
 
 Capacity closes in one slice are at least three cycles apart, which is enough
 because a line is allocated at most every cycle and a capacity close is needed
-only about once per line drained. For stream s,
-``free_s = ENTRIES - used_s - max(RESERVE, used_other)``, where ``used`` counts
-the entries that a stream owns, closed lines that wait for the drain
-included, and its stores in flight inside the slice. ``DRAIN_AHEAD`` is 14, so
-a stream closes its oldest open line when ``free_s`` falls below 18. The margin
-covers bursts of new lines into one slice. A slice drains at the rate given in
+only about once per line drained. ``free_s`` is the number of free entries
+of stream s in the slice, as the interface page defines them in its section
+*Settings and timeouts*. The slice forms it from its own entry counts in the
+way that the centre forms credits (see `Credits and reserve`_).
+``DRAIN_AHEAD`` is 14, so a stream closes its oldest open line when ``free_s``
+falls below 18. The margin covers bursts of new lines into one slice. A slice drains at the rate given in
 `Drain to L2`_, a closed line frees its entry about ten cycles after its close,
 and random line addresses can send several new lines to one slice in that time.
 Full-line stores to random lines need the 14 entries to keep ``ready`` high.
@@ -212,11 +211,11 @@ With ``WATERMARK`` at 1 and ``TIMEOUT`` at 0, one stream's open lines can leave
 fewer than ``CREDIT_LEVEL`` entries for it while the slice as a whole stays
 above the watermark, and nothing would close them.
 
-With ``TIMEOUT`` set to T above zero, a prescaler ticks every T cycles. An
-open line counts ticks in its 2-bit field and closes at the second, between T
-and 2T cycles after it was opened. The interface's bounds, counted at the
-ports, add the store pipeline and the drain. A ``TIMEOUT`` of 0 stops the
-prescaler.
+With ``TIMEOUT`` set to T above zero, a prescaler ticks every T cycles. The
+first tick after a line is opened sets its ticked bit, and the next tick
+closes the line, T + 1 to 2T cycles after the edge at which it was opened.
+The interface's bounds, counted at the ports, add the store pipeline and the
+drain. A ``TIMEOUT`` of 0 stops the prescaler.
 
 Drain select
 ~~~~~~~~~~~~
