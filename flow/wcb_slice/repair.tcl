@@ -173,24 +173,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The signal nets of the route's own violations are taken off too, so that
-# the reroute routes them anew from their guides instead of mending the
-# wires in windows around each violation, as the resume round does
+# The nets of the route's own violations keep their wires, and the resume
+# stage mends them after the reroute. Taken off here, they were routed again
+# into the crowded logic where they had failed: on S3's route (record 37)
+# the 95 such nets with 30 repaired ones gave 10,909 violations in the
+# reroute's first pass and 9,990 in its sixth, and on S2 (record 34) the
+# one fault came back where it was.
 set repaired [dict size $touched]
-set faulty 0
-set in [open $build_dir/logs/5_route_drc.rpt]
-set report [read $in]
-close $in
-foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "repair: the route's violations name net $name, which the database lacks"
-  }
-  if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched $name]} {
-    dict set touched $name $net
-    incr faulty
-  }
-}
 set detoured 0
 foreach net $slew_detours {
   if {![dict exists $touched [$net getName]]} {
@@ -204,8 +193,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "repair: [dict size $touched] nets rerouted, $repaired for repairs, $faulty for the route's violations\
-  and $detoured for slew on a detour"
+puts "repair: [dict size $touched] nets rerouted, $repaired for repairs and $detoured for slew on a detour"
 global_connect
 # The slice's global route keeps some overflow, so the incremental route
 # is allowed it too, with the global route stage's rounds: without a limit
