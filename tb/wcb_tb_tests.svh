@@ -1551,6 +1551,149 @@
     wait_idle(3000, what);
   endtask
 
+  // A release on the scalar stream completes a vector acquire, so that the lines it held can leave
+  task automatic release_vector_hold(int release_id, string what);
+    scalar_store(unused_line(1'(rnd())), 3'd4, 8'h18, 0, 2'b01, 4'(release_id));
+    wait_done(release_id, 3000, what);
+  endtask
+
+  // A snooped line in entry 8 of slice 0 is held by a vector acquire, so only its merge window closes it.
+  // Eight held lines below it are closed by a fence, and one open line above it leaves the vector stream at
+  // its close level. A store that merges into that line puts the stream one entry short for a cycle, and
+  // the one capacity close that follows must take it as the oldest line still open, so that a later store
+  // to it opens a second line.
+  task automatic snooped_line_window_close();
+    string what;
+    line_t snooped;
+    line_t open_line;
+    int release_id;
+    int fence_id;
+    what = "capacity close after a snoop window, entry 8";
+    wait_idle(2000, what);
+    release_id = free_release_id();
+    source.release_busy[release_id] = 1;
+    acquire(2'b10, release_id);
+    wait_queues(100, what);
+
+    // held lines in entries 0 to 7, closed
+    for (int i = 0; i < 8; i++)
+      vector_store(line_in_slice(random_line(), 3'd0), 1'(i), 32'h0000_0001 << i);
+    wait_queues(200, what);
+    fence_when_free(2'b10, fence_id);
+    wait_queues(100, what);
+    wait_cycles(10);
+
+    // the snooped line in entry 8, the open line in entry 9
+    snooped = line_in_slice(random_line(), 3'd0);
+    vector_store(snooped, 1'b0, 32'h0000_000f);
+    open_line = line_in_slice(random_line(), 3'd0);
+    vector_store(open_line, 1'b0, 32'h0000_00f0);
+    wait_queues(100, what);
+    wait_cycles(10);
+    snoop(snooped);
+    wait_queues(100, what);
+    wait_cycles(30);
+
+    // one merge, one capacity close, then a store to the closed line
+    vector_store(open_line, 1'b0, 32'h0000_0f00);
+    wait_queues(100, what);
+    wait_cycles(20);
+    vector_store(open_line, 1'b0, 32'h0000_f000);
+    wait_queues(100, what);
+    wait_cycles(10);
+
+    release_vector_hold(release_id, what);
+    wait_done(fence_id, 3000, what);
+    wait_snoop_done(3000, what);
+    wait_idle(3000, what);
+    if (lines_of(open_line) != 2 || first_mask_of(open_line) != 64'h0000_0ff0)
+      fail($sformatf("%s: open line written %0d times, the first with mask %h, expected twice, the first with mask 00000ff0",
+                     what, lines_of(open_line), first_mask_of(open_line)));
+    note("review: capacity close after a snoop window done");
+  endtask
+
+  // The last store that a line took, as an index of its stores: its first line's mask has one bit per store
+  function automatic int last_merged(line_t line);
+    bit [63:0] mask;
+    mask = first_mask_of(line);
+    for (int k = 0; k < 64; k++)
+      if (!mask[k])
+        return k - 1;
+    return 63;
+  endfunction
+
+  // Capacity closes of slice 0 with the vector stream short throughout. Vector lines held by an acquire in
+  // entries 0 to 8 and 10 to 15 are closed oldest first while line A in entry 16 waits for its turn. A
+  // scalar line keeps entry 9 until A has opened, and line B takes the entry once that line has left, so
+  // that B is younger than A. Stores to A and B on alternate cycles show when each line closed. Capacity
+  // closes in one slice are at least three cycles apart, so B must take a store at least two edges later
+  // than the last one that A takes.
+  task automatic capacity_close_order();
+    string what;
+    line_t line_a;
+    line_t line_b;
+    line_t scalar_line;
+    int release_id;
+    int fence_id;
+    int stores;
+    int last_a;
+    int last_b;
+    longint edge_a;
+    longint edge_b;
+    what = "capacity close order, entries 16 and 9";
+    stores = 30;
+    wait_idle(2000, what);
+    release_id = free_release_id();
+    source.release_busy[release_id] = 1;
+    acquire(2'b10, release_id);
+    wait_queues(100, what);
+
+    // held lines in entries 0 to 8, the scalar line in entry 9, held lines in entries 10 to 15, A in 16
+    for (int i = 0; i < 9; i++)
+      vector_store(line_in_slice(random_line(), 3'd0), 1'(i), 32'h0000_0001 << i);
+    wait_queues(200, what);
+    scalar_line = line_in_slice(random_line(), 3'd0);
+    scalar_store(scalar_line, 3'd0, 8'hff);
+    wait_queues(100, what);
+    for (int i = 0; i < 6; i++)
+      vector_store(line_in_slice(random_line(), 3'd0), 1'(i), 32'hffff_ffff);
+    line_a = line_in_slice(random_line(), 3'd0);
+    vector_store(line_a, 1'b0, 32'h0000_0001);
+    wait_queues(100, what);
+
+    // free entry 9 for B, then store to A and B in turn, one byte each
+    fence_when_free(2'b01, fence_id);
+    wait_lines(scalar_line, 1, 300, what);
+    line_b = line_in_slice(random_line(), 3'd0);
+    vector_store(line_b, 1'b0, 32'h0000_0001);
+    for (int k = 1; k < stores; k++) begin
+      vector_store(line_a, 1'(k / 32), 32'h1 << (k % 32));
+      vector_store(line_b, 1'(k / 32), 32'h1 << (k % 32));
+    end
+    wait_queues(300, what);
+
+    release_vector_hold(release_id, what);
+    wait_done(fence_id, 3000, what);
+    wait_idle(3000, what);
+
+    // compare the last stores that the two lines took
+    last_a = last_merged(line_a);
+    last_b = last_merged(line_b);
+    if (last_a < 1 || last_a >= stores - 1 || last_b < 0 || last_b >= stores - 1) begin
+      fail($sformatf("%s: not run as planned, A took stores 0 to %0d and B 0 to %0d of %0d", what, last_a, last_b,
+                     stores));
+      return;
+    end
+    edge_a = edge_of(1'b1, line_a, last_a);
+    edge_b = edge_of(1'b1, line_b, last_b);
+    note($sformatf("%s: A took stores 0 to %0d, the last at %0d, and B 0 to %0d, the last at %0d", what, last_a,
+                   edge_a, last_b, edge_b));
+    if (edge_b < edge_a + 2)
+      fail($sformatf("%s: A took its last store at %0d and B at %0d, so the two closed less than three cycles apart",
+                     what, edge_a, edge_b));
+    note("review: capacity close order done");
+  endtask
+
   // cases of the design review
   task automatic test_review();
     line_t line;
@@ -1780,6 +1923,10 @@
       snooped_line_in_flight(3'(k), $sformatf("snooped line in flight, slice %0d", k));
     entry_cases();
     note("review: entry cases done");
+
+    // capacity closes in chosen entries of slice 0
+    snooped_line_window_close();
+    capacity_close_order();
 
     // The entries of every slice, one slice probed to its 25th entry. At watermark 31 the store in flight
     // is enough to close a line in the cycle after it opens, even in an empty slice.
