@@ -946,7 +946,8 @@ module wcb_tb;
     apb_expect(12'h010, 32'(ref_dropped_acks), what);
   endtask
 
-  // one store to a fresh line; it may close only by timeout, within T to 2T + 4 cycles of opening
+  // One store to a fresh line, which only its timeout T closes. Its beat 0 is due between T + 12 and 2T + 11
+  // cycles after the store, and the check allows the wider window of T to 2T + 4 + DRAIN_SLACK.
   task automatic timeout_probe(int timeout, string what);
     line_t line;
     longint accepted;
