@@ -22,19 +22,25 @@ proc mend::faults {path dbu} {
       }
       set kind $name
       set nets {}
+      set insts {}
+      set obstructed 0
     } elseif {$kind eq ""} {
       error "mend: $path line $number: text outside a fault"
     } elseif {[regexp {^srcs:\s*(.*)$} $text -> sources]} {
       foreach source $sources {
         if {[regexp {^net:(.*)$} $source -> net]} {
           lappend nets [string map {\\ {}} $net]
+        } elseif {[regexp {^inst:(.*)$} $source -> inst]} {
+          lappend insts [string map {\\ {}} $inst]
+        } elseif {$source eq "obstruction:"} {
+          set obstructed 1
         }
       }
     } elseif {[regexp {^comment:} $text]} {
       continue
     } elseif {[regexp {^bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)$} \
         $text -> x0 y0 x1 y1 layer]} {
-      lappend faults [dict create kind $kind nets $nets layer $layer \
+      lappend faults [dict create kind $kind nets $nets insts $insts obstructed $obstructed layer $layer \
         x [expr {round(($x0 + $x1) / 2.0 * $dbu)}] y [expr {round(($y0 + $y1) / 2.0 * $dbu)}]]
       set kind ""
     } else {
@@ -143,9 +149,11 @@ proc mend::route_round {block report iterations} {
 # that the round leaves. On S2 of record 34 one M3 spacing fault of _17411_
 # to a VDD strap by _38977_/B stayed through the route's resume round, the
 # repair's reroute and a resume round, each of which reroutes the window
-# but keeps every pin where it is. The nearest cell with a pin on a fault's
-# net moves two sites away from it, then four, and its nets are routed
-# again.
+# but keeps every pin where it is. The nearest cell within 2 um with a pin
+# on a fault's net moves two sites away from it, then four, and its nets are
+# routed again; a fault with no such cell has its own nets routed again.
+# Before the first round, a net that shorts against a macro gets guides
+# around the macros (guides::maze).
 proc mend::resume {block repair_report report iterations} {
   set in [open $repair_report]
   set left [regexp -all {violation type:} [read $in]]
@@ -155,28 +163,84 @@ proc mend::resume {block repair_report report iterations} {
     file copy -force $repair_report $report
     return 0
   }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+  # Route nets that short against a macro again around it
+  set blocked {}
+  foreach fault [faults $repair_report $dbu] {
+    set against_macro [dict get $fault obstructed]
+    foreach name [dict get $fault insts] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        set against_macro 1
+      }
+    }
+    if {!$against_macro} {
+      continue
+    }
+    foreach name [dict get $fault nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set to_macro 0
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set to_macro 1
+        }
+      }
+      if {!$to_macro} {
+        dict set blocked $name $net
+      }
+    }
+  }
+  dict for {name net} $blocked {
+    if {[guides::maze $block $net]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts [format "resume: %s, short against a macro, given guides around the macros (%.1f um)" \
+        $name [detours::guide_length $net]]
+    } else {
+      puts "resume: $name shorts against a macro and no way around was found; kept"
+    }
+  }
+
   set left [route_round $block $report $iterations]
   puts "resume: $left violations left"
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach sites {2 4} {
     if {$left == 0} {
       break
     }
     set moves {}
+    set nets {}
     foreach fault [faults $report $dbu] {
-      set inst [cell_at $block $fault [expr {1.0 * $dbu}]]
-      if {$inst eq ""} {
-        puts [format "resume: no movable cell within 1 um of the %s fault at (%.3f, %.3f) um" \
-          [dict get $fault kind] [expr {double([dict get $fault x]) / $dbu}] [expr {double([dict get $fault y]) / $dbu}]]
+      set inst [cell_at $block $fault [expr {2.0 * $dbu}]]
+      if {$inst ne ""} {
+        dict set moves $inst [dict get $fault x]
         continue
       }
-      dict set moves $inst [dict get $fault x]
+      # Route a fault's nets anew from their guides where no cell is near:
+      # net1406's M3 spacing fault to a VSS via stack on S3 (record 37) lay
+      # 1.4 um from its nearest pin and stayed through every window reroute.
+      puts [format "resume: no movable cell within 2 um of the %s fault at (%.3f, %.3f) um; its nets routed anew" \
+        [dict get $fault kind] [expr {double([dict get $fault x]) / $dbu}] [expr {double([dict get $fault y]) / $dbu}]]
+      foreach name [dict get $fault nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend nets $net
+        }
+      }
     }
-    if {[dict size $moves] == 0} {
+    if {[dict size $moves] == 0 && [llength $nets] == 0} {
       break
     }
-    set nets {}
-    foreach moved [shift $block $moves $sites] {
+    if {[dict size $moves] == 0} {
+      set shifted {}
+    } else {
+      set shifted [shift $block $moves $sites]
+    }
+    foreach moved $shifted {
       puts [format "resume: moved %s from (%.3f, %.3f) to (%.3f, %.3f) um" {*}$moved]
       foreach iterm [[$block findInst [lindex $moved 0]] getITerms] {
         set net [$iterm getNet]
