@@ -15,6 +15,7 @@ load_stage 5_2_repair
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 source $project_dir/flow/lib/guides.tcl
+source $project_dir/flow/lib/maze.tcl
 source $project_dir/flow/lib/detours.tcl
 source $project_dir/flow/lib/mend.tcl
 mend::resume $block $build_dir/logs/5_2_repair_drc.rpt $build_dir/logs/5_3_resume_drc.rpt $resume_iterations
