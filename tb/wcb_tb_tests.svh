@@ -1492,6 +1492,31 @@
     wait_cycles(10);
   endtask
 
+  // The snooped line with writes in flight in entries 1 to 12 of one slice, each time above one more scalar
+  // line held by an acquire. With 13 held lines a merging store would leave the vector stream below its close
+  // level, and capacity closing would take the snooped line.
+  task automatic in_flight_entries(bit [2:0] slice);
+    int release_id;
+    int id;
+    string what;
+    what = $sformatf("snooped line in flight in slice %0d", slice);
+    release_id = free_release_id();
+    source.release_busy[release_id] = 1;
+    acquire(2'b01, release_id);
+    wait_queues(200, what);
+    for (int entry = 1; entry <= 12; entry++) begin
+      hold_lines(slice, 1, what);
+      snooped_line_in_flight(slice, $sformatf("%s, entry %0d", what, entry));
+    end
+
+    // close the held lines and complete the release
+    fence_when_free(2'b01, id);
+    vector_store(unused_line(1'(rnd())), 1'b0, 32'h00ff_ff00, 0, 2'b01, 4'(release_id));
+    wait_done(release_id, 3000, what);
+    wait_done(id, 3000, what);
+    wait_idle(3000, what);
+  endtask
+
   // Lines of slice 0 in chosen entries, below scalar lines held by an acquire: a snooped line with writes in
   // flight in entry 9, and merges in entry 19 in three epochs in a row. Entry 9 is freed below entry 16 on
   // the way, so that the held lines leave in an age order unlike their entry order.
@@ -1918,9 +1943,13 @@
         fail("review: empty stores did not give one line each");
     end
 
-    // snooped lines with writes in flight in every slice, then the entry cases of slice 0
+    // snooped lines with writes in flight in every slice, in entry 0 and in entries 1 to 12, then the entry
+    // cases of slice 0
     for (int k = 0; k < 8; k++)
       snooped_line_in_flight(3'(k), $sformatf("snooped line in flight, slice %0d", k));
+    for (int k = 0; k < 8; k++)
+      in_flight_entries(3'(k));
+    note("review: snooped lines in flight in entries 1 to 12 done");
     entry_cases();
     note("review: entry cases done");
 
