@@ -617,6 +617,84 @@
     wait_idle(2000, what);
   endtask
 
+  // A snoop at E to line A, which holds an open line of each stream with a store that the snoop covers, both
+  // held by a fence behind a slowly acknowledged line. Both ports then store to A's side so that a store to
+  // A accepted at E + 1 loses its side bus. In scheme 0 both ports store to other lines at E, and the port
+  // that wins there loses at E + 1 with its store to A. In scheme 1 they do so at E - 1, and the port that
+  // lost there loses at E + 1 with its store to A. A store that lost its side bus counts from the edge after
+  // its own, and the snooped line takes the stores counted up to its window's end.
+  task automatic lost_store_after_snoop(bit side, int scheme, inout int lost_late[2]);
+    string what;
+    line_t line;
+    line_t slow;
+    longint start;
+    longint snoop_edge;
+    longint store_edge[2];
+    bit lost[2];
+    int window;
+    int expected;
+    int id;
+    // last edge after the snoop's, as counted, of a store that the snooped line takes
+    window = 9;
+    what = $sformatf("snoop at E and stores to its line that lost their side bus, %s side, scheme %0d", side_name(side),
+                     scheme);
+    wait_idle(2000, what);
+
+    // hold both streams behind a slow line
+    l2_ack_min = 500;
+    l2_ack_max = 500;
+    slow = unused_line(1'(rnd()));
+    vector_store(slow, 1'b0, 32'hffff_ffff);
+    fence_when_free(2'b11, id);
+    wait_lines(slow, 1, 200, what);
+    l2_ack_min = 0;
+    l2_ack_max = 8;
+
+    // the covered store of each stream
+    line = unused_line(side);
+    scalar_store(line, 3'd0, 8'hff);
+    vector_store(line, 1'b1, 32'h0000_ffff);
+    wait_queues(100, what);
+    wait_cycles(10);
+
+    // the snoop at E, then each port's store to another line of the side and its store to A
+    start = cycle + 3;
+    snoop(line, start);
+    for (int stream = 0; stream < 2; stream++) begin
+      stream_store(stream[0], unused_line(side), 3'(rnd()), 32'hffff_ffff, scheme == 1 ? start - 1 : start);
+      stream_store(stream[0], line, stream ? 3'd6 : 3'd1, stream ? 32'h00ff_0000 : 32'h0000_000f, start - 1);
+    end
+    wait_queues(100, what);
+
+    // check the handshakes
+    snoop_edge = snoop_accepted_at;
+    for (int stream = 0; stream < 2; stream++) begin
+      store_edge[stream] = edge_of(stream[0], line, 1);
+      lost[stream] = lost_side_bus(stream[0], store_edge[stream]);
+    end
+    if (snoop_edge != start + 1 || !lost[0] || !lost[1] ||
+        !(store_edge[0] == start + 2 || store_edge[1] == start + 2) ||
+        (scheme == 0 && store_edge[0] + store_edge[1] != 2 * start + 5) ||
+        (scheme == 1 && store_edge[0] + store_edge[1] != 2 * start + 3))
+      fail($sformatf("%s: not run as planned, snoop at %0d, scalar store to its line at %0d%s, vector at %0d%s (E planned at %0d)",
+                     what, snoop_edge, store_edge[0], lost_text(lost[0]), store_edge[1], lost_text(lost[1]), start + 1));
+    for (int stream = 0; stream < 2; stream++)
+      if (store_edge[stream] == snoop_edge + 1 && lost[stream])
+        lost_late[stream]++;
+
+    // each stream's line of A takes its store or leaves it to a second line
+    expected = 0;
+    for (int stream = 0; stream < 2; stream++)
+      expected += (store_edge[stream] + longint'(lost[stream]) - snoop_edge <= window) ? 1 : 2;
+    wait_done(id, 2000, what);
+    wait_snoop_done(2000, what);
+    drain(what);
+    if (lines_of(line) != expected)
+      fail($sformatf("%s: line written %0d times, expected %0d (stores at E+%0d%s and E+%0d%s)", what, lines_of(line),
+                     expected, store_edge[0] - snoop_edge, lost_text(lost[0]), store_edge[1] - snoop_edge,
+                     lost_text(lost[1])));
+  endtask
+
   // stores just after a snoop, and the controls around them
   task automatic snoop_edge_cases();
     int waited[2];
@@ -625,6 +703,15 @@
     for (int stream = 0; stream < 2; stream++)
       store_after_snoop(stream[0], 1'(rnd()), 1'(rnd()), 2);
     note("snoops: stores after a snoop done");
+    waited = '{0, 0};
+    for (int round = 0; round < 4; round++)
+      lost_store_after_snoop(round[0], round[1], waited);
+    for (int stream = 0; stream < 2; stream++)
+      if (waited[stream] == 0)
+        fail($sformatf("snoops: no %s store one edge after the snoop lost its side bus, so that case did not run",
+                       stream_name(stream[0])));
+    note($sformatf("snoops: stores one edge after a snoop that lost their side bus done (%0d scalar, %0d vector)",
+                   waited[0], waited[1]));
     waited = '{0, 0};
     for (int round = 0; round < 8; round++)
       waited_store_at_edge(3, round[0], round[1], waited[round[0]]);
