@@ -946,8 +946,20 @@ module wcb_tb;
     apb_expect(12'h010, 32'(ref_dropped_acks), what);
   endtask
 
-  // One store to a fresh line, which only its timeout T closes. Its beat 0 is due between T + 12 and 2T + 11
-  // cycles after the store, and the check allows the wider window of T to 2T + 4 + DRAIN_SLACK.
+  // timeout window of beat 0, counted from the store that opened the line
+  function automatic int timeout_earliest(int timeout);
+    return timeout + 12;
+  endfunction
+
+  function automatic int timeout_latest(int timeout);
+    return 2 * timeout + 11;
+  endfunction
+
+  function automatic bit timeout_in_window(int timeout, longint taken);
+    return taken >= timeout_earliest(timeout) && taken <= timeout_latest(timeout);
+  endfunction
+
+  // One store to a fresh line, which only its timeout T closes, with l2w_ready high and nothing ahead of it
   task automatic timeout_probe(int timeout, string what);
     line_t line;
     longint accepted;
@@ -957,7 +969,7 @@ module wcb_tb;
     scalar_store(line, 3'(rnd()), 8'hff);
     wait_queues(200, what);
     accepted = scalar_accepted_at;
-    limit = (timeout == 0) ? 3000 : 2 * timeout + 4 + DRAIN_SLACK;
+    limit = (timeout == 0) ? 3000 : timeout_latest(timeout);
     if (timeout == 0) begin
       wait_cycles(limit);
       if (lines_of(line) != 0)
@@ -968,9 +980,9 @@ module wcb_tb;
     end
     wait_lines(line, 1, limit + 20, what);
     written = ref_first_beat_of[line];
-    if (written - accepted < timeout || written - accepted > limit)
+    if (!timeout_in_window(timeout, written - accepted))
       fail($sformatf("%s: timeout %0d closed a line after %0d cycles (allowed %0d to %0d)", what, timeout,
-                     written - accepted, timeout, limit));
+                     written - accepted, timeout_earliest(timeout), limit));
     wait_idle(2000, what);
   endtask
 

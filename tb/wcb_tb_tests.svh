@@ -1170,9 +1170,10 @@
     configure(4, 0);
     apb_write(12'h008, 32'd20);
     apb_cycles(12);
-    close_probe(2 * 20 + 4 + DRAIN_SLACK + 10, taken);
-    if (taken < 20 || taken > 2 * 20 + 4 + DRAIN_SLACK)
-      fail($sformatf("APB: line closed %0d cycles after its store, 12 apb_pclk cycles after TIMEOUT = 20", taken));
+    close_probe(timeout_latest(20) + 10, taken);
+    if (!timeout_in_window(20, taken))
+      fail($sformatf("APB: line closed %0d cycles after its store, 12 apb_pclk cycles after TIMEOUT = 20 (allowed %0d to %0d)",
+                     taken, timeout_earliest(20), timeout_latest(20)));
     wait_idle(1000, "new timeout");
 
     // dropped acknowledges counted and reported
@@ -1232,8 +1233,9 @@
     if (high_watermark != expect_high)
       fail($sformatf("%s: core runs on watermark %s, expected %0s", what, high_watermark ? "28" : "4",
                      expect_high ? "28" : "4"));
-    if (taken < timeout || taken > 2 * timeout + 4 + DRAIN_SLACK)
-      fail($sformatf("%s: line closed after %0d cycles, expected a timeout of %0d", what, taken, timeout));
+    if (!timeout_in_window(timeout, taken))
+      fail($sformatf("%s: line closed after %0d cycles, expected a timeout of %0d (%0d to %0d)", what, taken, timeout,
+                     timeout_earliest(timeout), timeout_latest(timeout)));
   endtask
 
   // core reset alone: mid-traffic, at its minimum length, across a settings transfer
@@ -1398,8 +1400,8 @@
       apb_reset(4);
       apb_access(1'b0, 12'h004, 32'h0, 4'h0, data, error, 1'b1);
       settings_probe(high_watermark, taken);
-      if (high_watermark ? (taken >= 0 && (taken < 300 || taken > 2 * 300 + 4 + DRAIN_SLACK)) :
-          (taken < 60 || taken > 2 * 60 + 4 + DRAIN_SLACK))
+      // The reset ends before the probe's store, so the core runs on one complete set for the whole line.
+      if (!timeout_in_window(high_watermark ? 300 : 60, taken))
         fail($sformatf("APB reset sweep step %0d: core runs on watermark %0s and closed a line after %0d cycles, neither the old set (28, 300) nor the new one (4, 60)",
                        step, high_watermark ? "28" : "4", taken));
       note($sformatf("APB reset sweep: step %0d, core on %s set", step, high_watermark ? "the old" : "the new"));
