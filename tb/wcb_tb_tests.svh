@@ -1581,10 +1581,10 @@
     wait_cycles(10);
   endtask
 
-  // The snooped line with writes in flight in entries 1 to 12 of one slice, each time above one more scalar
-  // line held by an acquire. With 13 held lines a merging store would leave the vector stream below its close
-  // level, and capacity closing would take the snooped line.
-  task automatic in_flight_entries(bit [2:0] slice);
+  // The snooped line with writes in flight in entries 1 to deepest of one slice, each time above one more
+  // scalar line held by an acquire. The case's vector lines and a merging store must leave the vector stream
+  // at 18 free entries or more, or capacity closing takes one of them, so one vector line allows 12 held lines.
+  task automatic in_flight_entries(bit [2:0] slice, int deepest);
     int release_id;
     int id;
     string what;
@@ -1593,7 +1593,7 @@
     source.release_busy[release_id] = 1;
     acquire(2'b01, release_id);
     wait_queues(200, what);
-    for (int entry = 1; entry <= 12; entry++) begin
+    for (int entry = 1; entry <= deepest; entry++) begin
       hold_lines(slice, 1, what);
       snooped_line_in_flight(slice, $sformatf("%s, entry %0d", what, entry));
     end
@@ -2037,8 +2037,8 @@
     for (int k = 0; k < 8; k++)
       snooped_line_in_flight(3'(k), $sformatf("snooped line in flight, slice %0d", k));
     for (int k = 0; k < 8; k++)
-      in_flight_entries(3'(k));
-    note("review: snooped lines in flight in entries 1 to 12 done");
+      in_flight_entries(3'(k), 12);
+    note("review: snooped lines in flight above held lines done");
     entry_cases();
     note("review: entry cases done");
 
