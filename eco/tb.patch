@@ -65,7 +65,16 @@ diff -ruN a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
 --- a/tb/wcb_tb_tests.svh
 +++ b/tb/wcb_tb_tests.svh
-@@ -811,6 +811,266 @@
+@@ -635,7 +635,7 @@
+     int expected;
+     int id;
+     // last edge after the snoop's, as counted, of a store that the snooped line takes
+-    window = 9;
++    window = (REVISION == 1) ? 1 : 9;
+     what = $sformatf("snoop at E and stores to its line that lost their side bus, %s side, scheme %0d", side_name(side),
+                      scheme);
+     wait_idle(2000, what);
+@@ -898,6 +898,279 @@
      end
    endtask
  
@@ -275,22 +284,32 @@ diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
 +    note("snoops: ECO full slice done");
 +
 +    // The 8-cycle count still closes a snooped line. An acquire holds every vector line that follows. Filler
-+    // lines, closed by a fence, take the slice's lowest entries, so that the snooped line lands in a chosen
-+    // entry, and as many vector lines follow it as leave the stream just above its close level. A merging
-+    // store then puts the stream one entry short for a cycle, and the single capacity close that follows must
-+    // take the oldest line still open, the second, since the snooped one has closed. A later store to the
-+    // second line opens a new line.
++    // lines take the slice's lowest entries, so that the snooped line lands in a chosen entry: up to four
++    // open scalar lines, which the vector stream's free entries do not count, then vector lines closed by a
++    // fence. Ten vector lines in all leave the stream with 18 free entries, just above its close level, so
++    // the slice holds at most 14 lines and entry 12 is the highest that the snooped line can take. The scalar
++    // lines leave at a fence of their own before the snoop. A merging store then puts the stream one entry
++    // short for a cycle, and the single capacity close that follows must take the oldest line still open, the
++    // second, since the snooped one has closed. A later store to the second line opens a new line.
 +    foreach (window_entries[round]) begin
 +      line_t second;
 +      line_t last;
 +      int release_id;
 +      int fence_id;
++      int scalar_id;
++      int scalar_lines;
++      int vector_lines;
 +      slice = 3'(rnd());
++      scalar_lines = (window_entries[round] < 4) ? window_entries[round] : 4;
++      vector_lines = window_entries[round] - scalar_lines;
 +      release_id = free_release_id();
 +      source.release_busy[release_id] = 1;
 +      acquire(2'b10, release_id);
 +      wait_queues(100, "ECO window close");
-+      for (int i = 0; i < window_entries[round]; i++)
++      for (int i = 0; i < scalar_lines; i++)
++        scalar_store(line_in_slice(random_line(), slice), 3'(i), 8'h01);
++      wait_queues(200, "ECO window close");
++      for (int i = 0; i < vector_lines; i++)
 +        vector_store(line_in_slice(random_line(), slice), 1'(i), 32'h0000_0001);
 +      wait_queues(200, "ECO window close");
 +      fence_id = fence(2'b10);
@@ -300,12 +319,15 @@ diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
 +      vector_store(snooped, 1'b0, 32'h0000_000f);
 +      second = line_in_slice(random_line(), slice);
 +      vector_store(second, 1'b0, 32'h0000_00f0);
-+      for (int i = window_entries[round] + 2; i < 20; i++) begin
++      last = second;
++      for (int i = vector_lines + 2; i < 10; i++) begin
 +        last = line_in_slice(random_line(), slice);
 +        vector_store(last, 1'(i), 32'hffff_ffff);
 +      end
 +      wait_queues(200, "ECO window close");
 +      wait_cycles(10);
++      fence_when_free(2'b01, scalar_id);
++      wait_done(scalar_id, 2000, "ECO window close");
 +      snoop(snooped);
 +      wait_queues(100, "ECO window close");
 +      wait_cycles(30);
@@ -327,12 +349,12 @@ diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
 +    note("snoops: ECO window close done");
 +  endtask
 +
-+  int window_entries[5] = '{0, 5, 8, 13, 17};
++  int window_entries[4] = '{0, 5, 8, 12};
 +
    // snoops to open, held, draining and absent lines
    task automatic test_snoops();
      line_t line;
-@@ -819,6 +1079,8 @@
+@@ -906,6 +1179,8 @@
      watchdog_cycles = 60000;
      bring_up();
      configure(4, 0);
@@ -341,7 +363,7 @@ diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
  
      // open line
      line = random_line();
-@@ -1476,10 +1738,11 @@
+@@ -1565,10 +1840,11 @@
        fail($sformatf("%s: snoop accepted %0d cycles after the first store, planned 8", what,
                       snoop_accepted_at - first_edge));
  
@@ -355,3 +377,14 @@ diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
      if (lines_of(line) != expected)
        fail($sformatf("%s: line written %0d times, expected %0d", what, lines_of(line), expected));
    endtask
+@@ -2036,8 +2312,9 @@
+     // cases of slice 0
+     for (int k = 0; k < 8; k++)
+       snooped_line_in_flight(3'(k), $sformatf("snooped line in flight, slice %0d", k));
++    // The ECO revision's refused stores open a second vector line, which takes one more entry.
+     for (int k = 0; k < 8; k++)
+-      in_flight_entries(3'(k), 12);
++      in_flight_entries(3'(k), (REVISION == 1) ? 11 : 12);
+     note("review: snooped lines in flight above held lines done");
+     entry_cases();
+     note("review: entry cases done");
