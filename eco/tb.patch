@@ -65,16 +65,16 @@ diff -ruN a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
 --- a/tb/wcb_tb_tests.svh
 +++ b/tb/wcb_tb_tests.svh
-@@ -635,7 +635,7 @@
+@@ -636,7 +636,7 @@
      int expected;
      int id;
      // last edge after the snoop's, as counted, of a store that the snooped line takes
 -    window = 9;
 +    window = (REVISION == 1) ? 1 : 9;
-     what = $sformatf("snoop at E and stores to its line that lost their side bus, %s side, scheme %0d", side_name(side),
-                      scheme);
+     what = $sformatf("snoop at E and stores to its line from E+%0d that lost their side bus, %s side, scheme %0d",
+                      offset, side_name(side), scheme);
      wait_idle(2000, what);
-@@ -898,6 +898,279 @@
+@@ -903,6 +903,279 @@
      end
    endtask
  
@@ -354,7 +354,7 @@ diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
    // snoops to open, held, draining and absent lines
    task automatic test_snoops();
      line_t line;
-@@ -906,6 +1179,8 @@
+@@ -911,6 +1184,8 @@
      watchdog_cycles = 60000;
      bring_up();
      configure(4, 0);
@@ -363,7 +363,7 @@ diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
  
      // open line
      line = random_line();
-@@ -1565,10 +1840,11 @@
+@@ -1570,10 +1845,11 @@
        fail($sformatf("%s: snoop accepted %0d cycles after the first store, planned 8", what,
                       snoop_accepted_at - first_edge));
  
@@ -377,7 +377,7 @@ diff -ruN a/tb/wcb_tb_tests.svh b/tb/wcb_tb_tests.svh
      if (lines_of(line) != expected)
        fail($sformatf("%s: line written %0d times, expected %0d", what, lines_of(line), expected));
    endtask
-@@ -2036,8 +2312,9 @@
+@@ -2041,8 +2317,9 @@
      // cases of slice 0
      for (int k = 0; k < 8; k++)
        snooped_line_in_flight(3'(k), $sformatf("snooped line in flight, slice %0d", k));

@@ -619,11 +619,12 @@
 
   // A snoop at E to line A, which holds an open line of each stream with a store that the snoop covers, both
   // held by a fence behind a slowly acknowledged line. Both ports then store to A's side so that a store to
-  // A accepted at E + 1 loses its side bus. In scheme 0 both ports store to other lines at E, and the port
-  // that wins there loses at E + 1 with its store to A. In scheme 1 they do so at E - 1, and the port that
-  // lost there loses at E + 1 with its store to A. A store that lost its side bus counts from the edge after
-  // its own, and the snooped line takes the stores counted up to its window's end.
-  task automatic lost_store_after_snoop(bit side, int scheme, inout int lost_late[2]);
+  // A accepted at E + offset loses its side bus. In scheme 0 both ports store to other lines one edge
+  // earlier, and the port that wins there loses at E + offset with its store to A. In scheme 1 they do so two
+  // edges earlier, and the port that lost there loses at E + offset with its store to A. A store that lost
+  // its side bus counts from the edge after its own, and the snooped line takes the stores counted up to its
+  // window's end.
+  task automatic lost_store_after_snoop(bit side, int scheme, int offset, inout int lost_at_offset[2]);
     string what;
     line_t line;
     line_t slow;
@@ -636,8 +637,8 @@
     int id;
     // last edge after the snoop's, as counted, of a store that the snooped line takes
     window = 9;
-    what = $sformatf("snoop at E and stores to its line that lost their side bus, %s side, scheme %0d", side_name(side),
-                     scheme);
+    what = $sformatf("snoop at E and stores to its line from E+%0d that lost their side bus, %s side, scheme %0d",
+                     offset, side_name(side), scheme);
     wait_idle(2000, what);
 
     // hold both streams behind a slow line
@@ -661,7 +662,7 @@
     start = cycle + 3;
     snoop(line, start);
     for (int stream = 0; stream < 2; stream++) begin
-      stream_store(stream[0], unused_line(side), 3'(rnd()), 32'hffff_ffff, scheme == 1 ? start - 1 : start);
+      stream_store(stream[0], unused_line(side), 3'(rnd()), 32'hffff_ffff, start + offset - 1 - scheme);
       stream_store(stream[0], line, stream ? 3'd6 : 3'd1, stream ? 32'h00ff_0000 : 32'h0000_000f, start - 1);
     end
     wait_queues(100, what);
@@ -673,14 +674,13 @@
       lost[stream] = lost_side_bus(stream[0], store_edge[stream]);
     end
     if (snoop_edge != start + 1 || !lost[0] || !lost[1] ||
-        !(store_edge[0] == start + 2 || store_edge[1] == start + 2) ||
-        (scheme == 0 && store_edge[0] + store_edge[1] != 2 * start + 5) ||
-        (scheme == 1 && store_edge[0] + store_edge[1] != 2 * start + 3))
+        !(store_edge[0] == snoop_edge + offset || store_edge[1] == snoop_edge + offset) ||
+        store_edge[0] + store_edge[1] != 2 * (snoop_edge + offset) + 1 - 2 * scheme)
       fail($sformatf("%s: not run as planned, snoop at %0d, scalar store to its line at %0d%s, vector at %0d%s (E planned at %0d)",
                      what, snoop_edge, store_edge[0], lost_text(lost[0]), store_edge[1], lost_text(lost[1]), start + 1));
     for (int stream = 0; stream < 2; stream++)
-      if (store_edge[stream] == snoop_edge + 1 && lost[stream])
-        lost_late[stream]++;
+      if (store_edge[stream] == snoop_edge + offset && lost[stream])
+        lost_at_offset[stream]++;
 
     // each stream's line of A takes its store or leaves it to a second line
     expected = 0;
@@ -703,15 +703,17 @@
     for (int stream = 0; stream < 2; stream++)
       store_after_snoop(stream[0], 1'(rnd()), 1'(rnd()), 2);
     note("snoops: stores after a snoop done");
-    waited = '{0, 0};
-    for (int round = 0; round < 4; round++)
-      lost_store_after_snoop(round[0], round[1], waited);
-    for (int stream = 0; stream < 2; stream++)
-      if (waited[stream] == 0)
-        fail($sformatf("snoops: no %s store one edge after the snoop lost its side bus, so that case did not run",
-                       stream_name(stream[0])));
-    note($sformatf("snoops: stores one edge after a snoop that lost their side bus done (%0d scalar, %0d vector)",
-                   waited[0], waited[1]));
+    foreach (lost_offset[k]) begin
+      waited = '{0, 0};
+      for (int round = 0; round < 4; round++)
+        lost_store_after_snoop(round[0], round[1], lost_offset[k], waited);
+      for (int stream = 0; stream < 2; stream++)
+        if (waited[stream] == 0)
+          fail($sformatf("snoops: no %s store at E+%0d lost its side bus, so that case did not run",
+                         stream_name(stream[0]), lost_offset[k]));
+      note($sformatf("snoops: stores to a snooped line at E+%0d that lost their side bus done (%0d scalar, %0d vector)",
+                     lost_offset[k], waited[0], waited[1]));
+    end
     waited = '{0, 0};
     for (int round = 0; round < 8; round++)
       waited_store_at_edge(3, round[0], round[1], waited[round[0]]);
@@ -722,6 +724,9 @@
     note($sformatf("snoops: snoop cases with a waiting store at its edge done (%0d scalar, %0d vector)", waited[0],
                    waited[1]));
   endtask
+
+  // the snoop's next edge, and the two edges at the end of the base revision's window
+  int lost_offset[3] = '{1, 8, 9};
 
   // fences on each stream and on both
   task automatic test_fences();
