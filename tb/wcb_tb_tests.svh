@@ -617,6 +617,84 @@
     wait_idle(2000, what);
   endtask
 
+  // A snoop at E to line A, which holds an open line of each stream with a store that the snoop covers, both
+  // held by a fence behind a slowly acknowledged line. Both ports then store to A's side so that a store to
+  // A accepted at E + offset loses its side bus. In scheme 0 both ports store to other lines one edge
+  // earlier, and the port that wins there loses at E + offset with its store to A. In scheme 1 they do so two
+  // edges earlier, and the port that lost there loses at E + offset with its store to A. A store that lost
+  // its side bus counts from the edge after its own, and the snooped line takes the stores counted up to its
+  // window's end.
+  task automatic lost_store_after_snoop(bit side, int scheme, int offset, inout int lost_at_offset[2]);
+    string what;
+    line_t line;
+    line_t slow;
+    longint start;
+    longint snoop_edge;
+    longint store_edge[2];
+    bit lost[2];
+    int window;
+    int expected;
+    int id;
+    // last edge after the snoop's, as counted, of a store that the snooped line takes
+    window = 9;
+    what = $sformatf("snoop at E and stores to its line from E+%0d that lost their side bus, %s side, scheme %0d",
+                     offset, side_name(side), scheme);
+    wait_idle(2000, what);
+
+    // hold both streams behind a slow line
+    l2_ack_min = 500;
+    l2_ack_max = 500;
+    slow = unused_line(1'(rnd()));
+    vector_store(slow, 1'b0, 32'hffff_ffff);
+    fence_when_free(2'b11, id);
+    wait_lines(slow, 1, 200, what);
+    l2_ack_min = 0;
+    l2_ack_max = 8;
+
+    // the covered store of each stream
+    line = unused_line(side);
+    scalar_store(line, 3'd0, 8'hff);
+    vector_store(line, 1'b1, 32'h0000_ffff);
+    wait_queues(100, what);
+    wait_cycles(10);
+
+    // the snoop at E, then each port's store to another line of the side and its store to A
+    start = cycle + 3;
+    snoop(line, start);
+    for (int stream = 0; stream < 2; stream++) begin
+      stream_store(stream[0], unused_line(side), 3'(rnd()), 32'hffff_ffff, start + offset - 1 - scheme);
+      stream_store(stream[0], line, stream ? 3'd6 : 3'd1, stream ? 32'h00ff_0000 : 32'h0000_000f, start - 1);
+    end
+    wait_queues(100, what);
+
+    // check the handshakes
+    snoop_edge = snoop_accepted_at;
+    for (int stream = 0; stream < 2; stream++) begin
+      store_edge[stream] = edge_of(stream[0], line, 1);
+      lost[stream] = lost_side_bus(stream[0], store_edge[stream]);
+    end
+    if (snoop_edge != start + 1 || !lost[0] || !lost[1] ||
+        !(store_edge[0] == snoop_edge + offset || store_edge[1] == snoop_edge + offset) ||
+        store_edge[0] + store_edge[1] != 2 * (snoop_edge + offset) + 1 - 2 * scheme)
+      fail($sformatf("%s: not run as planned, snoop at %0d, scalar store to its line at %0d%s, vector at %0d%s (E planned at %0d)",
+                     what, snoop_edge, store_edge[0], lost_text(lost[0]), store_edge[1], lost_text(lost[1]), start + 1));
+    for (int stream = 0; stream < 2; stream++)
+      if (store_edge[stream] == snoop_edge + offset && lost[stream])
+        lost_at_offset[stream]++;
+
+    // each stream's line of A takes its store or leaves it to a second line
+    expected = 0;
+    for (int stream = 0; stream < 2; stream++)
+      expected += (store_edge[stream] + longint'(lost[stream]) - snoop_edge <= window) ? 1 : 2;
+    wait_done(id, 2000, what);
+    wait_snoop_done(2000, what);
+    drain(what);
+    if (lines_of(line) != expected)
+      fail($sformatf("%s: line written %0d times, expected %0d (stores at E+%0d%s and E+%0d%s)", what, lines_of(line),
+                     expected, store_edge[0] - snoop_edge, lost_text(lost[0]), store_edge[1] - snoop_edge,
+                     lost_text(lost[1])));
+  endtask
+
   // stores just after a snoop, and the controls around them
   task automatic snoop_edge_cases();
     int waited[2];
@@ -625,6 +703,17 @@
     for (int stream = 0; stream < 2; stream++)
       store_after_snoop(stream[0], 1'(rnd()), 1'(rnd()), 2);
     note("snoops: stores after a snoop done");
+    foreach (lost_offset[k]) begin
+      waited = '{0, 0};
+      for (int round = 0; round < 4; round++)
+        lost_store_after_snoop(round[0], round[1], lost_offset[k], waited);
+      for (int stream = 0; stream < 2; stream++)
+        if (waited[stream] == 0)
+          fail($sformatf("snoops: no %s store at E+%0d lost its side bus, so that case did not run",
+                         stream_name(stream[0]), lost_offset[k]));
+      note($sformatf("snoops: stores to a snooped line at E+%0d that lost their side bus done (%0d scalar, %0d vector)",
+                     lost_offset[k], waited[0], waited[1]));
+    end
     waited = '{0, 0};
     for (int round = 0; round < 8; round++)
       waited_store_at_edge(3, round[0], round[1], waited[round[0]]);
@@ -635,6 +724,9 @@
     note($sformatf("snoops: snoop cases with a waiting store at its edge done (%0d scalar, %0d vector)", waited[0],
                    waited[1]));
   endtask
+
+  // the snoop's next edge, and the two edges at the end of the base revision's window
+  int lost_offset[3] = '{1, 8, 9};
 
   // fences on each stream and on both
   task automatic test_fences();
@@ -1083,9 +1175,10 @@
     configure(4, 0);
     apb_write(12'h008, 32'd20);
     apb_cycles(12);
-    close_probe(2 * 20 + 4 + DRAIN_SLACK + 10, taken);
-    if (taken < 20 || taken > 2 * 20 + 4 + DRAIN_SLACK)
-      fail($sformatf("APB: line closed %0d cycles after its store, 12 apb_pclk cycles after TIMEOUT = 20", taken));
+    close_probe(timeout_latest(20) + 10, taken);
+    if (!timeout_in_window(20, taken))
+      fail($sformatf("APB: line closed %0d cycles after its store, 12 apb_pclk cycles after TIMEOUT = 20 (allowed %0d to %0d)",
+                     taken, timeout_earliest(20), timeout_latest(20)));
     wait_idle(1000, "new timeout");
 
     // dropped acknowledges counted and reported
@@ -1145,8 +1238,9 @@
     if (high_watermark != expect_high)
       fail($sformatf("%s: core runs on watermark %s, expected %0s", what, high_watermark ? "28" : "4",
                      expect_high ? "28" : "4"));
-    if (taken < timeout || taken > 2 * timeout + 4 + DRAIN_SLACK)
-      fail($sformatf("%s: line closed after %0d cycles, expected a timeout of %0d", what, taken, timeout));
+    if (!timeout_in_window(timeout, taken))
+      fail($sformatf("%s: line closed after %0d cycles, expected a timeout of %0d (%0d to %0d)", what, taken, timeout,
+                     timeout_earliest(timeout), timeout_latest(timeout)));
   endtask
 
   // core reset alone: mid-traffic, at its minimum length, across a settings transfer
@@ -1311,8 +1405,8 @@
       apb_reset(4);
       apb_access(1'b0, 12'h004, 32'h0, 4'h0, data, error, 1'b1);
       settings_probe(high_watermark, taken);
-      if (high_watermark ? (taken >= 0 && (taken < 300 || taken > 2 * 300 + 4 + DRAIN_SLACK)) :
-          (taken < 60 || taken > 2 * 60 + 4 + DRAIN_SLACK))
+      // The reset ends before the probe's store, so the core runs on one complete set for the whole line.
+      if (!timeout_in_window(high_watermark ? 300 : 60, taken))
         fail($sformatf("APB reset sweep step %0d: core runs on watermark %0s and closed a line after %0d cycles, neither the old set (28, 300) nor the new one (4, 60)",
                        step, high_watermark ? "28" : "4", taken));
       note($sformatf("APB reset sweep: step %0d, core on %s set", step, high_watermark ? "the old" : "the new"));
@@ -1490,6 +1584,31 @@
       scalar_store(line_in_slice(random_line(), slice), 3'(i), 8'hff);
     wait_queues(100, what);
     wait_cycles(10);
+  endtask
+
+  // The snooped line with writes in flight in entries 1 to deepest of one slice, each time above one more
+  // scalar line held by an acquire. The case's vector lines and a merging store must leave the vector stream
+  // at 18 free entries or more, or capacity closing takes one of them, so one vector line allows 12 held lines.
+  task automatic in_flight_entries(bit [2:0] slice, int deepest);
+    int release_id;
+    int id;
+    string what;
+    what = $sformatf("snooped line in flight in slice %0d", slice);
+    release_id = free_release_id();
+    source.release_busy[release_id] = 1;
+    acquire(2'b01, release_id);
+    wait_queues(200, what);
+    for (int entry = 1; entry <= deepest; entry++) begin
+      hold_lines(slice, 1, what);
+      snooped_line_in_flight(slice, $sformatf("%s, entry %0d", what, entry));
+    end
+
+    // close the held lines and complete the release
+    fence_when_free(2'b01, id);
+    vector_store(unused_line(1'(rnd())), 1'b0, 32'h00ff_ff00, 0, 2'b01, 4'(release_id));
+    wait_done(release_id, 3000, what);
+    wait_done(id, 3000, what);
+    wait_idle(3000, what);
   endtask
 
   // Lines of slice 0 in chosen entries, below scalar lines held by an acquire: a snooped line with writes in
@@ -1918,9 +2037,13 @@
         fail("review: empty stores did not give one line each");
     end
 
-    // snooped lines with writes in flight in every slice, then the entry cases of slice 0
+    // snooped lines with writes in flight in every slice, in entry 0 and in entries 1 to 12, then the entry
+    // cases of slice 0
     for (int k = 0; k < 8; k++)
       snooped_line_in_flight(3'(k), $sformatf("snooped line in flight, slice %0d", k));
+    for (int k = 0; k < 8; k++)
+      in_flight_entries(3'(k), 12);
+    note("review: snooped lines in flight above held lines done");
     entry_cases();
     note("review: entry cases done");
 
