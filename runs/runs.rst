@@ -136,6 +136,11 @@ slice  74aa7d1  ECO, nets reused (A)         -26.7     -1,848.5   +0.7 (FF)   --
 slice  eb49e6d  ECO, straight guides (B)     +29.4     0          +0.5 (FF)   --        2       none on ECO nets      35_eco_reused_nets
 slice  ed485fd  global route (S3)            -8.5      -29.5      +8.3 (FF)   312       --      53.1% utilization     36_port_faults
 slice  ed485fd  detailed route (S3)          --        --         --          312       116     13 at resume pass 10  36_port_faults
+slice  ed485fd  route, resume round (S3)     --        --         --          --        7       --                    37_repaired_slice_route
+slice  --       repair, no resume (Q)        +13.8     0          +10.4 (FF)  --        9,990   stopped at pass 5     37_repaired_slice_route
+slice  13e66a1  repair (S3)                  +13.5     0          +10.7 (FF)  --        41      --                    37_repaired_slice_route
+slice  13e66a1  finish (S3)                  +13.5     0          +10.7 (FF)  --        13      53% utilization       37_repaired_slice_route
+slice  13e66a1  sign-off (S3)                +13.5     0          +8.0 (FF)   --        4       3,871.4 um2 cells     37_repaired_slice_route
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their
@@ -143,5 +148,6 @@ records say which scripts they used. The protocol models and the throughput
 change are recorded in 05_protocol_models and 04_capacity_and_throughput, and
 the ECO revision's RTL, bench and pipeline model in 17_eco_function. The
 repairs of the two port faults, their tests and the stream capacity margin
-sweep are recorded in 36_port_faults. The
+sweep are recorded in 36_port_faults, and the repaired slice's route,
+repair, resume and sign-off in 37_repaired_slice_route. The
 ECO row starts from the c8a6f9b slice, whose routing violations it keeps.

@@ -26,32 +26,33 @@ The RTL changed after its freeze for the two faults of design review cases
 P1 and P2 (record 36): a store one edge after a fence, acquire, release or
 snoop had its new line closed or snooped with it, and full-line stores to
 random lines ran at 0.96 beats per cycle. The bench figures below are from
-the repaired RTL and bench (d7f51db). The layout figures are not: the slice's come from run S2
-of record 34 (the committed slice flow of 880ce83, on the RTL before the
-repair) and from `signoff run signoff/wcb_slice.toml` on its result, and the
-top's from run T3 of record 34 on R1c's slice views (7be2cc9). The repaired
-slice's first layout run, S3 of record 36, had not finished when this was
-written; its figures so far are in the record.
+the repaired RTL and bench (d7f51db, with the bench cases of record 37
+at 1c662df). The slice's layout figures come from run S3 of records 36 and
+37, the repaired RTL through the committed slice flow of 13e66a1 (its
+stages to the route unchanged since ed485fd), and from `signoff run
+signoff/wcb_slice.toml` on its result at 1c662df. The top's come from run
+T3 of record 34 on R1c's slice views (7be2cc9), on the RTL before the
+repair; no top of the repaired RTL has finished.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) | slice, the committed flow routed, repaired and extracted (S2): sign-off's slack passes all 36 items, +11.3 ps setup at SS (u_drain.candidate_q[0] to dr_req), +1.65 ps hold at FF (write_mask[6] to data_macro[0]); top on R1c's slice views after its repair stage (T3): +6.9 ps setup at SS, +5.0 ps hold at FF at its finish stage, not timed by sign-off | 34, S2; 34, T3 |
+| Core clock | 937.5 MHz (1.0667 ns) | slice of the repaired RTL, routed, repaired and extracted (S3): sign-off's slack passes all 36 items, +13.5 ps setup at SS, +8.0 ps hold at FF; top on R1c's slice views after its repair stage (T3, RTL before the repair): +6.9 ps setup at SS, +5.0 ps hold at FF at its finish stage, not timed by sign-off | 37, S3; 34, T3 |
 | Throughput | 1 beat per cycle in and out | consecutive lines 1.0000 in, 1.0000 out over the steady window; random lines 1.0000 in, 1.0000 out over 20,000 cycles (0.9580 and 0.9591 before the repair) | bench run test=workload, its two phases, record 36 |
 | Store latency | at most 7 cycles | 6 cycles (four-state run, 512 stores) | `make check-four-state`, ccf5a02 |
 | Cells per slice | about 25,000 | 25,366 at `ENTRIES` 32 | 09, 68ac9b1 |
 | Top cells | 14,000 planned | 26,427 synthesized, 2,022 of them drain joins (planned size corrected) | 10, 4b97636 |
-| Utilization per slice | 52% | 55.0% at S2's finish stage: missed; with the changes of record 33 (smaller repeaters, register files clocked ahead of the flops, chains by clock gate) the repaired slice reads 53.1% at global route (S3), not yet at its finish stage | 34, S2; 36, S3 |
+| Utilization per slice | 52% | 53% at S3's finish stage (5,104 um2 of cells and macros): missed; S2 on the RTL before the repair read 55.0% | 37, S3; 34, S2 |
 | Slice outline | at most 9,800 um2 (89.4 x 108.5 um) | 89.42 x 108.54 um, 9,706 um2 | floorplan, c8a6f9b |
 | Top outline | at most 94,500 um2 (830.3 x 112.9 um) | 830.30 x 112.86 um, 93,708 um2 | 13, a79798e |
 | Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | 13, a79798e |
 | Channels between slices | at most 10 um | 5.18 um | 10 |
 | Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 1 APB chain of 109, with the slices' 24 chains on the top's pins; shifted through at both levels | `make checks`, a79798e |
-| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 (S2): 5 violations after 20 passes and 1 after the resume round, 2 after the repair stage's reroute and 1 after the new resume stage, the route's one fault (an M3 spacing of _17411_ to VDD) each time left in place; top routed on M2-M7 with none after 15 passes (T3), then 433 after its repair stage's reroute of 154 nets, in the south margin | 34, S2; 34, T3 |
+| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 (S3): 116 violations after 20 passes and 7 after the resume round, 41 after the repair stage's reroute of 28 nets, 13 after the resume stage's round and cell moves (M2 shorts and M3 spacing beside the VSS via stacks at x 28.4 um, and _03224_ on M4 at the valid macro's east edge); top routed on M2-M7 with none after 15 passes (T3), then 433 after its repair stage's reroute of 154 nets, in the south margin | 36 and 37, S3; 34, T3 |
 | SLVT share | at most 32% | slice 0.9% (278 of 29,940 cells, s10i's final database); top 0.1% | `make check-targets-wcb_slice`, 29; a79798e |
-| IR drop | 1% per level | slice, routed (S2): 0.421% VDD at data_macro[3], 0.321% VSS; top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 34, S2; 24, 4feec39 |
-| Mutants | 85% and 70% caught | repaired RTL and bench: top 28 of 30, 17 of 20; slice 27 of 30, 17 of 20; of the new draw's survivors, 8 judged equivalent and 2 without a test yet (record 36); the ECO revision's mutants not run since the repair (before it: top 27 and 17, slice 28 and 17) | CI at 69d9b5a; 36; 17 |
+| IR drop | 1% per level | slice, routed (S3): 0.42% VDD, 0.50% VSS; top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 37, S3; 24, 4feec39 |
+| Mutants | 85% and 70% caught | repaired RTL and bench of 1c662df: top 29 of 30, 17 of 20; slice 29 of 30, 17 of 20, the survivors judged equivalent in record 36; ECO revision: top 25 of 30 (missed, 26 needed), 17 of 20; slice 29 of 30, 17 of 20 | 37; CI |
 | Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100%, on the repaired RTL | CI, 36 |
-| Sign-off | SIGNOFF PASS at every level | slice, a whole run on S2 (signoff 1.6d, 15 min): 25 checks pass (lvs, drc, slack, clocks with port skew 42.4 ps at SS, ir, power 44.68 mW, equiv, gatesim, mutants among them), with every slew and load item of electrical met at each corner and mode; routing fails on one M3 spacing fault (VDD to _17411_), electrical only on its pending row of R1c (now removed), record open; SIGNOFF FAIL; with the committed pending rows, routing, electrical and record alone read OPEN, PASS and OPEN (4 min); top not signed off on the new slice; top SIGNOFF FAIL at a79798e | 34, S2; 13, a79798e |
+| Sign-off | SIGNOFF PASS at every level | slice of the repaired RTL, a whole run on S3 (signoff 1.6d, 12 min): 25 checks pass (drc, slack, clocks, electrical, ir, power 44.77 mW, equiv, gatesim, bench, coverage, mutants among them); lvs fails on the route's two M2 shorts (_17443_ to _17447_, _22311_ to net3012); routing (4 of 8 items) and record are open on their pending rows; SIGNOFF FAIL; top not signed off on the repaired RTL; top SIGNOFF FAIL at a79798e | 37, S3; 13, a79798e |
 
 ## What is closed and what is open
 
@@ -61,11 +62,13 @@ RTL; the RTL of both levels, frozen as below, with the two port faults of
 design review cases P1 and P2 repaired (record 36) and bench cases that fail
 on the RTL before the repair; the ECO revision as patches whose bench passes
 at both levels on the repaired RTL and fails on the base RTL; the testbench
-with its reference model, with coverage and mutants passing at both levels;
-synthesis, constraints by mode and level, floorplan, power grid, scan,
-placement and clock tree of both levels; on the RTL before the repair, the
-slice's slew and load at every corner and mode on the committed flow's
-routed slice (S2, record 34) and its macro crossings; the top's global and
+with its reference model, with coverage and mutants passing at both levels
+of the base revision; synthesis, constraints by mode and level, floorplan,
+power grid, scan, placement and clock tree of both levels; on the repaired
+RTL, the slice's slack, clocks, slew and load at every corner and mode, IR
+drop, power, equivalence and gate-level bench on the committed flow's
+routed slice (S3, record 37), and drc on the 36 of its 99 windows that
+sign-off drew; the top's global and
 detailed route (no violations, four times); the floorplan check, which
 measures the ECO room at every stage, and the own checks for scan shift,
 four-state reset and store latency, targets and flat timing, each seen to
@@ -74,16 +77,17 @@ gave the same database at 2 and 4 threads (record 18).
 
 Open, each listed in `signoff/pending`:
 
-- The repaired RTL has no finished layout. Its first slice run (S3, record
-  36, ed485fd) reached global route at 53.1% utilization with setup -8.5 ps
-  at SS, and its route left 116 violations after 20 passes in the logic
-  above the middle macro, where S2 had kept its one fault, and its resume
-  round was at 13 after 10 of its 16 passes when this was written. Both levels and both revisions need their layout, the
-  ECO and a whole sign-off run again.
-- The resume stages of both levels now end by moving the cells at faults
-  that rerouting keeps, and the top has a resume stage for T3's stall
-  (record 36). Neither has run a route with the move yet.
-- Utilization is 55.0% on S2 against 52%, and 53.1% on S3 at global route.
+- The repaired RTL's slice (S3, records 36 and 37) is routed, repaired and
+  extracted with slack met, but 13 route violations are left: M2 shorts and
+  M3 spacing faults beside the VSS via stacks under the M5 strap at x 28.4
+  um in the match logic, and `_03224_` on M4 against the valid macro's east
+  edge strip. Sign-off's lvs fails on two of the shorts and its routing
+  check on four items. The resume stage's cell moves raised the faults at
+  the strap from 3 to 7, and its maze guides around macros (record 37) are
+  given only before its first round, so `_03224_`, which shorted only
+  later, kept its guides. The top, the ECO and a whole sign-off run of both
+  levels and both revisions on the repaired RTL are still to come.
+- Utilization is 53% at S3's finish stage against 52%.
 - runs/signoff.csv holds the slice's figures of cbb8cc7, so sign-off's
   record check fails on later figures; the row is rewritten with `--record`
   once the slice passes.
@@ -103,9 +107,12 @@ Open, each listed in `signoff/pending`:
   has not run on the repaired RTL. `make handoff` writes the base
   revision's views from the best routed databases (record 21), which are
   not signed off, and stops for the ECO revision.
-- Two mutants of the new draw (record 36) have no better test yet: the
-  capacity close pick's `beaten` bit and the close of a snoop-pending line
-  at expiry.
+- The ECO revision's top catches 25 of its 30 mutants where 26 are needed
+  (`make ci-eco`, record 37). Its survivors are three write-in-flight flag
+  mutants, judged not visible at the ports of the ECO revision by analysis
+  only, the capacity counter's reset, judged equivalent in record 36, and
+  the APB reset synchronizer's pin in scan mode, which the base bench
+  catches only when an `apb_pclk` edge falls in a window of about 9 ns.
 
 `runs/signoff.csv` holds the slice's main figures as the sign-off command
 wrote them (`signoff run signoff/wcb_slice.toml --record`, commit cbb8cc7);
