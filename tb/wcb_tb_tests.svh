@@ -1283,14 +1283,18 @@
       fail("core reset: no late acknowledge was sent after a reset");
 
     // reset from the pin in scan mode, mid-traffic
-    // Scan mode is lowered two edges after the pin rises, when the synchronizer has released too, and before
-    // the fetch can raise any ready.
+    // Scan mode rises ahead of two APB reads, so that at least two apb_pclk edges see the APB reset pin high
+    // through the bypass whatever the phase of the clocks. Both reads must complete in their first access cycle
+    // with the settings. Scan mode is lowered two edges after the core pin rises, when the synchronizer has
+    // released too, and before the fetch can raise any ready.
     clear_pending_acquires();
     fork
       random_traffic(700);
       begin
         wait_cycles(rnd_range(100, 300));
         scan_mode = 1'b1;
+        apb_expect(12'h004, 32'd6, "scan-mode reset, APB read in scan mode");
+        apb_expect(12'h008, 32'd40, "scan-mode reset, APB read in scan mode");
         core_reset(4);
         clear_pending_acquires();
         access_after_reset();
