@@ -191,28 +191,24 @@ in by hand to see the new case fail, and on the real RTL to see it pass:
   resized for the 14-entry margin, under which it had stopped catching
   entry 8's expiry close.
 
-=============  =============  =============
-Draw           Before         After
-=============  =============  =============
-top, base      28/30, 17/20   29/30, 17/20
-slice, base    27/30, 17/20   29/30, 17/20
-top, ECO       25/30, 16/20   25/30, 17/20
-slice, ECO     29/30, 17/20   29/30, 17/20
-=============  =============  =============
+=============  =============  =============  =============
+Draw           Before         s16-tb2        s16-tb3
+=============  =============  =============  =============
+top, base      28/30, 17/20   29/30, 17/20   29/30, 17/20
+slice, base    27/30, 17/20   29/30, 17/20   --
+top, ECO       25/30, 16/20   25/30, 17/20   26/30, 17/20
+slice, ECO     29/30, 17/20   29/30, 17/20   29/30, 17/20
+=============  =============  =============  =============
 
-The ECO revision's top stays one short of its 26. Its survivors are three
-write-in-flight flag mutants, which by analysis only move drain picks that
-the interface leaves free, the capacity counter's reset (record 36), and
-the APB reset synchronizer's pin in scan mode, which the bench catches
-only when an ``apb_pclk`` edge falls in a window of about 9 ns.
+* s16-tb3 (45f22ee): the scan-mode case of the core reset run reads
+  ``WATERMARK`` and ``TIMEOUT`` over APB with ``scan_mode`` high before the
+  pin falls, so the APB reset path is checked in scan mode whatever the
+  clock phases. The mutant of the APB reset synchronizer's pin in scan mode
+  was caught before only when an ``apb_pclk`` edge fell in a window of
+  about 9 ns (two of six seeds missed it); now every seed tried catches it,
+  in both revisions, and the ECO revision's top reaches its 26.
 
-What was not run
-----------------
-
-The slice of S3 is not signed off while its 13 route faults stand, so
-``--record`` was not run and the slice has no new row in
-``runs/signoff.csv``. The top was started from synthesis on S3's views in
-the same build folder when this record was written; it had no result.
-The ECO revision has no layout on the repaired RTL. Neither the maze
-guides in later mend rounds nor a mend that keeps cells away from the
-strap columns was tried.
+The ECO revision's top survivors are three write-in-flight flag mutants,
+which by analysis only move drain picks that the interface leaves free,
+and the capacity counter's reset (record 36). The slice was not run again
+after s16-tb3, whose change is in the top's reset case.

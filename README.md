@@ -50,7 +50,7 @@ repair; no top of the repaired RTL has finished.
 | Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 (S3): 116 violations after 20 passes and 7 after the resume round, 41 after the repair stage's reroute of 28 nets, 13 after the resume stage's round and cell moves (M2 shorts and M3 spacing beside the VSS via stacks at x 28.4 um, and _03224_ on M4 at the valid macro's east edge); top routed on M2-M7 with none after 15 passes (T3), then 433 after its repair stage's reroute of 154 nets, in the south margin | 36 and 37, S3; 34, T3 |
 | SLVT share | at most 32% | slice 0.9% (278 of 29,940 cells, s10i's final database); top 0.1% | `make check-targets-wcb_slice`, 29; a79798e |
 | IR drop | 1% per level | slice, routed (S3): 0.42% VDD, 0.50% VSS; top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 37, S3; 24, 4feec39 |
-| Mutants | 85% and 70% caught | repaired RTL and bench of 1c662df: top 29 of 30, 17 of 20; slice 29 of 30, 17 of 20, the survivors judged equivalent in record 36; ECO revision: top 25 of 30 (missed, 26 needed), 17 of 20; slice 29 of 30, 17 of 20 | 37; CI |
+| Mutants | 85% and 70% caught | repaired RTL and bench of 1c662df: top 29 of 30, 17 of 20; slice 29 of 30, 17 of 20, the survivors judged equivalent in record 36; ECO revision (`make ci-eco` at s16-tb3's 45f22ee): top 26 of 30, 17 of 20; slice 29 of 30, 17 of 20 | 37; CI |
 | Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100%, on the repaired RTL | CI, 36 |
 | Sign-off | SIGNOFF PASS at every level | slice of the repaired RTL, a whole run on S3 (signoff 1.6d, 12 min): 25 checks pass (drc, slack, clocks, electrical, ir, power 44.77 mW, equiv, gatesim, bench, coverage, mutants among them); lvs fails on the route's two M2 shorts (_17443_ to _17447_, _22311_ to net3012); routing (4 of 8 items) and record are open on their pending rows; SIGNOFF FAIL; top not signed off on the repaired RTL; top SIGNOFF FAIL at a79798e | 37, S3; 13, a79798e |
 
@@ -63,7 +63,7 @@ design review cases P1 and P2 repaired (record 36) and bench cases that fail
 on the RTL before the repair; the ECO revision as patches whose bench passes
 at both levels on the repaired RTL and fails on the base RTL; the testbench
 with its reference model, with coverage and mutants passing at both levels
-of the base revision; synthesis, constraints by mode and level, floorplan,
+of both revisions; synthesis, constraints by mode and level, floorplan,
 power grid, scan, placement and clock tree of both levels; on the repaired
 RTL, the slice's slack, clocks, slew and load at every corner and mode, IR
 drop, power, equivalence and gate-level bench on the committed flow's
@@ -107,12 +107,6 @@ Open, each listed in `signoff/pending`:
   has not run on the repaired RTL. `make handoff` writes the base
   revision's views from the best routed databases (record 21), which are
   not signed off, and stops for the ECO revision.
-- The ECO revision's top catches 25 of its 30 mutants where 26 are needed
-  (`make ci-eco`, record 37). Its survivors are three write-in-flight flag
-  mutants, judged not visible at the ports of the ECO revision by analysis
-  only, the capacity counter's reset, judged equivalent in record 36, and
-  the APB reset synchronizer's pin in scan mode, which the base bench
-  catches only when an `apb_pclk` edge falls in a window of about 9 ns.
 
 `runs/signoff.csv` holds the slice's main figures as the sign-off command
 wrote them (`signoff run signoff/wcb_slice.toml --record`, commit cbb8cc7);
@@ -143,7 +137,7 @@ which is the project's sign-off.
 The ECO revision is kept as patches in `eco/`, which `make eco-rtl` applies to
 copies of the frozen RTL and bench in `build/eco`. `make bench-eco` runs its
 bench at both levels (about 2.5 minutes), `make ci-eco` adds coverage and
-mutants (about 28 minutes on two cores), `make bench-eco-case` shows its bench
+mutants (about 33 minutes on two cores), `make bench-eco-case` shows its bench
 failing on the base RTL, and
 `make eco-cells` compares the patched slice's synthesis with the base's.
 
