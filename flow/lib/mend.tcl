@@ -54,71 +54,6 @@ proc mend::faults {path dbu} {
   return $faults
 }
 
-# The movable cell with a pin on one of the fault's signal nets nearest to
-# the fault, within reach (dbu), or an empty string
-proc mend::cell_at {block fault reach} {
-  set best ""
-  set best_distance $reach
-  foreach name [dict get $fault nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
-        continue
-      }
-      set box [$iterm getBBox]
-      set dx [expr {max(0, max([$box xMin] - [dict get $fault x], [dict get $fault x] - [$box xMax]))}]
-      set dy [expr {max(0, max([$box yMin] - [dict get $fault y], [dict get $fault y] - [$box yMax]))}]
-      set distance [expr {hypot($dx, $dy)}]
-      if {$distance <= $best_distance} {
-        set best $inst
-        set best_distance $distance
-      }
-    }
-  }
-  return $best
-}
-
-# Move each cell by the given sites away from its fault, then legalize
-# with every other cell locked, so that only the moved cells change place.
-# Returns the cells that moved with their old and new places (um).
-proc mend::shift {block moves sites} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set locked {}
-  set movers [dict keys $moves]
-  foreach inst [$block getInsts] {
-    if {$inst ni $movers && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set before {}
-  foreach inst $movers {
-    lassign [$inst getLocation] x y
-    dict set before $inst [list $x $y]
-    set box [$inst getBBox]
-    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    set step [expr {[dict get $moves $inst] < $centre ? $sites : -$sites}]
-    $inst setLocation [expr {$x + $step * $site_width}] $y
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set moved {}
-  foreach inst $movers {
-    lassign [dict get $before $inst] x0 y0
-    lassign [$inst getLocation] x1 y1
-    lappend moved [list [$inst getName] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
-      [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
-  }
-  return $moved
-}
-
 # One detailed route round on a routed database, which keeps its wires and
 # reroutes the windows that hold a violation. A pin that loses its access
 # point stops the router (DRT-1231): its net's wires are then taken off and
@@ -145,29 +80,11 @@ proc mend::route_round {block report iterations} {
   }
 }
 
-# Route the repaired database again, then move the cells at the faults
-# that the round leaves. On S2 of record 34 one M3 spacing fault of _17411_
-# to a VDD strap by _38977_/B stayed through the route's resume round, the
-# repair's reroute and a resume round, each of which reroutes the window
-# but keeps every pin where it is. The nearest cell within 2 um with a pin
-# on a fault's net moves two sites away from it, then four, and its nets are
-# routed again; a fault with no such cell has its own nets routed again.
-# Before the first round, a net that shorts against a macro gets guides
-# around the macros (guides::maze).
-proc mend::resume {block repair_report report iterations} {
-  set in [open $repair_report]
-  set left [regexp -all {violation type:} [read $in]]
-  close $in
-  puts "resume: the repair stage left $left violations"
-  if {$left == 0} {
-    file copy -force $repair_report $report
-    return 0
-  }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-  # Route nets that short against a macro again around it
+# The signal nets of faults that lie against a macro (an obstruction or a
+# macro instance among the fault's sources), except nets with a macro pin
+proc mend::macro_nets {block faults} {
   set blocked {}
-  foreach fault [faults $repair_report $dbu] {
+  foreach fault $faults {
     set against_macro [dict get $fault obstructed]
     foreach name [dict get $fault insts] {
       set inst [$block findInst $name]
@@ -194,6 +111,11 @@ proc mend::resume {block repair_report report iterations} {
       }
     }
   }
+  return $blocked
+}
+
+# Give each net guides around the macros and take its wires off
+proc mend::route_around_macros {block blocked} {
   dict for {name net} $blocked {
     if {[guides::maze $block $net]} {
       if {[$net getWire] ne "NULL"} {
@@ -205,57 +127,154 @@ proc mend::resume {block repair_report report iterations} {
       puts "resume: $name shorts against a macro and no way around was found; kept"
     }
   }
+}
 
-  set left [route_round $block $report $iterations]
-  puts "resume: $left violations left"
-  foreach sites {2 4} {
-    if {$left == 0} {
-      break
-    }
-    set moves {}
-    set nets {}
-    foreach fault [faults $report $dbu] {
-      set inst [cell_at $block $fault [expr {2.0 * $dbu}]]
-      if {$inst ne ""} {
-        dict set moves $inst [dict get $fault x]
-        continue
-      }
-      # Route a fault's nets anew from their guides where no cell is near:
-      # net1406's M3 spacing fault to a VSS via stack on S3 (record 37) lay
-      # 1.4 um from its nearest pin and stayed through every window reroute.
-      puts [format "resume: no movable cell within 2 um of the %s fault at (%.3f, %.3f) um; its nets routed anew" \
-        [dict get $fault kind] [expr {double([dict get $fault x]) / $dbu}] [expr {double([dict get $fault y]) / $dbu}]]
-      foreach name [dict get $fault nets] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          lappend nets $net
+# The supply via stack (cuts from M2 to M5 where a rail crosses a strap)
+# whose centre lies nearest a fault, within reach (dbu) of the fault's
+# centre: a list of its via boxes and its M3 and M4 pads, or an empty list
+proc mend::stack_at {block fault reach} {
+  set fx [dict get $fault x]
+  set fy [dict get $fault y]
+  set best {}
+  set best_distance $reach
+  set shapes {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($cx - $fx) > $reach || abs($cy - $fy) > $reach} {
+          continue
+        }
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M2 M3 M4}} {
+            continue
+          }
+          set distance [expr {hypot($cx - $fx, $cy - $fy)}]
+          if {$distance <= $best_distance} {
+            set best [list $cx $cy]
+            set best_distance $distance
+          }
+          lappend shapes [list $box $cx $cy]
+        } elseif {[[$box getTechLayer] getName] in {M3 M4} && [$box getDX] < 200 && [$box getDY] < 200} {
+          lappend shapes [list $box $cx $cy]
         }
       }
     }
-    if {[dict size $moves] == 0 && [llength $nets] == 0} {
-      break
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  lassign $best bx by
+  set stack {}
+  foreach shape $shapes {
+    lassign $shape box cx cy
+    if {abs($cx - $bx) <= 20 && abs($cy - $by) <= 20} {
+      lappend stack $box
     }
-    if {[dict size $moves] == 0} {
-      set shifted {}
+  }
+  return $stack
+}
+
+# Mend the faults of a detailed route report for the next round, as
+# mend::resume below describes. Returns the supply via stacks taken off.
+proc mend::mend_faults {block report} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set faults [faults $report $dbu]
+  set removed 0
+  set blocked [macro_nets $block $faults]
+  route_around_macros $block $blocked
+  # Find each fault's stack before any is taken off, so that a fault whose
+  # stack goes with an earlier fault's takes no second one
+  set nets {}
+  set stacks {}
+  foreach fault $faults {
+    set names [dict get $fault nets]
+    set skip 0
+    foreach name $names {
+      if {[dict exists $blocked $name]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    set where [format "(%.3f, %.3f) um on %s" [expr {double([dict get $fault x]) / $dbu}] \
+      [expr {double([dict get $fault y]) / $dbu}] [dict get $fault layer]]
+    set stack [stack_at $block $fault [expr {round(0.6 * $dbu)}]]
+    if {[llength $stack] > 0} {
+      set box [lindex $stack 0]
+      set centre [format "(%.3f, %.3f)" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      set key "[[[$box getSWire] getNet] getName] via stack at $centre um"
+      dict set stacks $key $stack
+      puts "resume: [dict get $fault kind] fault at $where: $key to be taken off, nets [join $names {, }] routed anew"
     } else {
-      set shifted [shift $block $moves $sites]
+      puts "resume: [dict get $fault kind] fault at $where: nets [join $names {, }] routed anew"
     }
-    foreach moved $shifted {
-      puts [format "resume: moved %s from (%.3f, %.3f) to (%.3f, %.3f) um" {*}$moved]
-      foreach iterm [[$block findInst [lindex $moved 0]] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          lappend nets $net
-        }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
       }
     }
-    foreach net [lsort -unique $nets] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  }
+  dict for {key stack} $stacks {
+    foreach box $stack {
+      odb::dbSBox_destroy $box
     }
+    incr removed
+    puts "resume: $key taken off ([llength $stack] shapes)"
+  }
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $removed
+}
+
+# Route the repaired database again, and mend the faults that each round
+# leaves, for at most three more rounds. On S3 (record 37) the round left
+# seven: two of _03224_ on M4 against the valid macro, and five M2 shorts
+# and M3 spacing faults beside the VSS via stacks under the M5 straps at x
+# 28.4 and 33.8 um in the match logic. Moving the nearest cell two sites and
+# then four (the mend of record 34) raised them to 9 and 13, the moved
+# cells landing by the next stack. A mend round therefore moves no cell:
+# - a net that shorts against a macro gets guides around the macros
+#   (guides::maze), before the first round and in every later one;
+# - where a fault lies within 0.6 um of a supply via stack from M2 to M5,
+#   that one stack is taken off (its rail keeps the stacks at the straps
+#   5.4 um on either side, and its M1 to M2 cuts), and the fault's nets are
+#   routed anew from their guides;
+# - any other fault has its nets routed anew from their guides.
+# The database of each round is saved beside the stage's.
+proc mend::resume {block repair_report report iterations {save_prefix ""}} {
+  set in [open $repair_report]
+  set left [regexp -all {violation type:} [read $in]]
+  close $in
+  puts "resume: the repair stage left $left violations"
+  if {$left == 0} {
+    file copy -force $repair_report $report
+    return 0
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+  route_around_macros $block [macro_nets $block [faults $repair_report $dbu]]
+  set left [route_round $block $report $iterations]
+  puts "resume: $left violations left after round 1"
+  if {$save_prefix ne ""} {
+    write_db ${save_prefix}_round1.odb
+  }
+  set stacks_removed 0
+  for {set round 2} {$round <= 4 && $left > 0} {incr round} {
+    incr stacks_removed [mend_faults $block $report]
     set left [route_round $block $report $iterations]
-    puts "resume: $left violations left after moving cells by $sites sites"
+    puts "resume: $left violations left after round $round ($stacks_removed supply via stacks taken off so far)"
+    if {$save_prefix ne ""} {
+      write_db ${save_prefix}_round${round}.odb
+    }
   }
   return $left
 }

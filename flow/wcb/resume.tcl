@@ -7,8 +7,8 @@ source [file join [file dirname [info script]] setup.tcl]
 # from its pass 6 to 20, after a DRT-1231 retry, in the south margin where
 # new repair buffers' nets meet the join nets. A new session on the
 # repaired database reroutes only the windows that hold a violation, as
-# the slice's resume stage does, and then moves the cells at any fault
-# that stays.
+# the slice's resume stage does, and then mends the faults that stay as
+# mend::resume describes.
 set resume_iterations 16
 
 load_stage 5_2_repair
@@ -18,6 +18,6 @@ source $project_dir/flow/lib/guides.tcl
 source $project_dir/flow/lib/maze.tcl
 source $project_dir/flow/lib/detours.tcl
 source $project_dir/flow/lib/mend.tcl
-mend::resume $block $build_dir/logs/5_2_repair_drc.rpt $build_dir/logs/5_3_resume_drc.rpt $resume_iterations
+mend::resume $block $build_dir/logs/5_2_repair_drc.rpt $build_dir/logs/5_3_resume_drc.rpt $resume_iterations $build_dir/5_3_resume
 check_antennas -report_file $build_dir/logs/5_3_resume_antennas.rpt
 save_stage 5_3_resume

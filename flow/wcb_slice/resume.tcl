@@ -8,7 +8,8 @@ source [file join [file dirname [info script]] setup.tcl]
 # ends with some. A new detailed route on the repaired database keeps its wires and
 # reroutes only the windows that hold a violation, as the route stage's
 # resume round does (22 to 3 on run S, 5 to 1 on S2), so one such round
-# runs here, to pass 16, when the repair left any.
+# runs here, to pass 16, when the repair left any, and up to three more
+# mend the faults that stay as mend::resume describes.
 set resume_iterations 16
 
 load_stage 5_2_repair
@@ -18,6 +19,6 @@ source $project_dir/flow/lib/guides.tcl
 source $project_dir/flow/lib/maze.tcl
 source $project_dir/flow/lib/detours.tcl
 source $project_dir/flow/lib/mend.tcl
-mend::resume $block $build_dir/logs/5_2_repair_drc.rpt $build_dir/logs/5_3_resume_drc.rpt $resume_iterations
+mend::resume $block $build_dir/logs/5_2_repair_drc.rpt $build_dir/logs/5_3_resume_drc.rpt $resume_iterations $build_dir/5_3_resume
 check_antennas -report_file $build_dir/logs/5_3_resume_antennas.rpt
 save_stage 5_3_resume
