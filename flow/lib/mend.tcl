@@ -235,6 +235,81 @@ proc mend::mend_faults {block report} {
   return $removed
 }
 
+# One route round in an OpenROAD session of its own: read in_db, mend the
+# faults of the report (mend_faults), or, with a first report, give guides
+# around the macros to the nets that short against one there, route, and
+# write out_db. Returns the violations left.
+#
+# A detailed route run again in the session of an earlier one keeps that
+# router's own copy of the design and misses edits made in between: on S3
+# the second round of the resume stage (record 38) reported the first
+# round's faults again at the same places, its four taken-off via stacks and
+# rerouted nets unseen, where the same edits on the database read afresh
+# (trial B) routed clean. So each round reads its database anew.
+proc mend::session {in_db out_db report iterations {first_report ""}} {
+  global project_dir build_dir
+  set name [file rootname [file tail $out_db]]
+  set script $build_dir/logs/${name}.tcl
+  set out [open $script w]
+  puts $out "source $project_dir/flow/lib/platform.tcl"
+  puts $out "source $project_dir/flow/$::env(LEVEL)/setup.tcl"
+  puts $out "read_db $in_db"
+  puts $out {set block [ord::get_db_block]}
+  puts $out {set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer}
+  foreach lib {guides maze detours mend} {
+    puts $out "source $project_dir/flow/lib/$lib.tcl"
+  }
+  if {$first_report ne ""} {
+    puts $out "mend::route_around_macros \$block \[mend::macro_nets \$block \[mend::faults $first_report \[\[ord::get_db_tech\] getDbUnitsPerMicron\]\]\]"
+  } else {
+    puts $out "puts \"resume: \[mend::mend_faults \$block $report\] supply via stacks taken off\""
+  }
+  puts $out "set left \[mend::route_round \$block $report $iterations\]"
+  puts $out "write_db $out_db"
+  puts $out {puts "resume: session ended with $left violations"}
+  close $out
+  set log $build_dir/logs/${name}.log
+  if {[catch {exec openroad -exit -no_init -threads $::env(THREADS) $script > $log 2>@1} message]} {
+    error "mend: the session $script failed (see $log): $message"
+  }
+  set in [open $log]
+  set text [read $in]
+  close $in
+  set left ""
+  foreach line [split $text \n] {
+    if {[string match "resume: *" $line]} {
+      puts $line
+    }
+    regexp {^resume: session ended with (\d+) violations$} $line -> left
+  }
+  if {$left eq ""} {
+    error "mend: the session $script did not end (see $log)"
+  }
+  return $left
+}
+
+# Mend the faults of in_db's report in up to max_rounds sessions, each
+# reading the database of the one before (mend_faults, then a route
+# round). Returns the violations left and the last database written.
+proc mend::rounds {in_db report iterations prefix first max_rounds} {
+  set db $in_db
+  set left -1
+  set stacks_removed 0
+  for {set round $first} {$round < $first + $max_rounds} {incr round} {
+    set in [open $report]
+    set left [regexp -all {violation type:} [read $in]]
+    close $in
+    if {$left == 0} {
+      break
+    }
+    set next ${prefix}_round${round}.odb
+    set left [session $db $next $report $iterations]
+    set db $next
+    puts "resume: $left violations left after round $round"
+  }
+  return [list $left $db]
+}
+
 # Route the repaired database again, and mend the faults that each round
 # leaves, for at most three more rounds. On S3 (record 37) the round left
 # seven: two of _03224_ on M4 against the valid macro, and five M2 shorts
@@ -249,32 +324,23 @@ proc mend::mend_faults {block report} {
 #   5.4 um on either side, and its M1 to M2 cuts), and the fault's nets are
 #   routed anew from their guides;
 # - any other fault has its nets routed anew from their guides.
-# The database of each round is saved beside the stage's.
-proc mend::resume {block repair_report report iterations {save_prefix ""}} {
+# Each round is a session of its own (mend::session) that writes its
+# database beside the stage's. Returns the violations left and the last
+# database, which is the repair stage's when it left none.
+proc mend::resume {repair_db repair_report report iterations prefix} {
   set in [open $repair_report]
   set left [regexp -all {violation type:} [read $in]]
   close $in
   puts "resume: the repair stage left $left violations"
   if {$left == 0} {
     file copy -force $repair_report $report
-    return 0
+    return [list 0 $repair_db]
   }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-  route_around_macros $block [macro_nets $block [faults $repair_report $dbu]]
-  set left [route_round $block $report $iterations]
+  set db ${prefix}_round1.odb
+  set left [session $repair_db $db $report $iterations $repair_report]
   puts "resume: $left violations left after round 1"
-  if {$save_prefix ne ""} {
-    write_db ${save_prefix}_round1.odb
+  if {$left == 0} {
+    return [list 0 $db]
   }
-  set stacks_removed 0
-  for {set round 2} {$round <= 4 && $left > 0} {incr round} {
-    incr stacks_removed [mend_faults $block $report]
-    set left [route_round $block $report $iterations]
-    puts "resume: $left violations left after round $round ($stacks_removed supply via stacks taken off so far)"
-    if {$save_prefix ne ""} {
-      write_db ${save_prefix}_round${round}.odb
-    }
-  }
-  return $left
+  return [rounds $db $report $iterations $prefix 2 3]
 }

@@ -12,13 +12,15 @@ source [file join [file dirname [info script]] setup.tcl]
 # mend the faults that stay as mend::resume describes.
 set resume_iterations 16
 
-load_stage 5_2_repair
-set block [ord::get_db_block]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+# The rounds run in sessions of their own (mend::session), which read the
+# libraries below; this one reads the last round's database.
 source $project_dir/flow/lib/guides.tcl
 source $project_dir/flow/lib/maze.tcl
 source $project_dir/flow/lib/detours.tcl
 source $project_dir/flow/lib/mend.tcl
-mend::resume $block $build_dir/logs/5_2_repair_drc.rpt $build_dir/logs/5_3_resume_drc.rpt $resume_iterations $build_dir/5_3_resume
+lassign [mend::resume $build_dir/5_2_repair.odb $build_dir/logs/5_2_repair_drc.rpt \
+  $build_dir/logs/5_3_resume_drc.rpt $resume_iterations $build_dir/5_3_resume] left last_db
+puts "resume: $left violations left, database [file tail $last_db]"
+read_db $last_db
 check_antennas -report_file $build_dir/logs/5_3_resume_antennas.rpt
 save_stage 5_3_resume
