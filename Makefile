@@ -246,7 +246,7 @@ $(ECO_SLICE_DIR)/6_1_eco.odb: build/wcb_slice/6_final.odb $(ECO_SLICE_DIR)/eco/e
 
 $(ECO_SLICE_DIR)/stamps/eco_route: FORCE
 	@flow/stamp.sh $@ -s "route_iterations=$(ECO_ROUTE_ITERATIONS)" $(wildcard flow/lib/*.tcl) flow/wcb_slice/setup.tcl \
-	  eco/route.tcl constraints/wcb_slice.func.sdc
+	  eco/route.tcl eco/route_end.tcl constraints/wcb_slice.func.sdc
 
 $(ECO_SLICE_DIR)/6_final.odb: $(ECO_SLICE_DIR)/6_1_eco.odb $(ECO_SLICE_DIR)/stamps/eco_route
 	@echo "eco route wcb_slice: log in $(ECO_SLICE_DIR)/logs/eco_route.log"

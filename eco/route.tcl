@@ -5,11 +5,19 @@ source [file join [file dirname [info script]] .. flow wcb_slice setup.tcl]
 source $project_dir/flow/lib/guides.tcl
 source $project_dir/flow/lib/detours.tcl
 source $project_dir/flow/lib/edge_strips.tcl
+source $project_dir/flow/lib/maze.tcl
+source $project_dir/flow/lib/mend.tcl
 
 suppress_message STA 1111
 suppress_message STA 1140
 
-load_stage 6_1_eco
+# A second session, run below after mend rounds, reads their last database
+# and only writes and times the result (eco/route_end.tcl)
+if {[info exists ::env(ECO_ROUTED_DB)]} {
+  read_db $::env(ECO_ROUTED_DB)
+} else {
+  load_stage 6_1_eco
+}
 read_platform_libs {slow fast}
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -53,6 +61,11 @@ proc unrouted_nets {block} {
     }
   }
   return $nets
+}
+
+if {[info exists ::env(ECO_ROUTED_DB)]} {
+  source $project_dir/eco/route_end.tcl
+  exit
 }
 
 # Find the ECO's nets, the only ones that the edit left without wires
@@ -216,41 +229,32 @@ while 1 {
     puts "eco route: attempt $route_attempt stopped at $pin, net [$net getName] rerouted too"
   }
 }
+# Faults that the route leaves are mended as the resume stage's later
+# rounds do (mend::resume), each round in a session of its own: guides
+# around the macros for nets against a macro, the nearest supply via stack
+# taken off, the faults' nets routed anew; at most three rounds. A last
+# session then reads the mended database and goes on below.
 set in [open $build_dir/logs/eco_drc.rpt]
-set report [read $in]
+set left [regexp -all -line {^violation type} [read $in]]
 close $in
-set faulty [lsort -unique [regexp -all -inline {net:\S+} $report]]
-puts "eco route: [regexp -all -line {^violation type} $report] violations left,\
-  on [string map {net: {}} [join $faulty {, }]]"
-set unrouted [llength [unrouted_nets $block]]
-if {$unrouted > 0} {
-  error "eco route: $unrouted nets left without wires"
-}
-check_antennas -report_file $build_dir/logs/eco_antennas.rpt
-global_connect
-
-# Write the database, its DEF, netlist and picture before extraction
-save_stage 6_final
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-write_layout_image 6_final
-
-# Time the ECO slice on its own extraction
-extract_and_annotate 6_final
-report_corners "eco"
-report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -digits 1 \
-  > $build_dir/logs/6_final_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded -digits 1 \
-  > $build_dir/logs/6_final_hold.rpt
-foreach inst [$block getInsts] {
-  if {![string match eco_* [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
+if {$left > 0} {
+  puts "eco route: $left violations left, mended in sessions of their own"
+  write_db $build_dir/6_1_eco_routed.odb
+  lassign [mend::rounds $build_dir/6_1_eco_routed.odb $build_dir/logs/eco_drc.rpt $route_iterations \
+    $build_dir/6_1_eco_mend 1 3] left last_db
+  puts "eco route: $left violations left after mending, database [file tail $last_db]"
+  set log $build_dir/logs/eco_route_end.log
+  if {[catch {exec env ECO_ROUTED_DB=$last_db openroad -exit -no_init -threads $::env(THREADS) \
+      [info script] > $log 2>@1} message]} {
+    error "eco route: the last session failed (see $log): $message"
   }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      report_checks -through [get_pins [$inst getName]/[[$iterm getMTerm] getName]] -path_delay max \
-        -scenes slow -format end
+  set in [open $log]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^(eco route: |eco (slow|fast):)} $line]} {
+      puts $line
     }
   }
+  close $in
+  exit
 }
-report_design_area
+source $project_dir/eco/route_end.tcl
