@@ -141,6 +141,11 @@ slice  --       repair, no resume (Q)        +13.8     0          +10.4 (FF)  --
 slice  13e66a1  repair (S3)                  +13.5     0          +10.7 (FF)  --        41      --                    37_repaired_slice_route
 slice  13e66a1  finish (S3)                  +13.5     0          +10.7 (FF)  --        13      53% utilization       37_repaired_slice_route
 slice  13e66a1  sign-off (S3)                +13.5     0          +8.0 (FF)   --        4       3,871.4 um2 cells     37_repaired_slice_route
+slice  --       resume mend round (B)        --        --         --          --        0       4 VSS stacks off      38_slice_mend_sessions
+slice  1f232e0  resume, one session (A)      --        --         --          --        9       edits unseen, stopped 38_slice_mend_sessions
+slice  --       resume round 2, session (C)  --        --         --          --        0       4 VSS stacks off      38_slice_mend_sessions
+slice  5c90849  resume stage, 8 threads (A2) --        --         --          --        0       DEF equal to C's      38_slice_mend_sessions
+slice  5c90849  sign-off (S4)                +13.5     0          +8.0 (FF)   --        0       SIGNOFF PASS          38_slice_mend_sessions
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their
@@ -149,5 +154,6 @@ change are recorded in 05_protocol_models and 04_capacity_and_throughput, and
 the ECO revision's RTL, bench and pipeline model in 17_eco_function. The
 repairs of the two port faults, their tests and the stream capacity margin
 sweep are recorded in 36_port_faults, and the repaired slice's route,
-repair, resume and sign-off in 37_repaired_slice_route. The
+repair, resume and sign-off in 37_repaired_slice_route, and its mend rounds
+and the slice's sign-off in 38_slice_mend_sessions. The
 ECO row starts from the c8a6f9b slice, whose routing violations it keeps.
