@@ -27,32 +27,33 @@ P1 and P2 (record 36): a store one edge after a fence, acquire, release or
 snoop had its new line closed or snooped with it, and full-line stores to
 random lines ran at 0.96 beats per cycle. The bench figures below are from
 the repaired RTL and bench (d7f51db, with the bench cases of record 37
-at 1c662df). The slice's layout figures come from run S3 of records 36 and
-37, the repaired RTL through the committed slice flow of 13e66a1 (its
-stages to the route unchanged since ed485fd), and from `signoff run
-signoff/wcb_slice.toml` on its result at 1c662df. The top's come from run
+at 1c662df). The slice's layout figures come from run S4 of record 38:
+run S3 of records 36 and 37 (the repaired RTL through the committed slice
+flow, its stages to the repair unchanged since 13e66a1) with the resume
+stage of 5c90849, and from `signoff run signoff/wcb_slice.toml --record`
+on its result at 5c90849. The top's come from run
 T3 of record 34 on R1c's slice views (7be2cc9), on the RTL before the
 repair; no top of the repaired RTL has finished.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) | slice of the repaired RTL, routed, repaired and extracted (S3): sign-off's slack passes all 36 items, +13.5 ps setup at SS, +8.0 ps hold at FF; top on R1c's slice views after its repair stage (T3, RTL before the repair): +6.9 ps setup at SS, +5.0 ps hold at FF at its finish stage, not timed by sign-off | 37, S3; 34, T3 |
+| Core clock | 937.5 MHz (1.0667 ns) | slice of the repaired RTL, signed off (S4): sign-off's slack passes all 36 items, +13.5 ps setup at SS, +8.0 ps hold at FF; top on R1c's slice views after its repair stage (T3, RTL before the repair): +6.9 ps setup at SS, +5.0 ps hold at FF at its finish stage, not timed by sign-off | 38, S4; 34, T3 |
 | Throughput | 1 beat per cycle in and out | consecutive lines 1.0000 in, 1.0000 out over the steady window; random lines 1.0000 in, 1.0000 out over 20,000 cycles (0.9580 and 0.9591 before the repair) | bench run test=workload, its two phases, record 36 |
 | Store latency | at most 7 cycles | 6 cycles (four-state run, 512 stores) | `make check-four-state`, ccf5a02 |
 | Cells per slice | about 25,000 | 25,366 at `ENTRIES` 32 | 09, 68ac9b1 |
 | Top cells | 14,000 planned | 26,427 synthesized, 2,022 of them drain joins (planned size corrected) | 10, 4b97636 |
-| Utilization per slice | 52% | 53% at S3's finish stage (5,104 um2 of cells and macros): missed; S2 on the RTL before the repair read 55.0% | 37, S3; 34, S2 |
+| Utilization per slice | 52% | 53% at S4's finish stage (5,104 um2 of cells and macros): missed; S2 on the RTL before the repair read 55.0% | 38, S4; 34, S2 |
 | Slice outline | at most 9,800 um2 (89.4 x 108.5 um) | 89.42 x 108.54 um, 9,706 um2 | floorplan, c8a6f9b |
 | Top outline | at most 94,500 um2 (830.3 x 112.9 um) | 830.30 x 112.86 um, 93,708 um2 | 13, a79798e |
 | Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | 13, a79798e |
 | Channels between slices | at most 10 um | 5.18 um | 10 |
 | Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 1 APB chain of 109, with the slices' 24 chains on the top's pins; shifted through at both levels | `make checks`, a79798e |
-| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 (S3): 116 violations after 20 passes and 7 after the resume round, 41 after the repair stage's reroute of 28 nets, 13 after the resume stage's round and cell moves (M2 shorts and M3 spacing beside the VSS via stacks at x 28.4 um, and _03224_ on M4 at the valid macro's east edge); top routed on M2-M7 with none after 15 passes (T3), then 433 after its repair stage's reroute of 154 nets, in the south margin | 36 and 37, S3; 34, T3 |
+| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 (S4): 116 violations after the route's 20 passes and 7 after its resume round, 41 after the repair stage's reroute of 28 nets, 7 after the resume stage's first round, 0 after its second, which took off four VSS via stacks beside the faults and gave _03224_ guides around the macros; sign-off's routing finds 0 violations and 0 shorts; top routed on M2-M7 with none after 15 passes (T3, slice views of R1c), then 433 after its repair stage's reroute of 154 nets, in the south margin | 36 to 38, S4; 34, T3 |
 | SLVT share | at most 32% | slice 0.9% (278 of 29,940 cells, s10i's final database); top 0.1% | `make check-targets-wcb_slice`, 29; a79798e |
-| IR drop | 1% per level | slice, routed (S3): 0.42% VDD, 0.50% VSS; top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 37, S3; 24, 4feec39 |
+| IR drop | 1% per level | slice, signed off (S4): 0.42% VDD, 0.50% VSS; top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 38, S4; 24, 4feec39 |
 | Mutants | 85% and 70% caught | repaired RTL and bench of 1c662df: top 29 of 30, 17 of 20; slice 29 of 30, 17 of 20, the survivors judged equivalent in record 36; ECO revision (`make ci-eco` at s16-tb3's 45f22ee): top 26 of 30, 17 of 20; slice 29 of 30, 17 of 20 | 37; CI |
 | Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100%, on the repaired RTL | CI, 36 |
-| Sign-off | SIGNOFF PASS at every level | slice of the repaired RTL, a whole run on S3 (signoff 1.6d, 12 min): 25 checks pass (drc, slack, clocks, electrical, ir, power 44.77 mW, equiv, gatesim, bench, coverage, mutants among them); lvs fails on the route's two M2 shorts (_17443_ to _17447_, _22311_ to net3012); routing (4 of 8 items) and record are open on their pending rows; SIGNOFF FAIL; top not signed off on the repaired RTL; top SIGNOFF FAIL at a79798e | 37, S3; 13, a79798e |
+| Sign-off | SIGNOFF PASS at every level | slice of the repaired RTL: SIGNOFF PASS on S4 (`signoff run signoff/wcb_slice.toml --record`, signoff 1.6d, 17 min, at 5c90849), 28 checks pass, among them routing, lvs, drc (36 of 99 windows), slack, electrical, clocks, ir, power 44.77 mW, equiv, gatesim, bench, coverage and mutants; top and ECO revision not signed off on the repaired RTL; top SIGNOFF FAIL at a79798e | 38, S4; 13, a79798e |
 
 ## What is closed and what is open
 
@@ -65,10 +66,9 @@ at both levels on the repaired RTL and fails on the base RTL; the testbench
 with its reference model, with coverage and mutants passing at both levels
 of both revisions; synthesis, constraints by mode and level, floorplan,
 power grid, scan, placement and clock tree of both levels; on the repaired
-RTL, the slice's slack, clocks, slew and load at every corner and mode, IR
-drop, power, equivalence and gate-level bench on the committed flow's
-routed slice (S3, record 37), and drc on the 36 of its 99 windows that
-sign-off drew; the top's global and
+RTL, the slice: SIGNOFF PASS on the committed flow's routed slice (S4,
+record 38), with drc on the 36 of its 99 windows that sign-off drew; the
+top's global and
 detailed route (no violations, four times); the floorplan check, which
 measures the ECO room at every stage, and the own checks for scan shift,
 four-state reset and store latency, targets and flat timing, each seen to
@@ -77,20 +77,7 @@ gave the same database at 2 and 4 threads (record 18).
 
 Open, each listed in `signoff/pending`:
 
-- The repaired RTL's slice (S3, records 36 and 37) is routed, repaired and
-  extracted with slack met, but 13 route violations are left: M2 shorts and
-  M3 spacing faults beside the VSS via stacks under the M5 strap at x 28.4
-  um in the match logic, and `_03224_` on M4 against the valid macro's east
-  edge strip. Sign-off's lvs fails on two of the shorts and its routing
-  check on four items. The resume stage's cell moves raised the faults at
-  the strap from 3 to 7, and its maze guides around macros (record 37) are
-  given only before its first round, so `_03224_`, which shorted only
-  later, kept its guides. The top, the ECO and a whole sign-off run of both
-  levels and both revisions on the repaired RTL are still to come.
-- Utilization is 53% at S3's finish stage against 52%.
-- runs/signoff.csv holds the slice's figures of cbb8cc7, so sign-off's
-  record check fails on later figures; the row is rewritten with `--record`
-  once the slice passes.
+- Utilization is 53% at the slice's finish stage (S4) against 52%.
 - The top from synthesis on R1c's slice views (T3, record 34) routed with
   no violation and no slew miss at its finish stage, but its repair stage's
   reroute of 154 nets stalled at 433 violations in the south margin, where
@@ -103,16 +90,18 @@ Open, each listed in `signoff/pending`:
   that carries that value, and ECO nets that the global route detours get
   straight guides. On R1c's slice (record 35, run B) it routed its 42 nets
   with none of the 2 violations left on an ECO net, setup +29.4 ps at SS and
-  hold +0.5 ps at FF. No signed-off base exists yet to start it from, and it
-  has not run on the repaired RTL. `make handoff` writes the base
+  hold +0.5 ps at FF. Its run on the signed-off slice S4 and the top of the
+  repaired RTL are not finished. `make handoff` writes the base
   revision's views from the best routed databases (record 21), which are
   not signed off, and stops for the ECO revision.
 
 `runs/signoff.csv` holds the slice's main figures as the sign-off command
-wrote them (`signoff run signoff/wcb_slice.toml --record`, commit cbb8cc7);
-its record check compares later runs with it. The top has no row yet.
+wrote them (`signoff run signoff/wcb_slice.toml --record` on S4, commit
+5c90849); its record check compares later runs with it. The top has no row
+yet.
 
-Nothing is signed off.
+The slice `wcb_slice` of the repaired RTL is signed off (SIGNOFF PASS, run
+S4, record 38). The top, the ECO revision and so the whole design are not.
 
 ## RTL freeze
 
