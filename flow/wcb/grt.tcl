@@ -73,7 +73,13 @@ global_route -congestion_report_file $build_dir/logs/5_route_congestion.rpt -ver
 # free tracks, and their far ends broke the slew limit.
 source $project_dir/flow/lib/detours.tcl
 set block [ord::get_db_block]
-lassign [detours::reroute $block $route_rounds {} $build_dir/logs/5_route_congestion.rpt 0] count before after left
+# The reroute may leave overflow. Held to none, the incremental route kept
+# adding the nets that cross the overflow by the vst pins on the north edge
+# (x 374 to 378 um) and routing them again: on S3's and S4's slice views
+# (record 39) it had not ended after 108 and 45 minutes, where the whole
+# route takes 3. Allowed, it took 9 minutes on S4's views and left 17
+# gcells over by 1 to 3 tracks there, for the detailed router.
+lassign [detours::reroute $block $route_rounds {} $build_dir/logs/5_route_congestion.rpt 1] count before after left
 puts [format "global route: %d detoured nets routed again, their guides %.0f to %.0f um, %d still detoured" \
   $count $before $after $left]
 estimate_parasitics -global_routing
