@@ -79,7 +79,11 @@ foreach inst [$block getInsts] {
 # The hold buffers added at global route were timed without wires, so the
 # margin there is small and the last misses are repaired here, where the
 # other wires are real. The new buffers' own wires are not yet extracted.
-global_route -start_incremental
+# The global route stage may leave overflow by the vst pins (see its
+# detours' reroute), which these incremental routes inherit: held to none,
+# they would reroute nets that repair did not touch until it cleared, so
+# they allow it too.
+global_route -start_incremental -allow_congestion
 # Slew, load and fanout on extracted wires. The last repair_design ran on
 # placement's estimates at the clock tree stage, and the routed slice of
 # 76835f2 then had 691 pins over the kit's 320 ps at SS on 171 nets, most of
@@ -172,10 +176,10 @@ dict for {name net} $touched {
 }
 puts "repair: [dict size $touched] nets rerouted, $repaired of them for repairs"
 global_connect
-global_route -end_incremental -congestion_report_file $build_dir/logs/5_2_repair_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/logs/5_2_repair_congestion.rpt
 
 # Route the rerouted nets that came out detoured once more
-lassign [detours::reroute $block 50 [dict values $touched] $build_dir/logs/5_2_repair_congestion.rpt 0] \
+lassign [detours::reroute $block 50 [dict values $touched] $build_dir/logs/5_2_repair_congestion.rpt 1] \
   count before after left
 puts [format "repair: %d rerouted nets detoured, their guides %.0f to %.0f um, %d still detoured" \
   $count $before $after $left]
