@@ -239,6 +239,45 @@ set left [regexp -all -line {^violation type} [read $in]]
 close $in
 if {$left > 0} {
   puts "eco route: $left violations left, mended in sessions of their own"
+  # A fault within 1 um of a macro's edge: its signal nets that have no
+  # pin on a macro get guides around the macros before the rounds. On S4's
+  # ECO (record 39) an M3 spacing fault between net2082 and the clock net
+  # clknet_0_u_write_gate.gated_clk at the north-west corner of
+  # data_macro[3] (x 44.63 um, y 40.3 um, 0.13 um from its edge) stayed
+  # through a round that routed both nets anew from their guides.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {round(1.0 * $dbu)}]
+  set beside {}
+  foreach fault [mend::faults $build_dir/logs/eco_drc.rpt $dbu] {
+    set fx [dict get $fault x]
+    set fy [dict get $fault y]
+    set near 0
+    foreach macro [guides::macro_boxes $block] {
+      lassign $macro name a0 b0 a1 b1
+      if {$fx > $a0 - $reach && $fx < $a1 + $reach && $fy > $b0 - $reach && $fy < $b1 + $reach} {
+        set near 1
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach name [dict get $fault nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set to_macro 0
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set to_macro 1
+        }
+      }
+      if {!$to_macro} {
+        dict set beside $name $net
+      }
+    }
+  }
+  mend::route_around_macros $block $beside
   write_db $build_dir/6_1_eco_routed.odb
   lassign [mend::rounds $build_dir/6_1_eco_routed.odb $build_dir/logs/eco_drc.rpt $route_iterations \
     $build_dir/6_1_eco_mend 1 3] left last_db
