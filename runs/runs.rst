@@ -146,6 +146,13 @@ slice  1f232e0  resume, one session (A)      --        --         --          --
 slice  --       resume round 2, session (C)  --        --         --          --        0       4 VSS stacks off      38_slice_mend_sessions
 slice  5c90849  resume stage, 8 threads (A2) --        --         --          --        0       DEF equal to C's      38_slice_mend_sessions
 slice  5c90849  sign-off (S4)                +13.5     0          +8.0 (FF)   --        0       SIGNOFF PASS          38_slice_mend_sessions
+top    --       global route (S3 views)      -189.6    -649.7     -15.1 (FF)  0         --      reroute stopped 108m  39_top_and_eco_on_s4
+top    ca21d4c  global route (T4)            -36.8     -63.7      -4.5 (FF)   17        --      186 detours rerouted  39_top_and_eco_on_s4
+top    ca21d4c  detailed route (T4), extr.   -25.2     -39.2      -7.9 (FF)   --        0       7 passes              39_top_and_eco_on_s4
+top    2eed9a1  repair and finish (T4)       +1.3      0          +5.2 (FF)   --        0       101 nets rerouted     39_top_and_eco_on_s4
+top    a4a2435  sign-off, no drc (T4)        -4.7      -4.7       +5.2 (FF)   --        0       1 lvs short           39_top_and_eco_on_s4
+slice  f3aa6fd  ECO route (E4)               --        --         --          --        1       mend round 1: 1       39_top_and_eco_on_s4
+slice  --       ECO mend, maze (E)           +13.0     0          +7.9 (FF)   --        0       17 slew pins at SS    39_top_and_eco_on_s4
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their
@@ -155,5 +162,6 @@ the ECO revision's RTL, bench and pipeline model in 17_eco_function. The
 repairs of the two port faults, their tests and the stream capacity margin
 sweep are recorded in 36_port_faults, and the repaired slice's route,
 repair, resume and sign-off in 37_repaired_slice_route, and its mend rounds
-and the slice's sign-off in 38_slice_mend_sessions. The
+and the slice's sign-off in 38_slice_mend_sessions; the top and the ECO
+revision on that slice in 39_top_and_eco_on_s4. The
 ECO row starts from the c8a6f9b slice, whose routing violations it keeps.

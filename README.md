@@ -9,7 +9,7 @@ drains are acknowledged, and L2 snoop invalidations drain a matching line
 before they are acknowledged. The design has two levels: the slice partition
 `wcb_slice`, hardened once and placed eight times, and the top `wcb`.
 
-![Routed top on the new grid (record 23, a382952): eight slices in a row, the centre between slices 3 and 4](runs/wcb_routed_new_grid.png)
+![Routed top of the repaired RTL on the signed-off slice's views (run T4, record 39, 2eed9a1): eight slices in a row, the centre between slices 3 and 4](runs/wcb_routed_t4.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the integration notes in `doc/integration.rst`.
@@ -32,12 +32,13 @@ run S3 of records 36 and 37 (the repaired RTL through the committed slice
 flow, its stages to the repair unchanged since 13e66a1) with the resume
 stage of 5c90849, and from `signoff run signoff/wcb_slice.toml --record`
 on its result at 5c90849. The top's come from run
-T3 of record 34 on R1c's slice views (7be2cc9), on the RTL before the
-repair; no top of the repaired RTL has finished.
+T4 of record 39, the committed top flow of 2eed9a1 on S4's views, and from
+`signoff run signoff/wcb.toml` with every check but drc on its result at
+a4a2435.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) | slice of the repaired RTL, signed off (S4): sign-off's slack passes all 36 items, +13.5 ps setup at SS, +8.0 ps hold at FF; top on R1c's slice views after its repair stage (T3, RTL before the repair): +6.9 ps setup at SS, +5.0 ps hold at FF at its finish stage, not timed by sign-off | 38, S4; 34, T3 |
+| Core clock | 937.5 MHz (1.0667 ns) | slice of the repaired RTL, signed off (S4): sign-off's slack passes all 36 items, +13.5 ps setup at SS, +8.0 ps hold at FF; top on S4's views (T4): sign-off reads setup -4.7 ps at SS on one of 15,036 endpoints (vst_addr[20] to u_router.vst_ready_q), missed, and hold +5.2 ps at FF; its finish stage read +1.3 ps | 38, S4; 39, T4 |
 | Throughput | 1 beat per cycle in and out | consecutive lines 1.0000 in, 1.0000 out over the steady window; random lines 1.0000 in, 1.0000 out over 20,000 cycles (0.9580 and 0.9591 before the repair) | bench run test=workload, its two phases, record 36 |
 | Store latency | at most 7 cycles | 6 cycles (four-state run, 512 stores) | `make check-four-state`, ccf5a02 |
 | Cells per slice | about 25,000 | 25,366 at `ENTRIES` 32 | 09, 68ac9b1 |
@@ -48,12 +49,12 @@ repair; no top of the repaired RTL has finished.
 | Strip aspect | about 7:1 | 830.30 x 112.86 um, 7.36:1 | 13, a79798e |
 | Channels between slices | at most 10 um | 5.18 um | 10 |
 | Scan chains | about 1,500 flops | slice 3 x 1,349; top 4 x 1,425 and 1 APB chain of 109, with the slices' 24 chains on the top's pins; shifted through at both levels | `make checks`, a79798e |
-| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 (S4): 116 violations after the route's 20 passes and 7 after its resume round, 41 after the repair stage's reroute of 28 nets, 7 after the resume stage's first round, 0 after its second, which took off four VSS via stacks beside the faults and gave _03224_ guides around the macros; sign-off's routing finds 0 violations and 0 shorts; top routed on M2-M7 with none after 15 passes (T3, slice views of R1c), then 433 after its repair stage's reroute of 154 nets, in the south margin | 36 to 38, S4; 34, T3 |
+| Layers | slice M1-M5, top M1-M7 | slice routed on M2-M5 (S4): 116 violations after the route's 20 passes and 7 after its resume round, 41 after the repair stage's reroute of 28 nets, 7 after the resume stage's first round, 0 after its second, which took off four VSS via stacks beside the faults and gave _03224_ guides around the macros; top routed on M2-M7 (T4): 0 after 7 passes, 0 after the repair stage's reroute of 101 nets (13 passes); sign-off's routing finds 0 violations and 0 shorts at both levels | 36 to 39, S4, T4 |
 | SLVT share | at most 32% | slice 0.9% (278 of 29,940 cells, s10i's final database); top 0.1% | `make check-targets-wcb_slice`, 29; a79798e |
-| IR drop | 1% per level | slice, signed off (S4): 0.42% VDD, 0.50% VSS; top, routed, with straps reaching the boundary rows: 0.69% VDD, 0.67% VSS | 38, S4; 24, 4feec39 |
+| IR drop | 1% per level | slice, signed off (S4): 0.42% VDD, 0.50% VSS; top (T4): 0.69% VDD, 0.33% VSS | 38, S4; 39, T4 |
 | Mutants | 85% and 70% caught | repaired RTL and bench of 1c662df: top 29 of 30, 17 of 20; slice 29 of 30, 17 of 20, the survivors judged equivalent in record 36; ECO revision (`make ci-eco` at s16-tb3's 45f22ee): top 26 of 30, 17 of 20; slice 29 of 30, 17 of 20 | 37; CI |
 | Coverage | 90% of lines and branches | top 99.8% and 99.7%, slice 100% and 100%, on the repaired RTL | CI, 36 |
-| Sign-off | SIGNOFF PASS at every level | slice of the repaired RTL: SIGNOFF PASS on S4 (`signoff run signoff/wcb_slice.toml --record`, signoff 1.6d, 17 min, at 5c90849), 28 checks pass, among them routing, lvs, drc (36 of 99 windows), slack, electrical, clocks, ir, power 44.77 mW, equiv, gatesim, bench, coverage and mutants; top and ECO revision not signed off on the repaired RTL; top SIGNOFF FAIL at a79798e | 38, S4; 13, a79798e |
+| Sign-off | SIGNOFF PASS at every level | slice of the repaired RTL: SIGNOFF PASS on S4 (`signoff run signoff/wcb_slice.toml --record`, signoff 1.6d, 17 min, at 5c90849), 28 checks pass, among them routing, lvs, drc (36 of 99 windows), slack, electrical, clocks, ir, power 44.77 mW, equiv, gatesim, bench, coverage and mutants; top (T4, every check but drc, 14 min): SIGNOFF FAIL, 24 checks pass (electrical, routing, clocks, ir, power 372.8 mW, equiv, gatesim, bench, mutants, levels among them), slack fails by 4.7 ps, lvs finds one short (VDD to VSS to dr_data[111] to dr_data[1346]), drc not run; ECO revision not signed off | 38, S4; 39, T4 |
 
 ## What is closed and what is open
 
@@ -69,7 +70,7 @@ power grid, scan, placement and clock tree of both levels; on the repaired
 RTL, the slice: SIGNOFF PASS on the committed flow's routed slice (S4,
 record 38), with drc on the 36 of its 99 windows that sign-off drew; the
 top's global and
-detailed route (no violations, four times); the floorplan check, which
+detailed route (no violations, five times, the last on S4's views, record 39); the floorplan check, which
 measures the ECO room at every stage, and the own checks for scan shift,
 four-state reset and store latency, targets and flat timing, each seen to
 fail on its bad-input case. Global route is reproducible: the slice's stage
@@ -78,20 +79,23 @@ gave the same database at 2 and 4 threads (record 18).
 Open, each listed in `signoff/pending`:
 
 - Utilization is 53% at the slice's finish stage (S4) against 52%.
-- The top from synthesis on R1c's slice views (T3, record 34) routed with
-  no violation and no slew miss at its finish stage, but its repair stage's
-  reroute of 154 nets stalled at 433 violations in the south margin, where
-  new repair buffers' nets cross the join nets. The top is not signed off.
-- The top's lvs needs the machine to itself: every run so far was killed
-  for memory at 26 to 35 GB beside a detailed route (record 18). Its drc,
-  lvs and levels check have no verdict on the new grid.
+- The top on S4's views (T4, record 39) routes clean and passes 24 of its
+  checks, but sign-off reads setup -4.7 ps at SS on one input path
+  (vst_addr[20] to u_router.vst_ready_q) where the finish stage read +1.3
+  ps, and its lvs, the first on the top's GDS that finished, finds one
+  short joining VDD, VSS and the nets on slice 0's dr_data[111] and slice
+  5's dr_data[66]; where it lies was not found. The top's drc was left out
+  of the run until the rest passes. The top is not signed off.
 - The ECO stage adds no cell: where a gate that it would copy only passes
   on one signal or its inverse, it moves the loads onto a net of the base
   that carries that value, and ECO nets that the global route detours get
   straight guides. On R1c's slice (record 35, run B) it routed its 42 nets
   with none of the 2 violations left on an ECO net, setup +29.4 ps at SS and
-  hold +0.5 ps at FF. Its run on the signed-off slice S4 and the top of the
-  repaired RTL are not finished. `make handoff` writes the base
+  hold +0.5 ps at FF. On S4 (record 39) its route left one fault beside a
+  macro, which the ECO route of a4a2435 mends by guides around the macros
+  (trial E routed clean); that stage has not run end to end. E's sign-off
+  run found 17 pins over the slew limit at SS on a net that the edit loads
+  (`_00407_`, driven by an SDFHx1), and the edit has no repair after it. `make handoff` writes the base
   revision's views from the best routed databases (record 21), which are
   not signed off, and stops for the ECO revision.
 
