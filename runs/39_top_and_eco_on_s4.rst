@@ -176,10 +176,26 @@ Trial E's ECO slice, from the route end's image:
 
 .. image:: wcb_slice_eco_routed_e.png
 
+ECO revision's top on trial E
+-----------------------------
+
+``eco/top.tcl`` on T4's final database with E's ECO slice abstract (by
+hand, in ``/var/cache/s17/Ebuild``) found the ECO slice's outline and
+its 918 pin shapes equal to the top's master, and the top's GDS was
+streamed with E's slice GDS. ``signoff run signoff/wcb_eco.toml --only``
+every check but drc (15 min, 6 jobs) read SIGNOFF FAIL: bench, coverage,
+mutants, sdc, constrained, exceptions, rtl, size, design and goals
+passed; gatesim, equiv, routing, electrical, clocks, ir, power and the
+other layout checks passed their items and failed only on their pending
+rows; slack (-4.7 ps, the base top's path) and lvs (the base top's short)
+are open; levels is open since E's slice sign-off reads FAIL; frozen
+stopped as before on "frozen.start is the final layout itself", so its
+tool row stays.
+
 What was not run
 ----------------
 
 The ECO stage of a4a2435 end to end; a repair of the ECO's slew misses;
-the ECO revision's top (``make eco-top``), which needs the base top's
-final database; drc at the top, left out until the rest of its checks
+the ECO revision's top by ``make eco-top`` on an ECO slice of the committed
+flow; drc at the top, left out until the rest of its checks
 pass.
