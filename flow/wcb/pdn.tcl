@@ -150,8 +150,114 @@ foreach orient {R0 MY} {
 
 pdngen
 
-# Make the M7 straps over the slices supply pins too
+# Cut the core grid's M5 straps back to the channels
+#
+# pdngen keeps a core M5 strap over a slice wherever it fits between the
+# slice's supply pins, since the abstract shows no other M5 there. The
+# slice's own M5 signal wires run under it in the GDS: on T4 (record 39)
+# such straps crossed slices 0, 1, 5, 6 and 7, and lvs found VDD joined
+# to VSS through them. So each strap keeps only its parts outside the
+# slices and their halo, and the vias on the parts taken off go too.
 set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+set halo_dbu [expr {round($slice_halo * [$block getDbUnitsPerMicron])}]
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    set box [$inst getBBox]
+    lappend keep_outs [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+      [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}] $inst]
+  }
+}
+
+proc in_keep_out {x y} {
+  global keep_outs
+  foreach area $keep_outs {
+    lassign $area x0 y0 x1 y1 inst
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+proc on_slice_pin {inst net_name x y} {
+  foreach shape [[$inst findITerm $net_name] getGeometries] {
+    lassign $shape layer rect
+    if {[$layer getName] eq "M5" && $x >= [$rect xMin] && $x <= [$rect xMax]
+        && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set straps_cut 0
+set vias_removed 0
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[$via getBottomLayer] ne $m5 && [$via getTopLayer] ne $m5} {
+          continue
+        }
+        lassign [$box getViaXY] x y
+        set inst [in_keep_out $x $y]
+        if {$inst ne "" && ![on_slice_pin $inst $name $x $y]} {
+          odb::dbSBox_destroy $box
+          incr vias_removed
+        }
+        continue
+      }
+      if {[$box getTechLayer] ne $m5} {
+        continue
+      }
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set spans [list [list [$box yMin] [$box yMax]]]
+      set crossed 0
+      foreach area $keep_outs {
+        lassign $area a0 b0 a1 b1
+        if {$x1 <= $a0 || $x0 >= $a1} {
+          continue
+        }
+        set next {}
+        foreach span $spans {
+          lassign $span y0 y1
+          if {$y1 <= $b0 || $y0 >= $b1} {
+            lappend next $span
+            continue
+          }
+          set crossed 1
+          if {$y0 < $b0} {
+            lappend next [list $y0 $b0]
+          }
+          if {$y1 > $b1} {
+            lappend next [list $b1 $y1]
+          }
+        }
+        set spans $next
+      }
+      if {!$crossed} {
+        continue
+      }
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      foreach span $spans {
+        lassign $span y0 y1
+        odb::dbSBox_create $wire $m5 $x0 $y0 $x1 $y1 $shape
+      }
+      incr straps_cut
+    }
+  }
+}
+puts "pdn: $straps_cut core M5 straps cut back from the slices, $vias_removed vias on them removed"
+
+# Make the M7 straps over the slices supply pins too
 set m7 [[ord::get_db_tech] findLayer M7]
 set slice_boxes {}
 foreach inst [$block getInsts] {

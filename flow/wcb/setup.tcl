@@ -122,10 +122,12 @@ set upper_routing_adjustment 0.10
 # Repair at global route keeps 10 ps of setup and hold in hand. Its hold
 # buffers have no routes while it times them, so the routed top is
 # repaired once more on extracted wires. A hold margin of 25 ps here cost
-# about 40 ps of setup.
+# about 40 ps of setup. The routed repair keeps 10 ps of setup, since
+# sign-off read T4's input path from vst_addr[20] 6 ps worse than the
+# finish stage did (record 39).
 set route_setup_margin 10
 set route_hold_margin 10
-set routed_setup_margin 0
+set routed_setup_margin 10
 set routed_hold_margin 5
 
 # Placement
