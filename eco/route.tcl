@@ -15,6 +15,8 @@ suppress_message STA 1140
 # and only writes and times the result (eco/route_end.tcl)
 if {[info exists ::env(ECO_ROUTED_DB)]} {
   read_db $::env(ECO_ROUTED_DB)
+} elseif {[info exists ::env(ECO_START_DB)]} {
+  read_db $::env(ECO_START_DB)
 } else {
   load_stage 6_1_eco
 }
@@ -279,8 +281,9 @@ if {$left > 0} {
   }
   mend::route_around_macros $block $beside
   write_db $build_dir/6_1_eco_routed.odb
+  set mend_prefix [expr {[info exists ::env(ECO_START_DB)] ? "6_1_eco_slew_mend" : "6_1_eco_mend"}]
   lassign [mend::rounds $build_dir/6_1_eco_routed.odb $build_dir/logs/eco_drc.rpt $route_iterations \
-    $build_dir/6_1_eco_mend 1 3] left last_db
+    $build_dir/$mend_prefix 1 3] left last_db
   puts "eco route: $left violations left after mending, database [file tail $last_db]"
   set log $build_dir/logs/eco_route_end.log
   if {[catch {exec env ECO_ROUTED_DB=$last_db openroad -exit -no_init -threads $::env(THREADS) \
