@@ -50,7 +50,8 @@ report_design_area
 # 17 pins on three such nets were over the 320 ps limit at SS. Such a net
 # gets a buffer on fillers beside its driver, which takes over the loads
 # more than 15 um away, and both nets are routed by a second pass of this
-# stage. A second pass only reports what is left.
+# stage, which must not inherit the mend rounds' last database. A second
+# pass only reports what is left.
 report_check_types -max_slew -violators -scenes slow > $build_dir/logs/eco_slew.rpt
 set over {}
 set in [open $build_dir/logs/eco_slew.rpt]
@@ -194,7 +195,7 @@ check_placement -verbose
 write_db $build_dir/6_1_eco_slew.odb
 set log $build_dir/logs/eco_route_slew.log
 puts "eco route: $buffered buffers added, nets routed again in a second pass (see [file tail $log])"
-if {[catch {exec env ECO_START_DB=$build_dir/6_1_eco_slew.odb openroad -exit -no_init -threads $::env(THREADS) \
+if {[catch {exec env -u ECO_ROUTED_DB ECO_START_DB=$build_dir/6_1_eco_slew.odb openroad -exit -no_init -threads $::env(THREADS) \
     $project_dir/eco/route.tcl > $log 2>@1} message]} {
   error "eco route: the buffering pass failed (see $log): $message"
 }
