@@ -28,6 +28,15 @@ all: synth
 
 FORCE:
 
+# A stage that writes its database before its last step (a route round, a
+# swap session, the views' second corner) must not be taken as done when
+# it is cut off: each such recipe leaves a marker with make's process id
+# while it runs, and a marker whose make is gone takes its target with it
+# when make next reads this file, so that the stage runs again.
+MAKE_PID := $(shell echo $$PPID)
+$(foreach m,$(wildcard build/*/*.partial build/*/views/*.partial),\
+  $(if $(shell kill -0 $$(cat $(m)) 2>/dev/null && echo alive),,$(shell rm -f $(m:.partial=) $(m))))
+
 # Stamps carry the hash of a stage's inputs and change date only when that
 # hash does, because the checkout is laid out anew in every session while
 # build/ is kept.
@@ -63,10 +72,12 @@ build/$(1)/stamps/$(2): FORCE
 
 build/$(1)/$(3).odb: $(4) build/$(1)/stamps/$(2)
 	@mkdir -p build/$(1)/logs
+	@mkdir -p $$(@D) && echo $(MAKE_PID) >$$@.partial
 	@echo "$(2) $(1): log in build/$(1)/logs/$(2).log"
 	@LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) \
 	  openroad -exit -no_init -threads $(THREADS) flow/$(1)/$(2).tcl >build/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 build/$(1)/logs/$(2).log; exit 1; }
+	@rm -f $$@.partial
 
 .PHONY: $(2)-$(1)
 $(2)-$(1): build/$(1)/$(3).odb
@@ -99,11 +110,13 @@ build/$(1)/stamps/gds: FORCE
 	@flow/stamp.sh $$@ -s "lefs=$$(GDS_LEFS_$(1))" -s "cells=$$(GDS_CELLS_$(1))" flow/lib/stream_gds.py
 
 build/$(1)/6_final.gds: build/$(1)/6_final.odb build/$(1)/stamps/gds $$(filter build/%,$$(GDS_CELLS_$(1)) $$(GDS_LEFS_$(1)))
+	@mkdir -p $$(@D) && echo $(MAKE_PID) >$$@.partial
 	@echo "gds $(1): log in build/$(1)/logs/gds.log"
 	@$$(PYTHON_EXE) flow/lib/stream_gds.py --def build/$(1)/6_final.def --top $(1) --out $$@ \
 	  --tech $$(ASAP7_DIR)/KLayout/asap7.lyt $$(addprefix --lef ,$$(GDS_LEFS_$(1))) \
 	  $$(addprefix --gds ,$$(GDS_CELLS_$(1))) --allow-empty 'fakeregfile_.*' \
 	  >build/$(1)/logs/gds.log 2>&1 || { tail -n 20 build/$(1)/logs/gds.log; exit 1; }
+	@rm -f $$@.partial
 
 .PHONY: gds-$(1)
 gds-$(1): build/$(1)/6_final.gds
@@ -119,10 +132,12 @@ build/wcb_slice/stamps/views: FORCE
 
 $(SLICE_VIEWS): build/wcb_slice/6_final.odb build/wcb_slice/stamps/views
 	@mkdir -p build/wcb_slice/logs
+	@mkdir -p $(@D) && echo $(MAKE_PID) >$@.partial
 	@echo "views wcb_slice: log in build/wcb_slice/logs/views.log"
 	@LEVEL=wcb_slice BUILD_DIR=build/wcb_slice THREADS=$(THREADS) VIEW_STAGE=6_final \
 	  openroad -exit -no_init -threads $(THREADS) flow/wcb_slice/views.tcl >build/wcb_slice/logs/views.log 2>&1 \
 	  || { tail -n 30 build/wcb_slice/logs/views.log; exit 1; }
+	@rm -f $@.partial
 
 .PHONY: views-wcb_slice
 views-wcb_slice: $(SLICE_VIEWS)
@@ -237,10 +252,12 @@ $(ECO_SLICE_DIR)/stamps/eco: FORCE
 	@flow/stamp.sh $@ $(wildcard flow/lib/*.tcl) flow/wcb_slice/setup.tcl eco/slice.tcl constraints/wcb_slice.func.sdc
 
 $(ECO_SLICE_DIR)/6_1_eco.odb: build/wcb_slice/6_final.odb $(ECO_SLICE_DIR)/eco/edit.tcl $(ECO_SLICE_DIR)/stamps/eco
+	@mkdir -p $(@D) && echo $(MAKE_PID) >$@.partial
 	@echo "eco wcb_slice: log in $(ECO_SLICE_DIR)/logs/eco.log"
 	@LEVEL=wcb_slice BUILD_DIR=$(ECO_SLICE_DIR) BASE_DIR=build/wcb_slice ECO_EDIT=$(ECO_SLICE_DIR)/eco/edit.tcl \
 	  THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS) eco/slice.tcl >$(ECO_SLICE_DIR)/logs/eco.log 2>&1 \
 	  || { tail -n 30 $(ECO_SLICE_DIR)/logs/eco.log; exit 1; }
+	@rm -f $@.partial
 	@cp build/wcb_slice/scan_chains.txt $(ECO_SLICE_DIR)/scan_chains.txt
 	@grep -E '^(base (slow|fast)|eco: .* (added|taken|reroute))' $(ECO_SLICE_DIR)/logs/eco.log
 
@@ -249,31 +266,37 @@ $(ECO_SLICE_DIR)/stamps/eco_route: FORCE
 	  eco/route.tcl eco/route_end.tcl constraints/wcb_slice.func.sdc
 
 $(ECO_SLICE_DIR)/6_final.odb: $(ECO_SLICE_DIR)/6_1_eco.odb $(ECO_SLICE_DIR)/stamps/eco_route
+	@mkdir -p $(@D) && echo $(MAKE_PID) >$@.partial
 	@echo "eco route wcb_slice: log in $(ECO_SLICE_DIR)/logs/eco_route.log"
 	@LEVEL=wcb_slice BUILD_DIR=$(ECO_SLICE_DIR) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) THREADS=$(THREADS) \
 	  openroad -exit -no_init -threads $(THREADS) eco/route.tcl >$(ECO_SLICE_DIR)/logs/eco_route.log 2>&1 \
 	  || { tail -n 30 $(ECO_SLICE_DIR)/logs/eco_route.log; exit 1; }
+	@rm -f $@.partial
 	@grep -E '^(eco route: .*(route|left)|eco (slow|fast):)' $(ECO_SLICE_DIR)/logs/eco_route.log
 
 $(ECO_SLICE_DIR)/stamps/gds: FORCE
 	@flow/stamp.sh $@ -s "lefs=$(GDS_LEFS_wcb_slice)" -s "cells=$(GDS_CELLS_wcb_slice)" flow/lib/stream_gds.py
 
 $(ECO_SLICE_DIR)/6_final.gds: $(ECO_SLICE_DIR)/6_final.odb $(ECO_SLICE_DIR)/stamps/gds
+	@mkdir -p $(@D) && echo $(MAKE_PID) >$@.partial
 	@echo "gds wcb_slice_eco: log in $(ECO_SLICE_DIR)/logs/gds.log"
 	@$(PYTHON_EXE) flow/lib/stream_gds.py --def $(ECO_SLICE_DIR)/6_final.def --top wcb_slice --out $@ \
 	  --tech $(ASAP7_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS_wcb_slice)) \
 	  $(addprefix --gds ,$(GDS_CELLS_wcb_slice)) --allow-empty 'fakeregfile_.*' \
 	  >$(ECO_SLICE_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_SLICE_DIR)/logs/gds.log; exit 1; }
+	@rm -f $@.partial
 
 $(ECO_SLICE_DIR)/stamps/views: FORCE
 	@flow/stamp.sh $@ $(wildcard flow/lib/*.tcl) flow/wcb_slice/setup.tcl flow/wcb_slice/views.tcl \
 	  constraints/wcb_slice.func.sdc
 
 $(ECO_SLICE_DIR)/views/wcb_slice.lef: $(ECO_SLICE_DIR)/6_final.odb $(ECO_SLICE_DIR)/stamps/views
+	@mkdir -p $(@D) && echo $(MAKE_PID) >$@.partial
 	@echo "views wcb_slice_eco: log in $(ECO_SLICE_DIR)/logs/views.log"
 	@LEVEL=wcb_slice BUILD_DIR=$(ECO_SLICE_DIR) THREADS=$(THREADS) VIEW_STAGE=6_final \
 	  openroad -exit -no_init -threads $(THREADS) flow/wcb_slice/views.tcl >$(ECO_SLICE_DIR)/logs/views.log 2>&1 \
 	  || { tail -n 30 $(ECO_SLICE_DIR)/logs/views.log; exit 1; }
+	@rm -f $@.partial
 
 # ECO revision's top: the frozen top's database, checked against the ECO
 # slice's abstract, and streamed with the ECO slice's GDS. Its wires are
@@ -283,10 +306,12 @@ $(ECO_TOP_DIR)/stamps/eco: FORCE
 
 $(ECO_TOP_DIR)/6_final.odb: build/wcb/6_final.odb $(ECO_SLICE_DIR)/views/wcb_slice.lef $(ECO_TOP_DIR)/stamps/eco
 	@mkdir -p $(ECO_TOP_DIR)/logs
+	@mkdir -p $(@D) && echo $(MAKE_PID) >$@.partial
 	@echo "eco wcb: log in $(ECO_TOP_DIR)/logs/eco.log"
 	@BUILD_DIR=$(ECO_TOP_DIR) BASE_DIR=build/wcb SLICE_LEF=$(ECO_SLICE_DIR)/views/wcb_slice.lef \
 	  openroad -exit -no_init -threads $(THREADS) eco/top.tcl >$(ECO_TOP_DIR)/logs/eco.log 2>&1 \
 	  || { tail -n 30 $(ECO_TOP_DIR)/logs/eco.log; exit 1; }
+	@rm -f $@.partial
 	@cp build/wcb/scan_chains.txt build/wcb/6_final.spef $(ECO_TOP_DIR)/
 	@grep '^eco top:' $(ECO_TOP_DIR)/logs/eco.log
 
