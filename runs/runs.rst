@@ -153,6 +153,9 @@ top    2eed9a1  repair and finish (T4)       +1.3      0          +5.2 (FF)   --
 top    a4a2435  sign-off, no drc (T4)        -4.7      -4.7       +5.2 (FF)   --        0       1 lvs short           39_top_and_eco_on_s4
 slice  f3aa6fd  ECO route (E4)               --        --         --          --        1       mend round 1: 1       39_top_and_eco_on_s4
 slice  --       ECO mend, maze (E)           +13.0     0          +7.9 (FF)   --        0       17 slew pins at SS    39_top_and_eco_on_s4
+slice  d2b881d  global route (S5)            +10.1     0          +10.4 (FF)  293       --      53.0% utilization     40_top_grid_cut_and_rebuild
+slice  d2b881d  route, resume round (S5)     --        --         --          --        11      70 after pass 20      40_top_grid_cut_and_rebuild
+slice  d2b881d  repair (S5)                  +23.4     0          +10.7 (FF)  --        109     23 nets rerouted      40_top_grid_cut_and_rebuild
 =====  =======  ===========================  ========  =========  ==========  ========  ======  ====================  ========================
 
 Rows without a commit were run on a working tree between commits; their

@@ -34,7 +34,9 @@ stage of 5c90849, and from `signoff run signoff/wcb_slice.toml --record`
 on its result at 5c90849. The top's come from run
 T4 of record 39, the committed top flow of 2eed9a1 on S4's views, and from
 `signoff run signoff/wcb.toml` with every check but drc on its result at
-a4a2435.
+a4a2435. Those runs' databases were lost with their machine; the slice's
+rebuild (S5, record 40) had not finished when the README was last
+written, and no figure below is from it unless the row says so.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -73,8 +75,11 @@ top's global and
 detailed route (no violations, five times, the last on S4's views, record 39); the floorplan check, which
 measures the ECO room at every stage, and the own checks for scan shift,
 four-state reset and store latency, targets and flat timing, each seen to
-fail on its bad-input case. Global route is reproducible: the slice's stage
-gave the same database at 2 and 4 threads (record 18).
+fail on its bad-input case. Global route is reproducible on one machine: the slice's stage
+gave the same database at 2 and 4 threads (record 18), and the stages from
+floorplan to global route run twice at 8 threads gave equal databases
+(record 40); across machines they did not (S3 and S5, record 40). A stage
+cut off part way is run again by the next `make` (5604535).
 
 Open, each listed in `signoff/pending`:
 
@@ -82,10 +87,22 @@ Open, each listed in `signoff/pending`:
 - The top on S4's views (T4, record 39) routes clean and passes 24 of its
   checks, but sign-off reads setup -4.7 ps at SS on one input path
   (vst_addr[20] to u_router.vst_ready_q) where the finish stage read +1.3
-  ps, and its lvs, the first on the top's GDS that finished, finds one
-  short joining VDD, VSS and the nets on slice 0's dr_data[111] and slice
-  5's dr_data[66]; where it lies was not found. The top's drc was left out
-  of the run until the rest passes. The top is not signed off.
+  ps, and its lvs finds one short joining VDD, VSS and the nets on slice
+  0's dr_data[111] and slice 5's dr_data[66]. Its cause (record 40): the
+  core grid's M5 straps lay over slices 0, 1, 5, 6 and 7 above the
+  slices' own M5 signal wires. The grid stage cuts them back from the
+  slices since 30895ad, and the routed repair keeps 10 ps of setup; no top
+  of that flow has finished (T5 was cut off in its repair stage). The
+  top's drc has not been run. The top is not signed off.
+- The machine that held every build folder was replaced before this
+  session (record 40). The slice rebuilt from committed files at 8
+  threads (S5) differs from S4 from its placement on, while a second run
+  on the same machine repeats S5's stages to the global route exactly. S5
+  has run to its repair stage (11 violations after the route's resume
+  round, 109 after the repair's reroute, setup +23.4 ps at SS, hold +10.7
+  ps at FF); its resume stage, which mends such faults, was stopped at its
+  start for the session's time, so it has no finish, views or sign-off, so the slice of the committed flow on this machine is not
+  signed off, and the top and the ECO revision must be built on it again.
 - The ECO stage adds no cell: where a gate that it would copy only passes
   on one signal or its inverse, it moves the loads onto a net of the base
   that carries that value, and ECO nets that the global route detours get
@@ -95,7 +112,10 @@ Open, each listed in `signoff/pending`:
   macro, which the ECO route of a4a2435 mends by guides around the macros
   (trial E routed clean); that stage has not run end to end. E's sign-off
   run found 17 pins over the slew limit at SS on a net that the edit loads
-  (`_00407_`, driven by an SDFHx1), and the edit has no repair after it. `make handoff` writes the base
+  (`_00407_`, driven by an SDFHx1). The ECO route's end now buffers nets
+  over the slew limit at SS and routes them in a second pass (4be491d,
+  d2b881d); on S4 it buffered `_00407_`, `_00389_` and `_00281_`, and the
+  second pass was cut off with the session (record 40). `make handoff` writes the base
   revision's views from the best routed databases (record 21), which are
   not signed off, and stops for the ECO revision.
 
@@ -104,8 +124,11 @@ wrote them (`signoff run signoff/wcb_slice.toml --record` on S4, commit
 5c90849); its record check compares later runs with it. The top has no row
 yet.
 
-The slice `wcb_slice` of the repaired RTL is signed off (SIGNOFF PASS, run
-S4, record 38). The top, the ECO revision and so the whole design are not.
+The slice `wcb_slice` of the repaired RTL was signed off (SIGNOFF PASS, run
+S4, record 38, at 5c90849 on the machine it ran on); the slice that the
+committed flow builds on the present machine (S5, record 40) differs from
+it and is not yet routed to its end or signed off. The top, the ECO
+revision and so the whole design are not signed off.
 
 ## RTL freeze
 
