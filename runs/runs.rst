@@ -166,5 +166,7 @@ repairs of the two port faults, their tests and the stream capacity margin
 sweep are recorded in 36_port_faults, and the repaired slice's route,
 repair, resume and sign-off in 37_repaired_slice_route, and its mend rounds
 and the slice's sign-off in 38_slice_mend_sessions; the top and the ECO
-revision on that slice in 39_top_and_eco_on_s4. The
+revision on that slice in 39_top_and_eco_on_s4; the top grid's cut from
+the slices, the ECO slew buffers and the rebuild S5 in
+40_top_grid_cut_and_rebuild. The
 ECO row starts from the c8a6f9b slice, whose routing violations it keeps.
